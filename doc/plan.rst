@@ -1,0 +1,597 @@
+==================================
+Quilotoa-HMP hint mapper: the plan
+==================================
+
+The hint mapper turns the side information of a decoded AVC, HEVC or AV1
+stream into coding hints for the encoder of a transcoder. The decoder sends
+one 128-bit block record for each coded block. The block spreads each record
+over the 8x8 source units that it covers and keeps them in two SRAM fields, a
+ring of source unit rows. For every 64x64 coding tree unit (CTU) of the
+target picture, re-grid lanes map each 8x8 leaf onto the source units that it
+overlaps and weight energy, bits and mode votes by the overlap area. An
+aggregator sums the leaves up the quadtree and scores every inner node for
+splitting. A node walker turns the scores into a minimum and a maximum depth
+for each 16x16 region, and a prior unit turns the votes into 8-bit intra,
+inter and skip priors. One 256-bit hint record leaves for each target CTU.
+
+The block is one flat hard macro in ASAP7 at 1.06 GHz (943 ps) at the slow
+corner. Ports and registers are specified in the interface document
+(Quilotoa-HMP hint mapper: interface). This document fixes the arithmetic
+exactly, because the reference model (``model/hmp_model.py``) and the
+testbench compare hint records bit for bit.
+
+Units and fixed point
+=====================
+
+Source positions are counted in *units* of 8x8 samples. A source picture is
+``W`` units wide and ``H`` units high. Sub-unit positions are kept in *Q8
+samples*, that is 1/256 of a sample, so a unit is 2048 Q8 samples wide.
+
+The scale is one register value ``step``, the source distance of one target
+sample in Q8 samples. It lies between 256 (1:1) and 512 (2:1) and applies to
+both axes. The phases ``phase_x`` and ``phase_y`` (0 to 2047 Q8 samples) give
+the source position of the target picture's top left sample.
+
+Block records
+=============
+
+A record describes one coded block of the source picture, at a granularity of
+8x8 samples. A block smaller than 8x8 (4x4, 4x8, 8x4) is reported as the
+8x8 unit that contains it. A block of 128 samples in either dimension (AV1)
+is sent as one record for each 64x64 quadrant that it covers.
+
+======== ============= ====================================================
+bits     field         meaning
+======== ============= ====================================================
+0        ``sop``       first record of a picture
+1        ``last``      last record of its source CTU
+11:2     ``x``         unit column of the block's top left corner
+21:12    ``y``         unit row of the block's top left corner
+23:22    ``wlog``      width is ``1 << wlog`` units (8 to 64 samples)
+25:24    ``hlog``      height is ``1 << hlog`` units
+26       ``inter``     0 intra, 1 inter
+27       ``skip``      skipped (inter with no residual)
+30:28    ``depth``     coding depth in the source
+36:31    ``intra_dir`` intra prediction direction
+63:37                  reserved, ignored
+79:64    ``energy``    residual energy per unit
+95:80    ``bits``      coded bits per unit
+127:96                 reserved, ignored
+======== ============= ====================================================
+
+Records arrive in the picture-raster order of source CTUs, and each source
+CTU's records end with one whose ``last`` is set. Within a CTU the order is
+free, except that for 128x128 superblocks every 64x64 quadrant's records
+arrive together. A tiled HEVC or AV1 stream must be reordered before the
+block. The source CTU size is a register field (16, 32, 64 or 128 samples),
+and 16 stands for the macroblocks of AVC.
+
+The fields
+==========
+
+Unit data
+---------
+
+Each unit has a 32-bit statistics slot and a 16-bit mode slot.
+
+============= ======= ==============================
+slot          bits    contents
+============= ======= ==============================
+statistics    15:0    energy
+statistics    31:16   bits
+mode          0       inter
+mode          1       skip
+mode          4:2     depth
+mode          10:5    intra direction
+mode          15:11   zero
+============= ======= ==============================
+
+A statistics word holds four units of one row, unit ``x mod 4`` at bits
+``32*(x mod 4)`` upwards. A mode word holds eight units, unit ``x mod 8`` at
+bits ``16*(x mod 8)`` upwards. Depth and intra direction are stored for the
+encoder's later use and are not read by the present hint computation.
+
+The ring
+--------
+
+The fields hold a ring of unit rows. The row pitch ``P`` is ``W`` rounded up
+to a multiple of 32 units, and the ring has ``R = min(32, 8192 / P)`` rows
+(integer division). Unit row ``y`` lives in ring row ``r = y mod R``. Every
+picture starts at ring row 0.
+
+========== ===== ===== ===========================
+width (W)  P     R     note
+========== ===== ===== ===========================
+512 (4096) 512   16    the requirements' 16 rows
+480 (3840) 480   17
+240 (1920) 256   32
+160 (1280) 160   32    limited to 32
+========== ===== ===== ===========================
+
+Unit ``(x, y)`` is stored at
+
+* statistics bank ``(x >> 2) mod 8``, mode bank ``((x >> 3) + r) mod 4``;
+* address ``r * (P / 32) + (x >> 5)`` in both fields.
+
+Consecutive words of one row therefore always fall in different banks, and no
+address exceeds 255 because ``R * P`` is at most 8192. The two bands of the
+floorplan each hold half of the banks: the north band statistics banks 0, 2,
+4, 6 and mode banks 0, 2, the south band the odd ones. The two words of a
+64-sample region row therefore go to different bands, and so do the mode
+words of neighbouring rows.
+
+Ingest
+======
+
+Regions and the combining buffers
+---------------------------------
+
+The SRAMs have no bit mask, so the ingest never writes part of a word. It
+collects the units of one *region*, 8 units wide and ``min(CTU height, 8)``
+units high, in a combining buffer and writes each word of the region once.
+A region is column ``x >> 3`` and row ``y >> hr`` of the picture, with ``hr``
+equal to 1, 2, 3 or 3 for CTU sizes 16, 32, 64 and 128. A 64x64 CTU is one
+region, a 128x128 superblock four, and a row of four AVC macroblocks one.
+
+There are two buffers of 16 statistics and 8 mode words. One fills while the
+other is written out. A buffer that starts a new region starts from zero, so
+that units that no record covers are written as zero. Each record sets every
+unit that it covers inside its region and the picture. Where records overlap,
+the later one wins. A record whose origin lies outside the picture, or which
+reaches past its region other than over the picture edge, sets ``ERROR.RECORD``
+and only its units inside both are kept.
+
+A buffer is closed and queued for writing when
+
+* a record arrives for another region (the new record goes to the other buffer);
+* a record with ``last`` is taken whose source CTU ends on the right edge of
+  its region or of the picture, that is ``((x >> c) + 1) << c`` is a multiple
+  of 8 or at least ``W``, where ``c`` is log2 of the CTU size in units;
+* a record with ``sop`` arrives (see Pictures below).
+
+A closed buffer writes the words of its region rows below ``H``: two
+statistics words and one mode word per row. Rows at or beyond ``H`` are never
+written, because their ring rows may still hold live data. Each band has its
+own write bus, so up to two words are written per cycle, into banks that the
+lanes leave free in that cycle. ``rec_ready`` falls when both buffers are busy.
+
+Completion
+----------
+
+The ingest keeps a completion pointer, the source CTU ``(row, col)`` up to
+which everything has been written, in raster order. A buffer remembers the
+last source CTU whose ``last`` record went into it. The pointer moves to that
+CTU only when the buffer's final word has been written into its SRAM, not
+when the record is taken. A target CTU can therefore never read a unit of a
+complete source CTU before its word has been written.
+
+Release
+-------
+
+Before a buffer is written, the old contents of the ring rows that it
+overwrites must be dead. Let ``(t, c)`` be the oldest target CTU of the
+picture whose reads are not finished (the scheduler's current CTU), and let
+``fy0``, ``fx0`` be footprint edges as defined below. A buffer with rows up to
+``yb`` and columns up to ``xb`` may be written when any of these holds:
+
+* ``yb - R < 0`` (the ring row has not been used in this picture);
+* every target CTU of the picture has finished its reads;
+* ``yb - R < fy0(t)``;
+* ``yb - R < fy0(t + 1)`` and ``xb < fx0(c)``, where ``fy0(t + 1)`` counts as
+  infinite for the last target row.
+
+The scheduler moves ``(t, c)`` on only after the CTU's last read has taken
+place in the SRAMs, so a write can never overtake a read that still needs the
+old word.
+
+Pictures
+--------
+
+A record with ``sop`` starts a picture. The ingest first closes its current
+buffer, then holds the record until both buffers are written and the
+scheduler has finished every target CTU of the previous picture. It then
+starts the picture: a committed geometry that is pending becomes active in
+the ingest, the field store and the scheduler in the same cycle, the ring and
+both pointers start again, and the record is taken in the next cycle. This
+is what keeps the last CTUs of a picture safe from the next picture's
+geometry.
+
+If the previous picture is incomplete when a ``sop`` record arrives (its
+completion pointer has not reached its last source CTU), the ingest sets
+``ERROR.SHORT_PICTURE`` and marks the previous picture complete, so that the
+scheduler finishes its CTUs from what the ring holds. Records that arrive
+after reset before any ``sop`` belong to a picture with the active geometry.
+
+The target grid
+===============
+
+Leaf ``(i, j)`` (column ``i``, row ``j`` in 8-sample units of the target
+picture) covers the source interval
+
+* ``X0 = phase_x + i * 8 * step``, ``X1 = X0 + 8 * step``, and
+* ``Y0 = phase_y + j * 8 * step``, ``Y1 = Y0 + 8 * step``
+
+in Q8 samples, clipped to the picture: ``X1c = min(X1, W * 2048)``,
+``Y1c = min(Y1, H * 2048)``. A leaf with ``X0 >= W * 2048`` or
+``Y0 >= H * 2048`` is empty. A non-empty leaf covers unit columns ``X0 >> 11``
+to ``(X1c - 1) >> 11`` and rows ``Y0 >> 11`` to ``(Y1c - 1) >> 11``, at most
+three of each. The overlap of the leaf with unit column ``u`` is
+
+``ox(u) = min(X1c, (u + 1) * 2048) - max(X0, u * 2048)``
+
+Q8 samples, and ``oy(v)`` likewise. The footprint of target CTU ``(t, c)``
+(row ``t``, column ``c``) is the union of its leaves' units:
+
+* ``fx0(c) = X0(8c) >> 11``, ``fx1(c) = (min(X0(8c) + 64 * step, W * 2048) - 1) >> 11``;
+* ``fy0(t) = Y0(8t) >> 11``, ``fy1(t) = (min(Y0(8t) + 64 * step, H * 2048) - 1) >> 11``.
+
+The target picture is ``tw`` by ``th`` CTUs, both registers.
+
+Leaf arithmetic
+===============
+
+For each unit ``(u, v)`` that a leaf overlaps, with unit data ``E``, ``B``
+and mode slot ``m``:
+
+* weight ``w = (ox(u) * oy(v)) >> 8``, at most 16384 (one whole unit);
+* energy ``(E * w) >> 14`` and bits ``(B * w) >> 14``;
+* vote ``w >> 7`` to intra if ``m.inter`` is 0, else to skip if ``m.skip``
+  is 1, else to inter.
+
+The leaf's energy ``E``, bits ``B`` and votes ``Vi``, ``Vn``, ``Vs`` are the
+sums over its units. A leaf covers at most four units of area, so ``E`` and
+``B`` fit 18 bits and each vote 10 bits. An empty leaf has all zero.
+
+The lane schedule
+=================
+
+Target CTUs are taken in raster order. A CTU starts when its footprint is
+complete: with ``K = fy1(t) >> c`` and ``X = fx1(c) >> c`` (``c`` as above),
+the completion pointer must have reached source CTU ``(K, X)``.
+
+The lanes work in lock step on a *group* of up to ``LANES`` horizontally
+adjacent leaves of one leaf row. The groups of a CTU are leaf rows 0 to 7,
+and within a row the leaf columns ``g * LANES`` to ``min(8, (g + 1) * LANES) - 1``
+for ``g = 0, 1, ...``. A group takes four cycles: in cycle ``k`` (0 to 2) it
+reads unit row ``v0 + k``, where ``v0 = Y0 >> 11`` of the leaf row, if that
+row is within the leaf row's rows, and the fourth cycle reads nothing. A read
+cycle fetches the *row window*: the units from the group's first unit column
+``X0(i_first) >> 11`` onward, ``2 * LANES + 1`` units, which takes at most four
+statistics words and three mode words. Each lane takes its own three units
+from the window.
+
+A CTU takes ``4 * 8 * ceil(8 / LANES)`` cycles in the lanes: 128 with two
+lanes, 96 with three and 64 with four to six.
+
+Aggregation
+===========
+
+Nodes are numbered within a CTU: the 64x64 root is 0, the 32x32 node of
+quadrant ``q`` is ``1 + q``, the 16x16 node ``r`` of quadrant ``q`` is
+``5 + 4q + r``, and leaf ``(lj, li)`` of the CTU is ``21 + 8 * li + lj``.
+Quadrants are in Z order (0 top left, 1 top right, 2 bottom left, 3 bottom
+right). Node depth ``d`` is 0, 1, 2 for the inner nodes and 3 for leaves.
+
+Each inner node sums its four children's ``E``, ``B``, ``Vi``, ``Vn`` and
+``Vs``. Its split score is
+
+``score = min(16383, ((Emax - Emin) >> (8 - 2d)) + (B >> (10 - 2d)))``
+
+where ``Emax`` and ``Emin`` are the largest and smallest ``E`` of its
+children. The first term measures how unequal the children are, the second
+the bits per leaf, each scaled by 1/16.
+
+Every node writes one 64-bit word into the node SRAM of its CTU, at the
+address of its node number:
+
+========= ======================================
+bits      contents
+========= ======================================
+15:0      ``Vi``
+31:16     ``Vn``
+47:32     ``Vs``
+63:48     ``E >> (2 + 2 * (3 - d))``, energy per leaf
+========= ======================================
+
+The aggregator keeps the running sums of the open nodes in flops and writes a
+node's word once, when the node closes. The scores of a CTU, together with
+the thresholds that are active when its first leaf group reaches the
+aggregator, fill one of two score banks. The node SRAM bank and the score bank
+alternate by CTU: the ``k``-th target CTU since ``rst_n`` uses bank ``k mod 2``.
+The 85 single-port writes bound a CTU at about 85 cycles with four to six
+lanes.
+
+The walker
+==========
+
+Each depth ``d`` of 0, 1 and 2 has a threshold register with a lower value
+``lo[d]`` and an upper value ``hi[d]``. A node *may split* if
+``score >= lo[d]`` and *must split* if ``score >= hi[d]``. For the 16x16 region
+``k`` (raster order in the CTU, ``k = 4 * ry + rx``), whose path from the root
+is root, quadrant ``q = 2 * (ry >> 1) + (rx >> 1)``, and 16x16 node
+``r = 2 * (ry & 1) + (rx & 1)``:
+
+* the maximum depth is the number of leading nodes on the path that may split;
+* the minimum depth is the number of leading nodes on the path that must split.
+
+Both lie between 0 and 3, and the commit check keeps ``lo[d] <= hi[d]``, so
+the minimum never exceeds the maximum. The walker visits the nodes in
+depth-first order, one node a cycle. From a node that may split and is not at
+depth 2 it goes to the first child, otherwise to the next sibling or the
+next sibling of the nearest ancestor that has one. A visit selects the
+node's score, compares it with its depth's thresholds and chooses the next
+node within one cycle.
+
+The bits 31:28 of each threshold register are reserved for a later
+near-threshold split at 32x32 and 16x16 nodes. They read as zero.
+
+The prior
+=========
+
+For the root and the four 32x32 nodes, with ``T = Vi + Vn + Vs`` from the
+node word, each prior is ``min(255, (V * 256) / T)`` (integer division), or 0
+when ``T`` is 0. The prior unit reads the five node words from the node SRAM
+and divides in a pipelined divider.
+
+The hint record
+===============
+
+========= ====================================================
+bits      contents
+========= ====================================================
+6:0       target CTU column ``c``
+13:7      target CTU row ``t``
+14        first CTU of the picture
+15        last CTU of the picture
+79:16     region ``k`` at bits ``16 + 4k`` upwards: minimum depth in
+          the low two bits, maximum depth in the high two
+87:80     CTU intra prior
+95:88     CTU inter prior
+103:96    CTU skip prior
+199:104   quadrant ``q`` at bits ``104 + 24q`` upwards: intra, inter,
+          skip priors
+215:200   root energy per leaf (bits 63:48 of the root's node word)
+255:216   zero
+========= ====================================================
+
+Hints leave in the order of the target CTUs.
+
+Configuration and the commit check
+==================================
+
+The host writes staging registers on ``s_axi_aclk`` and then a commit. The
+core checks the whole staged setting. An accepted setting copies the
+thresholds into the active registers at once, so that they apply from the
+next CTU that reaches the aggregator, and holds the geometry pending until the
+next picture start. A refused setting changes nothing and sets
+``ERROR.COMMIT_REFUSED``. The staged setting is refused unless all of these
+hold:
+
+1. ``1 <= W <= 512`` and ``1 <= H <= 1023``;
+2. ``256 <= step <= 512``;
+3. ``1 <= tw <= 64`` and ``1 <= th <= 127``;
+4. the last target column and row start inside the source:
+   ``X0(8 * (tw - 1)) < W * 2048`` and ``Y0(8 * (th - 1)) < H * 2048``;
+5. ``lo[d] <= hi[d]`` for each depth;
+6. the ring holds every target row's span: for every ``t < th``,
+   ``min(((fy1(t) >> c) + 1) << c, H) - fy0(t) <= R``.
+
+Condition 6 is the ring's real limit. A target row can start only when the
+source CTU row that holds its last unit row is complete, so the ring must
+hold everything from its first unit row to the end of that source CTU row.
+The check runs one target row a cycle, so a commit takes up to about 130
+core cycles.
+
+Supported settings
+------------------
+
+All widths up to 4096 and scales from 1:1 to 2:1 are accepted where
+condition 6 holds. At the widths that matter most:
+
+============ ========== ==================================================
+source width CTU size   accepted
+============ ========== ==================================================
+up to 2048   16 to 64   every scale and phase
+up to 2048   128        every scale and phase
+3840         64         every scale; phases limited near 2:1
+4096         64         1:1 and 2:1 at phase 0, and scales where every span
+                        fits 16 rows (1.5:1 at phase 0 passes, 1.95:1 fails)
+4096         128        1:1 and 2:1 at phase 0 only
+============ ========== ==================================================
+
+The reference model's ``commit_check`` is the definition; this table is a
+summary of its results.
+
+Sustained rate
+==============
+
+With four lanes the lanes need 64 cycles a CTU and the node SRAM 85 writes,
+so the block sustains one CTU in about 90 cycles, against the requirement of
+96. The ingest keeps up when a source CTU brings no more than about 20
+records at 2:1 (16x16 coding units on average), since records are taken one a
+cycle and a buffer is written in about 12 cycles. AVC at 4096 wide and 2:1
+exceeds the rate, since its 16-row span barely fits the ring and leaves the
+ingest waiting. Its rate is recorded by a bench run.
+
+Clocks and resets
+=================
+
+``clk`` (943 ps) runs the core. ``s_axi_aclk`` is ``clk`` divided by two
+outside the block, with rising edges aligned, and runs the AXI4-Lite slave and
+the staging registers. The SDC defines it as a clock generated from ``clk``,
+so every path between the two is timed as synchronous. Counters, status and
+error flags live on ``clk`` and are read through the AXI read multiplexer.
+Commands cross into the core as a pulse one ``s_axi_aclk`` cycle long, low in
+reset, and the core acts on its rising edge only.
+
+The integration must keep the skew between the two clock ports within
+20 ps in either direction. The SDC adds this as inter-clock uncertainty for
+setup and hold.
+
+Each reset is asserted asynchronously and released through a two-flop
+``reset_sync`` in its own domain, bypassed by ``test_mode``. All other flops
+reset synchronously. The ``clock_gate`` wrapper ORs its domain's reset into
+the enable.
+
+============== ================ ===============================================
+reset          minimum length   effect
+============== ================ ===============================================
+``rst_n``      4 ``clk``        clears the core: pipeline, buffers, pointers,
+                                active registers, counters, errors. Staging
+                                registers keep their values.
+``s_axi_aresetn`` 4 ``s_axi_aclk`` clears the bus logic and the staging
+                                registers. The core runs on with its active
+                                setting.
+============== ================ ===============================================
+
+The minimum lengths cover the two synchronizer stages and one edge through
+every clock gate. No port accepts a transfer while the logic behind it is in
+reset: ``rec_ready`` and ``hint_valid`` are low while the core is in reset,
+and the AXI4-Lite ready and valid outputs are low while the bus logic is in
+reset.
+
+Unit interfaces
+===============
+
+These boundaries are internal, but the units are written separately and must
+meet here. Every unit runs on ``clk`` except ``axi_regs``. ``cfg`` is the
+active configuration from ``core_ctrl``, a packed struct ``hmp_pkg::cfg_t``.
+
+Configuration (``core_ctrl`` to all)
+------------------------------------
+
+=================== ====== ==================================================
+field of ``cfg_t``  width  meaning
+=================== ====== ==================================================
+``width``           10     ``W``
+``height``          10     ``H``
+``ctu_code``        2      0, 1, 2, 3 for 16, 32, 64, 128 samples
+``step``            10     scale
+``phase_x``         11     Q8 samples
+``phase_y``         11     Q8 samples
+``tgt_w``           7      ``tw``
+``tgt_h``           7      ``th``
+``pitch32``         5      ``P / 32``, 1 to 16
+``ring_rows``       6      ``R``, 16 to 32 (1 to 32 in general)
+=================== ====== ==================================================
+
+``core_ctrl`` also drives ``thr_lo[3]``, ``thr_hi[3]`` (14 bits each), the
+active thresholds. The geometry part of ``cfg`` changes only in the cycle of
+``pic_start``.
+
+Ingest to scheduler and core
+----------------------------
+
+============= ====== =========================================================
+signal        dir    meaning
+============= ====== =========================================================
+``pic_start`` out    one-cycle pulse: a picture starts; ``cfg`` takes the
+                     pending geometry on this edge
+``done_valid`` out   the completion pointer is valid in this picture
+``done_row``  out    source CTU row of the completion pointer (7 bits)
+``done_col``  out    source CTU column (9 bits)
+``ingest_idle`` out  both buffers empty and written
+``rec_taken`` out    a record was taken this cycle (for the counter)
+``err_record`` out   pulse for ``ERROR.RECORD``
+``err_short`` out    pulse for ``ERROR.SHORT_PICTURE``
+============= ====== =========================================================
+
+Scheduler to ingest (release)
+-----------------------------
+
+=============== ===== =========================================================
+signal          dir   meaning
+=============== ===== =========================================================
+``sched_idle``  out   every target CTU of the picture has finished its reads
+``rel_fy0``     out   ``fy0(t)`` of the oldest unfinished CTU (10 bits)
+``rel_fy0_next`` out  ``fy0(t + 1)``, or 1023 for the last row
+``rel_fx0``     out   ``fx0(c)`` (9 bits)
+=============== ===== =========================================================
+
+``sched_idle`` is high when all ``tw * th`` CTUs of the picture have finished
+their reads. ``rel_*`` change only after the last SRAM read of a CTU.
+
+Scheduler to field store (reads)
+--------------------------------
+
+One request per cycle; the window returns a fixed number of cycles later
+(``FIELD_READ_LATENCY`` in ``hmp_pkg``, counted from the request cycle).
+
+=============== ====== ===================================================
+signal          width  meaning
+=============== ====== ===================================================
+``rd_valid``    1      read a unit row this cycle
+``rd_ring_row`` 5      ring row ``r``
+``rd_unit``     9      first unit column of the window
+``rd_bank_busy`` out   statistics and mode banks that this read will use,
+                       for the write arbitration (inside the field store)
+``win_valid``   1      the window of the request that many cycles back
+``win_data``    48 * (2 * LANES + 1)   unit ``j`` of the window at
+                       ``48 * j``: statistics slot in bits 31:0, mode
+                       slot in bits 47:32
+=============== ====== ===================================================
+
+Ingest to field store (writes)
+------------------------------
+
+Per band (``n`` north, ``s`` south): ``wr_valid``, ``wr_ready``, ``wr_mode``
+(0 statistics, 1 mode), ``wr_bank`` (bank number within its field), ``wr_addr``
+(8 bits), ``wr_data`` (128 bits). A word is accepted in a cycle where
+``wr_valid`` and ``wr_ready`` are both high. The field store raises
+``wr_ready`` only where the word reaches a bank that no read uses in that
+cycle. ``wr_done`` pulses when an accepted word has been written in its SRAM
+(for the completion pointer).
+
+Lanes to aggregator
+-------------------
+
+One beat per leaf group, valid/ready. The scheduler holds back its reads when
+results cannot leave, and never loses a result.
+
+=============== ======= ===============================================
+signal          width   meaning
+=============== ======= ===============================================
+``lr_valid``    1
+``lr_ready``    1       from the aggregator
+``lr_ctu_col``  7       target CTU column ``c``
+``lr_ctu_row``  7       target CTU row ``t``
+``lr_first_ctu`` 1      first CTU of the picture
+``lr_last_ctu`` 1       last CTU of the picture
+``lr_leaf_row`` 3       leaf row within the CTU
+``lr_leaf_col`` 3       leaf column of lane 0
+``lr_count``    3       leaves in the group (1 to ``LANES``)
+``lr_energy``   18 per lane
+``lr_bits``     18 per lane
+``lr_vi``, ``lr_vn``, ``lr_vs`` 10 per lane
+=============== ======= ===============================================
+
+Aggregator to walker and prior
+------------------------------
+
+The aggregator raises ``ctu_ready[bank]`` when the CTU in that bank has all
+its scores and node words written. The walker and the prior each clear their
+use of a bank with ``walk_done[bank]`` and ``prior_done[bank]``, and the
+aggregator refills a bank only when both are done. The score bank carries
+the 21 scores, the six thresholds and the CTU's position and picture flags.
+
+Node readback
+-------------
+
+``core_ctrl`` asks for one node word with ``node_rd_req`` (pulse),
+``node_rd_bank`` and ``node_rd_index``. The aggregator reads it in a cycle
+where that node SRAM is otherwise idle and answers with ``node_rd_done``
+(pulse) and ``node_rd_data`` (64 bits).
+
+Floorplan
+=========
+
+The floorplan follows the architecture and is derived again from the first
+synthesis in the section below, written with the flow.
+
+Verification
+============
+
+The reference model computes hint records from records and register settings,
+and the commit check's verdict. The testbench drives the ports, checks every
+hint record against the model's expected output and every register access
+against the interface document, and measures the rate.
