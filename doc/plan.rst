@@ -199,8 +199,11 @@ geometry.
 If the previous picture is incomplete when a ``sop`` record arrives (its
 completion pointer has not reached its last source CTU), the ingest sets
 ``ERROR.SHORT_PICTURE`` and marks the previous picture complete, so that the
-scheduler finishes its CTUs from what the ring holds. Records that arrive
-after reset before any ``sop`` belong to a picture with the active geometry.
+scheduler finishes its CTUs from what the ring holds. After ``rst_n`` no
+picture is open: records that arrive before the first ``sop`` are dropped and
+set ``ERROR.RECORD``. A picture is complete when the completion pointer has
+reached its last source CTU, row ``ceil(H / Hc) - 1`` and column
+``ceil(W / Hc) - 1``, where ``Hc`` is the CTU size in units.
 
 The target grid
 ===============
@@ -258,7 +261,8 @@ row is within the leaf row's rows, and the fourth cycle reads nothing. A read
 cycle fetches the *row window*: the units from the group's first unit column
 ``X0(i_first) >> 11`` onward, ``2 * LANES + 1`` units, which takes at most four
 statistics words and three mode words. Each lane takes its own three units
-from the window.
+from the window. Window units at or beyond ``W`` carry no weight, and their
+contents are undefined.
 
 A CTU takes ``4 * 8 * ceil(8 / LANES)`` cycles in the lanes: 128 with two
 lanes, 96 with three and 64 with four to six.
@@ -509,7 +513,7 @@ signal          dir   meaning
 =============== ===== =========================================================
 
 ``sched_idle`` is high when all ``tw * th`` CTUs of the picture have finished
-their reads. ``rel_*`` change only after the last SRAM read of a CTU.
+their reads, and while no picture is open (after ``rst_n``). ``rel_*`` change only after the last SRAM read of a CTU.
 
 Scheduler to field store (reads)
 --------------------------------
