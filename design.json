@@ -9,11 +9,13 @@
     "rtl/axi_regs.sv",
     "rtl/core_ctrl.sv",
     "rtl/ingest.sv",
+    "rtl/field_column.sv",
     "rtl/field_store.sv",
     "rtl/regrid_lane.sv",
     "rtl/regrid_sched.sv",
     "rtl/aggregator.sv",
     "rtl/walker.sv",
+    "rtl/prior_divider.sv",
     "rtl/prior.sv",
     "rtl/hint_out.sv",
     "rtl/hint_mapper.sv"
@@ -54,7 +56,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls",
+      "+test=scales",
+      "+test=edges",
+      "+test=avc",
+      "+test=superblocks",
+      "+test=registers",
+      "+test=thresholds",
+      "+test=resets",
+      "+test=reset_phases",
+      "+test=geometry",
+      "+test=race"
     ]
   },
   "spec": "doc/plan.rst",

@@ -151,7 +151,7 @@ module hint_mapper
 
   // Ingest
   logic        done_valid;
-  logic [6:0]  done_row;
+  logic [8:0]  done_row;
   logic [8:0]  done_col;
   logic [9:0]  rel_fy0;
   logic [9:0]  rel_fy0_next;
@@ -289,37 +289,145 @@ module hint_mapper
   );
 
   // Aggregator, walker, prior and hint output
-  hint_back u_hint_back (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .thr_lo        (thr_lo),
-    .thr_hi        (thr_hi),
-    .ctu_taken     (ctu_taken),
-    .back_idle     (back_idle),
-    .lr_valid      (lr_valid),
-    .lr_ready      (lr_ready),
-    .lr_ctu_col    (lr_ctu_col),
-    .lr_ctu_row    (lr_ctu_row),
-    .lr_first_ctu  (lr_first_ctu),
-    .lr_last_ctu   (lr_last_ctu),
-    .lr_leaf_row   (lr_leaf_row),
-    .lr_leaf_col   (lr_leaf_col),
-    .lr_count      (lr_count),
-    .lr_energy     (lr_energy),
-    .lr_bits       (lr_bits),
-    .lr_vi         (lr_vi),
-    .lr_vn         (lr_vn),
-    .lr_vs         (lr_vs),
-    .node_rd_req   (node_rd_req),
-    .node_rd_bank  (node_rd_bank),
-    .node_rd_index (node_rd_index),
-    .node_rd_done  (node_rd_done),
-    .node_rd_data  (node_rd_data),
-    .hint_valid    (hint_valid),
-    .hint_ready    (hint_ready),
-    .hint_data     (hint_data)
+  logic [1:0][20:0][SCORE_W-1:0] bank_score;
+  logic [1:0][2:0][SCORE_W-1:0]  bank_lo;
+  logic [1:0][2:0][SCORE_W-1:0]  bank_hi;
+  logic [1:0][6:0]               bank_col;
+  logic [1:0][6:0]               bank_row;
+  logic [1:0]                    bank_first;
+  logic [1:0]                    bank_last;
+  logic [1:0]                    walk_ready;
+  logic [1:0]                    walk_done;
+  logic [1:0]                    prior_ready;
+  logic [1:0]                    prior_done;
+  logic                          prior_rd_valid;
+  logic                          prior_rd_bank;
+  logic [2:0]                    prior_rd_index;
+  logic [1:0][NODE_DW-1:0]       node_rdata;
+  logic                          aggregator_idle;
+
+  aggregator u_aggregator (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .thr_lo         (thr_lo),
+    .thr_hi         (thr_hi),
+    .ctu_taken      (ctu_taken),
+    .lr_valid       (lr_valid),
+    .lr_ready       (lr_ready),
+    .lr_ctu_col     (lr_ctu_col),
+    .lr_ctu_row     (lr_ctu_row),
+    .lr_first_ctu   (lr_first_ctu),
+    .lr_last_ctu    (lr_last_ctu),
+    .lr_leaf_row    (lr_leaf_row),
+    .lr_leaf_col    (lr_leaf_col),
+    .lr_count       (lr_count),
+    .lr_energy      (lr_energy),
+    .lr_bits        (lr_bits),
+    .lr_vi          (lr_vi),
+    .lr_vn          (lr_vn),
+    .lr_vs          (lr_vs),
+    .bank_score     (bank_score),
+    .bank_lo        (bank_lo),
+    .bank_hi        (bank_hi),
+    .bank_col       (bank_col),
+    .bank_row       (bank_row),
+    .bank_first     (bank_first),
+    .bank_last      (bank_last),
+    .walk_ready     (walk_ready),
+    .walk_done      (walk_done),
+    .prior_ready    (prior_ready),
+    .prior_done     (prior_done),
+    .prior_rd_valid (prior_rd_valid),
+    .prior_rd_bank  (prior_rd_bank),
+    .prior_rd_index (prior_rd_index),
+    .node_rdata     (node_rdata),
+    .node_rd_req    (node_rd_req),
+    .node_rd_bank   (node_rd_bank),
+    .node_rd_index  (node_rd_index),
+    .node_rd_done   (node_rd_done),
+    .node_rd_data   (node_rd_data),
+    .idle           (aggregator_idle)
   );
+
+  logic             walk_valid;
+  logic             walk_take;
+  logic [6:0]       walk_ctu_col;
+  logic [6:0]       walk_ctu_row;
+  logic             walk_ctu_first;
+  logic             walk_ctu_last;
+  logic [15:0][3:0] walk_regions;
+  logic             walker_idle;
+
+  walker u_walker (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .walk_ready   (walk_ready),
+    .walk_done    (walk_done),
+    .bank_score   (bank_score),
+    .bank_lo      (bank_lo),
+    .bank_hi      (bank_hi),
+    .bank_col     (bank_col),
+    .bank_row     (bank_row),
+    .bank_first   (bank_first),
+    .bank_last    (bank_last),
+    .result_valid (walk_valid),
+    .result_take  (walk_take),
+    .ctu_col      (walk_ctu_col),
+    .ctu_row      (walk_ctu_row),
+    .ctu_first    (walk_ctu_first),
+    .ctu_last     (walk_ctu_last),
+    .regions      (walk_regions),
+    .idle         (walker_idle)
+  );
+
+  logic             prior_valid;
+  logic             prior_take;
+  logic [14:0][7:0] priors;
+  logic [15:0]      root_energy;
+  logic             prior_idle;
+
+  prior u_prior (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .prior_ready  (prior_ready),
+    .prior_done   (prior_done),
+    .rd_valid     (prior_rd_valid),
+    .rd_bank      (prior_rd_bank),
+    .rd_index     (prior_rd_index),
+    .node_rdata   (node_rdata),
+    .result_valid (prior_valid),
+    .result_take  (prior_take),
+    .priors       (priors),
+    .root_energy  (root_energy),
+    .idle         (prior_idle)
+  );
+
+  logic hint_idle;
+
+  hint_out u_hint_out (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .walk_valid  (walk_valid),
+    .walk_take   (walk_take),
+    .ctu_col     (walk_ctu_col),
+    .ctu_row     (walk_ctu_row),
+    .ctu_first   (walk_ctu_first),
+    .ctu_last    (walk_ctu_last),
+    .regions     (walk_regions),
+    .prior_valid (prior_valid),
+    .prior_take  (prior_take),
+    .priors      (priors),
+    .root_energy (root_energy),
+    .hint_valid  (hint_valid),
+    .hint_ready  (hint_ready),
+    .hint_data   (hint_data),
+    .idle        (hint_idle)
+  );
+
+  assign back_idle = aggregator_idle & walker_idle & prior_idle & hint_idle;
 
   // Scan chains are stitched after synthesis
   assign scan_out = '0;

@@ -19,7 +19,7 @@ package hmp_pkg;
   localparam int WIN_W = UNIT_W * WIN_UNITS;
 
   // Cycles from a read request to its window
-  localparam int FIELD_READ_LATENCY = 4;
+  localparam int FIELD_READ_LATENCY = 5;
 
   // Node SRAMs
   localparam int NODE_AW = 7;

@@ -1,0 +1,117 @@
+# Placement in two steps: global (with scan stitching and the CI checks) and detailed
+source flow/common.tcl
+source $platform/liberty_suppressions.tcl
+set step $::env(PLACE_STEP)
+set reports $flow_dir/reports
+file mkdir $reports
+
+if {$step eq "global"} {
+  load_stage $flow_dir/3_pdn.odb $::env(PLACE_CORNERS)
+} else {
+  load_stage $flow_dir/4_1_gpl.odb $::env(PLACE_CORNERS)
+}
+read_constraints $::env(FUNC_SDC)
+set_derates
+set_wire_parasitics
+set_dont_use $::env(DONT_USE)
+set block [ord::get_db_block]
+
+if {$step eq "global"} {
+  buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+  global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+  if {![file exists $::env(SCAN_STITCH_TCL)]} {
+    utl::error FLW 40 "$::env(SCAN_STITCH_TCL) is missing: scan stitching comes with synthesis"
+  }
+  source $::env(SCAN_STITCH_TCL)
+  global_connect
+
+  # Every endpoint constrained, nothing else that check_setup warns about
+  utl::teeStringBegin
+  check_setup -verbose
+  set setup_report [utl::teeStringEnd]
+  set setup_warnings [regexp -all -line {^Warning:} $setup_report]
+  if {$setup_warnings > 0} {
+    utl::error FLW 41 "check_setup: $setup_warnings warnings"
+  }
+
+  # Macros legal: placed, fixed, inside the die, in an orientation their
+  # master allows, and clear of each other
+  set die [$block getDieArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      utl::error FLW 42 "macro $name is [$inst getPlacementStatus]"
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+        [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      utl::error FLW 43 "macro $name lies outside the die"
+    }
+    if {$orient in {R90 R270 MXR90 MYR90} && ![$master getSymmetryR90]} {
+      utl::error FLW 44 "macro $name is turned $orient, which its LEF does not allow"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        utl::error FLW 45 "macros $name and [$other getName] overlap"
+      }
+    }
+    lappend macros $inst
+  }
+
+  # Every supply pin on its net
+  set open_supplies 0
+  foreach inst [$block getInsts] {
+    foreach term [$inst getITerms] {
+      set type [[$term getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$term getNet] eq "NULL"} {
+        puts "Unconnected supply pin [$inst getName]/[[$term getMTerm] getName]"
+        incr open_supplies
+      }
+    }
+  }
+  if {$open_supplies > 0} {
+    utl::error FLW 46 "$open_supplies supply pins are not connected"
+  }
+
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  save_stage 4_1_gpl
+  exit
+}
+
+# The detailed placer takes every blockage as hard, so the walker's partial
+# blockage, which has served global placement, is removed here.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
+estimate_parasitics -placement
+repair_design
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement
+estimate_parasitics -placement
+
+# Timing at the slow corner
+report_worst_slack -max -digits 1 > $reports/4_place_timing.rpt
+report_tns -digits 1 >> $reports/4_place_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/4_place_timing.rpt
+report_checks -path_delay max -group_path_count 5 -format end >> $reports/4_place_timing.rpt
+report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1 >> $reports/4_place_timing.rpt
+report_design_area >> $reports/4_place_timing.rpt
+save_stage 4_place
+
+# Congestion trial on a copy in memory: global route only, not saved
+global_route -allow_congestion -congestion_report_file $reports/4_place_congestion.rpt \
+  -congestion_report_iter_step 0
