@@ -1,9 +1,10 @@
-// Sums the lane results of each CTU up the quadtree, scores the 21 inner
-// nodes and writes all 85 node words into the CTU's node SRAM. A beat waits
-// in a holding register, then a serializer writes its leaf words and the
-// words of the nodes that it closes, one a cycle, while the open 16x16, 32x32
-// and root sums stay in flops. Score banks and node SRAMs alternate by CTU,
-// and a bank is refilled only after the walker and the prior have released it.
+// Sums the lane results of each CTU up the quadtree, decides for every inner
+// node whether it may and must split, and writes all 85 node words into the
+// CTU's node SRAM. A beat waits in a holding register, then a serializer
+// writes one node a cycle: the beat's leaves, then the nodes that it closes.
+// Each written node is added into its parent's open sums, which stay in flops.
+// Banks and node SRAMs alternate by CTU, and a bank is refilled only after
+// the walker and the prior have released it.
 module aggregator
   import hmp_pkg::*;
 (
@@ -32,16 +33,13 @@ module aggregator
   input  logic [LANES-1:0][VOTE_W-1:0]     lr_vn,
   input  logic [LANES-1:0][VOTE_W-1:0]     lr_vs,
 
-  // Score banks
-  output logic [1:0][20:0][SCORE_W-1:0]    bank_score,
-  output logic [1:0][2:0][SCORE_W-1:0]     bank_lo,
-  output logic [1:0][2:0][SCORE_W-1:0]     bank_hi,
+  // Banks
+  output logic [1:0][20:0]                 bank_may,
+  output logic [1:0][20:0]                 bank_must,
   output logic [1:0][6:0]                  bank_col,
   output logic [1:0][6:0]                  bank_row,
   output logic [1:0]                       bank_first,
   output logic [1:0]                       bank_last,
-
-  // Bank handshake
   output logic [1:0]                       walk_ready,
   input  logic [1:0]                       walk_done,
   output logic [1:0]                       prior_ready,
@@ -69,12 +67,9 @@ module aggregator
   localparam int SLOT_ROOT = LANES + 6;
   localparam int SLOTS = LANES + 7;
 
-  logic                 hold_valid;
-  logic                 load;
-  logic                 wr_valid;
-  logic                 wr_root;
-  logic                 wr_bank;
-  logic [SLOTS-1:0]     pending;
+  logic hold_valid;
+  logic load;
+  logic wr_valid;
 
   // Accept side
   logic       accept_mid;
@@ -144,15 +139,16 @@ module aggregator
     hold_vs <= lr_vs;
   end
 
-  // Slots of the held beat: its leaves, then the 16x16, 32x32 and root
-  // nodes that its last leaf column closes
-  logic [LANES-1:0] lane_valid;
-  logic [3:0]       close_16;
-  logic [1:0]       close_32;
-  logic             close_root;
+  // Slots of the held beat
+  logic [LANES-1:0]      lane_valid;
+  logic [LANES-1:0][2:0] hold_column;
+  logic [3:0]            close_16;
+  logic [1:0]            close_32;
+  logic                  close_root;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     assign lane_valid[l] = 3'(l) < hold_count;
+    assign hold_column[l] = hold_leaf_col + 3'(l);
   end
 
   // A 16x16 node closes with column 2j+1 of an odd leaf row. The column is
@@ -168,25 +164,25 @@ module aggregator
   assign close_32[1] = close_16[3] & hold_leaf_row[1];
   assign close_root = close_32[1] & hold_leaf_row[2];
 
-  // Serializer: one node word per cycle, lowest pending slot first
+  // Serializer, lowest slot first
   logic [SLOTS-1:0] grant;
-  logic [SLOTS-1:0] pending_left;
+  logic [SLOTS-1:0] waiting;
+  logic [SLOTS-1:0] next_slots;
+  logic [SLOTS-1:0] next_grant;
   logic             ser_bank;
 
-  assign grant = pending & (~pending + SLOTS'(1));
-  assign pending_left = pending & ~grant;
-  assign load = hold_valid & (pending_left == '0);
+  assign load = hold_valid & (waiting == '0);
+  assign next_slots = load ? {close_root, close_32, close_16, lane_valid} : waiting;
+  assign next_grant = next_slots & (~next_slots + SLOTS'(1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending <= '0;
+      grant <= '0;
+      waiting <= '0;
       ser_bank <= 1'b0;
     end else begin
-      if (load) begin
-        pending <= {close_root, close_32, close_16, lane_valid};
-      end else begin
-        pending <= pending_left;
-      end
+      grant <= next_grant;
+      waiting <= next_slots & ~next_grant;
       if (grant[SLOT_ROOT]) begin
         ser_bank <= ~ser_bank;
       end
@@ -196,7 +192,7 @@ module aggregator
   // Current beat
   logic                             cur_clk;
   logic [2:0]                       cur_leaf_row;
-  logic [2:0]                       cur_leaf_col;
+  logic [LANES-1:0][2:0]            cur_column;
   logic [LANES-1:0][LEAF_SUM_W-1:0] cur_energy;
   logic [LANES-1:0][LEAF_SUM_W-1:0] cur_bits;
   logic [LANES-1:0][VOTE_W-1:0]     cur_vi;
@@ -213,7 +209,7 @@ module aggregator
 
   always_ff @(posedge cur_clk) begin
     cur_leaf_row <= hold_leaf_row;
-    cur_leaf_col <= hold_leaf_col;
+    cur_column <= hold_column;
     cur_energy <= hold_energy;
     cur_bits <= hold_bits;
     cur_vi <= hold_vi;
@@ -221,9 +217,9 @@ module aggregator
     cur_vs <= hold_vs;
   end
 
-  // Open-node sums: 16x16 columns 0 to 3, 32x32 halves 0 and 1, and the
-  // root. The node written in a slot is complete, because its children
-  // were written before it, and the same cycle adds it into its parent.
+  // Open sums: 16x16 columns 0 to 3, 32x32 halves 0 and 1, and the root.
+  // The node written in a slot is complete, because its children were
+  // written before it, and the same cycle adds it into its parent.
   logic [3:0][19:0] sum16_energy;
   logic [3:0][19:0] sum16_bits;
   logic [3:0][11:0] sum16_vi;
@@ -246,73 +242,149 @@ module aggregator
   logic [21:0]      root_max;
   logic [21:0]      root_min;
 
-  // Node of every slot in a common width
-  logic [SLOTS-1:0][NODE_AW-1:0] slot_addr;
-  logic [SLOTS-1:0][23:0]        slot_energy;
-  logic [SLOTS-1:0][23:0]        slot_bits;
-  logic [SLOTS-1:0][15:0]        slot_vi;
-  logic [SLOTS-1:0][15:0]        slot_vn;
-  logic [SLOTS-1:0][15:0]        slot_vs;
-  logic [SLOTS-1:0][21:0]        slot_max;
-  logic [SLOTS-1:0][21:0]        slot_min;
-  logic [SLOTS-1:0][2:0]         slot_parent;
-  logic [SLOTS-1:0]              slot_start;
-  logic [1:0]                    cur_pair;
+  // Leaf of the next slot, selected a cycle ahead from the current beat or,
+  // at a load, from the held one. This keeps the lanes out of the slot select.
+  logic [LANES-1:0]                 next_lane;
+  logic [2:0]                       beat_row;
+  logic [LANES-1:0][2:0]            beat_column;
+  logic [LANES-1:0][LEAF_SUM_W-1:0] beat_energy;
+  logic [LANES-1:0][LEAF_SUM_W-1:0] beat_bits;
+  logic [LANES-1:0][VOTE_W-1:0]     beat_vi;
+  logic [LANES-1:0][VOTE_W-1:0]     beat_vn;
+  logic [LANES-1:0][VOTE_W-1:0]     beat_vs;
+  logic [2:0]                       next_column;
+  logic [LEAF_SUM_W-1:0]            next_energy_leaf;
+  logic [LEAF_SUM_W-1:0]            next_bits_leaf;
+  logic [VOTE_W-1:0]                next_vi_leaf;
+  logic [VOTE_W-1:0]                next_vn_leaf;
+  logic [VOTE_W-1:0]                next_vs_leaf;
 
+  assign next_lane = next_grant[LANES-1:0];
+  assign beat_row = load ? hold_leaf_row : cur_leaf_row;
+  assign beat_column = load ? hold_column : cur_column;
+  assign beat_energy = load ? hold_energy : cur_energy;
+  assign beat_bits = load ? hold_bits : cur_bits;
+  assign beat_vi = load ? hold_vi : cur_vi;
+  assign beat_vn = load ? hold_vn : cur_vn;
+  assign beat_vs = load ? hold_vs : cur_vs;
+
+  always_comb begin
+    next_column = '0;
+    next_energy_leaf = '0;
+    next_bits_leaf = '0;
+    next_vi_leaf = '0;
+    next_vn_leaf = '0;
+    next_vs_leaf = '0;
+    for (int l = 0; l < LANES; l++) begin
+      next_column = next_column | ({3{next_lane[l]}} & beat_column[l]);
+      next_energy_leaf = next_energy_leaf | ({LEAF_SUM_W{next_lane[l]}} & beat_energy[l]);
+      next_bits_leaf = next_bits_leaf | ({LEAF_SUM_W{next_lane[l]}} & beat_bits[l]);
+      next_vi_leaf = next_vi_leaf | ({VOTE_W{next_lane[l]}} & beat_vi[l]);
+      next_vn_leaf = next_vn_leaf | ({VOTE_W{next_lane[l]}} & beat_vn[l]);
+      next_vs_leaf = next_vs_leaf | ({VOTE_W{next_lane[l]}} & beat_vs[l]);
+    end
+  end
+
+  // Parent of the next slot, one-hot: 16x16 sums 0 to 3, 32x32 sums 4 and
+  // 5, the root 6. A node that is its parent's first child in write order
+  // (top left) starts the parent from zero.
+  logic [6:0] next_parent;
+  logic [3:0] next_parent_16;
+  logic       next_start;
+
+  assign next_parent_16 = {4{|next_lane}} & (4'b0001 << next_column[2:1]);
+  assign next_parent = {|next_grant[SLOT_32 +: 2],
+                        next_grant[SLOT_16 + 2] | next_grant[SLOT_16 + 3],
+                        next_grant[SLOT_16] | next_grant[SLOT_16 + 1],
+                        next_parent_16};
+  assign next_start = (|next_lane & ~beat_row[0] & ~next_column[0]) |
+                      ((next_grant[SLOT_16] | next_grant[SLOT_16 + 2]) & ~beat_row[1]) |
+                      (next_grant[SLOT_32] & ~beat_row[2]);
+
+  logic [6:0]            node_parent;
+  logic                  node_start;
+  logic [2:0]            leaf_row;
+  logic [2:0]            leaf_column;
+  logic [LEAF_SUM_W-1:0] leaf_energy;
+  logic [LEAF_SUM_W-1:0] leaf_bits;
+  logic [VOTE_W-1:0]     leaf_vi;
+  logic [VOTE_W-1:0]     leaf_vn;
+  logic [VOTE_W-1:0]     leaf_vs;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      node_parent <= '0;
+    end else begin
+      node_parent <= next_parent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    node_start <= next_start;
+    leaf_row <= beat_row;
+    leaf_column <= next_column;
+    leaf_energy <= next_energy_leaf;
+    leaf_bits <= next_bits_leaf;
+    leaf_vi <= next_vi_leaf;
+    leaf_vn <= next_vn_leaf;
+    leaf_vs <= next_vs_leaf;
+  end
+
+  // Sources in a common width: leaf, 16x16 sums, 32x32 sums, root
+  logic [7:0][NODE_AW-1:0] source_addr;
+  logic [7:0][23:0]        source_energy;
+  logic [7:0][23:0]        source_bits;
+  logic [7:0][15:0]        source_vi;
+  logic [7:0][15:0]        source_vn;
+  logic [7:0][15:0]        source_vs;
+  logic [7:0][21:0]        source_max;
+  logic [7:0][21:0]        source_min;
+  logic [7:0]              source_grant;
+  logic [1:0]              cur_pair;
+
+  assign source_grant = {grant[SLOT_ROOT], grant[SLOT_32 +: 2], grant[SLOT_16 +: 4],
+                         |grant[LANES-1:0]};
   assign cur_pair = cur_leaf_row[2:1];
 
-  for (genvar l = 0; l < LANES; l++) begin : g_leaf_slot
-    logic [2:0] column;
+  assign source_addr[0] = 7'd21 + {1'b0, leaf_column, leaf_row};
+  assign source_energy[0] = 24'(leaf_energy);
+  assign source_bits[0] = 24'(leaf_bits);
+  assign source_vi[0] = 16'(leaf_vi);
+  assign source_vn[0] = 16'(leaf_vn);
+  assign source_vs[0] = 16'(leaf_vs);
+  assign source_max[0] = '0;
+  assign source_min[0] = '0;
 
-    assign column = cur_leaf_col + 3'(l);
-    assign slot_addr[l] = 7'd21 + {1'b0, column, cur_leaf_row};
-    assign slot_energy[l] = 24'(cur_energy[l]);
-    assign slot_bits[l] = 24'(cur_bits[l]);
-    assign slot_vi[l] = 16'(cur_vi[l]);
-    assign slot_vn[l] = 16'(cur_vn[l]);
-    assign slot_vs[l] = 16'(cur_vs[l]);
-    assign slot_max[l] = '0;
-    assign slot_min[l] = '0;
-    assign slot_parent[l] = {1'b0, column[2:1]};
-    assign slot_start[l] = ~cur_leaf_row[0] & ~column[0];
+  for (genvar j = 0; j < 4; j++) begin : g_source_16
+    assign source_addr[1 + j] = 7'd5 + {3'd0, cur_pair[1], 1'(j / 2), cur_pair[0], 1'(j % 2)};
+    assign source_energy[1 + j] = 24'(sum16_energy[j]);
+    assign source_bits[1 + j] = 24'(sum16_bits[j]);
+    assign source_vi[1 + j] = 16'(sum16_vi[j]);
+    assign source_vn[1 + j] = 16'(sum16_vn[j]);
+    assign source_vs[1 + j] = 16'(sum16_vs[j]);
+    assign source_max[1 + j] = 22'(sum16_max[j]);
+    assign source_min[1 + j] = 22'(sum16_min[j]);
   end
 
-  for (genvar j = 0; j < 4; j++) begin : g_slot_16
-    assign slot_addr[SLOT_16 + j] = 7'd5 + {3'd0, cur_pair[1], 1'(j / 2), cur_pair[0], 1'(j % 2)};
-    assign slot_energy[SLOT_16 + j] = 24'(sum16_energy[j]);
-    assign slot_bits[SLOT_16 + j] = 24'(sum16_bits[j]);
-    assign slot_vi[SLOT_16 + j] = 16'(sum16_vi[j]);
-    assign slot_vn[SLOT_16 + j] = 16'(sum16_vn[j]);
-    assign slot_vs[SLOT_16 + j] = 16'(sum16_vs[j]);
-    assign slot_max[SLOT_16 + j] = 22'(sum16_max[j]);
-    assign slot_min[SLOT_16 + j] = 22'(sum16_min[j]);
-    assign slot_parent[SLOT_16 + j] = 3'(4 + j / 2);
-    assign slot_start[SLOT_16 + j] = ~cur_pair[0] & (j % 2 == 0);
+  for (genvar k = 0; k < 2; k++) begin : g_source_32
+    assign source_addr[5 + k] = 7'd1 + {5'd0, cur_pair[1], 1'(k)};
+    assign source_energy[5 + k] = 24'(sum32_energy[k]);
+    assign source_bits[5 + k] = 24'(sum32_bits[k]);
+    assign source_vi[5 + k] = 16'(sum32_vi[k]);
+    assign source_vn[5 + k] = 16'(sum32_vn[k]);
+    assign source_vs[5 + k] = 16'(sum32_vs[k]);
+    assign source_max[5 + k] = 22'(sum32_max[k]);
+    assign source_min[5 + k] = 22'(sum32_min[k]);
   end
 
-  for (genvar k = 0; k < 2; k++) begin : g_slot_32
-    assign slot_addr[SLOT_32 + k] = 7'd1 + {5'd0, cur_pair[1], 1'(k)};
-    assign slot_energy[SLOT_32 + k] = 24'(sum32_energy[k]);
-    assign slot_bits[SLOT_32 + k] = 24'(sum32_bits[k]);
-    assign slot_vi[SLOT_32 + k] = 16'(sum32_vi[k]);
-    assign slot_vn[SLOT_32 + k] = 16'(sum32_vn[k]);
-    assign slot_vs[SLOT_32 + k] = 16'(sum32_vs[k]);
-    assign slot_max[SLOT_32 + k] = 22'(sum32_max[k]);
-    assign slot_min[SLOT_32 + k] = 22'(sum32_min[k]);
-    assign slot_parent[SLOT_32 + k] = 3'd6;
-    assign slot_start[SLOT_32 + k] = ~cur_pair[1] & (k == 0);
-  end
-
-  assign slot_addr[SLOT_ROOT] = 7'd0;
-  assign slot_energy[SLOT_ROOT] = root_energy;
-  assign slot_bits[SLOT_ROOT] = root_bits;
-  assign slot_vi[SLOT_ROOT] = root_vi;
-  assign slot_vn[SLOT_ROOT] = root_vn;
-  assign slot_vs[SLOT_ROOT] = root_vs;
-  assign slot_max[SLOT_ROOT] = root_max;
-  assign slot_min[SLOT_ROOT] = root_min;
-  assign slot_parent[SLOT_ROOT] = 3'd7;
-  assign slot_start[SLOT_ROOT] = 1'b0;
+  assign source_addr[7] = 7'd0;
+  assign source_energy[7] = root_energy;
+  assign source_bits[7] = root_bits;
+  assign source_vi[7] = root_vi;
+  assign source_vn[7] = root_vn;
+  assign source_vs[7] = root_vs;
+  assign source_max[7] = root_max;
+  assign source_min[7] = root_min;
 
   // Node of the granted slot
   logic [NODE_AW-1:0] node_addr;
@@ -323,8 +395,6 @@ module aggregator
   logic [15:0]        node_vs;
   logic [21:0]        node_max;
   logic [21:0]        node_min;
-  logic [2:0]         node_parent;
-  logic               node_start;
 
   always_comb begin
     node_addr = '0;
@@ -335,66 +405,24 @@ module aggregator
     node_vs = '0;
     node_max = '0;
     node_min = '0;
-    node_parent = '0;
-    node_start = 1'b0;
-    for (int s = 0; s < SLOTS; s++) begin
-      node_addr = node_addr | ({NODE_AW{grant[s]}} & slot_addr[s]);
-      node_energy = node_energy | ({24{grant[s]}} & slot_energy[s]);
-      node_bits = node_bits | ({24{grant[s]}} & slot_bits[s]);
-      node_vi = node_vi | ({16{grant[s]}} & slot_vi[s]);
-      node_vn = node_vn | ({16{grant[s]}} & slot_vn[s]);
-      node_vs = node_vs | ({16{grant[s]}} & slot_vs[s]);
-      node_max = node_max | ({22{grant[s]}} & slot_max[s]);
-      node_min = node_min | ({22{grant[s]}} & slot_min[s]);
-      node_parent = node_parent | ({3{grant[s]}} & slot_parent[s]);
-      node_start = node_start | (grant[s] & slot_start[s]);
+    for (int i = 0; i < 8; i++) begin
+      node_addr = node_addr | ({NODE_AW{source_grant[i]}} & source_addr[i]);
+      node_energy = node_energy | ({24{source_grant[i]}} & source_energy[i]);
+      node_bits = node_bits | ({24{source_grant[i]}} & source_bits[i]);
+      node_vi = node_vi | ({16{source_grant[i]}} & source_vi[i]);
+      node_vn = node_vn | ({16{source_grant[i]}} & source_vn[i]);
+      node_vs = node_vs | ({16{source_grant[i]}} & source_vs[i]);
+      node_max = node_max | ({22{source_grant[i]}} & source_max[i]);
+      node_min = node_min | ({22{source_grant[i]}} & source_min[i]);
     end
   end
 
   // Depth of the granted node, one-hot: leaf, 16x16, 32x32, root
   logic [3:0] node_depth;
 
-  assign node_depth = {grant[SLOT_ROOT], |grant[SLOT_32 +: 2], |grant[SLOT_16 +: 4],
-                       |grant[LANES-1:0]};
+  assign node_depth = {source_grant[7], |source_grant[6:5], |source_grant[4:1], source_grant[0]};
 
-  // Parent sums
-  logic [6:0][23:0] parent_energy_in;
-  logic [6:0][23:0] parent_bits_in;
-  logic [6:0][15:0] parent_vi_in;
-  logic [6:0][15:0] parent_vn_in;
-  logic [6:0][15:0] parent_vs_in;
-  logic [6:0][21:0] parent_max_in;
-  logic [6:0][21:0] parent_min_in;
-
-  for (genvar j = 0; j < 4; j++) begin : g_parent_16
-    assign parent_energy_in[j] = 24'(sum16_energy[j]);
-    assign parent_bits_in[j] = 24'(sum16_bits[j]);
-    assign parent_vi_in[j] = 16'(sum16_vi[j]);
-    assign parent_vn_in[j] = 16'(sum16_vn[j]);
-    assign parent_vs_in[j] = 16'(sum16_vs[j]);
-    assign parent_max_in[j] = 22'(sum16_max[j]);
-    assign parent_min_in[j] = 22'(sum16_min[j]);
-  end
-
-  for (genvar k = 0; k < 2; k++) begin : g_parent_32
-    assign parent_energy_in[4 + k] = 24'(sum32_energy[k]);
-    assign parent_bits_in[4 + k] = 24'(sum32_bits[k]);
-    assign parent_vi_in[4 + k] = 16'(sum32_vi[k]);
-    assign parent_vn_in[4 + k] = 16'(sum32_vn[k]);
-    assign parent_vs_in[4 + k] = 16'(sum32_vs[k]);
-    assign parent_max_in[4 + k] = 22'(sum32_max[k]);
-    assign parent_min_in[4 + k] = 22'(sum32_min[k]);
-  end
-
-  assign parent_energy_in[6] = root_energy;
-  assign parent_bits_in[6] = root_bits;
-  assign parent_vi_in[6] = root_vi;
-  assign parent_vn_in[6] = root_vn;
-  assign parent_vs_in[6] = root_vs;
-  assign parent_max_in[6] = root_max;
-  assign parent_min_in[6] = root_min;
-
-  logic [6:0]  parent_hit;
+  // Parent sums, which are sources 1 to 7 of the select above
   logic [6:0]  parent_use;
   logic [23:0] parent_energy;
   logic [23:0] parent_bits;
@@ -405,11 +433,7 @@ module aggregator
   logic [21:0] parent_min_sel;
   logic [21:0] parent_min;
 
-  for (genvar a = 0; a < 7; a++) begin : g_parent_hit
-    assign parent_hit[a] = (|grant) & (node_parent == 3'(a));
-  end
-
-  assign parent_use = parent_hit & {7{~node_start}};
+  assign parent_use = node_parent & {7{~node_start}};
 
   always_comb begin
     parent_energy = '0;
@@ -420,20 +444,19 @@ module aggregator
     parent_max = '0;
     parent_min_sel = '0;
     for (int a = 0; a < 7; a++) begin
-      parent_energy = parent_energy | ({24{parent_use[a]}} & parent_energy_in[a]);
-      parent_bits = parent_bits | ({24{parent_use[a]}} & parent_bits_in[a]);
-      parent_vi = parent_vi | ({16{parent_use[a]}} & parent_vi_in[a]);
-      parent_vn = parent_vn | ({16{parent_use[a]}} & parent_vn_in[a]);
-      parent_vs = parent_vs | ({16{parent_use[a]}} & parent_vs_in[a]);
-      parent_max = parent_max | ({22{parent_use[a]}} & parent_max_in[a]);
-      parent_min_sel = parent_min_sel | ({22{parent_use[a]}} & parent_min_in[a]);
+      parent_energy = parent_energy | ({24{parent_use[a]}} & source_energy[a + 1]);
+      parent_bits = parent_bits | ({24{parent_use[a]}} & source_bits[a + 1]);
+      parent_vi = parent_vi | ({16{parent_use[a]}} & source_vi[a + 1]);
+      parent_vn = parent_vn | ({16{parent_use[a]}} & source_vn[a + 1]);
+      parent_vs = parent_vs | ({16{parent_use[a]}} & source_vs[a + 1]);
+      parent_max = parent_max | ({22{parent_use[a]}} & source_max[a + 1]);
+      parent_min_sel = parent_min_sel | ({22{parent_use[a]}} & source_min[a + 1]);
     end
   end
 
   assign parent_min = node_start ? '1 : parent_min_sel;
 
-  // Parent update. A node starts its parent when it is the parent's first
-  // child in write order (top left).
+  // Parent update, each sum on its own gated clock
   logic [23:0] next_energy;
   logic [23:0] next_bits;
   logic [15:0] next_vi;
@@ -441,6 +464,7 @@ module aggregator
   logic [15:0] next_vs;
   logic [21:0] next_max;
   logic [21:0] next_min;
+  logic [6:0]  sum_clk;
 
   assign next_energy = parent_energy + node_energy;
   assign next_bits = parent_bits + node_bits;
@@ -450,12 +474,10 @@ module aggregator
   assign next_max = (node_energy[21:0] > parent_max) ? node_energy[21:0] : parent_max;
   assign next_min = (node_energy[21:0] < parent_min) ? node_energy[21:0] : parent_min;
 
-  logic [6:0] sum_clk;
-
   for (genvar a = 0; a < 7; a++) begin : g_sum_gate
     clock_gate u_gate (
       .clk     (clk),
-      .enable  (parent_hit[a]),
+      .enable  (node_parent[a]),
       .rst_n   (rst_n),
       .scan_en (scan_en),
       .gclk    (sum_clk[a])
@@ -496,7 +518,7 @@ module aggregator
     root_min <= next_min;
   end
 
-  // Word: votes and energy per leaf, E >> (2 + 2 * (3 - d))
+  // Node word: votes and energy per leaf, E >> (2 + 2 * (3 - d))
   logic [15:0]        word_energy;
   logic [NODE_DW-1:0] node_word;
 
@@ -511,134 +533,16 @@ module aggregator
 
   assign node_word = {word_energy, node_vs, node_vn, node_vi};
 
-  // Score: min(16383, ((Emax - Emin) >> (8 - 2d)) + (B >> (10 - 2d))). It is
-  // computed one cycle after the slot, from registers, because the slot
-  // select and the subtraction do not fit one cycle together.
-  logic               score_valid;
-  logic               score_bank;
-  logic [4:0]         score_node;
-  logic [1:0]         score_depth;
-  logic [21:0]        score_max;
-  logic [21:0]        score_min;
-  logic [13:0]        score_bits_term;
-  logic [13:0]        bits_term;
-
-  always_comb begin
-    case (node_depth)
-      4'b0010: bits_term = node_bits[19:6];
-      4'b0100: bits_term = node_bits[21:8];
-      default: bits_term = 14'(node_bits >> 10);
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      score_valid <= 1'b0;
-    end else begin
-      score_valid <= |node_depth[3:1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (|node_depth[3:1]) begin
-      score_bank <= ser_bank;
-      score_node <= node_addr[4:0];
-      score_depth <= {node_depth[1], node_depth[2]};
-      score_max <= node_max;
-      score_min <= node_min;
-      score_bits_term <= bits_term;
-    end
-  end
-
-  logic [21:0]        score_spread;
-  logic [13:0]        score_spread_term;
-  logic [14:0]        score_sum;
-  logic [SCORE_W-1:0] score_value;
-
-  assign score_spread = score_max - score_min;
-
-  always_comb begin
-    case (score_depth)
-      2'd2:    score_spread_term = 14'(score_spread >> 4);
-      2'd1:    score_spread_term = 14'(score_spread >> 6);
-      default: score_spread_term = 14'(score_spread >> 8);
-    endcase
-  end
-
-  assign score_sum = {1'b0, score_spread_term} + {1'b0, score_bits_term};
-  assign score_value = score_sum[14] ? '1 : score_sum[13:0];
-
-  // Score banks, each on its own gated clock
-  logic [1:0] score_clk;
-  logic [1:0] info_clk;
-  logic [1:0] score_gate_en;
-  logic [1:0] info_gate_en;
-
-  for (genvar b = 0; b < 2; b++) begin : g_bank
-    assign score_gate_en[b] = score_valid & (score_bank == 1'(b));
-    assign info_gate_en[b] = lr_first & (accept_bank == 1'(b));
-
-    clock_gate u_score_gate (
-      .clk     (clk),
-      .enable  (score_gate_en[b]),
-      .rst_n   (rst_n),
-      .scan_en (scan_en),
-      .gclk    (score_clk[b])
-    );
-
-    clock_gate u_info_gate (
-      .clk     (clk),
-      .enable  (info_gate_en[b]),
-      .rst_n   (rst_n),
-      .scan_en (scan_en),
-      .gclk    (info_clk[b])
-    );
-
-    logic [20:0][SCORE_W-1:0] score;
-    logic [2:0][SCORE_W-1:0]  lo;
-    logic [2:0][SCORE_W-1:0]  hi;
-    logic [6:0]               col;
-    logic [6:0]               row;
-    logic                     first;
-    logic                     last;
-
-    always_ff @(posedge score_clk[b]) begin
-      for (int n = 0; n < 21; n++) begin
-        if (score_node == 5'(n)) begin
-          score[n] <= score_value;
-        end
-      end
-    end
-
-    always_ff @(posedge info_clk[b]) begin
-      lo <= thr_lo;
-      hi <= thr_hi;
-      col <= lr_ctu_col;
-      row <= lr_ctu_row;
-      first <= lr_first_ctu;
-      last <= lr_last_ctu;
-    end
-
-    assign bank_score[b] = score;
-    assign bank_lo[b] = lo;
-    assign bank_hi[b] = hi;
-    assign bank_col[b] = col;
-    assign bank_row[b] = row;
-    assign bank_first[b] = first;
-    assign bank_last[b] = last;
-  end
-
   // Write register in front of the SRAMs
+  logic               wr_bank;
   logic [NODE_AW-1:0] wr_addr;
   logic [NODE_DW-1:0] wr_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_valid <= 1'b0;
-      wr_root <= 1'b0;
     end else begin
       wr_valid <= |grant;
-      wr_root <= grant[SLOT_ROOT];
     end
   end
 
@@ -650,11 +554,151 @@ module aggregator
     end
   end
 
-  // Bank handshake
-  logic [1:0] root_landed;
+  // Split decisions. Thresholds are fixed per bank, so we compare each score
+  // as it is made and the walker reads only the may and must bits. The slot
+  // cycle takes the bits term off lo and hi, and the next cycle compares the
+  // spread term with the gaps, which writes the bits with the node word. The
+  // saturation at 16383 is left out, since no threshold is above it.
+  //   score = min(16383, ((Emax - Emin) >> (8 - 2d)) + (B >> (10 - 2d)))
+  logic [1:0][2:0][SCORE_W-1:0] bank_lo;
+  logic [1:0][2:0][SCORE_W-1:0] bank_hi;
+  logic [2:0][SCORE_W-1:0]      slot_lo_set;
+  logic [2:0][SCORE_W-1:0]      slot_hi_set;
+  logic [SCORE_W-1:0]           slot_lo;
+  logic [SCORE_W-1:0]           slot_hi;
+  logic [1:0]                   slot_depth;
+  logic [13:0]                  bits_term;
+
+  assign slot_depth = {node_depth[1], node_depth[2]};
+  assign slot_lo_set = bank_lo[ser_bank];
+  assign slot_hi_set = bank_hi[ser_bank];
+  assign slot_lo = slot_lo_set[slot_depth];
+  assign slot_hi = slot_hi_set[slot_depth];
+
+  always_comb begin
+    case (node_depth)
+      4'b0010: bits_term = node_bits[19:6];
+      4'b0100: bits_term = node_bits[21:8];
+      default: bits_term = 14'(node_bits >> 10);
+    endcase
+  end
+
+  // Bits 31:28 of THRESH1 and THRESH2 are reserved for a near-threshold
+  // margin at depths 1 and 2. It would also be taken off lo_gap here.
+  logic        score_valid;
+  logic        score_root;
+  logic        score_bank;
+  logic [4:0]  score_node;
+  logic [1:0]  score_depth;
+  logic [21:0] score_max;
+  logic [21:0] score_min;
+  logic [14:0] lo_gap;
+  logic [14:0] hi_gap;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      score_valid <= 1'b0;
+      score_root <= 1'b0;
+    end else begin
+      score_valid <= |node_depth[3:1];
+      score_root <= node_depth[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|node_depth[3:1]) begin
+      score_bank <= ser_bank;
+      score_node <= node_addr[4:0];
+      score_depth <= slot_depth;
+      score_max <= node_max;
+      score_min <= node_min;
+      lo_gap <= {1'b0, slot_lo} - {1'b0, bits_term};
+      hi_gap <= {1'b0, slot_hi} - {1'b0, bits_term};
+    end
+  end
+
+  logic [21:0] score_spread;
+  logic [13:0] spread_term;
+  logic        score_may;
+  logic        score_must;
+
+  assign score_spread = score_max - score_min;
+
+  always_comb begin
+    case (score_depth)
+      2'd2:    spread_term = 14'(score_spread >> 4);
+      2'd1:    spread_term = 14'(score_spread >> 6);
+      default: spread_term = 14'(score_spread >> 8);
+    endcase
+  end
+
+  // Signed compares, since a gap is negative when the bits term alone
+  // reaches the threshold
+  assign score_may = $signed({2'b00, spread_term}) >= $signed({lo_gap[14], lo_gap});
+  assign score_must = $signed({2'b00, spread_term}) >= $signed({hi_gap[14], hi_gap});
+
+  // Banks: thresholds and CTU position on a gated clock, decision bits
+  logic [1:0] info_clk;
+  logic [1:0] info_load;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic [2:0][SCORE_W-1:0] lo;
+    logic [2:0][SCORE_W-1:0] hi;
+    logic [6:0]              col;
+    logic [6:0]              row;
+    logic                    first;
+    logic                    last;
+    logic [20:0]             may;
+    logic [20:0]             must;
+
+    assign info_load[b] = lr_first & (accept_bank == 1'(b));
+
+    clock_gate u_info_gate (
+      .clk     (clk),
+      .enable  (info_load[b]),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .gclk    (info_clk[b])
+    );
+
+    always_ff @(posedge info_clk[b]) begin
+      lo <= thr_lo;
+      hi <= thr_hi;
+      col <= lr_ctu_col;
+      row <= lr_ctu_row;
+      first <= lr_first_ctu;
+      last <= lr_last_ctu;
+    end
+
+    for (genvar n = 0; n < 21; n++) begin : g_node
+      logic hit;
+
+      assign hit = score_valid & (score_bank == 1'(b)) & (score_node == 5'(n));
+
+      always_ff @(posedge clk) begin
+        if (hit) begin
+          may[n] <= score_may;
+          must[n] <= score_must;
+        end
+      end
+    end
+
+    assign bank_lo[b] = lo;
+    assign bank_hi[b] = hi;
+    assign bank_col[b] = col;
+    assign bank_row[b] = row;
+    assign bank_first[b] = first;
+    assign bank_last[b] = last;
+    assign bank_may[b] = may;
+    assign bank_must[b] = must;
+  end
+
+  // Bank handshake. The root decision and the root word are written on the
+  // same edge, and that edge makes the bank ready.
+  logic [1:0] root_done;
 
   for (genvar b = 0; b < 2; b++) begin : g_handshake
-    assign root_landed[b] = wr_valid & wr_root & (wr_bank == 1'(b));
+    assign root_done[b] = score_root & (score_bank == 1'(b));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -662,17 +706,17 @@ module aggregator
         walk_ready[b] <= 1'b0;
         prior_ready[b] <= 1'b0;
       end else begin
-        if (info_gate_en[b]) begin
+        if (info_load[b]) begin
           filling[b] <= 1'b1;
-        end else if (root_landed[b]) begin
+        end else if (root_done[b]) begin
           filling[b] <= 1'b0;
         end
-        if (root_landed[b]) begin
+        if (root_done[b]) begin
           walk_ready[b] <= 1'b1;
         end else if (walk_done[b]) begin
           walk_ready[b] <= 1'b0;
         end
-        if (root_landed[b]) begin
+        if (root_done[b]) begin
           prior_ready[b] <= 1'b1;
         end else if (prior_done[b]) begin
           prior_ready[b] <= 1'b0;
@@ -683,14 +727,14 @@ module aggregator
 
   // Node SRAMs. Writes and prior reads never meet in one SRAM because of
   // the bank handshake, and a readback waits for a cycle that both leave free.
-  logic                 rb_pending;
-  logic                 rb_bank;
-  logic [NODE_AW-1:0]   rb_index;
-  logic                 rb_grant;
-  logic                 rb_wait;
-  logic [1:0]           wr_hit;
-  logic [1:0]           rd_hit;
-  logic [1:0]           rb_hit;
+  logic               rb_pending;
+  logic               rb_bank;
+  logic [NODE_AW-1:0] rb_index;
+  logic               rb_grant;
+  logic               rb_wait;
+  logic [1:0]         wr_hit;
+  logic [1:0]         rd_hit;
+  logic [1:0]         rb_hit;
 
   for (genvar b = 0; b < 2; b++) begin : g_sram
     logic               ce;
@@ -750,7 +794,8 @@ module aggregator
     end
   end
 
-  assign idle = ~hold_valid & (pending == '0) & ~wr_valid & (filling == 2'b00) &
-                (walk_ready == 2'b00) & (prior_ready == 2'b00);
+  // Every beat and write of a CTU falls between its first beat and its root
+  // decision, so the bank flags alone tell whether anything is in flight
+  assign idle = (filling == 2'b00) & (walk_ready == 2'b00) & (prior_ready == 2'b00);
 
 endmodule

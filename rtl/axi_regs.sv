@@ -1,9 +1,9 @@
 // AXI4-Lite slave with the staging registers and the read multiplexer. AW and W
 // are held independently and a write lands once both are in, so B always
 // follows the later of the two. A CTRL write sends one-cycle command pulses to
-// the core and holds B until core_busy has been seen to rise and fall. Core
-// registers are clk flops that we read directly, since s_axi_aclk is clk
-// divided by two with aligned rising edges.
+// the core once it is idle, and holds B until core_busy has been seen to rise
+// and fall. Core registers are clk flops that we read directly, since
+// s_axi_aclk is clk divided by two with aligned rising edges.
 module axi_regs
   import hmp_pkg::*;
 (
@@ -132,6 +132,8 @@ module axi_regs
   logic w_take;
   logic b_done;
 
+  // Ready and valid are gated with axi_rst_n so that they drop as soon as the
+  // reset is asserted, rather than at the next clock edge.
   assign s_axi_awready = axi_rst_n & ~aw_held;
   assign s_axi_wready = axi_rst_n & ~w_held;
   assign s_axi_bvalid = axi_rst_n & bvalid;

@@ -61,17 +61,18 @@ module core_ctrl
 
   localparam logic [5:0] RESET_PITCH = pitch_for(RESET_WIDTH);
 
-  localparam cfg_t RESET_CFG = '{
-    width: RESET_WIDTH,
-    height: RESET_HEIGHT,
-    ctu_code: RESET_CTU_CODE,
-    step: RESET_STEP,
-    phase_x: 11'd0,
-    phase_y: 11'd0,
-    tgt_w: RESET_TGT_W,
-    tgt_h: RESET_TGT_H,
-    pitch32: RESET_PITCH[4:0],
-    ring_rows: ring_rows_for(RESET_PITCH)
+  // Fields in the order of cfg_t
+  localparam cfg_t RESET_CFG = {
+    RESET_WIDTH,
+    RESET_HEIGHT,
+    RESET_CTU_CODE,
+    RESET_STEP,
+    11'd0,
+    11'd0,
+    RESET_TGT_W,
+    RESET_TGT_H,
+    RESET_PITCH[4:0],
+    ring_rows_for(RESET_PITCH)
   };
 
   typedef enum logic [2:0] {
@@ -189,7 +190,7 @@ module core_ctrl
   assign threshold_bad = (new_lo[0] > new_hi[0]) || (new_lo[1] > new_hi[1]) || (new_lo[2] > new_hi[2]);
   assign field_bad = size_bad | step_bad | target_bad | threshold_bad;
 
-  // Row walk, one target row and column per cycle
+  // Row walk, one row per cycle
   // row_top is Y0(8t) and row_bottom is Y0(8t) + 64 * step - 1, both in Q8
   // samples, and column_left is X0(8t). Sums overflow only for settings that
   // the field conditions refuse.
@@ -213,7 +214,7 @@ module core_ctrl
   assign fx0 = column_left[20:11];
   assign start_bad = (row_valid && (fy0 >= {1'b0, new_cfg.height})) || (column_valid && (fx0 >= new_cfg.width));
 
-  // Ring span of the row walked in the previous cycle
+  // Ring span, one row behind
   // fy1 is not clipped to H - 1 first, because the end of its source CTU row
   // is clipped to H and comes out the same.
   logic        span_valid;
@@ -292,13 +293,18 @@ module core_ctrl
         end
       end
       DECIDE: begin
-        next_state = run_node ? NODE_WAIT : FINISH;
+        if (run_node) begin
+          next_state = NODE_WAIT;
+        end else begin
+          next_state = FINISH;
+        end
       end
       NODE_WAIT: begin
         if (node_rd_done) begin
           next_state = FINISH;
         end
       end
+      // FINISH and unused codes
       default: begin
         next_state = IDLE;
       end
@@ -390,8 +396,9 @@ module core_ctrl
   end
 
   // Counters
-  // Each count steps in two 16-bit halves, the upper one when the lower one
-  // is all ones, so that no carry runs through 32 bits in one cycle.
+  // Each count steps in two 16-bit halves. The upper half steps on a flag,
+  // set a cycle ahead, that marks the lower half all ones, so no carry runs
+  // through 32 bits in one cycle.
   logic [2:0]       count_event;
   logic [2:0][31:0] count;
 
@@ -400,15 +407,16 @@ module core_ctrl
   for (genvar i = 0; i < 3; i++) begin : g_count
     logic low_full;
 
-    assign low_full = &count[i][15:0];
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count[i] <= 32'd0;
+        low_full <= 1'b0;
       end else if (state == CLEAR) begin
         count[i] <= {31'd0, count_event[i]};
+        low_full <= 1'b0;
       end else if (count_event[i]) begin
         count[i][15:0] <= count[i][15:0] + 16'd1;
+        low_full <= count[i][15:0] == 16'hFFFE;
         if (low_full) begin
           count[i][31:16] <= count[i][31:16] + 16'd1;
         end
@@ -445,7 +453,7 @@ module core_ctrl
     end
   end
 
-  // Register view for the AXI side
+  // AXI register view
   assign core_regs.status = {node_valid, idle_now, geometry_pending};
   assign core_regs.error = error;
   assign core_regs.node_data = node_data;

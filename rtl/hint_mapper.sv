@@ -289,9 +289,8 @@ module hint_mapper
   );
 
   // Aggregator, walker, prior and hint output
-  logic [1:0][20:0][SCORE_W-1:0] bank_score;
-  logic [1:0][2:0][SCORE_W-1:0]  bank_lo;
-  logic [1:0][2:0][SCORE_W-1:0]  bank_hi;
+  logic [1:0][20:0]              bank_may;
+  logic [1:0][20:0]              bank_must;
   logic [1:0][6:0]               bank_col;
   logic [1:0][6:0]               bank_row;
   logic [1:0]                    bank_first;
@@ -327,9 +326,8 @@ module hint_mapper
     .lr_vi          (lr_vi),
     .lr_vn          (lr_vn),
     .lr_vs          (lr_vs),
-    .bank_score     (bank_score),
-    .bank_lo        (bank_lo),
-    .bank_hi        (bank_hi),
+    .bank_may       (bank_may),
+    .bank_must      (bank_must),
     .bank_col       (bank_col),
     .bank_row       (bank_row),
     .bank_first     (bank_first),
@@ -364,9 +362,8 @@ module hint_mapper
     .rst_n        (core_rst_n),
     .walk_ready   (walk_ready),
     .walk_done    (walk_done),
-    .bank_score   (bank_score),
-    .bank_lo      (bank_lo),
-    .bank_hi      (bank_hi),
+    .bank_may     (bank_may),
+    .bank_must    (bank_must),
     .bank_col     (bank_col),
     .bank_row     (bank_row),
     .bank_first   (bank_first),

@@ -32,59 +32,68 @@ module hint_out
   localparam int RECORD_W = 216;
 
   logic [RECORD_W-1:0] record;
+  logic                head_valid;
+  logic                spare_valid;
   logic                push;
   logic                pop;
-  logic [1:0]          count;
-  logic                write_ptr;
-  logic                read_ptr;
+  logic                head_load;
+  logic                spare_load;
 
   assign record = {root_energy, priors, regions, ctu_last, ctu_first, ctu_row, ctu_col};
 
-  assign push = walk_valid & prior_valid & (count != 2'd2);
-  assign pop = hint_valid & hint_ready;
+  // Two entries. The head drives the port straight from its flops, and the
+  // spare refills it when the head is taken.
+  assign push = walk_valid & prior_valid & ~(head_valid & spare_valid);
+  assign pop = head_valid & hint_ready;
+  assign head_load = (push & (~head_valid | (pop & ~spare_valid))) | (pop & spare_valid);
+  assign spare_load = push & head_valid & ~pop;
   assign walk_take = push;
   assign prior_take = push;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= '0;
-      write_ptr <= 1'b0;
-      read_ptr <= 1'b0;
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (pop) begin
+      head_valid <= spare_valid | push;
+      spare_valid <= 1'b0;
     end else begin
-      count <= count + {1'b0, push} - {1'b0, pop};
-      write_ptr <= write_ptr ^ push;
-      read_ptr <= read_ptr ^ pop;
+      head_valid <= head_valid | push;
+      spare_valid <= spare_valid | (push & head_valid);
     end
   end
 
-  // Entries, each loaded on its own gated clock
-  logic [1:0][RECORD_W-1:0] entry;
+  logic                head_clk;
+  logic                spare_clk;
+  logic [RECORD_W-1:0] head;
+  logic [RECORD_W-1:0] spare;
 
-  for (genvar e = 0; e < 2; e++) begin : g_entry
-    logic entry_clk;
-    logic entry_load;
+  clock_gate u_head_gate (
+    .clk     (clk),
+    .enable  (head_load),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
 
-    assign entry_load = push & (write_ptr == 1'(e));
+  clock_gate u_spare_gate (
+    .clk     (clk),
+    .enable  (spare_load),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .gclk    (spare_clk)
+  );
 
-    clock_gate u_gate (
-      .clk     (clk),
-      .enable  (entry_load),
-      .rst_n   (rst_n),
-      .scan_en (scan_en),
-      .gclk    (entry_clk)
-    );
-
-    logic [RECORD_W-1:0] stored;
-
-    always_ff @(posedge entry_clk) begin
-      stored <= record;
-    end
-
-    assign entry[e] = stored;
+  always_ff @(posedge head_clk) begin
+    head <= spare_valid ? spare : record;
   end
 
-  assign hint_valid = count != 2'd0;
-  assign hint_data = {{(HINT_W - RECORD_W){1'b0}}, entry[read_ptr]};
-  assign idle = count == 2'd0;
+  always_ff @(posedge spare_clk) begin
+    spare <= record;
+  end
+
+  assign hint_valid = head_valid;
+  assign hint_data = {{(HINT_W - RECORD_W){1'b0}}, head};
+  assign idle = ~head_valid;
 
 endmodule

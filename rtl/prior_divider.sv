@@ -30,23 +30,24 @@ module prior_divider (
     end
   end
 
+  // Data registers load every cycle and are qualified by valid
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      zero[0] <= in_total == '0;
-      rem[0] <= {3'd0, in_votes[15:1]};
-      quo[0] <= {in_votes[0], 8'd0};
-      total[0] <= in_total;
-    end
+    zero[0] <= in_total == '0;
+    rem[0] <= {3'd0, in_votes[15:1]};
+    quo[0] <= {in_votes[0], 8'd0};
+    total[0] <= in_total;
   end
 
   for (genvar s = 1; s <= STAGES; s++) begin : g_stage
+    localparam int STAGE_STEPS = (s * STEPS <= BITS) ? STEPS : BITS - (s - 1) * STEPS;
+
     logic [17:0] next_rem;
     logic [8:0]  next_quo;
 
     always_comb begin
       next_rem = rem[s - 1];
       next_quo = quo[s - 1];
-      for (int i = 0; i < STEPS && (s - 1) * STEPS + i < BITS; i++) begin
+      for (int i = 0; i < STAGE_STEPS; i++) begin
         logic [18:0] shifted;
         logic        borrow;
         logic [17:0] difference;
@@ -68,19 +69,15 @@ module prior_divider (
     end
 
     always_ff @(posedge clk) begin
-      if (valid[s - 1]) begin
-        zero[s] <= zero[s - 1];
-        quo[s] <= next_quo;
-      end
+      zero[s] <= zero[s - 1];
+      quo[s] <= next_quo;
     end
 
     // The last stage keeps only the quotient
     if (s < STAGES) begin : g_carry
       always_ff @(posedge clk) begin
-        if (valid[s - 1]) begin
-          rem[s] <= next_rem;
-          total[s] <= total[s - 1];
-        end
+        rem[s] <= next_rem;
+        total[s] <= total[s - 1];
       end
     end
   end

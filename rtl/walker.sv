@@ -1,36 +1,33 @@
 // Walks the inner nodes of a CTU depth first, one node a cycle, and turns the
-// split scores into a minimum and a maximum depth for each 16x16 region. Each
-// cycle selects the current node's score, compares it with its depth's
-// thresholds and picks the first child, the next sibling or the next sibling
-// of the parent. The may and must bits of the visited nodes hold the result
-// until the hint output takes it, and only then is the score bank released.
-module walker
-  import hmp_pkg::*;
-(
-  input  logic                          clk,
-  input  logic                          rst_n,
+// split decisions into a minimum and a maximum depth for each 16x16 region.
+// Each cycle takes the current node's may and must bits from the bank and
+// picks the first child, the next sibling or the next sibling of the parent.
+// The bits of the visited nodes hold the result until the hint output takes
+// it, and only then is the bank released.
+module walker (
+  input  logic             clk,
+  input  logic             rst_n,
 
-  // Score banks
-  input  logic [1:0]                    walk_ready,
-  output logic [1:0]                    walk_done,
-  input  logic [1:0][20:0][SCORE_W-1:0] bank_score,
-  input  logic [1:0][2:0][SCORE_W-1:0]  bank_lo,
-  input  logic [1:0][2:0][SCORE_W-1:0]  bank_hi,
-  input  logic [1:0][6:0]               bank_col,
-  input  logic [1:0][6:0]               bank_row,
-  input  logic [1:0]                    bank_first,
-  input  logic [1:0]                    bank_last,
+  // Banks
+  input  logic [1:0]       walk_ready,
+  output logic [1:0]       walk_done,
+  input  logic [1:0][20:0] bank_may,
+  input  logic [1:0][20:0] bank_must,
+  input  logic [1:0][6:0]  bank_col,
+  input  logic [1:0][6:0]  bank_row,
+  input  logic [1:0]       bank_first,
+  input  logic [1:0]       bank_last,
 
   // Result
-  output logic                          result_valid,
-  input  logic                          result_take,
-  output logic [6:0]                    ctu_col,
-  output logic [6:0]                    ctu_row,
-  output logic                          ctu_first,
-  output logic                          ctu_last,
-  output logic [15:0][3:0]              regions,
+  output logic             result_valid,
+  input  logic             result_take,
+  output logic [6:0]       ctu_col,
+  output logic [6:0]       ctu_row,
+  output logic             ctu_first,
+  output logic             ctu_last,
+  output logic [15:0][3:0] regions,
 
-  output logic                          idle
+  output logic             idle
 );
 
   logic        bank;
@@ -42,26 +39,17 @@ module walker
   logic [20:0] may_split;
   logic [20:0] must_split;
 
-  // Decision for the current node. The reserved bits 31:28 of THRESH1 and
-  // THRESH2 are kept for a near-threshold margin at depths 1 and 2. Taking it
-  // off lo when the bank is loaded keeps this compare as it is.
-  logic [20:0][SCORE_W-1:0] scores;
-  logic [2:0][SCORE_W-1:0]  lo_set;
-  logic [2:0][SCORE_W-1:0]  hi_set;
-  logic [SCORE_W-1:0]       score;
-  logic [SCORE_W-1:0]       lo;
-  logic [SCORE_W-1:0]       hi;
-  logic                     may;
-  logic                     must;
+  // Decision for the current node. The aggregator compares each score with
+  // its bank's thresholds as it is made, so the loop holds no compare.
+  logic [20:0] may_set;
+  logic [20:0] must_set;
+  logic        may;
+  logic        must;
 
-  assign scores = bank_score[bank];
-  assign lo_set = bank_lo[bank];
-  assign hi_set = bank_hi[bank];
-  assign score = scores[node];
-  assign lo = lo_set[depth];
-  assign hi = hi_set[depth];
-  assign may = score >= lo;
-  assign must = score >= hi;
+  assign may_set = bank_may[bank];
+  assign must_set = bank_must[bank];
+  assign may = may_set[node];
+  assign must = must_set[node];
 
   // Next node
   logic       start;
@@ -139,8 +127,9 @@ module walker
     end
   end
 
-  // Stale bits of nodes that were not visited are never read, because
-  // a node is visited whenever its parent may split, and must implies may.
+  // Bits of nodes that were not visited are stale but never read. A node is
+  // visited whenever its parent may split, and must implies may because the
+  // commit check keeps lo at or below hi.
   always_ff @(posedge clk) begin
     if (walking) begin
       may_split[node] <= may;
