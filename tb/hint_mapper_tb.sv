@@ -300,6 +300,8 @@ module hint_mapper_tb;
   int switch_at = -1;
   int hints_since_reset = 0;
   longint hint_cycle [0:MAX_HINTS-1];
+  logic [287:0] trace_mem [0:MAX_HINTS-1];
+  bit trace_print = 1'b0;
   bit hint_held = 1'b0;
   logic [255:0] hint_last;
 
@@ -345,6 +347,8 @@ module hint_mapper_tb;
                          hint_fields(got, switch_at < 0 ? hint_mem[hint_next] : hint_new_mem[hint_next])));
         end
         hint_cycle[hint_next] = cycle;
+        if (trace_print)
+          $display("TRACE %0d %h", cycle, got);
         hint_next++;
       end
     endcase
@@ -875,9 +879,28 @@ module hint_mapper_tb;
   // Runs with pictures only
   task automatic run_workload();
     ready_mode = 0;
+    if (!trace_print)
+      $readmemh("tests/cases/workload/trace.hex", trace_mem);
     run_pictures(0, 0);
     report_rate("ctu_cycles", 0);
     $display("FIGURE lanes %0d", LANES);
+    if (!trace_print)
+      check_trace(pic_int(0, PIC_HINT_START), pic_int(0, PIC_HINT_COUNT));
+  endtask
+
+  // Every RTL must reproduce the first passing RTL's hint trace, cycle for cycle
+  task automatic check_trace(int first, int count);
+    for (int n = first; n < first + count; n++) begin
+      if (trace_mem[n] === 'x) begin
+        fail($sformatf("reference trace has no entry for hint %0d", n));
+        return;
+      end
+      if (hint_cycle[n] != longint'(trace_mem[n][287:256]) || hint_mem[n] !== trace_mem[n][255:0]) begin
+        fail($sformatf("hint %0d left in cycle %0d, reference trace has cycle %0d", n, hint_cycle[n],
+                       trace_mem[n][287:256]));
+        return;
+      end
+    end
   endtask
 
   task automatic run_stalls();
@@ -1395,6 +1418,7 @@ module hint_mapper_tb;
   initial begin
     string name;
     void'($value$plusargs("test=%s", test));
+    trace_print = $test$plusargs("trace");
     wait (clocks_set);
     name = test == "reset_phases" ? "resets" : test;
     load_case(name);
