@@ -39,12 +39,14 @@ module regrid_lane
 );
 
   // Weight partial products
-  logic [17:0] weight_low [3];
+  // Only the bits above 6 of the low product reach the weight, so the rest is
+  // not kept.
+  logic [11:0] weight_low [3];
   logic [17:0] weight_high [3];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
-      weight_low[i] <= ox[i] * oy[5:0];
+      weight_low[i] <= 12'((18'(ox[i]) * oy[5:0]) >> 6);
       weight_high[i] <= ox[i] * oy[11:6];
     end
   end
@@ -85,7 +87,7 @@ module regrid_lane
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
-      weight[i] <= 15'((24'(weight_low[i]) + (24'(weight_high[i]) << 6)) >> 8);
+      weight[i] <= 15'((18'(weight_low[i]) + weight_high[i]) >> 2);
       energy[i] <= pick_used[i] ? pick_energy[i] : '0;
       bits[i] <= pick_used[i] ? pick_bits[i] : '0;
       inter[i] <= pick_used[i] & pick_inter[i];
@@ -100,8 +102,8 @@ module regrid_lane
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
       for (int j = 0; j < 3; j++) begin
-        energy_part[i][j] <= energy[i] * weight[i][5*j +: 5];
-        bits_part[i][j] <= bits[i] * weight[i][5*j +: 5];
+        energy_part[i][j] <= 21'(energy[i]) * weight[i][5*j +: 5];
+        bits_part[i][j] <= 21'(bits[i]) * weight[i][5*j +: 5];
       end
     end
   end

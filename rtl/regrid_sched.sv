@@ -57,8 +57,8 @@ module regrid_sched
   localparam int GROUPS = (8 + LANES - 1) / LANES;
   localparam int GROUP_W = (GROUPS > 1) ? $clog2(GROUPS) : 1;
 
-  // The lanes take a group's parameters L - 2 cycles after its first read,
-  // and a new group can start every four cycles.
+  // The lanes take a group's parameters L - 2 cycles after its first read
+  // (L must be at least 2), and a new group can start every four cycles.
   localparam int PARAM_SLOTS = (LATENCY + 2) / 4;
   localparam int PARAM_W = (PARAM_SLOTS > 1) ? $clog2(PARAM_SLOTS) : 1;
 
@@ -82,14 +82,16 @@ module regrid_sched
     end
   endfunction
 
-  // Leaf span of 8 * step, cut at the picture edge (room is edge minus start)
-  function automatic logic [12:0] clip_span(input logic [23:0] room, input logic [12:0] full);
-    if (room[23] || room == '0) begin
+  // Span of a leaf that starts at start and ends at stop = start + full, cut
+  // at the picture edge, which lies room past the group start. The compares
+  // run beside the short subtraction to keep the stage shallow.
+  function automatic logic [12:0] clip_span(input logic [23:0] room, input logic [15:0] start, input logic [15:0] stop, input logic [12:0] full);
+    if (room[23] || (room <= 24'(start))) begin
       clip_span = '0;
-    end else if (room >= 24'(full)) begin
+    end else if (room >= 24'(stop)) begin
       clip_span = full;
     end else begin
-      clip_span = room[12:0];
+      clip_span = room[12:0] - start[12:0];
     end
   endfunction
 
@@ -116,18 +118,18 @@ module regrid_sched
   logic [21:0]            width_q8;
   logic [21:0]            height_q8;
   logic [15:0]            group_step;
-  logic [LANES-1:0][14:0] lane_step;
+  logic [LANES:0][15:0]   lane_step;
   logic [21:0]            first_xn;
 
   assign step8 = {cfg.step, 3'b0};
   assign step64 = {cfg.step, 6'b0};
   assign width_q8 = {1'b0, cfg.width, 11'b0};
   assign height_q8 = {1'b0, cfg.height, 11'b0};
+  assign group_step = lane_step[LANES];
 
   always_ff @(posedge clk) begin
-    group_step <= 16'(LANES * step8);
-    for (int l = 0; l < LANES; l++) begin
-      lane_step[l] <= 15'(l * step8);
+    for (int l = 0; l <= LANES; l++) begin
+      lane_step[l] <= 16'(l * step8);
     end
     first_xn <= 22'(cfg.phase_x) + 22'(step64);
   end
@@ -183,7 +185,6 @@ module regrid_sched
   logic               walk_last_col;
   logic               walk_last_row;
 
-  assign walk_ring_next = ring_add(walk_ring_r, 2'((13'(walk_yr[10:0]) + step8) >> 11), cfg.ring_rows);
   assign walk_count = group_leaves(walk_group);
   assign walk_first_group = (walk_leaf_row == 3'd0) && (walk_group == '0);
   assign walk_last_group = walk_group == GROUP_W'(GROUPS - 1);
@@ -265,13 +266,15 @@ module regrid_sched
     end
   end
 
-  // Stage 1: room to the picture edges, footprint ends
+  // Stage 1: room to the picture edges, footprint ends, ring row of the next
+  // leaf row
   logic [23:0] room_x;
   logic [23:0] room_y;
   logic [21:0] x_end;
   logic [21:0] y_end;
 
   always_ff @(posedge clk) begin
+    walk_ring_next <= ring_add(walk_ring_r, 2'((13'(walk_yr[10:0]) + step8) >> 11), cfg.ring_rows);
     room_x <= 24'(width_q8) - 24'(walk_xg);
     room_y <= 24'(height_q8) - 24'(walk_yr);
     x_end <= (walk_xn < width_q8) ? walk_xn : width_q8;
@@ -286,7 +289,7 @@ module regrid_sched
   logic [8:0]  footprint_col;
 
   always_ff @(posedge clk) begin
-    row_length <= clip_span(room_y, step8);
+    row_length <= clip_span(room_y, 16'd0, 16'(step8), step8);
     group_empty <= room_x[23] || (room_x == '0);
     footprint_row <= 9'((y_end - 22'd1) >> (12 + int'(cfg.ctu_code)));
     footprint_col <= 9'((x_end - 22'd1) >> (12 + int'(cfg.ctu_code)));
@@ -307,12 +310,14 @@ module regrid_sched
   logic [RESULT_W-1:0] alloc_count;
   logic [1:0]          issue_slot;
 
+  // An entry that leaves in this cycle can be reserved again at once.
   assign pop = lr_valid && lr_ready;
   assign alloc_free = (alloc_count != RESULT_W'(RESULT_DEPTH)) || pop;
   assign take = walk_active && (fresh == 2'd3) && (issue_slot == 2'd3) && alloc_free && (!walk_first_group || footprint_done);
 
   // Slot issue
-  // issue_oy keeps the overlaps of the rows still to come.
+  // Slot 3 is the free cycle of a group and also the idle state. issue_oy
+  // keeps the overlaps of the rows still to come.
   logic [1:0][11:0] issue_oy;
   logic             issue_empty;
   logic             issue_ctu_end;
@@ -441,7 +446,6 @@ module regrid_sched
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [14:0]      reach;
-    logic [23:0]      room;
     logic [2:0]       span_offset;
     logic [10:0]      span_frac;
     logic [12:0]      span_length;
@@ -452,13 +456,12 @@ module regrid_sched
     logic [2:0]       offset;
 
     // Stage 2: the leaf's span and its first unit within the window
-    assign reach = 15'(walk_xg[10:0]) + lane_step[lane];
-    assign room = room_x - 24'(lane_step[lane]);
+    assign reach = 15'(walk_xg[10:0]) + 15'(lane_step[lane]);
 
     always_ff @(posedge clk) begin
       span_offset <= 3'(reach[14:11] - 4'(lane));
       span_frac <= reach[10:0];
-      span_length <= (lane < int'(walk_count)) ? clip_span(room, step8) : '0;
+      span_length <= (lane < int'(walk_count)) ? clip_span(room_x, lane_step[lane], lane_step[lane + 1], step8) : '0;
     end
 
     // Queued at the group start, opened into column overlaps for the lane
