@@ -88,9 +88,12 @@ set_output_delay {*}$axi_clock -max 470 [get_ports {scan_out[15]}]
 set_output_delay {*}$axi_clock -min 0 [get_ports {scan_out[15]}]
 
 # Resets
-# Both resets are asynchronous and reach only their synchronizer's first two flops, so they get
-# a bound of one period of their own clock and no removal check.
+# Both resets are asynchronous. With test_mode low each reaches only the two flops of its own
+# reset_sync, so it is bounded to one period of its clock and has no removal check. The input
+# delays keep the ports clocked for the flow's checks and count into the bound.
+set_input_delay {*}$core_clock -max 470 [get_ports rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+set_input_delay {*}$axi_clock -max 850 [get_ports s_axi_aresetn]
 set_max_delay 1886 -ignore_clock_latency -from [get_ports s_axi_aresetn]
 set_false_path -hold -from [get_ports s_axi_aresetn]

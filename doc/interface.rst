@@ -74,6 +74,15 @@ an address that no register has             write ignored, read returns 0, OKAY
                                             ``CTRL`` acts if byte 0 is strobed
 =========================================== =======================================
 
+A write lands on the ``s_axi_aclk`` edge after the later of its AW and W
+handshakes, and BVALID rises on that same edge. An AR taken on that edge
+returns the old value. The slave sees the core's reset through one sampling
+flop, so the window in which CTRL writes and core register reads answer
+SLVERR starts and ends up to one ``s_axi_aclk`` cycle after the core's own
+reset. A CTRL write outside core reset without byte 0 strobed, or with no
+command bit set, answers OKAY and sends no command. A write to a read-only
+register is ignored and answers OKAY.
+
 While ``s_axi_aresetn`` or its synchronizer holds the bus logic in reset,
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
 ``s_axi_rvalid`` are low.
@@ -125,6 +134,11 @@ Bit 1 (CLEAR) clears ``ERROR`` and the three counters. Bit 2 (NODE_READ) reads
 the node word that ``NODE_SEL`` names into ``NODE_DATA_LO`` and ``_HI`` and
 sets ``STATUS.NODE_VALID``. Bits set together act in the order CLEAR, COMMIT,
 NODE_READ. The B response of the write follows the last of them.
+``STATUS.NODE_VALID`` clears when a NODE_READ starts, and CLEAR leaves it.
+A counter event or an error in the same cycle as CLEAR is kept (the counter
+reads 1 afterwards). A commit accepted in the same cycle as a picture start
+leaves that picture on the older pending geometry, and the new geometry stays
+pending for the next picture.
 
 ``STATUS.IDLE`` is high when no record is held, both combining buffers are
 written, and every target CTU of the picture has left as a hint.

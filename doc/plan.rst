@@ -272,7 +272,8 @@ Aggregation
 
 Nodes are numbered within a CTU: the 64x64 root is 0, the 32x32 node of
 quadrant ``q`` is ``1 + q``, the 16x16 node ``r`` of quadrant ``q`` is
-``5 + 4q + r``, and leaf ``(lj, li)`` of the CTU is ``21 + 8 * li + lj``.
+``5 + 4q + r``, and the leaf in column ``lj`` and row ``li`` of the CTU is
+``21 + 8 * lj + li`` (leaves are numbered down each column).
 Quadrants are in Z order (0 top left, 1 top right, 2 bottom left, 3 bottom
 right). Node depth ``d`` is 0, 1, 2 for the inner nodes and 3 for leaves.
 
@@ -294,7 +295,7 @@ bits      contents
 15:0      ``Vi``
 31:16     ``Vn``
 47:32     ``Vs``
-63:48     ``E >> (2 + 2 * (3 - d))``, energy per leaf
+63:48     ``E >> (2 + 2 * (3 - d))``, energy per leaf over four
 ========= ======================================
 
 The aggregator keeps the running sums of the open nodes in flops and writes a
@@ -323,8 +324,16 @@ the minimum never exceeds the maximum. The walker visits the nodes in
 depth-first order, one node a cycle. From a node that may split and is not at
 depth 2 it goes to the first child, otherwise to the next sibling or the
 next sibling of the nearest ancestor that has one. A visit selects the
-node's score, compares it with its depth's thresholds and chooses the next
-node within one cycle.
+node's decision and chooses the next node within one cycle.
+
+The loop was first written with the score compare inside it. Because the
+thresholds are fixed for a score bank, the aggregator now compares each score
+with its depth's thresholds as the score is made, and the bank holds a *may*
+and a *must* bit for each node. The walker's loop is then a select of two bits
+and the next-node choice. The hint outputs are unchanged, cycle for cycle
+(the workload trace check of the testbench). The later near-threshold split
+changes the *may* decision of 32x32 and 16x16 nodes, so it lands in that
+compare, which feeds the walker's loop.
 
 The bits 31:28 of each threshold register are reserved for a later
 near-threshold split at 32x32 and 16x16 nodes. They read as zero.
@@ -492,7 +501,7 @@ signal        dir    meaning
 ``pic_start`` out    one-cycle pulse: a picture starts; ``cfg`` takes the
                      pending geometry on this edge
 ``done_valid`` out   the completion pointer is valid in this picture
-``done_row``  out    source CTU row of the completion pointer (7 bits)
+``done_row``  out    source CTU row of the completion pointer (9 bits)
 ``done_col``  out    source CTU column (9 bits)
 ``ingest_idle`` out  both buffers empty and written
 ``rec_taken`` out    a record was taken this cycle (for the counter)
@@ -572,11 +581,12 @@ signal          width   meaning
 Aggregator to walker and prior
 ------------------------------
 
-The aggregator raises ``ctu_ready[bank]`` when the CTU in that bank has all
-its scores and node words written. The walker and the prior each clear their
-use of a bank with ``walk_done[bank]`` and ``prior_done[bank]``, and the
-aggregator refills a bank only when both are done. The score bank carries
-the 21 scores, the six thresholds and the CTU's position and picture flags.
+The aggregator raises ``walk_ready`` and ``prior_ready`` for a bank on the
+edge that writes the CTU's root word and root decision. The walker releases
+the bank when ``hint_out`` takes its result, and the prior after its fifth
+node read, each with its own done signal. The aggregator refills a bank only
+when both have released it. The score bank carries the 21 may and must
+decisions and the CTU's position and picture flags.
 
 Node readback
 -------------

@@ -34,11 +34,14 @@ set die_width [expr {$site_step * round($core_area / $die_height / $site_step)}]
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um" \
   $cell_area $macro_area $die_width $die_height]
 
-# The rows stop one row short of the long edges, so that the outer rails and
-# their vias lie inside the die. The outer SRAMs still sit on the die edge.
-set margin 0.27
+# The rows stop short of the die edges, so that the rails, the straps and
+# their vias stay inside the die and only the M7 straps become supply pins.
+# The outer SRAMs still sit on the die edge.
+set margin_x 0.54
+set margin_y 0.27
 initialize_floorplan -die_area "0 0 $die_width $die_height" \
-  -core_area "0 $margin $die_width [expr {$die_height - $margin}]" -site asap7sc7p5t
+  -core_area "$margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]" \
+  -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # Places a macro and then moves it by less than one track, away from the
@@ -67,11 +70,11 @@ proc place_on_track {inst x y orient {direction 1}} {
   $inst setPlacementStatus FIRM
 }
 
-# Field SRAMs. The bank comes from the instance path, which names the field
-# and then the bank (u_field_store.g_stat[5].u_sram.u_ram is statistics bank
-# 5). Even banks go north and odd banks south. Statistics banks 0-3, 4-7 and
-# mode banks 0-3 make up the three groups of the field, west to east.
-set field_name_pattern {(stat|mode)[^0-9]*([0-9]+)}
+# Field SRAMs. The instance path gives the column and the bank within it:
+# u_field_store.u_column1.gen_bank[2].u_sram.u_ram is column 1, bank 2.
+# Columns 0 and 1 hold statistics banks 0-3 and 4-7, column 2 mode banks
+# 0-3, and banks 0 and 2 of each column go north, 1 and 3 south.
+set field_name_pattern {u_column([0-9]).*gen_bank[^0-9]*([0-9])}
 set field_x $::env(WEST_ZONE_WIDTH)
 set sram_long 84.0
 set sram_short 16.72
@@ -99,12 +102,14 @@ if {$field_layout eq "turned"} {
 set placed {}
 foreach inst [field_srams] {
   set name [$inst getName]
-  if {![regexp $field_name_pattern $name -> field bank]} {
-    utl::error FLW 11 "field SRAM $name names no field and bank"
+  if {![regexp $field_name_pattern $name -> column slot] || $column > 2 || $slot > 3} {
+    utl::error FLW 11 "field SRAM $name names no column and bank"
   }
+  set field [expr {$column == 2 ? "mode" : "stat"}]
+  set bank [expr {$column == 2 ? $slot : 4 * $column + $slot}]
   set key $field$bank
-  if {[dict exists $placed $key] || ($field eq "stat" && $bank > 7) || ($field eq "mode" && $bank > 3)} {
-    utl::error FLW 12 "field SRAM $name: bank $key is doubled or out of range"
+  if {[dict exists $placed $key]} {
+    utl::error FLW 12 "field SRAM $name: bank $key is doubled"
   }
   dict set placed $key $name
   set group [expr {$field eq "mode" ? 2 : $bank / 4}]
@@ -172,8 +177,7 @@ tapcell -distance $::env(TAP_DISTANCE) \
 # Walker area, held to its density so that the near-threshold split of the
 # later ECO finds room beside the walker's loop
 lassign $::env(WALKER_X) walker_x0 walker_x1
-set walker_y0 [expr {$die_height / 2.0 - $::env(WALKER_HEIGHT) / 2.0}]
-set walker_y1 [expr {$die_height / 2.0 + $::env(WALKER_HEIGHT) / 2.0}]
+lassign $::env(WALKER_Y) walker_y0 walker_y1
 create_blockage -region [list [expr {$field_end + $walker_x0}] $walker_y0 \
   [expr {$field_end + $walker_x1}] $walker_y1] -max_density $::env(WALKER_DENSITY)
 

@@ -111,7 +111,25 @@ report_checks -path_delay max -group_path_count 5 -format end >> $reports/4_plac
 report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1 >> $reports/4_place_timing.rpt
 report_design_area >> $reports/4_place_timing.rpt
 save_stage 4_place
+write_def $flow_dir/4_place.def
 
-# Congestion trial on a copy in memory: global route only, not saved
-global_route -allow_congestion -congestion_report_file $reports/4_place_congestion.rpt \
-  -congestion_report_iter_step 0
+# Congestion trial: global route of the placed cells, kept out of the saved
+# database. The clock is still one ideal net here.
+set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
+utl::teeStringBegin
+global_route -allow_congestion -verbose -congestion_report_file $reports/4_place_congestion.rpt
+set route_log [utl::teeStringEnd]
+set summary [open $reports/4_place_overflow.rpt w]
+set inside 0
+foreach line [split $route_log "\n"] {
+  if {[string match "*Final congestion report*" $line]} {
+    set inside 1
+  }
+  if {$inside} {
+    puts $summary $line
+  }
+  if {$inside && [string match "Total *" $line]} {
+    break
+  }
+}
+close $summary

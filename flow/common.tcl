@@ -51,7 +51,8 @@ proc read_constraints {sdc} {
 }
 
 # Derates that sign-off times with: 5% on cells and nets, 10% on views that
-# are typical only (the SRAMs).
+# are typical only (the SRAMs). The functional SDC sets the same; they are
+# repeated here so that no stage ever times without them.
 proc set_derates {} {
   set ocv $::env(OCV_DERATE)
   set typical $::env(TYPICAL_ONLY_DERATE)

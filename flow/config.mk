@@ -11,7 +11,7 @@ export SYNTH_SCRIPT = flow/synth.tcl
 # Floorplan
 export CORE_UTILIZATION = 53
 export ASPECT_RATIO = 4
-export WEST_ZONE_WIDTH = 45
+export WEST_ZONE_WIDTH = 80
 export MACRO_HALO = 2
 export FIELD_COLUMN_GAP = 4
 export FIELD_ROW_GAP = 4
@@ -22,8 +22,11 @@ export FIELD_BACK_GAP = 4
 # stands upright. FIELD_ORIENT = turned repeats the trial.
 export FIELD_ORIENT ?= upright
 export NODE_SRAM_OFFSET = 40
-export WALKER_X = 40 70
-export WALKER_HEIGHT = 24
+# The walker area is measured from the east end of the field. The first
+# placement put the walker's registers east of the south node SRAM, between
+# the score banks and the hint pins, so the area is drawn there.
+export WALKER_X = 75 145
+export WALKER_Y = 5 40
 export WALKER_DENSITY = 60
 export PIN_LAYER = M4
 export TAP_DISTANCE = 25

@@ -100,12 +100,18 @@ global_connect
 detailed_placement
 check_placement
 
+# Markers already in the database (the grid's skipped vias) are not the router's
+set markers_before 0
+foreach category [$block getMarkerCategories] {
+  incr markers_before [$category getMarkerCount]
+}
+
 set_routing_layers -signal $::env(ROUTING_LAYERS)
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -allow_congestion
 detailed_route -output_drc $flow_dir/reports/sram_access_trial.drc -droute_end_iter 20 -verbose 1
 
-set markers 0
+set markers [expr {-$markers_before}]
 foreach category [$block getMarkerCategories] {
   incr markers [$category getMarkerCount]
 }

@@ -6,14 +6,10 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 file mkdir $flow_dir $flow_dir/lib
 
-set design_json design.json
-if {[info exists ::env(DESIGN_JSON)]} {
-    set design_json $::env(DESIGN_JSON)
-}
 set sources [exec python3 -c {
-import json, sys
-print(" ".join(json.load(open(sys.argv[1]))["files"]))
-} $design_json]
+import json
+print(" ".join(json.load(open("design.json"))["files"]))
+}]
 
 # Liberty, RVT first
 # ABC reads no compressed Liberty, so the slow views are unpacked into the build folder.
@@ -66,8 +62,8 @@ opt -purge
 setundef -zero
 
 # Logic
-# No adder map: ABC maps the carry logic for delay, which the stock full and half adder cells missed by
-# about 160 ps at this frequency.
+# No adder map, so that ABC maps the carry logic for delay instead of the kit's slow full and
+# half adder cells. The script is ORFS's abc_area.script, which despite its name maps for delay.
 set abc_script $flow_dir/synth_abc.script
 set handle [open $abc_script w]
 puts $handle "strash\ndch\nmap -B 0.9\ntopo\nstime -c\nbuffer -c\nupsize -c\ndnsize -c"
