@@ -596,6 +596,18 @@ Node readback
 where that node SRAM is otherwise idle and answers with ``node_rd_done``
 (pulse) and ``node_rd_data`` (64 bits).
 
+Size and lane count
+===================
+
+The first synthesis (``flow/synth.tcl``, RTL of commit 89fc10a) gave 103,987
+logic cells with four lanes, 89,397 with three and 72,279 with two, against a
+plan of about 50,000. Two lanes come nearest, but they measure 130.5 cycles a
+CTU on the workload against 128, and three lanes measure 99.5 against 96. We
+keep four lanes, which measure 87.1 against 96. A lane is about 12,800 cells,
+most of them in its six 16x15 and three 12x12 products, and the ingest's two
+combining buffers hold about 5,500 flops. The run record is
+``runs/lane_count.rst``.
+
 Floorplan
 =========
 
