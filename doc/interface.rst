@@ -158,7 +158,8 @@ case                            outcome
                                 hints of the running picture are unchanged
 both together                   everything cleared
 record offered in the first     held until the core's synchronizer releases
-cycle after ``rst_n`` rises     (two ``clk`` edges), then taken
+cycle after ``rst_n`` rises     (two ``clk`` edges), then taken on the fourth
+                                rising ``clk`` edge after ``rst_n`` rises
 AXI access in the first cycle   held until the bus synchronizer releases (two
 after ``s_axi_aresetn`` rises   ``s_axi_aclk`` edges), then served
 =============================== =================================================

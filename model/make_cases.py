@@ -2,9 +2,9 @@
 """Writes the testbench cases into tests/cases/NAME/ from the reference model."""
 
 import argparse
+import glob
 import os
 import random
-import shutil
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -357,6 +357,9 @@ def commit_settings(rng):
         m.Setting(1, 1, 0, 256, 0, 0, 1, 1),
         m.Setting(1, 1, 0, 256, 2047, 2047, 1, 1),
         m.Setting(512, 1023, 2, 256, 0, 0, 64, 127),
+        # Spans that a half-unit error in the running row sum would let through
+        m.Setting(391, 107, 2, 430, 1942, 47, 30, 8),
+        m.Setting(512, 136, 1, 402, 1974, 135, 41, 11),
     ]
     pairs = [(s, m.commit_check(s)) for s in plan]
     for _ in range(12):
@@ -402,7 +405,10 @@ def main():
             continue
         case = make()
         folder = os.path.join(args.out, case.name)
-        shutil.rmtree(folder, ignore_errors=True)
+        # The workload's reference trace comes from scripts/capture_trace.py and is kept
+        for stale in glob.glob(os.path.join(folder, "*.hex")):
+            if os.path.basename(stale) != "trace.hex":
+                os.remove(stale)
         case.write(args.out)
         records = sum(len(p[1]) for p in case.pictures)
         hints = sum(p[0].tgt_w * p[0].tgt_h for p in case.pictures)

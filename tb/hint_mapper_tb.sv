@@ -18,6 +18,8 @@ module hint_mapper_tb;
 
   // Minimum reset lengths
   localparam int RESET_CLK = 4;
+  // The interface document: a record waiting across rst_n is taken on the fourth clk edge after its release
+  localparam int CORE_RELEASE_EDGES = 4;
   localparam int RESET_ACLK = 4;
 
   // Register offsets
@@ -1207,6 +1209,8 @@ module hint_mapper_tb;
     end while (rec_ready !== 1'b1 && waited < 20);
     #(DRIVE_NS);
     rec_valid = 1'b0;
+    if (waited != CORE_RELEASE_EDGES)
+      fail($sformatf("rec_ready rose %0d clk edges after rst_n, not %0d", waited, CORE_RELEASE_EDGES));
     if (rec_taken != start + 1)
       fail("the record offered across rst_n was not taken once after the synchronizer released");
     repeat (8) @(posedge clk);
