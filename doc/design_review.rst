@@ -6,6 +6,20 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and worked concrete cases through it. A second set of cases came later from
 a reading of the plan and the requirements. Each row names the test or run
 that covers it. A row stays open until that test or run exists and passes.
+The status below is that of the twelve bench runs on the RTL of the commit
+that last changed this table, all passing, and of the first placement.
+
+Open rows and what they wait for:
+
+* R2: the AVC rate at 4096 wide and 2:1 is not yet recorded (the bench's AVC
+  source is 1024 wide and measures 133.5 cycles a CTU).
+* R9: gate-level simulation and the four-state run are not yet run.
+* R10: the supply vias of every SRAM are counted by the floorplan check, but
+  the sign-off macros and grid checks have not run.
+* R11: the first global route overflowed over the field (runs/runs.csv).
+* R12: the cell count is twice the planned 50,000 (runs/lane_count.rst).
+* S4: the skew allowance is in the SDC and the integration notes; sign-off
+  timing has not run.
 
 First review
 ============
@@ -13,26 +27,26 @@ First review
 ==== ======================================================== ======== ============================================== ============================================ ========
 id   failing case                                             severity fix                                            covered by                                   status
 ==== ======================================================== ======== ============================================== ============================================ ========
-R1   Read-modify-write of partial words puts all eight mode   high     The ingest combines a region in a buffer and   bench ``workload`` (rate with 16x16 coding   open
+R1   Read-modify-write of partial words puts all eight mode   high     The ingest combines a region in a buffer and   bench ``workload`` (rate with 16x16 coding   closed
      words of a 64x64 source CTU in one bank at 2:1 with               writes each word once, whole. Mode bank is     units), bench ``avc`` (8x8 blocks)
      16x16 coding units: 160 cycles per target CTU.                    ``(word + ring row) mod 4``.
 R2   Release by ring row idles the lanes at 2:1: 97 cycles    high     Release per column span as each target CTU     bench ``workload`` (three target rows),      open
      per CTU for HEVC, 112 for AVC at 4096 wide.                       finishes. The ring depth follows the width.    bench ``avc`` records its rate
-R3   1.95:1 at phase 0 needs 17 rows of a 16-row ring and     high     The commit check refuses every setting whose   bench ``registers`` (refused settings),     open
+R3   1.95:1 at phase 0 needs 17 rows of a 16-row ring and     high     The commit check refuses every setting whose   bench ``registers`` (refused settings),     closed
      deadlocks.                                                        span does not fit (condition 6).               model self-test
-R4   Three lanes leave no slack; two lanes take 128 cycles.   medium   Four lanes. The rate goal follows the lane     bench ``workload`` prints ``ctu_cycles``     open
+R4   Three lanes leave no slack; two lanes take 128 cycles.   medium   Four lanes. The rate goal follows the lane     bench ``workload`` prints ``ctu_cycles``     closed
                                                                        count.                                         and ``lanes``
-R5   The last target row and column run past the source       high     Footprints, completion and weights are         bench ``edges`` (1080 lines, 4096 wide at    open
+R5   The last target row and column run past the source       high     Footprints, completion and weights are         bench ``edges`` (1080 lines, 4096 wide at    closed
      (1080 to 720 lines), and a 4096-wide source at 1.5:1             clipped to the source picture.                  1.5:1, next picture)
      wraps a word index.
-R6   The ring must hold from a footprint's first row to the   high     Condition 6 of the commit check, with the CTU  bench ``registers`` (refused), bench        open
+R6   The ring must hold from a footprint's first row to the   high     Condition 6 of the commit check, with the CTU  bench ``registers`` (refused), bench        closed
      end of the source CTU row that completes it (AV1 3840             size as a register field.                      ``superblocks`` (128x128 at a supported
      to 2560).                                                                                                        scale)
-R7   Live configuration in the AXI reset domain; threshold    high     Staging registers, a checked commit, active    bench ``resets`` (AXI reset mid-traffic),    open
+R7   Live configuration in the AXI reset domain; threshold    high     Staging registers, a checked commit, active    bench ``resets`` (AXI reset mid-traffic),    closed
      writes mid-walk; write order changes the outcome.                copies on ``clk`` taken at picture start and    bench ``thresholds``, bench ``registers``
                                                                        per CTU. ``s_axi_aresetn`` clears only the     (both write orders)
                                                                        bus side.
-R8   Counters on ``s_axi_aclk`` miss half the events, and a   high     Counters, status and errors on ``clk``;        bench ``registers`` (counters at full        open
+R8   Counters on ``s_axi_aclk`` miss half the events, and a   high     Counters, status and errors on ``clk``;        bench ``registers`` (counters at full        closed
      command fires twice.                                             commands as pulses.                            rate, one command acts once)
 R9   Gated flops miss their synchronous reset.                medium   ``clock_gate`` ORs the reset into the enable.  gate-level simulation from random and        open
                                                                                                                       all-ones starts; the four-state run
@@ -43,7 +57,7 @@ R11  The ingest's traffic crosses the whole field: 2,560      high     No read-b
                                                                        merged as it travels east.
 R12  The limits' cell ceiling allows 150,000 cells; the rate  medium   The rate goal follows the lane count. The      project cell count against 50,000 in         open
      goal fails two lanes; 4 mW per SRAM.                              cell count is held to 50,000 by the project.   runs/; sign-off goals
-R13  The node SRAM cannot take read-merge-write sums (171     high     Open-node sums in flops, each node word        bench ``workload`` (rate), bench            open
+R13  The node SRAM cannot take read-merge-write sums (171     high     Open-node sums in flops, each node word        bench ``workload`` (rate), bench            closed
      accesses per CTU with four lanes).                                written once.                                  ``registers`` (node words read back)
 ==== ======================================================== ======== ============================================== ============================================ ========
 
@@ -53,13 +67,13 @@ Second review
 ==== ======================================================== ======== ============================================== ============================================ ========
 id   failing case                                             severity fix                                            covered by                                   status
 ==== ======================================================== ======== ============================================== ============================================ ========
-S1   A geometry change at a picture start corrupts the last   high     A picture-start record is held until every     bench ``geometry`` (4096 at 2:1, then 2048)  open
+S1   A geometry change at a picture start corrupts the last   high     A picture-start record is held until every     bench ``geometry`` (4096 at 2:1, then 2048)  closed
      CTUs of the previous picture: the ring pitch changes              target CTU of the previous picture has
      under CTUs still waiting.                                         finished. Ingest, field store and scheduler
                                                                        switch in one cycle.
-S2   A source CTU counts as complete before its words are     high     The completion pointer moves only when the     bench ``race`` (1:1, one record a CTU)       open
+S2   A source CTU counts as complete before its words are     high     The completion pointer moves only when the     bench ``race`` (1:1, one record a CTU)       closed
      in the SRAMs, so a 1:1 target CTU reads old words.                buffer's last word is written.
-S3   A reset of one domain makes a false commit through a     high     Commands are pulses, low in reset, acted on    bench ``resets`` (each reset alone after a   open
+S3   A reset of one domain makes a false commit through a     high     Commands are pulses, low in reset, acted on    bench ``resets`` (each reset alone after a   closed
      command toggle.                                                   at the rising edge. Commands in core reset     commit)
                                                                        answer SLVERR.
 S4   Skew between the two clock ports is taken as zero on     medium   A 20 ps skew allowance between the ports, in   sign-off timing in both modes; integration   open

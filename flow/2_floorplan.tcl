@@ -13,6 +13,10 @@ if {![file exists $::env(SCAN_SWAP_TCL)]} {
 }
 source $::env(SCAN_SWAP_TCL)
 
+# One tie cell for each constant pin, placed beside its load
+repair_tie_fanout [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
+repair_tie_fanout [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
+
 # Die from the netlist's area at the starting utilization
 set block [ord::get_db_block]
 set cell_area 0.0
@@ -174,12 +178,18 @@ tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
+# The rows between the field SRAMs are held to a low density. Left open, the
+# placer spreads the scheduler and lanes along the whole field, and their
+# lane-to-lane paths then cross it.
+create_blockage -region [list $field_x 0 $field_end $die_height] -max_density $::env(FIELD_DENSITY)
+
 # Walker area, held to its density so that the near-threshold split of the
-# later ECO finds room beside the walker's loop
-lassign $::env(WALKER_X) walker_x0 walker_x1
-lassign $::env(WALKER_Y) walker_y0 walker_y1
-create_blockage -region [list [expr {$field_end + $walker_x0}] $walker_y0 \
-  [expr {$field_end + $walker_x1}] $walker_y1] -max_density $::env(WALKER_DENSITY)
+# later ECO finds room beside the walker's loop. A fence would hold the walker
+# tighter, but this global placer diverges on fenced groups (GPL-0304).
+lassign $::env(WALKER_X) x0 x1
+lassign $::env(WALKER_Y) y0 y1
+create_blockage -region [list [expr {$field_end + $x0}] $y0 [expr {$field_end + $x1}] $y1] \
+  -max_density $::env(WALKER_DENSITY)
 
 # Pins on the short edges only, evenly along each, north first
 proc bus_bits {name high low} {

@@ -95,8 +95,14 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+# The functional SDC holds scan_en and test_mode by case analysis, and
+# repair_design leaves a held net unbuffered (17,000 loads on scan_en). Both
+# are freed for the electrical repair and held again for the reports.
 estimate_parasitics -placement
+set test_inputs [get_ports {scan_en test_mode}]
+unset_case_analysis $test_inputs
 repair_design
+set_case_analysis 0 $test_inputs
 global_connect
 detailed_placement
 optimize_mirroring
@@ -104,20 +110,29 @@ check_placement
 estimate_parasitics -placement
 
 # Timing at the slow corner
-report_worst_slack -max -digits 1 > $reports/4_place_timing.rpt
-report_tns -digits 1 >> $reports/4_place_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/4_place_timing.rpt
-report_checks -path_delay max -group_path_count 5 -format end >> $reports/4_place_timing.rpt
-report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1 >> $reports/4_place_timing.rpt
-report_design_area >> $reports/4_place_timing.rpt
+set timing $reports/4_place_timing.rpt
+report_worst_slack -max -digits 1 > $timing
+report_tns -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout >> $timing
+report_checks -path_delay max -group_path_count 5 -format end >> $timing
+report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1 >> $timing
+utl::teeStringBegin
+report_design_area
+set area [utl::teeStringEnd]
+set report [open $timing a]
+puts $report "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+puts $report $area
+close $report
 save_stage 4_place
 write_def $flow_dir/4_place.def
 
 # Congestion trial: global route of the placed cells, kept out of the saved
-# database. The clock is still one ideal net here.
+# database, with a bounded number of rip-up rounds. The clock is still one
+# ideal net here.
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
 utl::teeStringBegin
-global_route -allow_congestion -verbose -congestion_report_file $reports/4_place_congestion.rpt
+global_route -allow_congestion -congestion_iterations 10 -verbose \
+  -congestion_report_file $reports/4_place_congestion.rpt
 set route_log [utl::teeStringEnd]
 set summary [open $reports/4_place_overflow.rpt w]
 set inside 0

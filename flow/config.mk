@@ -21,12 +21,13 @@ export FIELD_BACK_GAP = 4
 # Turned field SRAMs failed the pin-access trial (DRT-0073), so the field
 # stands upright. FIELD_ORIENT = turned repeats the trial.
 export FIELD_ORIENT ?= upright
+export FIELD_DENSITY = 35
 export NODE_SRAM_OFFSET = 40
-# The walker area is measured from the east end of the field. The first
-# placement put the walker's registers east of the south node SRAM, between
-# the score banks and the hint pins, so the area is drawn there.
-export WALKER_X = 75 145
-export WALKER_Y = 5 40
+# The walker's area, in um from the east end of the field and from the south
+# edge. Placement put the walker's registers east of the south node SRAM,
+# between the score banks and the hint pins.
+export WALKER_X = 40 120
+export WALKER_Y = 0 50
 export WALKER_DENSITY = 60
 export PIN_LAYER = M4
 export TAP_DISTANCE = 25
