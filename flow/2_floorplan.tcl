@@ -1,4 +1,4 @@
-# Floorplan: die, SRAM bands, keep-outs, taps and pins
+# Floorplan: die, SRAM placement, keep-outs, taps and pins
 source flow/common.tcl
 source $platform/liberty_suppressions.tcl
 
@@ -188,8 +188,8 @@ create_blockage -region [list $field_x 0 $field_end $die_height] -max_density $:
 # tighter, but this global placer diverges on fenced groups (GPL-0304).
 lassign $::env(WALKER_X) x0 x1
 lassign $::env(WALKER_Y) y0 y1
-create_blockage -region [list [expr {$field_end + $x0}] $y0 [expr {$field_end + $x1}] $y1] \
-  -max_density $::env(WALKER_DENSITY)
+set x1 [expr {min($field_end + $x1, $die_width)}]
+create_blockage -region [list [expr {$field_end + $x0}] $y0 $x1 $y1] -max_density $::env(WALKER_DENSITY)
 
 # Pins on the short edges only, evenly along each, north first
 proc bus_bits {name high low} {

@@ -17,24 +17,6 @@ set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 
 if {$step eq "global"} {
-  buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
-  global_placement -timing_driven -density $::env(PLACE_DENSITY)
-
-  if {![file exists $::env(SCAN_STITCH_TCL)]} {
-    utl::error FLW 40 "$::env(SCAN_STITCH_TCL) is missing: scan stitching comes with synthesis"
-  }
-  source $::env(SCAN_STITCH_TCL)
-  global_connect
-
-  # Every endpoint constrained, nothing else that check_setup warns about
-  utl::teeStringBegin
-  check_setup -verbose
-  set setup_report [utl::teeStringEnd]
-  set setup_warnings [regexp -all -line {^Warning:} $setup_report]
-  if {$setup_warnings > 0} {
-    utl::error FLW 41 "check_setup: $setup_warnings warnings"
-  }
-
   # Macros legal: placed, fixed, inside the die, in an orientation their
   # master allows, and clear of each other
   set die [$block getDieArea]
@@ -67,6 +49,24 @@ if {$step eq "global"} {
     lappend macros $inst
   }
 
+  buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+  global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+  if {![file exists $::env(SCAN_STITCH_TCL)]} {
+    utl::error FLW 40 "$::env(SCAN_STITCH_TCL) is missing: scan stitching comes with synthesis"
+  }
+  source $::env(SCAN_STITCH_TCL)
+  global_connect
+
+  # Every endpoint constrained, nothing else that check_setup warns about
+  utl::teeStringBegin
+  check_setup -verbose
+  set setup_report [utl::teeStringEnd]
+  set setup_warnings [regexp -all -line {^Warning:} $setup_report]
+  if {$setup_warnings > 0} {
+    utl::error FLW 41 "check_setup: $setup_warnings warnings"
+  }
+
   # Every supply pin on its net
   set open_supplies 0
   foreach inst [$block getInsts] {
@@ -89,8 +89,9 @@ if {$step eq "global"} {
   exit
 }
 
-# The detailed placer takes every blockage as hard, so the walker's partial
-# blockage, which has served global placement, is removed here.
+# The detailed placer takes every blockage as hard, so the partial blockages
+# of the field rows and the walker area, which have served global placement,
+# are removed here.
 foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
@@ -103,6 +104,13 @@ set test_inputs [get_ports {scan_en test_mode}]
 unset_case_analysis $test_inputs
 repair_design
 set_case_analysis 0 $test_inputs
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Setup repair ahead of the clock tree, with the SDC's uncertainty and the
+# derates in; the 70% ceiling keeps room for the tree and hold buffers
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
 global_connect
 detailed_placement
 optimize_mirroring

@@ -23,10 +23,11 @@ export FIELD_BACK_GAP = 4
 export FIELD_ORIENT ?= upright
 export FIELD_DENSITY = 35
 export NODE_SRAM_OFFSET = 40
-# The walker's area, in um from the east end of the field and from the south
-# edge. Placement put the walker's registers east of the south node SRAM,
-# between the score banks and the hint pins.
-export WALKER_X = 40 120
+# The walker's area, in um from the east end of the field (cut at the die
+# edge) and from the south edge. Placement puts the walker's registers east
+# of the south node SRAM, between the score banks and the hint pins, and
+# they have moved by 60 um between syntheses.
+export WALKER_X = 40 200
 export WALKER_Y = 0 50
 export WALKER_DENSITY = 60
 export PIN_LAYER = M4

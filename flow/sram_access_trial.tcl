@@ -1,4 +1,4 @@
-# Pin-access trial: detailed routing to every pin of one turned field SRAM
+# Pin-access trial: detailed routing to every pin of one field SRAM and its channel neighbour
 source flow/common.tcl
 read_db $flow_dir/3_pdn.odb
 set block [ord::get_db_block]
@@ -107,7 +107,7 @@ foreach category [$block getMarkerCategories] {
 }
 
 set_routing_layers -signal $::env(ROUTING_LAYERS)
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
 global_route -allow_congestion
 detailed_route -output_drc $flow_dir/reports/sram_access_trial.drc -droute_end_iter 20 -verbose 1
 

@@ -593,6 +593,7 @@ module aggregator
   // spread term with the gaps, which writes the bits with the node word. The
   // saturation at 16383 is left out, since no threshold is above it.
   //   score = min(16383, ((Emax - Emin) >> (8 - 2d)) + (B >> (10 - 2d)))
+  logic [1:0]                   info_load;
   logic [1:0][2:0][SCORE_W-1:0] bank_lo;
   logic [1:0][2:0][SCORE_W-1:0] bank_hi;
   logic [2:0][SCORE_W-1:0]      slot_lo_set;
@@ -603,8 +604,21 @@ module aggregator
   logic [13:0]                  bits_term;
 
   assign slot_depth = {node_depth[1], node_depth[2]};
-  assign slot_lo_set = bank_lo[ser_bank];
-  assign slot_hi_set = bank_hi[ser_bank];
+
+  // The serializer's bank thresholds are registered from next-state values,
+  // so the slot cycle starts from local flops. The bank registers load
+  // throughout reset, because their clock gate is open then.
+  logic       next_ser_bank;
+  logic [1:0] bank_load;
+
+  assign next_ser_bank = rst_n & (ser_bank ^ grant[SLOT_ROOT]);
+  assign bank_load = info_load | {2{~rst_n}};
+
+  always_ff @(posedge clk) begin
+    slot_lo_set <= bank_load[next_ser_bank] ? thr_lo : bank_lo[next_ser_bank];
+    slot_hi_set <= bank_load[next_ser_bank] ? thr_hi : bank_hi[next_ser_bank];
+  end
+
   assign slot_lo = slot_lo_set[slot_depth];
   assign slot_hi = slot_hi_set[slot_depth];
 
@@ -672,7 +686,6 @@ module aggregator
 
   // Banks: thresholds and CTU position on a gated clock, decision bits
   logic [1:0] info_clk;
-  logic [1:0] info_load;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic [2:0][SCORE_W-1:0] lo;

@@ -16,8 +16,9 @@ module regrid_lane
   input  logic [2:0][11:0]              ox,
   input  logic [2:0]                    offset,
 
-  // row overlap, one cycle ahead of the window
-  input  logic [11:0]                   oy,
+  // row overlap, one copy per weight multiplier, one cycle ahead of the
+  // window
+  input  logic [2:0][11:0]              oy,
 
   // row slot and its window
   input  logic                          slot_valid,
@@ -46,8 +47,8 @@ module regrid_lane
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
-      weight_low[i] <= 12'((18'(ox[i]) * oy[5:0]) >> 6);
-      weight_high[i] <= ox[i] * oy[11:6];
+      weight_low[i] <= 12'((18'(ox[i]) * oy[i][5:0]) >> 6);
+      weight_high[i] <= ox[i] * oy[i][11:6];
     end
   end
 
@@ -79,12 +80,12 @@ module regrid_lane
   // Weights and picked units
   // Units without weight are cleared, because window units past the picture
   // edge are undefined and must not reach the sums even as unknowns.
-  logic [14:0] weight [3];
-  logic [14:0] bits_weight [3];
-  logic [15:0] energy [3];
-  logic [15:0] bits [3];
-  logic [2:0]  inter;
-  logic [2:0]  skip;
+  logic [2:0][14:0] weight;
+  logic [2:0][14:0] bits_weight;
+  logic [15:0]      energy [3];
+  logic [15:0]      bits [3];
+  logic [2:0]       inter;
+  logic [2:0]       skip;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
@@ -97,7 +98,8 @@ module regrid_lane
 
   // The bits products get their own copy of the weight, which halves the
   // fanout of each weight bit. Both copies are kept, since synthesis would
-  // merge equal flops.
+  // merge equal flops. They are packed, because the keep does not survive
+  // synthesis on an unpacked array.
   (* keep *)
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin

@@ -457,7 +457,7 @@ module regrid_sched
     logic [12:0]      queue_length [PARAM_SLOTS];
     logic [2:0][11:0] ox;
     logic [2:0]       offset;
-    logic [11:0]      oy;
+    logic [2:0][11:0] oy;
 
     // Stage 2: the leaf's span and its first unit within the window
     assign reach = 15'(walk_xg[10:0]) + 15'(lane_step[lane]);
@@ -481,12 +481,14 @@ module regrid_sched
       end
     end
 
-    // Last stage of the row overlap, one copy per lane. The copies are equal,
-    // so they are kept from being merged into one flop that drives every
-    // lane's multipliers across the strip.
+    // Last stage of the row overlap, one copy for each of the lane's three
+    // weight multipliers. The copies are equal, so they are kept from being
+    // merged into one flop that drives every lane across the strip.
     (* keep *)
     always_ff @(posedge clk) begin
-      oy <= line_oy[LATENCY - 2];
+      for (int i = 0; i < 3; i++) begin
+        oy[i] <= line_oy[LATENCY - 2];
+      end
     end
 
     regrid_lane #(

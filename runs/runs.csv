@@ -1,0 +1,8 @@
+stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit_or_note
+floorplan,,,,,,,"first synthesis, field SRAMs turned: pin-access trial stopped with DRT-0073 (field_sram_access.rst)"
+floorplan,,,,,0,,"field SRAMs upright in six pairs: pin-access trial routed 532 pins with no violation (field_sram_access.rst)"
+gpl,,,,,,,"check_setup stopped the flow: rst_n and s_axi_aresetn had no input delay (FLW-0041); constraints fixed"
+place,-146.4,-24869.4,not run,not measured,,,"walker and scheduler free; lanes spread along the field; congestion trial stopped after 25 min of rip-up (first_placement.rst)"
+place,-156.7,-26994.1,not run,25385,,33953,"field rows held to 35%, ties split, scan_en buffered; horizontal overflow over the field (first_placement.rst)"
+place,-164.6,-13237.2,not run,24708,,33978,"walker area at 388.6-468.6 x 0-50 um; floorplan check 20 of 20 (first_placement.rst)"
+gpl,-337.7,-38101.6,not run,,,,"changed RTL: walker registers east of their area, floorplan check failed; area widened to the east edge (first_placement.rst)"
