@@ -611,8 +611,43 @@ combining buffers hold about 5,500 flops. The run record is
 Floorplan
 =========
 
-The floorplan follows the architecture and is derived again from the first
-synthesis in the section below, written with the flow.
+The first synthesis gives about 15,000 um2 of cells and the SRAMs take
+17,576 um2 (twelve of 16.72 x 84.0 um and two of 16.72 x 21.6 um). At 53%
+starting utilization the core needs about 61,500 um2, so the 4:1 die is
+495.5 x 124.2 um. The data flows from west to east.
+
+========= ================= ====================================================
+zone      x (um)            contents
+========= ================= ====================================================
+west      0 to 80           record and AXI4-Lite pins, ingest with its two
+                            combining buffers, registers, reset synchronizers
+field     80 to 348.6       twelve field SRAMs in six upright pairs, with the
+                            bank control of each column in the rows between them
+east      348.6 to 495.5    scheduler, lanes, aggregator with the node SRAMs on
+                            the north and south edges, walker, prior, hint output
+                            and the hint pins
+========= ================= ====================================================
+
+The west zone is wider than the 45 um first planned, because the ingest holds
+about a third of the flops. Pins sit only on the short edges: records,
+AXI4-Lite, clocks, resets and test inputs on the west edge, hints and scan
+outputs on the east edge.
+
+The plan turned the field SRAMs by 90 degrees into two bands. A detailed-route
+trial on one turned SRAM found no access point for its pins (its M4 pins lie
+along M4's direction inside the macro's M4 obstruction), so the field uses the
+upright fallback: each pair is a north SRAM (R180, pins east), an 8 um pin
+channel and a south SRAM (R0, pins west), with 4 um to the next pair. The run
+record is ``runs/field_sram_access.rst``. Upright SRAMs leave M6 as the only
+free horizontal layer over the field, about 1,240 tracks across the die after
+the straps, and the first global route overflowed there
+(``runs/first_placement.rst``).
+
+The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, and M7 straps of
+0.544 um at 21.6 um, which are the block's supply pins. Every SRAM gets 81 to
+436 vias on each supply net, counted by ``scripts/check_floorplan.py``. The
+walker's neighbourhood is held to 60% density by a partial blockage east of
+the south node SRAM.
 
 Verification
 ============
