@@ -24,11 +24,11 @@ export FIELD_ORIENT ?= upright
 export FIELD_DENSITY = 35
 export NODE_SRAM_OFFSET = 40
 # The walker's area, in um from the east end of the field (cut at the die
-# edge) and from the south edge. Placement puts the walker's registers east
-# of the south node SRAM, between the score banks and the hint pins, and
-# they have moved by 60 um between syntheses.
-export WALKER_X = 40 200
-export WALKER_Y = 0 50
+# edge) and from the south edge, where placement puts the walker's registers
+# east of the south node SRAM. A larger area also holds down the aggregator
+# and cost it 125 ns of TNS.
+export WALKER_X = 60 140
+export WALKER_Y = 0 45
 export WALKER_DENSITY = 60
 export PIN_LAYER = M4
 export TAP_DISTANCE = 25

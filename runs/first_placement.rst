@@ -1,6 +1,6 @@
-============================
+===========================
 First placements of the RTL
-============================
+===========================
 
 These runs place the first full RTL (four lanes) through ``make place``:
 timing-driven global placement against the functional SDC at the slow corner,
@@ -11,17 +11,18 @@ cell area moved a little between runs as the RTL changed.
 Floorplan
 =========
 
-Synthesis gives 15,048 um2 of cells (112,000 instances, 18,130 flops) and
-the SRAMs 17,576 um2. At 53% the core needs 61,500 um2, so the die is
-495.5 x 124.2 um (4:1). The rows stop 0.54 um short of the short edges and
-0.27 um short of the long ones, so that only the M7 straps become supply pins.
+The netlist of run 4 has 15,365 um2 of cells (about 112,000 instances and
+18,100 flops), and the SRAMs 17,576 um2. At 53% the core needs 62,000 um2,
+so the die is 498.1 x 124.7 um (4:1). The rows stop 0.54 um short of the
+short edges and 0.27 um short of the long ones, so that only the M7 straps
+become supply pins.
 
 ========= ================= ===================================================
 zone      x (um)            contents
 ========= ================= ===================================================
 west      0 to 80           record and AXI4-Lite pins, ingest, registers, resets
 field     80 to 348.6       six upright SRAM pairs, bank control in the rows
-east      348.6 to 495.5    scheduler, lanes, aggregator, walker, prior, hints
+east      348.6 to 498.1    scheduler, lanes, aggregator, walker, prior, hints
 ========= ================= ===================================================
 
 A field pair is 45.44 um: the north SRAM (R180, pins east), an 8 um pin
@@ -42,12 +43,16 @@ run settings                                gpl WNS WNS     TNS      overflow
 1   field rows free                         -148.6  -146.4  -24.9 ns not known
 2   field rows at 35%, ties, scan_en tree   -134.4  -156.7  -27.0 ns 25,385
 3   as 2, walker area south of centre       -162.2  -164.6  -13.2 ns 24,708
+4   newer RTL, walker area moved east       -462.6  -133.1  -2.5 ns  19,950
 === ======================================= ======= ======= ======== =========
 
-Slack is in ps at the slow corner with 5% derates. Run 3 has no slew or
-capacitance violation, and a design area of 33,978 um2 (56% with the
-macros). Global placement took 594 s, and detailed placement with the
-congestion trial 589 s, most of it in the global route.
+Slack is in ps at the slow corner with 5% derates. The picture beside this
+record shows run 4's placement: cells by threshold voltage (blue RVT, orange
+LVT, red SLVT), SRAMs in grey and the M7 straps in green. Run 4 has a design
+area of 34,007 um2 (55% with the macros) and five slew violations left after
+``repair_design``. Global placement took 550 to 690 s. Detailed placement
+with the congestion trial took 590 s in run 3 and 1,841 s in run 4, of which
+the global route took 9 and 10 minutes.
 
 Run 1: the lanes along the field
 --------------------------------
@@ -94,8 +99,8 @@ diverges::
   [WARNING GPL-0302] Target density 0.5500 is too low for the available free area.
   [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
 
-Run 3: walker area where the walker goes
-----------------------------------------
+Runs 3 and 4: walker area where the walker goes
+-----------------------------------------------
 
 The walker's area (60% at most) is drawn from x = 388.6 to 468.6 and
 y = 0 to 50 um, where run 2 put the walker's registers, east of the south
@@ -109,10 +114,25 @@ x = 473.7 um, 5 um east of that area, and the check failed::
 
   FAIL walker place: centre of 56 walker cells at (473.7, 19.0), box x 388.6 to 468.6, y 0.0 to 50.0
 
-The walker has moved by 60 um between syntheses, so its area now runs from
-the south node SRAM to the east edge (y = 0 to 50 um). That run's global
-placement read -337.7 ps, against -162.2 ps before, from the RTL change
-alone; its paths are not yet read.
+We then drew the walker's area from the south node SRAM to the east edge.
+On the following netlist that held the aggregator, which shares the area,
+to a third of its rows, and global placement read -408.0 ps and -153.5 ns.
+On the same netlist, with the area at x = 408.6 to 488.6 and y = 0 to 45 um,
+TNS came back to -28.0 ns and the walker's registers sat inside it at
+(453.1, 23.3). The worst path (-462.6 ps) is then a new one inside the
+changed aggregator, 22 cells from ``u_aggregator.grant[6]`` to
+``u_aggregator.hi_gap[7]``, with 530 ps in repeaters.
+
+Run 4 is that last floorplan, placed. Repair and legalization bring the
+worst path, still the aggregator's ``grant`` to ``hi_gap``, to -133.1 ps,
+and TNS to -2.5 ns. The overflow (19,950, on M4 and M6) stays where it was.
+
+============================ ======= =========== ==============================
+walker area (x, y in um)     gpl WNS gpl TNS     worst path
+============================ ======= =========== ==============================
+388.6 to 498.1, 0 to 50      -408.0  -153.5 ns   aggregator grant to lo_gap
+408.6 to 488.6, 0 to 45      -462.6  -28.0 ns    aggregator grant to hi_gap
+============================ ======= =========== ==============================
 
 What follows
 ============

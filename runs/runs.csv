@@ -6,3 +6,6 @@ place,-146.4,-24869.4,not run,not measured,,,"walker and scheduler free; lanes s
 place,-156.7,-26994.1,not run,25385,,33953,"field rows held to 35%, ties split, scan_en buffered; horizontal overflow over the field (first_placement.rst)"
 place,-164.6,-13237.2,not run,24708,,33978,"walker area at 388.6-468.6 x 0-50 um; floorplan check 20 of 20 (first_placement.rst)"
 gpl,-337.7,-38101.6,not run,,,,"changed RTL: walker registers east of their area, floorplan check failed; area widened to the east edge (first_placement.rst)"
+gpl,-408.0,-153540.3,not run,,,,"walker area 388.6-498.1 x 0-50 um holds the aggregator down (first_placement.rst)"
+gpl,-462.6,-28017.5,not run,,,,"same netlist, walker area 408.6-488.6 x 0-45 um; worst path inside the changed aggregator; floorplan check 20 of 20"
+place,-133.1,-2501.7,not run,19950,,34007,"run 4: walker area 408.6-488.6 x 0-45 um; worst path aggregator grant to hi_gap; floorplan check 20 of 20 (first_placement.rst)"

@@ -119,7 +119,7 @@ def next_links(net, chain_end):
     """Scan inputs and the chain's scan-out port reached from a net through buffers."""
     found = []
     frontier = [net]
-    for _ in range(8):
+    for _ in range(64):
         following = []
         for current in frontier:
             for bterm in current.getBTerms():
