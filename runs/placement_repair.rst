@@ -37,8 +37,23 @@ run RTL and flow                                 WNS (ps) TNS (ns)  overflow
 3   ba8ebb8, no setup repair                     -164.6   -13.2     24,708
 3r  run 3's database, setup repair               +4.7     0.0       not run
 4   retimed RTL, setup repair (full flow)        -169.4   -8.5      33,013
-5   ba8ebb8, setup repair (full flow)            RESULT5
+5   ba8ebb8, setup repair (full flow)            -36.2    -0.35     not read
 === ============================================ ======== ========= ========
+
+Run 5 is ``make place`` on commit fbdc7a8 (RTL of ba8ebb8 and this flow),
+with 483 endpoints failing at -237.8 ps before the repair and 4 after it::
+
+  [INFO RSZ-0051] Resized 2045 instances: 126 up, 0 up match, 0 down, 1919 VT
+  worst slack max -36.2
+  tns max -353.0
+  slew violations 0, capacitance violations 0
+  Design area 33949 um^2 56% utilization.
+  SLVT 12.4%, LVT 21.7%, RVT 65.9% of 116,824 cells
+
+The remaining misses are the lanes' weight multiply slices
+(``g_lane[2].u_lane.weight_low``), where the 12x12 product takes two
+register stages and the repair ran out of sizing. The picture in
+``runs/4_place.png`` is this run.
 
 Slack is at SS with 5% derates and ideal clocks. Hold, the clock tree and
 routing have not been run. Global routing still overflows horizontally over

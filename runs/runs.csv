@@ -9,3 +9,6 @@ gpl,-337.7,-38101.6,not run,,,,"changed RTL: walker registers east of their area
 gpl,-408.0,-153540.3,not run,,,,"walker area 388.6-498.1 x 0-50 um holds the aggregator down (first_placement.rst)"
 gpl,-462.6,-28017.5,not run,,,,"same netlist, walker area 408.6-488.6 x 0-45 um; worst path inside the changed aggregator; floorplan check 20 of 20"
 place,-133.1,-2501.7,not run,19950,,34007,"run 4: walker area 408.6-488.6 x 0-45 um; worst path aggregator grant to hi_gap; floorplan check 20 of 20 (first_placement.rst)"
+place,4.7,0.0,not run,not run,,,"setup repair tried on the third placement's database (placement_repair.rst)"
+place,-169.4,-8541.4,not run,33013,,34047,"retimed lr_ready and lane copies, setup repair in the flow; aggregator split by a 279 ps wire (placement_repair.rst)"
+place,-36.2,-353.0,not run,not read,,33949,"commit fbdc7a8: RTL of ba8ebb8 with setup repair; SLVT 12.4% (placement_repair.rst)"

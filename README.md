@@ -10,7 +10,7 @@ slow corner), with 14 SRAMs in a 4:1 strip.
 
 ![placed layout](runs/4_place.png)
 
-The picture is the placed design (west zone with the ingest, six upright pairs
+The picture is the placed design of commit fbdc7a8 (west zone with the ingest, six upright pairs
 of field SRAMs, east zone with the scheduler, lanes, aggregator, walker and
 node SRAMs).
 
@@ -28,14 +28,14 @@ has not been declared. Open items stand in `signoff/pending`.
 
 | target | limit | measured | where from |
 |---|---|---|---|
-| sustained rate (workload) | at most 96 cycles a CTU | 87.1 cycles a CTU, 4 lanes | bench `workload`, commit PLACEHOLDER_COMMIT |
+| sustained rate (workload) | at most 96 cycles a CTU | 87.1 cycles a CTU, 4 lanes | bench `workload`, commit fbdc7a8 |
 | hint trace | cycle-exact with the first passing RTL | identical | bench `workload` against `tests/cases/workload/trace.hex` (commit 357c1f7) |
-| bench and mutants | every run passes; mutant bars | 12 of 12 runs; mutants passed, one survivor | `make test`, commit PLACEHOLDER_COMMIT |
+| bench and mutants | every run passes; mutant bars | 12 of 12 runs; mutants passed, one survivor | `make test`, commit fbdc7a8 |
 | cells | about 50,000 planned; 150,000 ceiling | 103,987 logic cells | `flow/synth.tcl`, commit 89fc10a (open, see `runs/lane_count.rst`) |
-| setup at SS, placed | WNS no worse than -47 ps before the tree | PLACEHOLDER_WNS | `make place`, commit PLACEHOLDER_COMMIT, ideal clocks |
-| SLVT share | at most 35% of cells | PLACEHOLDER_SLVT | placed database, same run |
+| setup at SS, placed | WNS no worse than -47 ps before the tree | -36.2 ps, TNS -0.35 ns | `make place`, commit fbdc7a8, ideal clocks |
+| SLVT share | at most 35% of cells | 12.4% SLVT | placed database, same run |
 | starting utilization | 53% | 53% at the floorplan | `scripts/check_floorplan.py` |
-| routing overflow | none before detailed routing | 24,708 at the first placements | `runs/first_placement.rst` (open) |
+| routing overflow | none before detailed routing | 19,950 to 33,013 at the placements so far | `runs/first_placement.rst`, `runs/placement_repair.rst` (open) |
 | hold, clock skew and slew, IR drop, DRC, LVS | sign-off limits | not run | not built yet |
 
 ## Tools
