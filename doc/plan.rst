@@ -114,9 +114,9 @@ Unit ``(x, y)`` is stored at
 * address ``r * (P / 32) + (x >> 5)`` in both fields.
 
 Consecutive words of one row therefore always fall in different banks, and no
-address exceeds 255 because ``R * P`` is at most 8192. The two bands of the
-floorplan each hold half of the banks: the north band statistics banks 0, 2,
-4, 6 and mode banks 0, 2, the south band the odd ones. The two words of a
+address exceeds 255 because ``R * P`` is at most 8192. The two write
+buses (bands) each serve half of the banks: the north band statistics banks
+0, 2, 4, 6 and mode banks 0, 2, the south band the odd ones. The two words of a
 64-sample region row therefore go to different bands, and so do the mode
 words of neighbouring rows.
 
@@ -621,8 +621,9 @@ zone      x (um)            contents
 ========= ================= ====================================================
 west      0 to 80           record and AXI4-Lite pins, ingest with its two
                             combining buffers, registers, reset synchronizers
-field     80 to 348.6       twelve field SRAMs in six upright pairs, with the
-                            bank control of each column in the rows between them
+field     80 to 348.6       twelve field SRAMs in six upright pairs on the south
+                            edge, the bank control of each column in the band
+                            north of them
 east      348.6 to 495.5    scheduler, lanes, aggregator with the node SRAMs on
                             the north and south edges, walker, prior, hint output
                             and the hint pins
@@ -635,13 +636,26 @@ outputs on the east edge.
 
 The plan turned the field SRAMs by 90 degrees into two bands. A detailed-route
 trial on one turned SRAM found no access point for its pins (its M4 pins lie
-along M4's direction inside the macro's M4 obstruction), so the field uses the
-upright fallback: each pair is a north SRAM (R180, pins east), an 8 um pin
-channel and a south SRAM (R0, pins west), with 4 um to the next pair. The run
-record is ``runs/field_sram_access.rst``. Upright SRAMs leave M6 as the only
-free horizontal layer over the field, about 1,240 tracks across the die after
-the straps, and the first global route overflowed there
-(``runs/first_placement.rst``).
+along M4's direction inside the macro's M4 obstruction), so the SRAMs stand
+upright (``runs/field_sram_access.rst``). Upright SRAMs are 84 um tall in a
+124.7 um die, so two of them cannot face each other across the die. The
+first upright layout alternated them between the north and south edges. That
+left no straight horizontal channel over the field: at every x one band of
+about 40 um was free, on alternating sides, and M6 was the only horizontal
+layer that ran straight through. The first global routes overflowed there by
+19,950 to 33,013 (``runs/first_placement.rst``), with 1,400 to 1,700 nets
+crossing each cut of the field.
+
+All twelve field SRAMs therefore stand on the south edge in six pairs. A pair
+is the even bank (mirrored, pins east), an 8 um pin channel and the odd bank
+(pins west), with 4 um to the next pair, so the field is 6 x 45.44 - 4 =
+268.6 um long as before. North of the SRAMs a band of about 38 um runs the
+whole length of the field with rows and every horizontal layer free. The
+bank control of each column sits in that band above its pairs, and the
+window, the two write buses and the read requests run along it. The SRAM
+pins leave their channel upward on M5 and M7, or over the SRAM body on M6.
+The band names of the write buses (north and south) stay as names of the two
+buses and no longer say where their banks stand.
 
 The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, and M7 straps of
 0.544 um at 21.6 um, which are the block's supply pins. Every SRAM gets 81 to

@@ -89,18 +89,20 @@ set field_layout $::env(FIELD_ORIENT)
 set gap_column $::env(FIELD_COLUMN_GAP)
 set gap_row $::env(FIELD_ROW_GAP)
 
-# Upright: six pairs along the field, north SRAM with its pins east, then the
-# shared pin channel, then the south SRAM with its pins west.
+# Upright and row: six pairs along the field, the even bank with its pins
+# east, then the shared pin channel, then the odd bank with its pins west.
+# Upright puts even banks on the north edge and odd ones on the south edge,
+# row puts all twelve on the south edge.
 set channel $::env(FIELD_CHANNEL)
 set gap_back $::env(FIELD_BACK_GAP)
 set pair_pitch [expr {2 * $sram_short + $channel + $gap_back}]
 
 if {$field_layout eq "turned"} {
   set field_end [expr {$field_x + 3 * $sram_long + 2 * $gap_column}]
-} elseif {$field_layout eq "upright"} {
+} elseif {$field_layout in {upright row}} {
   set field_end [expr {$field_x + 6 * $pair_pitch - $gap_back}]
 } else {
-  utl::error FLW 13 "FIELD_ORIENT must be turned or upright, not $field_layout"
+  utl::error FLW 13 "FIELD_ORIENT must be turned, upright or row, not $field_layout"
 }
 
 set placed {}
@@ -133,7 +135,11 @@ foreach inst [field_srams] {
   } else {
     set pair [expr {2 * $group + ($bank / 2) % 2}]
     set x [expr {$field_x + $pair * $pair_pitch}]
-    if {$north} {
+    if {$north && $field_layout eq "row"} {
+      set y 0.0
+      set orient MY
+      set direction 1
+    } elseif {$north} {
       set y [expr {$die_height - $sram_long}]
       set orient R180
       set direction -1

@@ -12,3 +12,4 @@ place,-133.1,-2501.7,not run,19950,,34007,"run 4: walker area 408.6-488.6 x 0-45
 place,4.7,0.0,not run,not run,,,"setup repair tried on the third placement's database (placement_repair.rst)"
 place,-169.4,-8541.4,not run,33013,,34047,"retimed lr_ready and lane copies, setup repair in the flow; aggregator split by a 279 ps wire (placement_repair.rst)"
 place,-36.2,-353.0,not run,not read,,33949,"commit fbdc7a8: RTL of ba8ebb8 with setup repair; SLVT 12.4% (placement_repair.rst)"
+place,4.9,0.0,not run,13,,34024,"field SRAMs in one row on the south edge; straight 38 um band (field_row.rst)"

@@ -206,6 +206,8 @@ def main():
             continue
         bank = int(match.group(2))
         north = (box[1] + box[3]) > (die_box[1] + die_box[3])
+        if layout == "row":
+            north = bank % 2 == 0
         orient = inst.getOrient()
         edge = pin_edge(inst)
         if north != (bank % 2 == 0):
@@ -216,6 +218,11 @@ def main():
             on_edge = die_box[3] - box[3] < edge_tolerance if north else box[1] - die_box[1] < edge_tolerance
             if not on_edge:
                 problems.append(f"{name} off the die edge")
+        elif layout == "row":
+            if orient in TURNED or edge != ("east" if north else "west"):
+                problems.append(f"{name} {orient} pins {edge}")
+            if box[1] - die_box[1] >= edge_tolerance:
+                problems.append(f"{name} off the south edge")
         elif layout == "turned":
             if orient not in TURNED or edge != ("south" if north else "north"):
                 problems.append(f"{name} {orient} pins {edge}")
