@@ -18,9 +18,11 @@ export FIELD_ROW_GAP = 4
 export FIELD_CHANNEL = 8
 export FIELD_BACK_GAP = 4
 
-# Turned field SRAMs failed the pin-access trial (DRT-0073), so the field
-# stands upright. FIELD_ORIENT = turned repeats the trial.
-export FIELD_ORIENT ?= upright
+# Turned field SRAMs failed the pin-access trial (DRT-0073). Upright pairs
+# alternating north and south left no straight horizontal channel and
+# overflowed at global route, so all twelve stand upright on the south edge
+# (row). FIELD_ORIENT = turned or upright repeats the earlier layouts.
+export FIELD_ORIENT ?= row
 export FIELD_DENSITY = 35
 export NODE_SRAM_OFFSET = 40
 # The walker's area, in um from the east end of the field (cut at the die
@@ -51,3 +53,28 @@ export OCV_DERATE = 0.05
 export TYPICAL_ONLY_DERATE = 0.10
 export ROUTING_LAYERS = M2-M7
 export CLOCK_ROUTING_LAYERS = M4-M7
+
+# Clock tree
+export CTS_CORNERS = ss ff
+export CLOCK_WIRE_LAYER = M5
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
+export CTS_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_BALANCE_BUFFER = BUFx4f_ASAP7_75t_SL
+export CTS_BALANCE_STEP = 10
+export CTS_BALANCE_LIMIT = 30
+export CTS_SRAM_TAP_BUFFER = BUFx4f_ASAP7_75t_SL
+export CTS_SRAM_LEAD = 90
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 10
+export MAX_UTILIZATION = 70
+
+# Routing
+export GRT_ADJUSTMENTS = M2 0.45 M3 0.30 M4 0.20 M5 0.20 M6 0.15 M7 0.15
+export GRT_ITERATIONS = 50
+export DRT_ITERATIONS = 64
+
+# Finish
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+export GDS_ALLOW_EMPTY = fakeram.*
