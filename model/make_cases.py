@@ -264,7 +264,10 @@ def case_edges():
     first = geometry(32, 135, 384)
     wide = geometry(512, 17, 384)
     assert (first.tgt_w, first.tgt_h, wide.tgt_w, wide.tgt_h) == (3, 12, 43, 2)
-    return simple_case("edges", 4, [(first, "mixed"), (wide, "coarse"), (geometry(16, 16, 256), "mixed")])
+    # 32x32 source CTUs, two to a region, with partial CTUs on the right and bottom edges
+    ctu32 = geometry(44, 30, 448, 600, 300, ctu_code=1)
+    return simple_case("edges", 4, [(first, "mixed"), (wide, "coarse"), (geometry(16, 16, 256), "mixed"),
+                                    (ctu32, "mixed")])
 
 
 def case_avc():
@@ -360,6 +363,11 @@ def commit_settings(rng):
         # Spans that a half-unit error in the running row sum would let through
         m.Setting(391, 107, 2, 430, 1942, 47, 30, 8),
         m.Setting(512, 136, 1, 402, 1974, 135, 41, 11),
+        # Ring rows of 25 and 18 (pitches 10 and 14), spans equal to the ring and one row over
+        m.Setting(300, 200, 3, 268, 0, 320, 36, 24),
+        m.Setting(300, 200, 3, 292, 0, 320, 33, 22),
+        m.Setting(430, 200, 1, 420, 0, 320, 33, 16),
+        m.Setting(430, 200, 1, 452, 0, 832, 31, 15),
     ]
     pairs = [(s, m.commit_check(s)) for s in plan]
     for _ in range(12):

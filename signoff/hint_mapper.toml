@@ -87,3 +87,18 @@ reason = "bits 255:216 of a hint record are zero"
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers only OKAY (0) or SLVERR (2)"
+
+[[coverage.exclude]]
+module = "regrid_sched"
+text = ["if (8 - int'(group) * LANES < LANES) begin"]
+reason = "with four lanes a leaf row splits into two full groups, so no group is short"
+
+[[coverage.exclude]]
+module = "regrid_sched"
+text = ["span_length <= (lane < int'(walk_count))"]
+reason = "with four lanes every group is full, so every lane has a leaf"
+
+[[coverage.exclude]]
+module = "regrid_sched"
+text = ["param_write <= (param_write ==", "param_read <= (param_read =="]
+reason = "FIELD_READ_LATENCY of 5 gives one parameter slot, so both slot pointers stay at zero"

@@ -44,6 +44,7 @@ module hint_mapper_tb;
   localparam logic [31:0] STATUS_IDLE = 32'h2;
   localparam logic [31:0] ERROR_REFUSED = 32'h1;
   localparam logic [31:0] ERROR_RECORD = 32'h2;
+  localparam logic [31:0] ERROR_SHORT = 32'h4;
   localparam logic [31:0] CMD_COMMIT = 32'h1;
   localparam logic [31:0] CMD_CLEAR = 32'h2;
   localparam logic [31:0] CMD_NODE_READ = 32'h4;
@@ -220,6 +221,7 @@ module hint_mapper_tb;
     return $sformatf("edge %0d after the reset was released", 3 - quiet);
   endfunction
 
+  // test_mode bypasses the synchronizer, so the core leaves reset on the first edge after rst_n rises
   always @(posedge clk) begin
     if (core_quiet > 0 || (!rst_n && core_low_edges >= 2)) begin
       if (rec_ready !== 1'b0)
@@ -230,7 +232,7 @@ module hint_mapper_tb;
     if (!rst_n) begin
       core_low_edges++;
       if (core_low_edges >= 2 || core_quiet > 0)
-        core_quiet = 2;
+        core_quiet = test_mode ? 1 : 2;
     end else begin
       core_low_edges = 0;
       if (core_quiet > 0)
@@ -301,6 +303,7 @@ module hint_mapper_tb;
   int hint_end = 0;
   int switch_at = -1;
   int hints_since_reset = 0;
+  int loose_hint = -1;
   longint hint_cycle [0:MAX_HINTS-1];
   logic [287:0] trace_mem [0:MAX_HINTS-1];
   bit trace_print = 1'b0;
@@ -337,6 +340,9 @@ module hint_mapper_tb;
       default: begin
         if (hint_next >= hint_end) begin
           fail($sformatf("hint %0d is one more than expected: %h", hint_next, got));
+        end else if (hint_mode == HINTS_EXACT && hint_next == loose_hint) begin
+          if (got[15:0] !== hint_mem[hint_next][15:0])
+            fail($sformatf("hint %0d position or flags %h, expected %h", hint_next, got[15:0], hint_mem[hint_next][15:0]));
         end else if (hint_mode == HINTS_EXACT) begin
           if (got !== hint_mem[hint_next])
             fail($sformatf("hint %0d mismatch, %s", hint_next, hint_fields(got, hint_mem[hint_next])));
@@ -1006,12 +1012,12 @@ module hint_mapper_tb;
     expect_reg(address, new_value, "register after the same-cycle write");
   endtask
 
-  task automatic check_node(int bank, int index, logic [63:0] expected);
+  task automatic check_node(int bank, int index, logic [63:0] expected, logic [31:0] with_bits = 0);
     logic [31:0] low;
     logic [31:0] high;
     logic [31:0] status;
     reg_write(REG_NODE_SEL, 32'(index) | 32'(bank) << 8);
-    command(CMD_NODE_READ);
+    command(CMD_NODE_READ | with_bits);
     reg_read(REG_STATUS, status);
     if (status[2] !== 1'b1)
       fail("STATUS.NODE_VALID is not set after NODE_READ");
@@ -1027,6 +1033,7 @@ module hint_mapper_tb;
     int commits;
     int index;
     int last_ctu;
+    int short_count;
     ready_mode = 0;
 
     // Identity and reset values
@@ -1127,6 +1134,34 @@ module hint_mapper_tb;
     expect_reg(REG_ERROR, 0, "ERROR after one commit and a staged refused setting");
     reg_read(REG_STATUS, data);
     expect_equal("STATUS.IDLE and GEOMETRY_PENDING after the second picture", data & 32'h3, STATUS_IDLE);
+
+    // NODE_READ together with CLEAR, then with an accepted COMMIT
+    last_ctu = hints_since_reset - 1;
+    check_node((last_ctu - 1) % 2, 7, node_mem[7], CMD_CLEAR);
+    expect_reg(REG_REC_COUNT, 0, "REC_COUNT after CLEAR with NODE_READ");
+    stage_picture(0);
+    check_node((last_ctu - 1) % 2, 2, node_mem[2], CMD_COMMIT);
+    expect_reg(REG_STATUS, 32'h7, "STATUS after COMMIT with NODE_READ");
+    expect_reg(REG_ERROR, 0, "ERROR after COMMIT with NODE_READ");
+
+    // A picture cut short before its last source CTU, then a whole one. At 1:1 and phase 0 each
+    // target CTU reads only its own source CTU, so only the short picture's last hint is left open.
+    short_count = pic_int(0, PIC_REC_COUNT) - 1;
+    while (rec_mem[pic_int(0, PIC_REC_START) + short_count - 1][1] !== 1'b1)
+      short_count--;
+    start_hints(0);
+    hint_end += pic_int(0, PIC_HINT_COUNT) + pic_int(1, PIC_HINT_COUNT);
+    loose_hint = pic_int(0, PIC_HINT_START) + pic_int(0, PIC_HINT_COUNT) - 1;
+    send_records(pic_int(0, PIC_REC_START), short_count);
+    commit_picture(1);
+    send_records(pic_int(1, PIC_REC_START), pic_int(1, PIC_REC_COUNT));
+    wait_hints(hint_end, 100000);
+    loose_hint = -1;
+    wait_idle(100);
+    expect_reg(REG_ERROR, ERROR_SHORT, "ERROR.SHORT_PICTURE after a short picture");
+    expect_reg(REG_REC_COUNT, short_count + pic_int(1, PIC_REC_COUNT), "REC_COUNT after a short picture");
+    expect_reg(REG_HINT_COUNT, pic(0, PIC_HINT_COUNT) + pic(1, PIC_HINT_COUNT), "HINT_COUNT after a short picture");
+    expect_reg(REG_STATUS, STATUS_IDLE | 32'h4, "STATUS after a short picture");
   endtask
 
   task automatic run_pictures_sent_only(int p);
@@ -1333,6 +1368,34 @@ module hint_mapper_tb;
     repeat (40) @(posedge clk);
     expect_reg(REG_STATUS, STATUS_IDLE, "STATUS after one commit and s_axi_aresetn alone");
     expect_reg(REG_ERROR, 0, "ERROR after one commit and s_axi_aresetn alone");
+
+    // rst_n in test_mode: the record waiting across it is taken two clk edges earlier
+    @(posedge clk);
+    #(DRIVE_NS);
+    test_mode = 1'b1;
+    offer_record(rec_mem[pic_int(5, PIC_REC_START) + 1][127:0]);
+    #(RESET_NS - DRIVE_NS);
+    start = rec_taken;
+    reset_pulse(1'b1, 1'b0);
+    hints_since_reset = 0;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (rec_ready !== 1'b1 && waited < 20);
+    #(DRIVE_NS);
+    rec_valid = 1'b0;
+    if (waited != CORE_RELEASE_EDGES - 2)
+      fail($sformatf("in test_mode rec_ready rose %0d clk edges after rst_n, not %0d", waited, CORE_RELEASE_EDGES - 2));
+    if (rec_taken != start + 1)
+      fail("in test_mode the record offered across rst_n was not taken once");
+    repeat (4) @(posedge clk);
+    #(DRIVE_NS);
+    test_mode = 1'b0;
+    expect_reg(REG_ERROR, ERROR_RECORD, "ERROR.RECORD after rst_n in test_mode");
+    expect_reg(REG_STATUS, STATUS_IDLE, "STATUS after rst_n in test_mode");
+    expect_reg(REG_REC_COUNT, 1, "REC_COUNT after rst_n in test_mode");
+    expect_reg(REG_HINT_COUNT, 0, "HINT_COUNT after rst_n in test_mode");
   endtask
 
   // Resets in each cycle of a command or a core register read crossing between the clocks
