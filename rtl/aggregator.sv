@@ -75,15 +75,48 @@ module aggregator
   logic       accept_mid;
   logic       accept_bank;
   logic [1:0] filling;
-  logic [1:0] bank_free;
   logic       lr_take;
   logic       lr_first;
   logic       lr_last;
   logic [3:0] lr_end_col;
+  logic       accept_ready;
+  logic       next_ready;
+  logic [1:0] next_filling;
+  logic [1:0] next_walk_ready;
+  logic [1:0] next_prior_ready;
+  logic [1:0] next_bank_free;
+  logic [1:0] root_done;
 
-  assign bank_free = ~filling & ~walk_ready & ~prior_ready;
-  assign lr_ready = ~hold_valid & (accept_mid | bank_free[accept_bank]);
-  assign lr_take = lr_valid & lr_ready;
+  assign lr_take = lr_valid & accept_ready;
+
+  // Ready is registered from the next state, since the scheduler's take and
+  // queue shift hang on it. Without a take the accept position holds and no
+  // bank starts filling. The port copy and our own copy are kept apart so
+  // that each can be placed near its loads.
+  assign next_filling = filling & ~root_done;
+  assign next_walk_ready = root_done | (walk_ready & ~walk_done);
+  assign next_prior_ready = root_done | (prior_ready & ~prior_done);
+  assign next_bank_free = ~next_filling & ~next_walk_ready & ~next_prior_ready;
+  assign next_ready = ~lr_take & (~hold_valid | load) & (accept_mid | next_bank_free[accept_bank]);
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lr_ready <= 1'b1;
+    end else begin
+      lr_ready <= next_ready;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_ready <= 1'b1;
+    end else begin
+      accept_ready <= next_ready;
+    end
+  end
+
   assign lr_first = lr_take & ~accept_mid;
   assign lr_end_col = {1'b0, lr_leaf_col} + {1'b0, lr_count};
   assign lr_last = (lr_leaf_row == 3'd7) && (lr_end_col == 4'd8);
@@ -560,6 +593,7 @@ module aggregator
   // spread term with the gaps, which writes the bits with the node word. The
   // saturation at 16383 is left out, since no threshold is above it.
   //   score = min(16383, ((Emax - Emin) >> (8 - 2d)) + (B >> (10 - 2d)))
+  logic [1:0]                   info_load;
   logic [1:0][2:0][SCORE_W-1:0] bank_lo;
   logic [1:0][2:0][SCORE_W-1:0] bank_hi;
   logic [2:0][SCORE_W-1:0]      slot_lo_set;
@@ -570,8 +604,21 @@ module aggregator
   logic [13:0]                  bits_term;
 
   assign slot_depth = {node_depth[1], node_depth[2]};
-  assign slot_lo_set = bank_lo[ser_bank];
-  assign slot_hi_set = bank_hi[ser_bank];
+
+  // The serializer's bank thresholds are registered from next-state values,
+  // so the slot cycle starts from local flops. The bank registers load
+  // throughout reset, because their clock gate is open then.
+  logic       next_ser_bank;
+  logic [1:0] bank_load;
+
+  assign next_ser_bank = rst_n & (ser_bank ^ grant[SLOT_ROOT]);
+  assign bank_load = info_load | {2{~rst_n}};
+
+  always_ff @(posedge clk) begin
+    slot_lo_set <= bank_load[next_ser_bank] ? thr_lo : bank_lo[next_ser_bank];
+    slot_hi_set <= bank_load[next_ser_bank] ? thr_hi : bank_hi[next_ser_bank];
+  end
+
   assign slot_lo = slot_lo_set[slot_depth];
   assign slot_hi = slot_hi_set[slot_depth];
 
@@ -639,7 +686,6 @@ module aggregator
 
   // Banks: thresholds and CTU position on a gated clock, decision bits
   logic [1:0] info_clk;
-  logic [1:0] info_load;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic [2:0][SCORE_W-1:0] lo;
@@ -695,8 +741,6 @@ module aggregator
 
   // Bank handshake. The root decision and the root word are written on the
   // same edge, and that edge makes the bank ready.
-  logic [1:0] root_done;
-
   for (genvar b = 0; b < 2; b++) begin : g_handshake
     assign root_done[b] = score_root & (score_bank == 1'(b));
 

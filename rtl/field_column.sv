@@ -1,35 +1,23 @@
 // Bank control of one column of four field SRAMs. Each bank is read or
-// written in a cycle, never both, and the four read words are turned into
-// the units of the row window one cycle later.
+// written in a cycle, never both, and the read words come out one cycle later.
 module field_column
   import hmp_pkg::*;
-#(
-  parameter int SLOT_W = 32,
-  localparam int SEGMENT_UNITS = 4 * FIELD_DW / SLOT_W,
-  localparam int ROTATE_W = $clog2(SEGMENT_UNITS)
-) (
-  input  logic                             clk,
+(
+  input  logic                       clk,
 
   // access
-  input  logic [3:0]                       read_enable,
-  input  logic [3:0]                       read_next,
-  input  logic [FIELD_AW-1:0]              read_addr,
-  input  logic [3:0]                       write_enable,
-  input  logic [FIELD_AW-1:0]              north_addr,
-  input  logic [FIELD_DW-1:0]              north_data,
-  input  logic [FIELD_AW-1:0]              south_addr,
-  input  logic [FIELD_DW-1:0]              south_data,
+  input  logic [3:0]                 read_enable,
+  input  logic [3:0]                 read_next,
+  input  logic [FIELD_AW-1:0]        read_addr,
+  input  logic [3:0]                 write_enable,
+  input  logic [FIELD_AW-1:0]        north_addr,
+  input  logic [FIELD_DW-1:0]        north_data,
+  input  logic [FIELD_AW-1:0]        south_addr,
+  input  logic [FIELD_DW-1:0]        south_data,
 
-  // window units, the cycle after the access
-  input  logic [ROTATE_W-1:0]              rotate,
-  output logic [WIN_UNITS-1:0][SLOT_W-1:0] units
+  // read words in bank order, the cycle after the access
+  output logic [3:0][FIELD_DW-1:0]   read_data
 );
-
-  localparam int SLOT_LOG = $clog2(SLOT_W);
-  localparam int SEGMENT_W = 4 * FIELD_DW;
-  localparam int UNITS_W = WIN_UNITS * SLOT_W;
-
-  logic [3:0][FIELD_DW-1:0] read_data;
 
   // Banks 0 and 2 sit on the north band, 1 and 3 on the south band
   for (genvar bank = 0; bank < 4; bank++) begin : gen_bank
@@ -56,15 +44,5 @@ module field_column
       .rdata (read_data[bank])
     );
   end
-
-  // Window placement
-  // The four words hold SEGMENT_UNITS units in bank order, and window unit j
-  // is segment unit (rotate + j) modulo the segment.
-  logic [2*SEGMENT_W-1:0]         segment_twice;
-  logic [ROTATE_W+SLOT_LOG-1:0]   shift;
-
-  assign segment_twice = {read_data, read_data};
-  assign shift = {rotate, SLOT_LOG'(0)};
-  assign units = UNITS_W'(segment_twice >> shift);
 
 endmodule

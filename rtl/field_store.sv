@@ -98,7 +98,7 @@ module field_store
   logic [7:4] stage2_stat_next;
   logic [3:1][3:0] stage_mode_read;
   logic [3:1][3:0] stage_mode_next;
-  logic [3:1][4:0] stage_stat_rotate;
+  logic [2:1][4:0] stage_stat_rotate;
   logic [4:1][4:0] stage_mode_rotate;
 
   always_ff @(posedge clk) begin
@@ -120,7 +120,7 @@ module field_store
     stage1_stat_next <= stat_next;
     stage2_stat_next <= stage1_stat_next[7:4];
     stage_mode_next <= {stage_mode_next[2:1], mode_next};
-    stage_stat_rotate <= {stage_stat_rotate[2:1], rd_unit[4:0]};
+    stage_stat_rotate <= {stage_stat_rotate[1], rd_unit[4:0]};
     stage_mode_rotate <= {stage_mode_rotate[3:1], mode_first, rd_unit[2:0]};
   end
 
@@ -213,12 +213,13 @@ module field_store
   end
 
   // Column 0: statistics banks 0 to 3
+  // The four words hold 16 units in bank order, and window unit j is
+  // segment unit (rotate + j) modulo 16.
+  logic [3:0][FIELD_DW-1:0]   column0_words;
   logic [WIN_UNITS-1:0][31:0] column0_units;
   logic [WIN_UNITS-1:0][31:0] stat_window0;
 
-  field_column #(
-    .SLOT_W (32)
-  ) u_column0 (
+  field_column u_column0 (
     .clk          (clk),
     .read_enable  (stage1_stat_read[3:0]),
     .read_next    (stage1_stat_next[3:0]),
@@ -228,22 +229,26 @@ module field_store
     .north_data   (entry_data[0]),
     .south_addr   (entry_addr[1]),
     .south_data   (entry_data[1]),
-    .rotate       (stage_stat_rotate[2][3:0]),
-    .units        (column0_units)
+    .read_data    (column0_words)
   );
+
+  assign column0_units = (WIN_UNITS * 32)'({column0_words, column0_words} >> {stage_stat_rotate[2][3:0], 5'd0});
 
   always_ff @(posedge clk) begin
     stat_window0 <= column0_units;
   end
 
   // Column 1: statistics banks 4 to 7
-  // It owns window unit j when bit 4 of rd_unit + j is set.
-  logic [WIN_UNITS-1:0][31:0] column1_units;
+  // It owns window unit j when bit 4 of rd_unit + j is set. Each window unit
+  // has its own one-hot select, decoded a cycle early and already cleared
+  // where column 0 owns the unit, because a shared rotate would fan out
+  // across the whole segment in the merge cycle.
+  logic [3:0][FIELD_DW-1:0]   column1_words;
+  logic [WIN_UNITS-1:0][15:0] column1_select;
+  logic [WIN_UNITS-1:0]       column0_keep;
   logic [WIN_UNITS-1:0][31:0] stat_window1;
 
-  field_column #(
-    .SLOT_W (32)
-  ) u_column1 (
+  field_column u_column1 (
     .clk          (clk),
     .read_enable  (stage2_stat_read),
     .read_next    (stage2_stat_next),
@@ -253,26 +258,37 @@ module field_store
     .north_data   (bus1_data[0]),
     .south_addr   (bus1_addr[1]),
     .south_data   (bus1_data[1]),
-    .rotate       (stage_stat_rotate[3][3:0]),
-    .units        (column1_units)
+    .read_data    (column1_words)
   );
 
   for (genvar unit = 0; unit < WIN_UNITS; unit++) begin : gen_stat_merge
-    logic [4:0] position;
+    logic [4:0]  position;
+    logic [31:0] picked;
 
-    assign position = stage_stat_rotate[3] + 5'(unit);
+    assign position = stage_stat_rotate[2] + 5'(unit);
 
     always_ff @(posedge clk) begin
-      stat_window1[unit] <= (position >= 5'd16) ? column1_units[unit] : stat_window0[unit];
+      column1_select[unit] <= (position >= 5'd16) ? (16'd1 << position[3:0]) : '0;
+      column0_keep[unit] <= position < 5'd16;
+    end
+
+    always_comb begin
+      picked = {32{column0_keep[unit]}} & stat_window0[unit];
+      for (int k = 0; k < 16; k++) begin
+        picked = picked | ({32{column1_select[unit][k]}} & column1_words[k / 4][32 * (k % 4) +: 32]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      stat_window1[unit] <= picked;
     end
   end
 
-  // Column 2: mode banks 0 to 3
+  // Column 2: mode banks 0 to 3, 32 units of 16 bits
+  logic [3:0][FIELD_DW-1:0]   column2_words;
   logic [WIN_UNITS-1:0][15:0] column2_units;
 
-  field_column #(
-    .SLOT_W (16)
-  ) u_column2 (
+  field_column u_column2 (
     .clk          (clk),
     .read_enable  (stage_mode_read[3]),
     .read_next    (stage_mode_next[3]),
@@ -282,9 +298,10 @@ module field_store
     .north_data   (bus2_data[0]),
     .south_addr   (bus2_addr[1]),
     .south_data   (bus2_data[1]),
-    .rotate       (stage_mode_rotate[4]),
-    .units        (column2_units)
+    .read_data    (column2_words)
   );
+
+  assign column2_units = (WIN_UNITS * 16)'({column2_words, column2_words} >> {stage_mode_rotate[4], 4'd0});
 
   for (genvar unit = 0; unit < WIN_UNITS; unit++) begin : gen_window
     always_ff @(posedge clk) begin

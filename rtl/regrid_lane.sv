@@ -16,8 +16,9 @@ module regrid_lane
   input  logic [2:0][11:0]              ox,
   input  logic [2:0]                    offset,
 
-  // row overlap, one cycle ahead of the window
-  input  logic [11:0]                   oy,
+  // row overlap, one copy per weight multiplier, one cycle ahead of the
+  // window
+  input  logic [2:0][11:0]              oy,
 
   // row slot and its window
   input  logic                          slot_valid,
@@ -46,8 +47,8 @@ module regrid_lane
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
-      weight_low[i] <= 12'((18'(ox[i]) * oy[5:0]) >> 6);
-      weight_high[i] <= ox[i] * oy[11:6];
+      weight_low[i] <= 12'((18'(ox[i]) * oy[i][5:0]) >> 6);
+      weight_high[i] <= ox[i] * oy[i][11:6];
     end
   end
 
@@ -79,19 +80,31 @@ module regrid_lane
   // Weights and picked units
   // Units without weight are cleared, because window units past the picture
   // edge are undefined and must not reach the sums even as unknowns.
-  logic [14:0] weight [3];
-  logic [15:0] energy [3];
-  logic [15:0] bits [3];
-  logic [2:0]  inter;
-  logic [2:0]  skip;
+  logic [2:0][14:0] weight;
+  logic [2:0][14:0] bits_weight;
+  logic [15:0]      energy [3];
+  logic [15:0]      bits [3];
+  logic [2:0]       inter;
+  logic [2:0]       skip;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
-      weight[i] <= 15'((18'(weight_low[i]) + weight_high[i]) >> 2);
       energy[i] <= pick_used[i] ? pick_energy[i] : '0;
       bits[i] <= pick_used[i] ? pick_bits[i] : '0;
       inter[i] <= pick_used[i] & pick_inter[i];
       skip[i] <= pick_used[i] & pick_skip[i];
+    end
+  end
+
+  // The bits products get their own copy of the weight, which halves the
+  // fanout of each weight bit. Both copies are kept, since synthesis would
+  // merge equal flops. They are packed, because the keep does not survive
+  // synthesis on an unpacked array.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      weight[i] <= 15'((18'(weight_low[i]) + weight_high[i]) >> 2);
+      bits_weight[i] <= 15'((18'(weight_low[i]) + weight_high[i]) >> 2);
     end
   end
 
@@ -103,7 +116,7 @@ module regrid_lane
     for (int i = 0; i < 3; i++) begin
       for (int j = 0; j < 3; j++) begin
         energy_part[i][j] <= 21'(energy[i]) * weight[i][5*j +: 5];
-        bits_part[i][j] <= 21'(bits[i]) * weight[i][5*j +: 5];
+        bits_part[i][j] <= 21'(bits[i]) * bits_weight[i][5*j +: 5];
       end
     end
   end
@@ -158,10 +171,13 @@ module regrid_lane
   end
 
   // Slot control through the stages
+  // Every lane holds the same control bits. They stay per lane, so that the
+  // accumulator enables do not come from one shared flop.
   logic [2:0] stage_valid;
   logic [2:0] stage_first;
   logic [2:0] stage_last;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;

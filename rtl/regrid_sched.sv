@@ -305,15 +305,18 @@ module regrid_sched
   end
 
   // Group start
-  logic                alloc_free;
+  // An entry that leaves in this cycle can be reserved again at once. lr_ready
+  // comes late from the aggregator, so it joins the take last.
+  logic                take_ready;
+  logic                alloc_open;
   logic                pop;
   logic [RESULT_W-1:0] alloc_count;
   logic [1:0]          issue_slot;
 
-  // An entry that leaves in this cycle can be reserved again at once.
   assign pop = lr_valid && lr_ready;
-  assign alloc_free = (alloc_count != RESULT_W'(RESULT_DEPTH)) || pop;
-  assign take = walk_active && (fresh == 2'd3) && (issue_slot == 2'd3) && alloc_free && (!walk_first_group || footprint_done);
+  assign take_ready = walk_active && (fresh == 2'd3) && (issue_slot == 2'd3) && (!walk_first_group || footprint_done);
+  assign alloc_open = alloc_count != RESULT_W'(RESULT_DEPTH);
+  assign take = take_ready && (alloc_open || pop);
 
   // Slot issue
   // Slot 3 is the free cycle of a group and also the idle state. issue_oy
@@ -383,7 +386,7 @@ module regrid_sched
   logic [LATENCY:0]         line_first;
   logic [LATENCY:0]         line_last;
   logic [LATENCY:0]         line_ctu_end;
-  logic [LATENCY-1:0][11:0] line_oy;
+  logic [LATENCY-2:0][11:0] line_oy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -398,7 +401,7 @@ module regrid_sched
       line_ctu_end <= {line_ctu_end[LATENCY-1:0], next_ctu_end};
     end
     line_oy[0] <= next_oy;
-    for (int s = 1; s < LATENCY; s++) begin
+    for (int s = 1; s < LATENCY - 1; s++) begin
       line_oy[s] <= line_oy[s - 1];
     end
   end
@@ -454,6 +457,7 @@ module regrid_sched
     logic [12:0]      queue_length [PARAM_SLOTS];
     logic [2:0][11:0] ox;
     logic [2:0]       offset;
+    logic [2:0][11:0] oy;
 
     // Stage 2: the leaf's span and its first unit within the window
     assign reach = 15'(walk_xg[10:0]) + 15'(lane_step[lane]);
@@ -477,6 +481,16 @@ module regrid_sched
       end
     end
 
+    // Last stage of the row overlap, one copy for each of the lane's three
+    // weight multipliers. The copies are equal, so they are kept from being
+    // merged into one flop that drives every lane across the strip.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < 3; i++) begin
+        oy[i] <= line_oy[LATENCY - 2];
+      end
+    end
+
     regrid_lane #(
       .LANE (lane)
     ) u_lane (
@@ -484,7 +498,7 @@ module regrid_sched
       .rst_n       (rst_n),
       .ox          (ox),
       .offset      (offset),
-      .oy          (line_oy[LATENCY - 1]),
+      .oy          (oy),
       .slot_valid  (line_valid[LATENCY]),
       .slot_first  (line_first[LATENCY]),
       .slot_last   (line_last[LATENCY]),
@@ -574,17 +588,31 @@ module regrid_sched
     end
   end
 
+  // Entry writes for both outcomes of pop, which then only picks one
+  logic [RESULT_DEPTH-1:0] tag_write_pop;
+  logic [RESULT_DEPTH-1:0] tag_write_hold;
+  logic [RESULT_DEPTH-1:0] sums_write_pop;
+  logic [RESULT_DEPTH-1:0] sums_write_hold;
+
+  for (genvar e = 0; e < RESULT_DEPTH; e++) begin : g_write
+    assign tag_write_pop[e] = take_ready && (alloc_count == RESULT_W'(e + 1));
+    assign tag_write_hold[e] = take_ready && alloc_open && (alloc_count == RESULT_W'(e));
+    assign sums_write_pop[e] = fill && (fill_count == RESULT_W'(e + 1));
+    assign sums_write_hold[e] = fill && (fill_count == RESULT_W'(e));
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < RESULT_DEPTH; e++) begin
-      if (take && (alloc_slot == RESULT_W'(e))) begin
-        result_tag[e] <= new_tag;
-      end else if (pop) begin
-        result_tag[e] <= above_tag[e];
-      end
-      if (fill && (fill_slot == RESULT_W'(e))) begin
-        result_sums[e] <= new_sums;
-      end else if (pop) begin
-        result_sums[e] <= above_sums[e];
+      if (pop) begin
+        result_tag[e] <= tag_write_pop[e] ? new_tag : above_tag[e];
+        result_sums[e] <= sums_write_pop[e] ? new_sums : above_sums[e];
+      end else begin
+        if (tag_write_hold[e]) begin
+          result_tag[e] <= new_tag;
+        end
+        if (sums_write_hold[e]) begin
+          result_sums[e] <= new_sums;
+        end
       end
     end
   end
