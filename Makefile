@@ -18,9 +18,20 @@ FLOORPLAN_VARS = DESIGN CORE_UTILIZATION ASPECT_RATIO WEST_ZONE_WIDTH MACRO_HALO
 PDN_VARS = RAIL_PITCH STRAP_PITCH TOP_STRAP_PITCH TOP_STRAP_WIDTH TOP_CUT_PITCH MACRO_HALO THREADS
 PLACE_VARS = PLACE_CORNERS PLACE_DENSITY DONT_USE OCV_DERATE TYPICAL_ONLY_DERATE ROUTING_LAYERS \
   CLOCK_ROUTING_LAYERS THREADS
+CTS_VARS = CTS_CORNERS CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+  CTS_BALANCE_BUFFER CTS_BALANCE_STEP CTS_BALANCE_LIMIT CTS_SRAM_TAP_BUFFER CTS_SRAM_LEAD SETUP_MARGIN \
+  HOLD_MARGIN MAX_UTILIZATION DONT_USE MACRO_HALO ROUTING_LAYERS CLOCK_ROUTING_LAYERS THREADS
+GRT_VARS = $(CTS_VARS) GRT_ADJUSTMENTS GRT_ITERATIONS
+ROUTE_VARS = ROUTING_LAYERS CLOCK_ROUTING_LAYERS DRT_ITERATIONS THREADS
+FINAL_VARS = FILL_CELLS CTS_CORNERS THREADS
+GDS_VARS = GDS_ALLOW_EMPTY
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: all synth floorplan pdn gpl place sram-trial check-floorplan early test clean \
-  cts route finish views signoff FORCE
+  cts grt route final gds views signoff scan-shift four-state vt-share clock-skew FORCE
 all: place
 
 # A stamp holds the hash of a stage's inputs and settings. It is rewritten
@@ -111,10 +122,87 @@ test:
 early: $(FLOW_DIR)/4_1_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_1_gpl.odb
 
-# Later stages
-cts route finish views signoff:
-	@echo "make $@: not built yet" >&2
-	@exit 1
+# Clock trees, SRAM clock taps, clock balance, repair at both corners
+cts: $(FLOW_DIR)/5_cts.odb
+
+$(FLOW_DIR)/5_cts.stamp: $(FLOW_DIR)/4_place.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/5_cts.tcl,$(CTS_VARS))
+
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.stamp
+	$(call run_stage,5_cts,clock tree,$(OPENROAD) flow/5_cts.tcl)
+
+# Global route with repair; it fails on overflow
+grt: $(FLOW_DIR)/6_1_grt.odb
+
+$(FLOW_DIR)/6_1_grt.stamp: $(FLOW_DIR)/5_cts.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/6_1_grt.tcl,$(GRT_VARS))
+
+$(FLOW_DIR)/6_1_grt.odb: $(FLOW_DIR)/6_1_grt.stamp
+	$(call run_stage,6_1_grt,global route,$(OPENROAD) flow/6_1_grt.tcl)
+
+# Detailed route
+route: $(FLOW_DIR)/6_2_route.odb
+
+$(FLOW_DIR)/6_2_route.stamp: $(FLOW_DIR)/6_1_grt.odb FORCE
+	$(call stamp,$< flow/common.tcl flow/6_2_route.tcl,$(ROUTE_VARS))
+
+$(FLOW_DIR)/6_2_route.odb: $(FLOW_DIR)/6_2_route.stamp
+	$(call run_stage,6_2_route,detailed route,$(OPENROAD) flow/6_2_route.tcl)
+
+# Fill, extraction and final database
+final: $(FLOW_DIR)/6_final.odb
+
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/6_2_route.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/6_final.tcl,$(FINAL_VARS))
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
+	$(call run_stage,6_final,fill and extraction,$(OPENROAD) flow/6_final.tcl)
+
+# GDS from the final DEF and the kit's cell layouts. The technology file's
+# LEF paths count from the DEF's folder, so it is written there.
+gds: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(FLOW_DIR)
+	$(call run_stage,6_gds,GDS stream,GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz \
+	  -rd design_name=$(DESIGN) -rd in_def=$(FLOW_DIR)/6_final.def -rd in_files="$(KIT_GDS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+	@if grep -q "ERROR\|Error" $(LOGS)/6_gds.log; then grep "ERROR\|Error" $(LOGS)/6_gds.log | head; rm -f $@; exit 1; fi
+
+# Hand-off views from the final database
+views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+	$(call run_stage,views,hand-off views,python3 flow/views.py)
+	@grep "^Views" $(LOGS)/views.log
+
+# Project checks on the final layout and netlist
+scan-shift: $(FLOW_DIR)/6_final.odb
+	python3 scripts/scan_shift_sim.py $(FLOW_DIR)/6_final.v
+
+four-state: $(FLOW_DIR)/6_final.odb
+	python3 scripts/four_state_sim.py --out build/four_state_rtl
+	python3 scripts/four_state_sim.py --netlist $(FLOW_DIR)/6_final.v --out build/four_state_final
+
+vt-share: $(FLOW_DIR)/6_final.odb
+	python3 scripts/check_vt_share.py $(FLOW_DIR)/6_final.odb
+
+clock-skew: $(FLOW_DIR)/6_final.odb
+	ODB=$(FLOW_DIR)/6_final.odb SPEF_SS=$(FLOW_DIR)/6_final.spef SPEF_FF=$(FLOW_DIR)/6_final.spef \
+	  $(OPENROAD) scripts/clock_skew.tcl
+
+# Everything from the checkout to GDS, the sign-off run and the project's own
+# checks. Every check runs even when an earlier one fails, and the target
+# fails at the end if any did.
+PROJECT_CHECKS = scan-shift four-state vt-share clock-skew check-floorplan
+signoff: $(FLOW_DIR)/6_final.gds
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECK_ODB=$(FLOW_DIR)/6_final.odb || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
+	echo "make signoff: every check passed"
 
 clean:
 	rm -rf $(FLOW_DIR)

@@ -89,10 +89,11 @@ set_output_delay {*}$axi_clock -min 0 [get_ports {scan_out[15]}]
 
 # Resets
 # Both resets are asynchronous. With test_mode low each reaches only the two flops of its own
-# reset_sync, so it is bounded to one period of its clock and has no removal check. The input
-# delays keep the ports clocked for the flow's checks and count into the bound.
+# reset_sync, so it has no removal check, and its delay is bounded to 1886 ps (two clk periods,
+# one s_axi_aclk period), well inside a minimum length of four edges. The bound counts from the
+# port's input delay, which follows the mean register clock arrival once the tree is built.
 set_input_delay {*}$core_clock -max 470 [get_ports rst_n]
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 1886 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_input_delay {*}$axi_clock -max 850 [get_ports s_axi_aresetn]
 set_max_delay 1886 -ignore_clock_latency -from [get_ports s_axi_aresetn]

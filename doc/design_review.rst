@@ -80,3 +80,34 @@ S4   Skew between the two clock ports is taken as zero on     medium   A 20 ps s
      unsynchronized crossings.                                         the SDC as inter-clock uncertainty and in the  notes
                                                                        integration notes.
 ==== ======================================================== ======== ============================================== ============================================ ========
+
+Floorplan review
+================
+
+The field SRAMs moved to one row on the south edge (see the plan's
+Floorplan section). That change was reviewed in the same way, from the
+requirements and the plan alone.
+
+==== ======================================================== ======== ============================================== ============================================ ========
+id   failing case                                             severity fix                                            covered by                                   status
+==== ======================================================== ======== ============================================== ============================================ ========
+F1   About 1,600 nets cross each cut of the field against     medium   The window is assembled per column and is      global route of every stage                  open
+     1,370 straight tracks in the band (M4 and M6), so the             432 bits wide. Nets that do not fit the band   (``reports/6_1_grt_congestion.rpt``),
+     cut holds only if some nets run on M6 over the SRAMs.             use M6 over the SRAMs, which the router does   detailed-route DRC count
+                                                                       unaided. The placed congestion trial gave 13
+                                                                       overflow.
+F2   An 8 um channel holds 291 vertical tracks on M5 and M7   medium   No change. Pins also leave over the SRAM       detailed-route DRC count; sign-off           open
+     for about 560 SRAM pins.                                          body on M6, and M3 in the channel adds 222     ``routing``
+                                                                       tracks.
+F3   The 45.44 um pair pitch and the 21.6 um M7 pitch drift   medium   No change. The SRAMs take their supply from    floorplan check in CI (81 or more vias a     open
+     apart, so some SRAMs have no M7 strap of one net over             M5 straps on their M4 stripes, and every       net on every SRAM); sign-off ``ir``
+     their body.                                                       SRAM has 81 or more vias on each net.
+F4   The plan gives no static-drop budget for twelve SRAMs    medium   The flat block takes the whole 2% (12.6 mV).   sign-off ``ir``                              open
+     on one edge (76 mA).                                              The drop is measured at sign-off.
+F5   Channels and the gaps between pairs are not keep-outs.   low      No change. The 2 um keep-out leaves no rows    floorplan check (keep-outs)                  closed
+                                                                       in a 4 um gap and 4 um of rows in a channel,
+                                                                       which hold the SRAM clock taps.
+F6   The plan gave the die height twice (124.2 and 124.7 um). low      The plan gives the measured 498.1 x 124.7 um.  floorplan check (outline)                    closed
+F7   Window word counts assumed six lanes.                    low      The plan gives three statistics and two mode   bench ``workload`` (trace)                   closed
+                                                                       words for four lanes.
+==== ======================================================== ======== ============================================== ============================================ ========

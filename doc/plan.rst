@@ -259,8 +259,9 @@ for ``g = 0, 1, ...``. A group takes four cycles: in cycle ``k`` (0 to 2) it
 reads unit row ``v0 + k``, where ``v0 = Y0 >> 11`` of the leaf row, if that
 row is within the leaf row's rows, and the fourth cycle reads nothing. A read
 cycle fetches the *row window*: the units from the group's first unit column
-``X0(i_first) >> 11`` onward, ``2 * LANES + 1`` units, which takes at most four
-statistics words and three mode words. Each lane takes its own three units
+``X0(i_first) >> 11`` onward, ``2 * LANES + 1`` units, which takes at most three
+statistics words and two mode words with four lanes (four and three with
+six). Each lane takes its own three units
 from the window. Window units at or beyond ``W`` carry no weight, and their
 contents are undefined.
 
@@ -611,10 +612,10 @@ combining buffers hold about 5,500 flops. The run record is
 Floorplan
 =========
 
-The first synthesis gives about 15,000 um2 of cells and the SRAMs take
+The synthesized netlist has about 15,400 um2 of cells and the SRAMs take
 17,576 um2 (twelve of 16.72 x 84.0 um and two of 16.72 x 21.6 um). At 53%
-starting utilization the core needs about 61,500 um2, so the 4:1 die is
-495.5 x 124.2 um. The data flows from west to east.
+starting utilization the core needs about 62,000 um2, so the 4:1 die is
+498.1 x 124.7 um. The data flows from west to east.
 
 ========= ================= ====================================================
 zone      x (um)            contents
@@ -624,7 +625,7 @@ west      0 to 80           record and AXI4-Lite pins, ingest with its two
 field     80 to 348.6       twelve field SRAMs in six upright pairs on the south
                             edge, the bank control of each column in the band
                             north of them
-east      348.6 to 495.5    scheduler, lanes, aggregator with the node SRAMs on
+east      348.6 to 498.1    scheduler, lanes, aggregator with the node SRAMs on
                             the north and south edges, walker, prior, hint output
                             and the hint pins
 ========= ================= ====================================================

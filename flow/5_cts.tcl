@@ -1,0 +1,247 @@
+# Clock trees, SRAM clock taps, clock balance and timing repair
+source flow/common.tcl
+source $platform/liberty_suppressions.tcl
+set reports $flow_dir/reports
+file mkdir $reports
+
+load_stage $flow_dir/4_place.odb $::env(CTS_CORNERS)
+read_constraints $::env(FUNC_SDC)
+set_derates
+set_wire_parasitics
+set_dont_use $::env(DONT_USE)
+set block [ord::get_db_block]
+
+# The platform's clock wire estimate is the M2/M3 average, which is about
+# three times the resistance of the M5 that the tree runs on.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# SRAM clocks off the tree. The tree builder would give the SRAMs their own
+# macro tree, balanced apart from the registers. They are tapped from the
+# register tree below, at an arrival chosen for their input hold.
+set sram_taps {}
+foreach inst [concat [field_srams] [node_srams]] {
+  set term [$inst findITerm clk]
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 50 "SRAM [$inst getName] has no clock"
+  }
+  lappend sram_taps [list $inst [$net getName]]
+  $term disconnect
+}
+
+# Dummy loads are left out: the tree builder finds no master for its
+# INVx5 dummy (CTS-0118), although the LEF has one.
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets -dont_use_dummy_load -balance_levels
+
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_derates
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock tree walking
+proc is_tree_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc output_term {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return NULL
+}
+
+# Nets of one clock's tree from its root net through buffers, stopping at
+# registers and clock gates
+proc tree_nets {root} {
+  set nets [list $root]
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![$term isInputSignal] || ![is_tree_buffer $inst]} {
+        continue
+      }
+      set out [output_term $inst]
+      if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+        continue
+      }
+      lappend nets [$out getNet]
+      lappend queue [$out getNet]
+    }
+  }
+  return $nets
+}
+
+proc pin_name {term} {
+  return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+}
+
+proc driver_arrival {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [get_property [get_pins [pin_name $term]] arrival_max_rise]
+    }
+  }
+  return ""
+}
+
+# Clock arrival at the register clock pins of one clock: min, mean, max
+proc register_arrivals {clock} {
+  set values {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival < 1.0e9} {
+      lappend values $arrival
+    }
+  }
+  if {[llength $values] == 0} {
+    utl::error FLW 51 "no register clock pin of $clock has an arrival"
+  }
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] \
+    [tcl::mathfunc::max {*}$values] [llength $values]]
+}
+
+proc report_arrivals {label} {
+  foreach clock {clk s_axi_aclk} {
+    lassign [register_arrivals $clock] low mean high count
+    puts [format "Clock arrival %s %s: %d registers, min %.1f mean %.1f max %.1f ps" \
+      $label $clock $count $low $mean $high]
+  }
+}
+
+report_worst_slack -max -digits 1
+report_arrivals "after tree"
+
+# Clock balance. The AXI4-Lite tree is far smaller and so arrives earlier,
+# which would skew every path between the clocks. Buffers between its port
+# and the tree's root bring its mean arrival to the core clock's.
+set axi_root [[[$block findBTerm s_axi_aclk] getNet] getName]
+set balance_cell [get_lib_cells */$::env(CTS_BALANCE_BUFFER)]
+set port_box [[lindex [[$block findBTerm s_axi_aclk] getBPins] 0] getBBox]
+set balance_x [expr {[$port_box xMax] / 1000.0 + 2.0}]
+set balance_y [expr {[$port_box yMin] / 1000.0}]
+for {set count 0} {$count < $::env(CTS_BALANCE_LIMIT)} {incr count} {
+  set core_mean [lindex [register_arrivals clk] 1]
+  set axi_mean [lindex [register_arrivals s_axi_aclk] 1]
+  set gap [expr {$core_mean - $axi_mean}]
+  if {$gap < $::env(CTS_BALANCE_STEP)} {
+    break
+  }
+  insert_buffer -net $axi_root -buffer_cell $::env(CTS_BALANCE_BUFFER) \
+    -location [list $balance_x $balance_y] -buffer_name clock_balance_$count
+  estimate_parasitics -placement
+}
+puts [format "Clock balance: %d buffers ahead of the s_axi_aclk tree" $count]
+
+# SRAM clock taps. Each SRAM gets its own buffer beside its clock pin, fed
+# from the tree net whose arrival lies nearest CTS_SRAM_LEAD ahead of the
+# registers' mean, so that the launching registers' clock-to-output covers
+# most of the SRAM inputs' 50 ps hold.
+set tap_cell [[ord::get_db] findMaster $::env(CTS_SRAM_TAP_BUFFER)]
+set tap_index 0
+foreach entry $sram_taps {
+  lassign $entry inst root_name
+  set root [$block findNet $root_name]
+  if {$root eq "NULL"} {
+    utl::error FLW 53 "clock net $root_name of SRAM [$inst getName] is gone after the tree"
+  }
+  set target [expr {[lindex [register_arrivals clk] 1] - $::env(CTS_SRAM_LEAD)}]
+  set pin_box [[$inst findITerm clk] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best NULL
+  set best_cost 1.0e12
+  foreach net [tree_nets $root] {
+    set arrival [driver_arrival $net]
+    if {$arrival eq "" || $arrival > 1.0e9} {
+      continue
+    }
+    set distance 1.0e9
+    foreach term [$net getITerms] {
+      lassign [$term getAvgXY] found x y
+      if {$found} {
+        set distance [expr {min($distance, abs($x - $pin_x) + abs($y - $pin_y))}]
+      }
+    }
+    # One picosecond off the target weighs like 2 um of wire
+    set cost [expr {abs($arrival - $target) + $distance / 2000.0}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+      set best_arrival $arrival
+    }
+  }
+  if {$best eq "NULL"} {
+    utl::error FLW 52 "no tree net found for SRAM [$inst getName]"
+  }
+  set buffer [odb::dbInst_create $block $tap_cell sram_clock_tap_$tap_index]
+  set tap_net [odb::dbNet_create $block sram_clock_$tap_index]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $tap_net
+  [$inst findITerm clk] connect $tap_net
+  set halo [expr {round(($::env(MACRO_HALO) + 0.5) * 1000)}]
+  set macro_box [$inst getBBox]
+  set tap_x [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - $halo - 2000 : [$macro_box xMax] + $halo}]
+  $buffer setLocation $tap_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM clock tap %d: %s from %s, arrival %.1f ps for a target of %.1f ps" \
+    $tap_index [$inst getName] [$best getName] $best_arrival $target]
+  incr tap_index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_arrivals "balanced"
+
+# Timing repair against the tree. scan_en and test_mode are freed for hold
+# repair, so that the scan shift paths get their hold buffers too.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
+  -max_utilization $::env(MAX_UTILIZATION)
+set test_inputs [get_ports {scan_en test_mode}]
+unset_case_analysis $test_inputs
+# One call of the hold repair can stop early (RSZ-0064) with misses that a
+# second call then clears, so it runs until none is left or three times.
+for {set round 0} {$round < 3} {incr round} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+  if {[sta::worst_slack_cmd min] >= 0.0} {
+    break
+  }
+}
+set_case_analysis 0 $test_inputs
+global_connect
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Reports at both corners
+set timing $reports/5_cts_timing.rpt
+report_arrivals "repaired"
+report_worst_slack -max -digits 1 > $timing
+report_worst_slack -min -digits 1 >> $timing
+report_tns -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout >> $timing
+report_checks -path_delay max -group_path_count 5 -format end >> $timing
+report_checks -path_delay min -group_path_count 5 -format end >> $timing
+report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1 >> $timing
+report_checks -path_delay min -group_path_count 1 -fields {fanout cap slew} -digits 1 >> $timing
+report_clock_skew -digits 1 >> $timing
+utl::teeStringBegin
+report_design_area
+set area [utl::teeStringEnd]
+set report [open $timing a]
+puts $report $area
+close $report
+save_stage 5_cts

@@ -1,0 +1,72 @@
+# Global route, repair against its parasitics, and the congestion gate
+source flow/common.tcl
+source $platform/liberty_suppressions.tcl
+set reports $flow_dir/reports
+file mkdir $reports
+
+load_stage $flow_dir/5_cts.odb $::env(CTS_CORNERS)
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_derates
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_dont_use $::env(DONT_USE)
+
+# Layer adjustments: M2 and M3 carry the pin access and the short nets, so
+# they keep the most room.
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations $::env(GRT_ITERATIONS) -verbose \
+  -congestion_report_file $reports/6_1_grt_congestion.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Electrical and timing repair with global-route parasitics. Each repair is
+# followed by legalization and an incremental route of the moved nets.
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_1_grt_repair_design.rpt
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
+  -max_utilization $::env(MAX_UTILIZATION)
+set test_inputs [get_ports {scan_en test_mode}]
+unset_case_analysis $test_inputs
+# One call of the hold repair can stop early (RSZ-0064) with misses that a
+# second call then clears, so it runs until none is left or three times.
+for {set round 0} {$round < 3} {incr round} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+  if {[sta::worst_slack_cmd min] >= 0.0} {
+    break
+  }
+}
+set_case_analysis 0 $test_inputs
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_1_grt_repair_timing.rpt
+global_connect
+check_placement
+estimate_parasitics -global_routing
+
+set timing $reports/6_1_grt_timing.rpt
+report_worst_slack -max -digits 1 > $timing
+report_worst_slack -min -digits 1 >> $timing
+report_tns -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout >> $timing
+report_checks -path_delay max -group_path_count 5 -format end >> $timing
+report_checks -path_delay min -group_path_count 5 -format end >> $timing
+report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1 >> $timing
+report_checks -path_delay min -group_path_count 1 -fields {fanout cap slew} -digits 1 >> $timing
+utl::teeStringBegin
+report_design_area
+set area [utl::teeStringEnd]
+set report [open $timing a]
+puts $report $area
+close $report
+save_stage 6_1_grt

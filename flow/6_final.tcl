@@ -1,0 +1,44 @@
+# Fill, final database, DEF for the GDS stream, and the final reports
+source flow/common.tcl
+source $platform/liberty_suppressions.tcl
+set reports $flow_dir/reports
+file mkdir $reports
+
+load_stage $flow_dir/6_2_route.odb $::env(CTS_CORNERS)
+set block [ord::get_db_block]
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_derates
+set_propagated_clock [all_clocks]
+
+# Extracted parasitics, read once for each corner, since the kit has one set
+# of extraction rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/6_final.spef
+foreach corner $::env(CTS_CORNERS) {
+  read_spef -corner $corner $flow_dir/6_final.spef
+}
+
+set timing $reports/6_final_timing.rpt
+report_worst_slack -max -digits 1 > $timing
+report_worst_slack -min -digits 1 >> $timing
+report_tns -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout >> $timing
+report_checks -path_delay max -group_path_count 5 -format end >> $timing
+report_checks -path_delay min -group_path_count 5 -format end >> $timing
+utl::teeStringBegin
+report_design_area
+set area [utl::teeStringEnd]
+set report [open $timing a]
+puts $report $area
+close $report
+
+save_stage 6_final
+write_def $flow_dir/6_final.def
+write_verilog $flow_dir/6_final.v
