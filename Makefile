@@ -117,7 +117,7 @@ check-floorplan: $(CHECK_ODB)
 
 # Sign-off entry points
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 early: $(FLOW_DIR)/4_1_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_1_gpl.odb

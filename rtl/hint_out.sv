@@ -37,7 +37,6 @@ module hint_out
   logic                push;
   logic                pop;
   logic                head_load;
-  logic                spare_load;
 
   assign record = {root_energy, priors, regions, ctu_last, ctu_first, ctu_row, ctu_col};
 
@@ -46,7 +45,6 @@ module hint_out
   assign push = walk_valid & prior_valid & ~(head_valid & spare_valid);
   assign pop = head_valid & hint_ready;
   assign head_load = (push & (~head_valid | (pop & ~spare_valid))) | (pop & spare_valid);
-  assign spare_load = push & head_valid & ~pop;
   assign walk_take = push;
   assign prior_take = push;
 
@@ -65,12 +63,21 @@ module hint_out
 
   logic                head_clk;
   logic                spare_clk;
+  logic                head_enable;
+  logic                spare_enable;
   logic [RECORD_W-1:0] head;
   logic [RECORD_W-1:0] spare;
 
+  // hint_ready comes late from the port and the gates' clock pins sit early
+  // in the tree, so neither gate enable depends on it. The head's gate opens
+  // whenever it may load, and a mux holds the head when it does not. The
+  // spare may load while it is being emptied, since it is then never read.
+  assign head_enable = push | spare_valid;
+  assign spare_enable = push & head_valid;
+
   clock_gate u_head_gate (
     .clk     (clk),
-    .enable  (head_load),
+    .enable  (head_enable),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .gclk    (head_clk)
@@ -78,14 +85,16 @@ module hint_out
 
   clock_gate u_spare_gate (
     .clk     (clk),
-    .enable  (spare_load),
+    .enable  (spare_enable),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .gclk    (spare_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head <= spare_valid ? spare : record;
+    if (head_load) begin
+      head <= spare_valid ? spare : record;
+    end
   end
 
   always_ff @(posedge spare_clk) begin
