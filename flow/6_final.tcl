@@ -11,6 +11,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+save_stage 6_final
+write_def $flow_dir/6_final.def
+write_verilog $flow_dir/6_final.v
+
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_derates
@@ -39,6 +45,3 @@ set report [open $timing a]
 puts $report $area
 close $report
 
-save_stage 6_final
-write_def $flow_dir/6_final.def
-write_verilog $flow_dir/6_final.v
