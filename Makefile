@@ -20,9 +20,11 @@ PLACE_VARS = PLACE_CORNERS PLACE_DENSITY DONT_USE OCV_DERATE TYPICAL_ONLY_DERATE
   CLOCK_ROUTING_LAYERS THREADS
 CTS_VARS = CTS_CORNERS CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
   CTS_BALANCE_BUFFER CTS_BALANCE_STEP CTS_BALANCE_LIMIT CTS_SRAM_TAP_BUFFER CTS_SRAM_LEAD SETUP_MARGIN \
-  HOLD_MARGIN MAX_UTILIZATION DONT_USE MACRO_HALO ROUTING_LAYERS CLOCK_ROUTING_LAYERS THREADS
+  HOLD_MARGIN CTS_HOLD_MARGIN MAX_UTILIZATION DONT_USE MACRO_HALO ROUTING_LAYERS CLOCK_ROUTING_LAYERS THREADS
 GRT_VARS = $(CTS_VARS) GRT_ADJUSTMENTS GRT_ITERATIONS
-ROUTE_VARS = ROUTING_LAYERS CLOCK_ROUTING_LAYERS DRT_ITERATIONS THREADS
+ROUTE_VARS = ROUTING_LAYERS CLOCK_ROUTING_LAYERS DRT_ITERATIONS ROUTE_THREADS
+ECO_VARS = CTS_CORNERS DONT_USE ECO_SETUP_MARGIN ECO_HOLD_MARGIN MAX_UTILIZATION ROUTING_LAYERS \
+  CLOCK_ROUTING_LAYERS DRT_ITERATIONS ROUTE_THREADS
 FINAL_VARS = FILL_CELLS CTS_CORNERS THREADS
 GDS_VARS = GDS_ALLOW_EMPTY
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -31,7 +33,7 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: all synth floorplan pdn gpl place sram-trial check-floorplan early test clean \
-  cts grt route final gds views signoff scan-shift four-state vt-share clock-skew FORCE
+  cts grt route eco final gds views signoff scan-shift four-state vt-share clock-skew FORCE
 all: place
 
 # A stamp holds the hash of a stage's inputs and settings. It is rewritten
@@ -149,10 +151,19 @@ $(FLOW_DIR)/6_2_route.stamp: $(FLOW_DIR)/6_1_grt.odb FORCE
 $(FLOW_DIR)/6_2_route.odb: $(FLOW_DIR)/6_2_route.stamp
 	$(call run_stage,6_2_route,detailed route,$(OPENROAD) flow/6_2_route.tcl)
 
+# Timing ECO on the routed database
+eco: $(FLOW_DIR)/6_3_eco.odb
+
+$(FLOW_DIR)/6_3_eco.stamp: $(FLOW_DIR)/6_2_route.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/6_3_eco.tcl,$(ECO_VARS))
+
+$(FLOW_DIR)/6_3_eco.odb: $(FLOW_DIR)/6_3_eco.stamp
+	$(call run_stage,6_3_eco,routed timing ECO,$(OPENROAD) flow/6_3_eco.tcl)
+
 # Fill, extraction and final database
 final: $(FLOW_DIR)/6_final.odb
 
-$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/6_2_route.odb FORCE
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/6_3_eco.odb FORCE
 	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/6_final.tcl,$(FINAL_VARS))
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp

@@ -207,7 +207,10 @@ report_worst_slack -max -digits 1
 report_arrivals "balanced"
 
 # Timing repair against the tree. scan_en and test_mode are freed for hold
-# repair, so that the scan shift paths get their hold buffers too.
+# repair, so that the scan shift paths get their hold buffers too. Hold is
+# repaired here with a wide margin, because global routing was seen to take
+# 40 to 60 ps from the hold slack that placement parasitics give, and hold
+# repair with global-route parasitics ran for over half an hour.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
   -max_utilization $::env(MAX_UTILIZATION)
 set test_inputs [get_ports {scan_en test_mode}]
@@ -215,7 +218,7 @@ unset_case_analysis $test_inputs
 # One call of the hold repair can stop early (RSZ-0064) with misses that a
 # second call then clears, so it runs until none is left or three times.
 for {set round 0} {$round < 3} {incr round} {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+  repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
   if {[sta::worst_slack_cmd min] >= 0.0} {
     break
   }

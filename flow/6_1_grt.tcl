@@ -26,8 +26,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Electrical and timing repair with global-route parasitics. Each repair is
-# followed by legalization and an incremental route of the moved nets.
+# Electrical and setup repair with global-route parasitics. Each repair is
+# followed by legalization and an incremental route of the moved nets. Hold
+# is left to the clock tree stage's margin and the routed ECO.
 global_route -start_incremental
 repair_design
 detailed_placement
@@ -37,17 +38,6 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
   -max_utilization $::env(MAX_UTILIZATION)
-set test_inputs [get_ports {scan_en test_mode}]
-unset_case_analysis $test_inputs
-# One call of the hold repair can stop early (RSZ-0064) with misses that a
-# second call then clears, so it runs until none is left or three times.
-for {set round 0} {$round < 3} {incr round} {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-  if {[sta::worst_slack_cmd min] >= 0.0} {
-    break
-  }
-}
-set_case_analysis 0 $test_inputs
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_grt_repair_timing.rpt
 global_connect

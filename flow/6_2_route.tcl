@@ -1,5 +1,6 @@
 # Detailed route on the global-route guides
 source flow/common.tcl
+set_thread_count $::env(ROUTE_THREADS)
 set reports $flow_dir/reports
 file mkdir $reports
 

@@ -68,13 +68,19 @@ export CTS_SRAM_TAP_BUFFER = BUFx4f_ASAP7_75t_SL
 export CTS_SRAM_LEAD = 90
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
+export CTS_HOLD_MARGIN = 50
 export MAX_UTILIZATION = 70
 
 # Routing
 export GRT_ADJUSTMENTS = M2 0.45 M3 0.30 M4 0.20 M5 0.20 M6 0.15 M7 0.15
 export GRT_ITERATIONS = 50
 export DRT_ITERATIONS = 64
+export ROUTE_THREADS = 12
 
 # Finish
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 export GDS_ALLOW_EMPTY = fakeram.*
+
+# Routed timing ECO
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 5
