@@ -664,6 +664,36 @@ The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, and M7 straps of
 walker's neighbourhood is held to 60% density by a partial blockage east of
 the south node SRAM.
 
+Clock tree
+==========
+
+Both clocks enter on the west edge. The tree builder builds one tree for
+each, with SLVT buffers (BUFx4f to BUFx12f) and wires estimated on M5, and
+the clock gates' own subtrees below them. Dummy loads are left out, because
+the tree builder finds no master for its dummy cell in this kit.
+
+The SRAM clock pins are taken off the net before the tree is built, since
+the builder would give them a macro tree balanced apart from the registers.
+Each SRAM then gets a buffer beside its clock pin, fed from the tree net
+whose arrival lies nearest 90 ps ahead of the registers' mean at the slow
+corner. The SRAM inputs need 50 ps of hold, and the registers that drive
+them launch about 45 ps later than the SRAM's clock at the fast corner, so
+their clock-to-output covers most of it. The SRAM read paths gain the same
+90 ps, and the input paths lose it out of about 800 ps of slack.
+
+The AXI4-Lite tree has about 250 sinks against 16,900 on ``clk``, so it
+arrives about 330 ps earlier. Buffers between its port and its root bring
+its mean arrival to within 10 to 15 ps of the core clock's at the slow
+corner, because every AXI4-Lite access crosses between the two. After the
+tree the SDC is read again, so that the port budgets count from the mean
+register arrival, and setup and hold are repaired at the slow and fast
+corners.
+
+Hold is repaired with a 50 ps margin at the tree, because global routing
+took 40 to 60 ps from the hold slack seen with placement parasitics. What
+remains after detailed routing is repaired by the routed ECO stage
+(``flow/6_3_eco.tcl``) against extracted parasitics.
+
 Verification
 ============
 

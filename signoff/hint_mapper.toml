@@ -1,6 +1,10 @@
 include = "signoff/hint_mapper.limits.toml"
 design = "design.json"
 
+# About 130,000 cells and 14 SRAMs in one flat level: every tool gets four
+# times its usual time-out.
+patience = 4
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
