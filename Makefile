@@ -33,7 +33,7 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: all synth floorplan pdn gpl place sram-trial check-floorplan early test clean \
-  cts grt route eco final gds views signoff scan-shift four-state vt-share clock-skew FORCE
+  cts grt route eco final picture gds views signoff scan-shift four-state vt-share clock-skew FORCE
 all: place
 
 # A stamp holds the hash of a stage's inputs and settings. It is rewritten
@@ -169,6 +169,13 @@ $(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/6_3_eco.odb FORCE
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
 	$(call run_stage,6_final,fill and extraction,$(OPENROAD) flow/6_final.tcl)
 
+# Picture of the routed layout
+picture: $(FLOW_DIR)/6_final.png
+
+$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.odb
+	$(call run_stage,6_final_image,layout picture,klayout -zz -r flow/layout_image.py \
+	  -rd def_file=$(FLOW_DIR)/6_final.def -rd png_file=$@)
+
 # GDS from the final DEF and the kit's cell layouts. The technology file's
 # LEF paths count from the DEF's folder, so it is written there.
 gds: $(FLOW_DIR)/6_final.gds
@@ -206,7 +213,7 @@ clock-skew: $(FLOW_DIR)/6_final.odb
 # checks. Every check runs even when an earlier one fails, and the target
 # fails at the end if any did.
 PROJECT_CHECKS = scan-shift four-state vt-share clock-skew check-floorplan
-signoff: $(FLOW_DIR)/6_final.gds
+signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
 	for check in $(PROJECT_CHECKS); do \
