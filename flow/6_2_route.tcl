@@ -9,10 +9,9 @@ if {![grt::have_routes]} {
   utl::error FLW 60 "6_1_grt.odb holds no global route"
 }
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
-lassign [split $::env(ROUTING_LAYERS) -] bottom top
 
-detailed_route -output_drc $reports/6_2_route_drc.rpt -bottom_routing_layer $bottom \
-  -top_routing_layer $top -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1
+detailed_route -output_drc $reports/6_2_route_drc.rpt \
+  -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1
 
 # The kit's technology LEF has no antenna rules, so this reports no
 # violation by construction. It runs to keep the record.

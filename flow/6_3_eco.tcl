@@ -8,6 +8,7 @@ file mkdir $reports
 
 load_stage $flow_dir/6_2_route.odb $::env(CTS_CORNERS)
 set block [ord::get_db_block]
+remove_fillers
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_derates
@@ -93,9 +94,8 @@ dict for {name net} $touched {
 puts "ECO: $changed_cells cells new, resized or moved, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
 
-lassign [split $::env(ROUTING_LAYERS) -] bottom top
-detailed_route -output_drc $reports/6_3_eco_drc.rpt -bottom_routing_layer $bottom \
-  -top_routing_layer $top -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1
+detailed_route -output_drc $reports/6_3_eco_drc.rpt \
+  -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 62 "the design has unrouted nets after the ECO"
 }
