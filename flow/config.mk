@@ -68,7 +68,7 @@ export CTS_SRAM_TAP_BUFFER = BUFx4f_ASAP7_75t_SL
 export CTS_SRAM_LEAD = 90
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
-export CTS_HOLD_MARGIN = 50
+export CTS_HOLD_MARGIN = 30
 export MAX_UTILIZATION = 70
 
 # Routing

@@ -1369,11 +1369,13 @@ module hint_mapper_tb;
     expect_reg(REG_STATUS, STATUS_IDLE, "STATUS after one commit and s_axi_aresetn alone");
     expect_reg(REG_ERROR, 0, "ERROR after one commit and s_axi_aresetn alone");
 
-    // rst_n in test_mode: the record waiting across it is taken two clk edges earlier
+    // rst_n in test_mode: the record waiting across it is taken two clk edges earlier,
+    // and dropped, since no picture is open. Picture 5 has a single record, so its
+    // second one would lie past the case data: take picture 0's, which has no sop.
     @(posedge clk);
     #(DRIVE_NS);
     test_mode = 1'b1;
-    offer_record(rec_mem[pic_int(5, PIC_REC_START) + 1][127:0]);
+    offer_record(rec_mem[pic_int(0, PIC_REC_START) + 1][127:0]);
     #(RESET_NS - DRIVE_NS);
     start = rec_taken;
     reset_pulse(1'b1, 1'b0);
