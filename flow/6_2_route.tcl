@@ -20,3 +20,9 @@ if {![design_is_routed]} {
   utl::error FLW 61 "the design has unrouted nets"
 }
 save_stage 6_2_route
+
+# Parasitics for the ECO, extracted only after the database is written,
+# because extraction drops the router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/6_2_route.spef

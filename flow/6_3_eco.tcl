@@ -16,11 +16,8 @@ set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_dont_use $::env(DONT_USE)
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/6_3_eco_before.spef
 foreach corner $::env(CTS_CORNERS) {
-  read_spef -corner $corner $flow_dir/6_3_eco_before.spef
+  read_spef -corner $corner $flow_dir/6_2_route.spef
 }
 set timing $reports/6_3_eco_timing.rpt
 report_worst_slack -max -digits 1 > $timing
@@ -28,6 +25,13 @@ report_worst_slack -min -digits 1 >> $timing
 report_tns -digits 1 >> $timing
 report_checks -path_delay max -group_path_count 5 -format end >> $timing
 report_checks -path_delay min -group_path_count 5 -format end >> $timing
+
+# With ECO_REPAIR = 0 the stage only reports the routed timing and passes
+# the routed database on.
+if {!$::env(ECO_REPAIR)} {
+  save_stage 6_3_eco
+  exit
+}
 
 # Cells as routed: master and place of each, to find what the repair changes
 set before [dict create]

@@ -82,5 +82,6 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # Routed timing ECO
+export ECO_REPAIR = 1
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 5
