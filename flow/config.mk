@@ -81,7 +81,9 @@ export ROUTE_THREADS = 12
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 export GDS_ALLOW_EMPTY = fakeram.*
 
-# Routed timing ECO
-export ECO_REPAIR = 1
+# Routed timing ECO. The repair is off for the first full pass: its
+# incremental detailed route failed a trial on a small routed block
+# (DRT-0206, pins not visited), and the pass runs without it.
+export ECO_REPAIR = 0
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 5

@@ -13,3 +13,8 @@ place,4.7,0.0,not run,not run,,,"setup repair tried on the third placement's dat
 place,-169.4,-8541.4,not run,33013,,34047,"retimed lr_ready and lane copies, setup repair in the flow; aggregator split by a 279 ps wire (placement_repair.rst)"
 place,-36.2,-353.0,not run,not read,,33949,"commit fbdc7a8: RTL of ba8ebb8 with setup repair; SLVT 12.4% (placement_repair.rst)"
 place,4.9,0.0,not run,13,,34024,"field SRAMs in one row on the south edge; straight 38 um band (field_row.rst)"
+cts,-18.2,-157.7,9.5,,,35302,"commit 4bb342b: trees, AXI4-Lite balance (23 buffers), SRAM taps, hold margin 10 ps; placement parasitics (clock_tree.rst)"
+grt,-214.3,,-161.9,0,,,"commit 4bb342b: global route before repair; incremental hold repair stopped after 30 min (clock_tree.rst)"
+cts,,,,,,,"hold margin 50 ps: +13.8% cell area in three rounds, detailed placement failed with DPL-0036 (clock_tree.rst)"
+cts,-58.9,-5365.0,3.7,,,36918,"commit 4e4f304: hold margin 30 ps; worst setup hint_data from hint_ready (clock_tree.rst)"
+grt,-263.0,,-37.2,0,,,"commit 8baa946: global route before repair, no overflow"
