@@ -213,9 +213,10 @@ clock-skew: $(FLOW_DIR)/6_final.odb
 # checks. Every check runs even when an earlier one fails, and the target
 # fails at the end if any did.
 PROJECT_CHECKS = scan-shift four-state vt-share clock-skew check-floorplan
+SIGNOFF_CORES = 14
 signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_ODB=$(FLOW_DIR)/6_final.odb || failed="$$failed $$check"; \
 	done; \
