@@ -689,10 +689,13 @@ tree the SDC is read again, so that the port budgets count from the mean
 register arrival, and setup and hold are repaired at the slow and fast
 corners.
 
-Hold is repaired with a 50 ps margin at the tree, because global routing
-took 40 to 60 ps from the hold slack seen with placement parasitics. What
-remains after detailed routing is repaired by the routed ECO stage
-(``flow/6_3_eco.tcl``) against extracted parasitics.
+Hold is repaired with a 30 ps margin at the tree, because global routing
+took 40 to 60 ps from the hold slack seen with placement parasitics. A
+50 ps margin added 13.8% of cell area and left no room to legalize. What
+remains after detailed routing is for the routed ECO stage
+(``flow/6_3_eco.tcl``) to repair against extracted parasitics. Its repair is
+switched off (``ECO_REPAIR = 0``) until its incremental detailed route has
+passed a trial.
 
 Verification
 ============

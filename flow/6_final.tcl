@@ -4,7 +4,7 @@ source $platform/liberty_suppressions.tcl
 set reports $flow_dir/reports
 file mkdir $reports
 
-load_stage $flow_dir/6_2_route.odb $::env(CTS_CORNERS)
+load_stage $flow_dir/6_3_eco.odb $::env(CTS_CORNERS)
 set block [ord::get_db_block]
 
 filler_placement $::env(FILL_CELLS)
