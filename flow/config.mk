@@ -78,7 +78,8 @@ export DRT_ITERATIONS = 64
 export ROUTE_THREADS = 12
 
 # Finish
-export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # Routed timing ECO. The repair is off for the first full pass: its
