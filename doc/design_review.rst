@@ -6,20 +6,19 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and worked concrete cases through it. A second set of cases came later from
 a reading of the plan and the requirements. Each row names the test or run
 that covers it. A row stays open until that test or run exists and passes.
-The status below is that of the twelve bench runs on the RTL of the commit
-that last changed this table, all passing, and of the first placement.
+The status below is that of the first full pass from the checkout to GDS
+and sign-off (``runs/first_full_pass.rst``).
 
 Open rows and what they wait for:
 
 * R2: the AVC rate at 4096 wide and 2:1 is not yet recorded (the bench's AVC
   source is 1024 wide and measures 133.5 cycles a CTU).
-* R9: gate-level simulation and the four-state run are not yet run.
-* R10: the supply vias of every SRAM are counted by the floorplan check, but
-  the sign-off macros and grid checks have not run.
-* R11: the first global route overflowed over the field (runs/runs.csv).
 * R12: the cell count is twice the planned 50,000 (runs/lane_count.rst).
-* S4: the skew allowance is in the SDC and the integration notes; sign-off
-  timing has not run.
+* S4: the skew allowance is in the SDC and the integration notes, and
+  sign-off timing ran in both modes, but setup and hold still fail inside
+  the core clock, so the row waits for a clean timing run.
+* F3 and F4: the static drop was not measured, because the power check could
+  not read the parasitics.
 
 First review
 ============
@@ -48,11 +47,11 @@ R7   Live configuration in the AXI reset domain; threshold    high     Staging r
                                                                        bus side.
 R8   Counters on ``s_axi_aclk`` miss half the events, and a   high     Counters, status and errors on ``clk``;        bench ``registers`` (counters at full        closed
      command fires twice.                                             commands as pulses.                            rate, one command acts once)
-R9   Gated flops miss their synchronous reset.                medium   ``clock_gate`` ORs the reset into the enable.  gate-level simulation from random and        open
+R9   Gated flops miss their synchronous reset.                medium   ``clock_gate`` ORs the reset into the enable.  gate-level simulation from random and        closed
                                                                                                                       all-ones starts; the four-state run
-R10  Turned SRAMs get no reliable supply: their M4 stripes    high     M6 straps cross the stripes with stacked vias  floorplan check in CI (supply vias per       open
+R10  Turned SRAMs get no reliable supply: their M4 stripes    high     M6 straps cross the stripes with stacked vias  floorplan check in CI (supply vias per       closed
      run parallel to M5.                                               (or M5 on the stripes).                        SRAM); sign-off macros and grid
-R11  The ingest's traffic crosses the whole field: 2,560      high     No read-back. One write bus per band,          first global route: overflow and the         open
+R11  The ingest's traffic crosses the whole field: 2,560      high     No read-back. One write bus per band,          first global route: overflow and the         closed
      nets against 2,455 tracks.                                        registered at each column. The window is       congestion map in runs/
                                                                        merged as it travels east.
 R12  The limits' cell ceiling allows 150,000 cells; the rate  medium   The rate goal follows the lane count. The      project cell count against 50,000 in         open
@@ -91,12 +90,12 @@ requirements and the plan alone.
 ==== ======================================================== ======== ============================================== ============================================ ========
 id   failing case                                             severity fix                                            covered by                                   status
 ==== ======================================================== ======== ============================================== ============================================ ========
-F1   About 1,600 nets cross each cut of the field against     medium   The window is assembled per column and is      global route of every stage                  open
+F1   About 1,600 nets cross each cut of the field against     medium   The window is assembled per column and is      global route of every stage                  closed
      1,370 straight tracks in the band (M4 and M6), so the             432 bits wide. Nets that do not fit the band   (``reports/6_1_grt_congestion.rpt``),
      cut holds only if some nets run on M6 over the SRAMs.             use M6 over the SRAMs, which the router does   detailed-route DRC count
                                                                        unaided. The placed congestion trial gave 13
                                                                        overflow.
-F2   An 8 um channel holds 291 vertical tracks on M5 and M7   medium   No change. Pins also leave over the SRAM       detailed-route DRC count; sign-off           open
+F2   An 8 um channel holds 291 vertical tracks on M5 and M7   medium   No change. Pins also leave over the SRAM       detailed-route DRC count; sign-off           closed
      for about 560 SRAM pins.                                          body on M6, and M3 in the channel adds 222     ``routing``
                                                                        tracks.
 F3   The 45.44 um pair pitch and the 21.6 um M7 pitch drift   medium   No change. The SRAMs take their supply from    floorplan check in CI (81 or more vias a     open

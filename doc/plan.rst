@@ -704,3 +704,13 @@ The reference model computes hint records from records and register settings,
 and the commit check's verdict. The testbench drives the ports, checks every
 hint record against the model's expected output and every register access
 against the interface document, and measures the rate.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 4bb342b, after the first full pass from the
+checkout to GDS and sign-off. The units of that commit are those of the
+first pass. From here on an RTL change needs a reason from a report, a
+review or a failing test, named in its commit message. The ECO of the B
+stepping (the near-threshold split) is a patch applied to a copy, and the
+frozen RTL stays as it is.

@@ -18,3 +18,6 @@ grt,-214.3,,-161.9,0,,,"commit 4bb342b: global route before repair; incremental 
 cts,,,,,,,"hold margin 50 ps: +13.8% cell area in three rounds, detailed placement failed with DPL-0036 (clock_tree.rst)"
 cts,-58.9,-5365.0,3.7,,,36918,"commit 4e4f304: hold margin 30 ps; worst setup hint_data from hint_ready (clock_tree.rst)"
 grt,-263.0,,-37.2,0,,,"commit 8baa946: global route before repair, no overflow"
+place,8.8,0.0,not run,10,,34148,"first full pass, commit 4bb342b RTL and flow: row floorplan, placement repair (first_full_pass.rst)"
+grt,-47.0,-967.1,-39.7,0,,37031,"first full pass, commit 8baa946: after slew and setup repair with global-route parasitics"
+route,-85.7,-1754.1,-57.2,0,0,37031,"first full pass: detailed route in 5244 s on 12 threads, extracted parasitics; routed repair off (first_full_pass.rst)"

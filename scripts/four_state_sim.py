@@ -377,7 +377,16 @@ def rewire(body):
     the function from the pins, which is the same at zero delay."""
     body = re.sub(r"^\s*specify\b.*?^\s*endspecify\b", "", body, flags=re.S | re.M)
     body = re.sub(r"^\s*wire\s+delayed_\w+(\s*,\s*delayed_\w+)*\s*;\s*$", "", body, flags=re.M)
-    return re.sub(r"\bdelayed_(\w+)", r"\1", body)
+    body = re.sub(r"\bdelayed_(\w+)", r"\1", body)
+
+    # The scan flops declare their timing wires after the function uses them,
+    # which Icarus 13 refuses, so every wire declaration moves up to the header.
+    if body.startswith("module"):
+        wires = re.findall(r"^\s*wire\s[^;]*;\s*$", body, flags=re.M)
+        body = re.sub(r"^\s*wire\s[^;]*;\s*$", "", body, flags=re.M)
+        header_end = body.index(");") + 2
+        body = body[:header_end] + "\n" + "\n".join(wire.strip() for wire in wires) + body[header_end:]
+    return body
 
 
 def kit_cells(needed, out_path):
@@ -400,6 +409,10 @@ def kit_cells(needed, out_path):
     chosen = [body for name, body in blocks.items() if name.startswith("altos_")]
     missing = []
     for cell in sorted(needed):
+        # Taps and fillers have no logic and no ports in the netlist
+        if re.match(r"^(TAPCELL|FILLER|DECAP)", cell):
+            chosen.append(f"module {cell} ();\nendmodule")
+            continue
         base = re.sub(r"_ASAP7_75t_(L|SL)$", "_ASAP7_75t_R", cell)
         if base not in blocks:
             missing.append(cell)

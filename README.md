@@ -8,13 +8,14 @@ minimum and maximum depth bounds for each 16x16 region and 8-bit intra, inter
 and skip priors. It is one flat hard macro in ASAP7 at 1.06 GHz (943 ps at the
 slow corner), with 14 SRAMs in a 4:1 strip.
 
-![placed layout](runs/4_place.png)
+![routed layout](runs/6_final.png)
 
-The picture is the placed design of the first full pass (commit 4bb342b):
-the west zone with the ingest, the twelve field SRAMs in six pairs on the
+The picture is the routed layout of the first full pass (commit e10f866): the
+west zone with the ingest, the twelve field SRAMs (grey) in six pairs on the
 south edge with the bank control in the band above them, and the east zone
-with the scheduler, lanes, aggregator, walker and node SRAMs. Cells are
-coloured by threshold voltage (blue RVT, orange LVT, red SLVT).
+with the scheduler, lanes, aggregator, walker and the two node SRAMs. Cells
+are coloured by threshold voltage (blue RVT, orange LVT, red SLVT); green
+shows M7, the supply straps and the SRAM pin escapes.
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -23,28 +24,44 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-The design is **not signed off**. The RTL passes its testbench, coverage and
-mutants. The first full pass of `make signoff` from a clean checkout (run
-record `runs/first_full_pass.rst`) has placed, built the clock trees and
-routed globally without overflow; its detailed routing had not finished when
-these figures were written, so the GDS, the routed layout and the full
-sign-off run are not on record yet. RTL freeze has not been declared. Open
-items stand in `signoff/pending`.
+The design is **not signed off**. The first full pass of `make signoff` from
+a clean checkout reached GDS and ran every sign-off check in both modes at
+the slow, typical and fast corners (power and IR drop stopped on the
+parasitics), and the project's own checks (run record
+`runs/first_full_pass.rst`; RTL and flow of commits 4bb342b to e10f866 as
+that record lists). The sign-off verdict is SIGNOFF FAIL: 20 checks pass
+(among them bench, gatesim, coverage, mutants, equiv, structure, crossings,
+placement, macros, grid, routing, DRC and LVS), and rtl, power, ir,
+parasitics, slack, clocks, electrical and record fail. The misses
+stand in `signoff/pending` with their figures: setup and hold, slew, clock
+slew and port skew, parasitics, power and IR drop (which could not read the
+parasitics), the RTL comparison, the run record (`runs/signoff.csv` is not
+written yet), the clock skew script, the floorplan check on the final
+database and the cell count. The routed
+timing repair (`flow/6_3_eco.tcl`) is written but was off in this pass.
+
+The RTL is frozen at commit 4bb342b (see the plan's RTL freeze section). An
+RTL change now needs a reason from a report, a review or a failing test.
 
 | target | limit | measured | where from |
 |---|---|---|---|
-| sustained rate (workload) | at most 96 cycles a CTU | 87.1 cycles a CTU, 4 lanes | bench `workload`, commit 4e4f304 |
-| hint trace | cycle-exact with the first passing RTL | identical | bench `workload` against `tests/cases/workload/trace.hex` (commit 357c1f7) |
-| bench, coverage, mutants | every run; 90% of lines and branches; mutant bars | 12 of 12 runs; 99.8% lines, 99.6% branches; 29 of 30 and 20 of 20 | `make test`, commit 4e4f304 |
-| cells | about 50,000 planned; 150,000 ceiling | 109,450 in the synthesized netlist | `make synth`, commit 4bb342b (open, `runs/lane_count.rst`) |
-| setup at SS, placed | WNS no worse than -47 ps before the tree | +8.8 ps, TNS 0 | first full pass, `4_place`, ideal clocks |
-| setup and hold after the tree | no negative slack at sign-off | setup -58.9 ps, hold +3.7 ps (placement parasitics) | first full pass, `5_cts` |
-| setup and hold at global route | no negative slack at sign-off | setup -47.0 ps, TNS -0.97 ns; hold -39.7 ps | first full pass, `6_1_grt` |
-| routing overflow | none before detailed routing | 0 at global route | first full pass, `6_1_grt` |
-| starting utilization | 53% | 53.4% at the floorplan | `scripts/check_floorplan.py` |
-| SLVT share | at most 35% of cells | 12.9% on the placed database | `scripts/check_vt_share.py`, commit fbdc7a8 placement |
-| clock balance | one insertion delay for both clocks | means 516.6 and 520.4 ps at SS | first full pass, `5_cts` |
-| DRC, LVS, IR drop, power, sign-off timing | sign-off limits | not run yet | first full pass in progress |
+| sustained rate (workload) | at most 96 cycles a CTU | 87.1 cycles a CTU, 4 lanes | bench `workload` in the first full pass |
+| hint trace | cycle-exact with the first passing RTL | identical, on the RTL and on the final netlist | bench `workload` against `tests/cases/workload/trace.hex` (commit 357c1f7), sign-off `bench` and `gatesim` |
+| bench, coverage, mutants | every run; 90% of lines and branches; mutant bars | 12 of 12 runs; 99.8% lines, 99.6% branches; 29 of 30 and 20 of 20 | first full pass |
+| gate-level bench | every run from random and all-ones starts | 24 of 24 items pass | sign-off `gatesim`, first full pass |
+| cells | about 50,000 planned; 150,000 ceiling | 109,450 synthesized | sign-off `size` passes the ceiling; the plan's 50,000 is open (`runs/lane_count.rst`) |
+| setup at SS | no negative slack | -85.7 ps, 154 endpoints | sign-off `slack`, func, SS (open) |
+| hold | no negative slack | -15.6 ps at SS, -40.2 ps at TT, -57.2 ps at FF | sign-off `slack`, func (open) |
+| removal in shift | no negative slack | -81.7 ps on `s_axi_aresetn` | sign-off `slack`, shift, SS (open) |
+| clock slew and port skew | 60 ps at TT; within 47.2 ps of the mean | 191.6 ps (99 pins); 78.0 ps (3 port registers) | sign-off `clocks` (open) |
+| slew | 320 ps | 163 pins over at SS, worst 417.4 ps | sign-off `electrical` (open) |
+| routing | no marker, no open or short | pass: 1,237,942 um of wire, no marker, open or short | sign-off `routing` |
+| DRC and LVS | the kit's decks | pass | sign-off `drc`, `lvs` |
+| static IR drop | 2% per rail with 4 mW an SRAM | not measured (parasitics not read) | sign-off `ir` (open) |
+| starting utilization | 53% | 53.4% | `scripts/check_floorplan.py` |
+| SLVT share | at most 35% of cells | 11.5% of 151,506 cells | `make vt-share` on the final database |
+| clock balance | one insertion delay for both clocks | means 516.6 and 520.4 ps at SS after the tree | `5_cts` of the first full pass |
+| final utilization | | 60% (37,031 um2 of cells) | `6_final` of the first full pass |
 
 ## Tools
 
