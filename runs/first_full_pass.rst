@@ -1,6 +1,6 @@
-====================================
+=====================================
 First full pass: checkout to sign-off
-====================================
+=====================================
 
 ``make signoff`` ran in a clean checkout of commit 4bb342b with an empty
 build folder and no ``HOME``. The stages after placement were changed while
@@ -138,7 +138,8 @@ check                    result on the final database or netlist                
                          and Icarus cannot compile the RTL's field store; after
                          the script's fix, every control output known on the
                          final netlist
-``make scan-shift``      running when this record was written                      not known
+``make scan-shift``      16 chains, 17,147 flops, 17,403 shift cycles             pass
+                         every chain intact and of its stitched length
 ======================== ======================================================== ========
 
 The four-state script gave taps and fillers empty models and moved the scan

@@ -11,12 +11,12 @@ floorplan the second one placed worse (-169.4 against -36.2 ps,
 across the east zone. We placed both again in the row floorplan
 (``runs/field_row.rst``) with the same flow and settings.
 
-============= ====== ============ ============ ========== =============
+============= ======= ============ ============ ========== =============
 RTL units     threads gpl WNS (ps) place WNS    place TNS  overflow
-============= ====== ============ ============ ========== =============
-ba8ebb8       4      -220.7       -76.7        -2.8 ns    not run
-08eb782       6      -246.7       +4.9         0.0        13
-============= ====== ============ ============ ========== =============
+============= ======= ============ ============ ========== =============
+ba8ebb8       4       -220.7       -76.7        -2.8 ns    not run
+08eb782       6       -246.7       +4.9         0.0        13
+============= ======= ============ ============ ========== =============
 
 The units of 08eb782 meet setup after placement repair and those of ba8ebb8
 miss by 76.7 ps, so the design takes the units of 08eb782 (aggregator,
