@@ -8,29 +8,29 @@ behind the hint records is in the plan (Quilotoa-HMP hint mapper: the plan).
 Ports
 =====
 
-============================ ===== ====== ============== ==============================
-port                         dir   width  clock          use
-============================ ===== ====== ============== ==============================
-``clk``                      in    1                     core clock, 943 ps
-``rst_n``                    in    1      async          core reset, active low
-``s_axi_aclk``               in    1                     ``clk`` divided by two, rising
-                                                         edges aligned
-``s_axi_aresetn``            in    1      async          AXI4-Lite reset, active low
-``rec_valid``                in    1      ``clk``        block record offered
-``rec_ready``                out   1      ``clk``        block record taken
-``rec_data``                 in    128    ``clk``        block record
-``hint_valid``               out   1      ``clk``        hint record offered
-``hint_ready``               in    1      ``clk``        hint record taken
-``hint_data``                out   256    ``clk``        hint record
-``s_axi_aw*``, ``s_axi_w*``  in/out       ``s_axi_aclk`` AXI4-Lite write, 12-bit
-``s_axi_b*``                                             address, 32-bit data
-``s_axi_ar*``, ``s_axi_r*``  in/out       ``s_axi_aclk`` AXI4-Lite read
-``scan_en``                  in    1                     scan shift enable
-``test_mode``                in    1                     test mode: reset synchronizers
-                                                         bypassed
-``scan_in``                  in    16                    scan chain inputs
-``scan_out``                 out   16                    scan chain outputs
-============================ ===== ====== ============== ==============================
+============================ ====== ====== ============== ==============================
+port                         dir    width  clock          use
+============================ ====== ====== ============== ==============================
+``clk``                      in     1                     core clock, 943 ps
+``rst_n``                    in     1      async          core reset, active low
+``s_axi_aclk``               in     1                     ``clk`` divided by two, rising
+                                                          edges aligned
+``s_axi_aresetn``            in     1      async          AXI4-Lite reset, active low
+``rec_valid``                in     1      ``clk``        block record offered
+``rec_ready``                out    1      ``clk``        block record taken
+``rec_data``                 in     128    ``clk``        block record
+``hint_valid``               out    1      ``clk``        hint record offered
+``hint_ready``               in     1      ``clk``        hint record taken
+``hint_data``                out    256    ``clk``        hint record
+``s_axi_aw*``, ``s_axi_w*``  in/out        ``s_axi_aclk`` AXI4-Lite write, 12-bit
+``s_axi_b*``                                              address, 32-bit data
+``s_axi_ar*``, ``s_axi_r*``  in/out        ``s_axi_aclk`` AXI4-Lite read
+``scan_en``                  in     1                     scan shift enable
+``test_mode``                in     1                     test mode: reset synchronizers
+                                                          bypassed
+``scan_in``                  in     16                    scan chain inputs
+``scan_out``                 out    16                    scan chain outputs
+============================ ====== ====== ============== ==============================
 
 ``s_axi_awprot`` and ``s_axi_arprot`` are accepted and ignored. In functional
 use ``scan_en`` and ``test_mode`` are held low.
