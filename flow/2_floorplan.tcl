@@ -13,6 +13,21 @@ if {![file exists $::env(SCAN_SWAP_TCL)]} {
 }
 source $::env(SCAN_SWAP_TCL)
 
+# Flops that drive a port carry the port's name after synthesis, and a SPEF
+# node of that port's net (hint_data[211]:8) then reads as a pin of the flop,
+# which leaves the net without parasitics. Such flops get a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set escaped [string map {[ \\[ ] \\]} [$bterm getName]]
+  set inst [$block findInst $escaped]
+  if {$inst ne "NULL"} {
+    $inst rename "${escaped}_reg"
+    incr renamed
+  }
+}
+puts "Floorplan: $renamed instances named like ports renamed"
+
 # One tie cell for each constant pin, placed beside its load
 repair_tie_fanout [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
 repair_tie_fanout [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]

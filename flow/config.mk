@@ -28,9 +28,10 @@ export NODE_SRAM_OFFSET = 40
 # The walker's area, in um from the east end of the field (cut at the die
 # edge) and from the south edge, where placement puts the walker's registers
 # east of the south node SRAM. A larger area also holds down the aggregator
-# and cost it 125 ns of TNS.
+# and cost it 125 ns of TNS. In the row floorplan the walker's registers
+# centre at y = 47.9 um, so the area reaches 55 um.
 export WALKER_X = 60 140
-export WALKER_Y = 0 45
+export WALKER_Y = 0 55
 export WALKER_DENSITY = 60
 export PIN_LAYER = M4
 export TAP_DISTANCE = 25

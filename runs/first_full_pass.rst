@@ -148,6 +148,17 @@ flops' late wire declarations ahead of their use, which Icarus 13 needs;
 copy of the RTL and no longer compiles under Icarus, so the script was not
 seen to fail on a bad input in this pass, only in the earlier one on the RTL.
 
-What went unchecked: the routed repair (``ECO_REPAIR = 0``), IR drop and
-power (no parasitics read), and the hand-off views (``make views``), which
-were not built in this pass.
+``make views`` then wrote the hand-off views from the final database in
+1,014 s (GDS, LEF, Liberty for ss, tt and ff from a session each, netlists
+with and without supplies, SPEF, SDC), and its checks passed: pins on the
+short edges, supplies on M7, one Liberty cell a corner with 146 setup and
+273 clock-to-output arcs, ff clock-to-output at 0.67 of ss, the GDS inside
+the LEF outline.
+
+What went unchecked: the routed repair (``ECO_REPAIR = 0``) and IR drop and
+power (no parasitics read).
+
+After the run, the floorplan stage renames the 226 flops that carry port
+names (suffix ``_reg``), which is the fix for the parasitics miss. It has
+been tried through global placement only, so the next pass shows whether the
+parasitics, power and IR checks then read.

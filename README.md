@@ -39,6 +39,11 @@ parasitics), the RTL comparison, the run record (`runs/signoff.csv` is not
 written yet), the clock skew script, the floorplan check on the final
 database and the cell count. The routed
 timing repair (`flow/6_3_eco.tcl`) is written but was off in this pass.
+`make signoff` itself ended with `failed: signoff four-state clock-skew
+check-floorplan`; the four-state script was fixed after that run and passes
+on its final netlist. Since the run, the floorplan stage renames the flops
+that carry port names, the fix for the parasitics miss, tried only through
+global placement so far.
 
 The RTL is frozen at commit 4bb342b (see the plan's RTL freeze section). An
 RTL change now needs a reason from a report, a review or a failing test.
@@ -62,6 +67,9 @@ RTL change now needs a reason from a report, a review or a failing test.
 | SLVT share | at most 35% of cells | 11.5% of 151,506 cells | `make vt-share` on the final database |
 | clock balance | one insertion delay for both clocks | means 516.6 and 520.4 ps at SS after the tree | `5_cts` of the first full pass |
 | final utilization | | 60% (37,031 um2 of cells) | `6_final` of the first full pass |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; LEF pins, supplies, Liberty corners and GDS outline checked | `make views` on the first pass's final database |
+| scan chains | every chain shifts whole | 16 chains, 17,147 flops | `make scan-shift` on the final netlist |
+| four-state reset | no unknown control output after reset | none on the final netlist | `make four-state` after its fix (see the run record) |
 
 ## Tools
 
