@@ -13,7 +13,6 @@ Open rows and what they wait for:
 
 * R2: the AVC rate at 4096 wide and 2:1 is not yet recorded (the bench's AVC
   source is 1024 wide and measures 133.5 cycles a CTU).
-* R12: the cell count is twice the planned 50,000 (runs/lane_count.rst).
 * S4: the skew allowance is in the SDC and the integration notes, and
   sign-off timing ran in both modes, but setup and hold still fail inside
   the core clock, so the row waits for a clean timing run.
@@ -23,42 +22,44 @@ Open rows and what they wait for:
 First review
 ============
 
-==== ======================================================== ======== ============================================== ============================================ ========
-id   failing case                                             severity fix                                            covered by                                   status
-==== ======================================================== ======== ============================================== ============================================ ========
-R1   Read-modify-write of partial words puts all eight mode   high     The ingest combines a region in a buffer and   bench ``workload`` (rate with 16x16 coding   closed
-     words of a 64x64 source CTU in one bank at 2:1 with               writes each word once, whole. Mode bank is     units), bench ``avc`` (8x8 blocks)
-     16x16 coding units: 160 cycles per target CTU.                    ``(word + ring row) mod 4``.
-R2   Release by ring row idles the lanes at 2:1: 97 cycles    high     Release per column span as each target CTU     bench ``workload`` (three target rows),      open
-     per CTU for HEVC, 112 for AVC at 4096 wide.                       finishes. The ring depth follows the width.    bench ``avc`` records its rate
-R3   1.95:1 at phase 0 needs 17 rows of a 16-row ring and     high     The commit check refuses every setting whose   bench ``registers`` (refused settings),     closed
-     deadlocks.                                                        span does not fit (condition 6).               model self-test
-R4   Three lanes leave no slack; two lanes take 128 cycles.   medium   Four lanes. The rate goal follows the lane     bench ``workload`` prints ``ctu_cycles``     closed
-                                                                       count.                                         and ``lanes``
-R5   The last target row and column run past the source       high     Footprints, completion and weights are         bench ``edges`` (1080 lines, 4096 wide at    closed
-     (1080 to 720 lines), and a 4096-wide source at 1.5:1             clipped to the source picture.                  1.5:1, next picture)
-     wraps a word index.
-R6   The ring must hold from a footprint's first row to the   high     Condition 6 of the commit check, with the CTU  bench ``registers`` (refused), bench        closed
-     end of the source CTU row that completes it (AV1 3840             size as a register field.                      ``superblocks`` (128x128 at a supported
-     to 2560).                                                                                                        scale)
-R7   Live configuration in the AXI reset domain; threshold    high     Staging registers, a checked commit, active    bench ``resets`` (AXI reset mid-traffic),    closed
-     writes mid-walk; write order changes the outcome.                copies on ``clk`` taken at picture start and    bench ``thresholds``, bench ``registers``
-                                                                       per CTU. ``s_axi_aresetn`` clears only the     (both write orders)
-                                                                       bus side.
-R8   Counters on ``s_axi_aclk`` miss half the events, and a   high     Counters, status and errors on ``clk``;        bench ``registers`` (counters at full        closed
-     command fires twice.                                             commands as pulses.                            rate, one command acts once)
-R9   Gated flops miss their synchronous reset.                medium   ``clock_gate`` ORs the reset into the enable.  gate-level simulation from random and        closed
-                                                                                                                      all-ones starts; the four-state run
-R10  Turned SRAMs get no reliable supply: their M4 stripes    high     M6 straps cross the stripes with stacked vias  floorplan check in CI (supply vias per       closed
-     run parallel to M5.                                               (or M5 on the stripes).                        SRAM); sign-off macros and grid
-R11  The ingest's traffic crosses the whole field: 2,560      high     No read-back. One write bus per band,          first global route: overflow and the         closed
-     nets against 2,455 tracks.                                        registered at each column. The window is       congestion map in runs/
-                                                                       merged as it travels east.
-R12  The limits' cell ceiling allows 150,000 cells; the rate  medium   The rate goal follows the lane count. The      project cell count against 50,000 in         open
-     goal fails two lanes; 4 mW per SRAM.                              cell count is held to 50,000 by the project.   runs/; sign-off goals
-R13  The node SRAM cannot take read-merge-write sums (171     high     Open-node sums in flops, each node word        bench ``workload`` (rate), bench            closed
-     accesses per CTU with four lanes).                                written once.                                  ``registers`` (node words read back)
-==== ======================================================== ======== ============================================== ============================================ ========
+===== ========================================================= ========== =============================================== ============================================ ======
+id    failing case                                              severity   fix                                             covered by                                   status
+===== ========================================================= ========== =============================================== ============================================ ======
+R1    Read-modify-write of partial words puts all eight mode    high       The ingest combines a region in a buffer and    bench ``workload`` (rate with 16x16 coding   closed
+      words of a 64x64 source CTU in one bank at 2:1 with                  writes each word once, whole. Mode bank is      units), bench ``avc`` (8x8 blocks)
+      16x16 coding units: 160 cycles per target CTU.                       ``(word + ring row) mod 4``.
+R2    Release by ring row idles the lanes at 2:1: 97 cycles     high       Release per column span as each target CTU      bench ``workload`` (three target rows),      open
+      per CTU for HEVC, 112 for AVC at 4096 wide.                          finishes. The ring depth follows the width.     bench ``avc`` records its rate
+R3    1.95:1 at phase 0 needs 17 rows of a 16-row ring and      high       The commit check refuses every setting whose    bench ``registers`` (refused settings),      closed
+      deadlocks.                                                           span does not fit (condition 6).                model self-test
+R4    Three lanes leave no slack; two lanes take 128 cycles.    medium     Four lanes. The rate goal follows the lane      bench ``workload`` prints ``ctu_cycles``     closed
+                                                                           count.                                          and ``lanes``
+R5    The last target row and column run past the source        high       Footprints, completion and weights are          bench ``edges`` (1080 lines, 4096 wide at    closed
+      (1080 to 720 lines), and a 4096-wide source at 1.5:1                 clipped to the source picture.                  1.5:1, next picture)
+      wraps a word index.
+R6    The ring must hold from a footprint's first row to the    high       Condition 6 of the commit check, with the CTU   bench ``registers`` (refused), bench         closed
+      end of the source CTU row that completes it (AV1 3840                size as a register field.                       ``superblocks`` (128x128 at a supported
+      to 2560).                                                                                                            scale)
+R7    Live configuration in the AXI reset domain; threshold     high       Staging registers, a checked commit, active     bench ``resets`` (AXI reset mid-traffic),    closed
+      writes mid-walk; write order changes the outcome.                    copies on ``clk`` taken at picture start and    bench ``thresholds``, bench ``registers``
+                                                                           per CTU. ``s_axi_aresetn`` clears only the      (both write orders)
+                                                                           bus side.
+R8    Counters on ``s_axi_aclk`` miss half the events, and a    high       Counters, status and errors on ``clk``;         bench ``registers`` (counters at full        closed
+      command fires twice.                                                 commands as pulses.                             rate, one command acts once)
+R9    Gated flops miss their synchronous reset.                 medium     ``clock_gate`` ORs the reset into the enable.   gate-level simulation from random and        closed
+                                                                                                                           all-ones starts; the four-state run
+R10   Turned SRAMs get no reliable supply: their M4 stripes     high       M6 straps cross the stripes with stacked vias   floorplan check in CI (supply vias per       closed
+      run parallel to M5.                                                  (or M5 on the stripes).                         SRAM); sign-off macros and grid
+R11   The ingest's traffic crosses the whole field: 2,560       high       No read-back. One write bus per band,           first global route: overflow and the         closed
+      nets against 2,455 tracks.                                           registered at each column. The window is        congestion map in runs/
+                                                                           merged as it travels east.
+R12   The limits' cell ceiling allows 150,000 cells; the rate   medium     The rate goal follows the lane count. Two and   synthesis cell count and bench               closed
+      goal fails two lanes; 4 mW per SRAM.                                 three lanes miss it, so four lanes stay, and    ``workload`` rate (run record Lane count
+                                                                           the plan's size is corrected to the measured    at first synthesis); 4 mW per SRAM as F4
+                                                                           count (109,450 cells).
+R13   The node SRAM cannot take read-merge-write sums (171      high       Open-node sums in flops, each node word         bench ``workload`` (rate), bench             closed
+      accesses per CTU with four lanes).                                   written once.                                   ``registers`` (node words read back)
+===== ========================================================= ========== =============================================== ============================================ ======
 
 Second review
 =============

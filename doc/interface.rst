@@ -94,33 +94,33 @@ Staging registers live on ``s_axi_aclk`` and are cleared by ``s_axi_aresetn``.
 Core registers live on ``clk`` and are cleared by ``rst_n``. Reserved bits read
 as zero and ignore writes.
 
-======= ================ ====== ======= ===========================================
-offset  name             kind   reset   fields
-======= ================ ====== ======= ===========================================
-0x000   ``ID``           RO     0x484D5041  block identity ("HMPA")
-0x004   ``CTRL``         WO     0       [0] COMMIT, [1] CLEAR, [2] NODE_READ;
-                                        reads 0
-0x008   ``STATUS``       core   0x2     [0] GEOMETRY_PENDING, [1] IDLE,
-                                        [2] NODE_VALID
-0x00C   ``ERROR``        core   0       [0] COMMIT_REFUSED, [1] RECORD,
-                                        [2] SHORT_PICTURE
-0x010   ``SRC_SIZE``     stage  see     [9:0] ``W`` (240), [25:16] ``H`` (135)
-0x014   ``SRC_FORMAT``   stage  2       [1:0] CTU size: 0 16, 1 32, 2 64, 3 128
-0x018   ``SCALE``        stage  512     [9:0] ``step``
-0x01C   ``PHASE``        stage  0       [10:0] ``phase_x``, [26:16] ``phase_y``
-0x020   ``TGT_SIZE``     stage  see     [6:0] ``tw`` (15), [22:16] ``th`` (9)
-0x024   ``THRESH0``      stage  see     [13:0] ``lo[0]`` (256), [27:14] ``hi[0]``
-                                        (4096), [31:28] reserved
-0x028   ``THRESH1``      stage  see     as ``THRESH0``, for depth 1
-0x02C   ``THRESH2``      stage  see     as ``THRESH0``, for depth 2
-0x030   ``NODE_SEL``     stage  0       [6:0] node number, [8] bank
-0x034   ``NODE_DATA_LO`` core   0       bits 31:0 of the node word read
-0x038   ``NODE_DATA_HI`` core   0       bits 63:32
-0x040   ``REC_COUNT``    core   0       records taken, modulo 2^32
-0x044   ``HINT_COUNT``   core   0       hints sent, modulo 2^32
-0x048   ``CTU_COUNT``    core   0       target CTUs that have taken their
-                                        thresholds, modulo 2^32
-======= ================ ====== ======= ===========================================
+======== ================== ======= ============ =========================================
+offset   name               kind    reset        fields
+======== ================== ======= ============ =========================================
+0x000    ``ID``             RO      0x484D5041   block identity ("HMPA")
+0x004    ``CTRL``           WO      0            [0] COMMIT, [1] CLEAR, [2] NODE_READ;
+                                                 reads 0
+0x008    ``STATUS``         core    0x2          [0] GEOMETRY_PENDING, [1] IDLE,
+                                                 [2] NODE_VALID
+0x00C    ``ERROR``          core    0            [0] COMMIT_REFUSED, [1] RECORD,
+                                                 [2] SHORT_PICTURE
+0x010    ``SRC_SIZE``       stage   see          [9:0] ``W`` (240), [25:16] ``H`` (135)
+0x014    ``SRC_FORMAT``     stage   2            [1:0] CTU size: 0 16, 1 32, 2 64, 3 128
+0x018    ``SCALE``          stage   512          [9:0] ``step``
+0x01C    ``PHASE``          stage   0            [10:0] ``phase_x``, [26:16] ``phase_y``
+0x020    ``TGT_SIZE``       stage   see          [6:0] ``tw`` (15), [22:16] ``th`` (9)
+0x024    ``THRESH0``        stage   see          [13:0] ``lo[0]`` (256), [27:14] ``hi[0]``
+                                                 (4096), [31:28] reserved
+0x028    ``THRESH1``        stage   see          as ``THRESH0``, for depth 1
+0x02C    ``THRESH2``        stage   see          as ``THRESH0``, for depth 2
+0x030    ``NODE_SEL``       stage   0            [6:0] node number, [8] bank
+0x034    ``NODE_DATA_LO``   core    0            bits 31:0 of the node word read
+0x038    ``NODE_DATA_HI``   core    0            bits 63:32
+0x040    ``REC_COUNT``      core    0            records taken, modulo 2^32
+0x044    ``HINT_COUNT``     core    0            hints sent, modulo 2^32
+0x048    ``CTU_COUNT``      core    0            target CTUs that have taken their
+                                                 thresholds, modulo 2^32
+======== ================== ======= ============ =========================================
 
 Commands
 --------

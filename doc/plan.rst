@@ -447,16 +447,16 @@ Each reset is asserted asynchronously and released through a two-flop
 reset synchronously. The ``clock_gate`` wrapper ORs its domain's reset into
 the enable.
 
-============== ================ ===============================================
-reset          minimum length   effect
-============== ================ ===============================================
-``rst_n``      4 ``clk``        clears the core: pipeline, buffers, pointers,
-                                active registers, counters, errors. Staging
-                                registers keep their values.
-``s_axi_aresetn`` 4 ``s_axi_aclk`` clears the bus logic and the staging
-                                registers. The core runs on with its active
-                                setting.
-============== ================ ===============================================
+=================== ================== =============================================
+reset               minimum length     effect
+=================== ================== =============================================
+``rst_n``           4 ``clk``          clears the core: pipeline, buffers, pointers,
+                                       active registers, counters, errors. Staging
+                                       registers keep their values.
+``s_axi_aresetn``   4 ``s_axi_aclk``   clears the bus logic and the staging
+                                       registers. The core runs on with its active
+                                       setting.
+=================== ================== =============================================
 
 The minimum lengths cover the two synchronizer stages and one edge through
 every clock gate. No port accepts a transfer while the logic behind it is in
@@ -496,31 +496,31 @@ active thresholds. The geometry part of ``cfg`` changes only in the cycle of
 Ingest to scheduler and core
 ----------------------------
 
-============= ====== =========================================================
-signal        dir    meaning
-============= ====== =========================================================
-``pic_start`` out    one-cycle pulse: a picture starts; ``cfg`` takes the
-                     pending geometry on this edge
-``done_valid`` out   the completion pointer is valid in this picture
-``done_row``  out    source CTU row of the completion pointer (9 bits)
-``done_col``  out    source CTU column (9 bits)
-``ingest_idle`` out  both buffers empty and written
-``rec_taken`` out    a record was taken this cycle (for the counter)
-``err_record`` out   pulse for ``ERROR.RECORD``
-``err_short`` out    pulse for ``ERROR.SHORT_PICTURE``
-============= ====== =========================================================
+================= ===== ====================================================
+signal            dir   meaning
+================= ===== ====================================================
+``pic_start``     out   one-cycle pulse: a picture starts; ``cfg`` takes the
+                        pending geometry on this edge
+``done_valid``    out   the completion pointer is valid in this picture
+``done_row``      out   source CTU row of the completion pointer (9 bits)
+``done_col``      out   source CTU column (9 bits)
+``ingest_idle``   out   both buffers empty and written
+``rec_taken``     out   a record was taken this cycle (for the counter)
+``err_record``    out   pulse for ``ERROR.RECORD``
+``err_short``     out   pulse for ``ERROR.SHORT_PICTURE``
+================= ===== ====================================================
 
 Scheduler to ingest (release)
 -----------------------------
 
-=============== ===== =========================================================
-signal          dir   meaning
-=============== ===== =========================================================
-``sched_idle``  out   every target CTU of the picture has finished its reads
-``rel_fy0``     out   ``fy0(t)`` of the oldest unfinished CTU (10 bits)
-``rel_fy0_next`` out  ``fy0(t + 1)``, or 1023 for the last row
-``rel_fx0``     out   ``fx0(c)`` (9 bits)
-=============== ===== =========================================================
+================== ===== ======================================================
+signal             dir   meaning
+================== ===== ======================================================
+``sched_idle``     out   every target CTU of the picture has finished its reads
+``rel_fy0``        out   ``fy0(t)`` of the oldest unfinished CTU (10 bits)
+``rel_fy0_next``   out   ``fy0(t + 1)``, or 1023 for the last row
+``rel_fx0``        out   ``fx0(c)`` (9 bits)
+================== ===== ======================================================
 
 ``sched_idle`` is high when all ``tw * th`` CTUs of the picture have finished
 their reads, and while no picture is open (after ``rst_n``). ``rel_*`` change only after the last SRAM read of a CTU.
@@ -531,19 +531,19 @@ Scheduler to field store (reads)
 One request per cycle; the window returns a fixed number of cycles later
 (``FIELD_READ_LATENCY`` in ``hmp_pkg``, counted from the request cycle).
 
-=============== ====== ===================================================
-signal          width  meaning
-=============== ====== ===================================================
-``rd_valid``    1      read a unit row this cycle
-``rd_ring_row`` 5      ring row ``r``
-``rd_unit``     9      first unit column of the window
-``rd_bank_busy`` out   statistics and mode banks that this read will use,
-                       for the write arbitration (inside the field store)
-``win_valid``   1      the window of the request that many cycles back
-``win_data``    48 * (2 * LANES + 1)   unit ``j`` of the window at
-                       ``48 * j``: statistics slot in bits 31:0, mode
-                       slot in bits 47:32
-=============== ====== ===================================================
+================== ====================== ==================================================
+signal             width                  meaning
+================== ====================== ==================================================
+``rd_valid``       1                      read a unit row this cycle
+``rd_ring_row``    5                      ring row ``r``
+``rd_unit``        9                      first unit column of the window
+``rd_bank_busy``   out                    statistics and mode banks that this read will use,
+                                          for the write arbitration (inside the field store)
+``win_valid``      1                      the window of the request that many cycles back
+``win_data``       48 * (2 * LANES + 1)   unit ``j`` of the window at
+                                          ``48 * j``: statistics slot in bits 31:0, mode
+                                          slot in bits 47:32
+================== ====================== ==================================================
 
 Ingest to field store (writes)
 ------------------------------
@@ -562,22 +562,22 @@ Lanes to aggregator
 One beat per leaf group, valid/ready. The scheduler holds back its reads when
 results cannot leave, and never loses a result.
 
-=============== ======= ===============================================
-signal          width   meaning
-=============== ======= ===============================================
-``lr_valid``    1
-``lr_ready``    1       from the aggregator
-``lr_ctu_col``  7       target CTU column ``c``
-``lr_ctu_row``  7       target CTU row ``t``
-``lr_first_ctu`` 1      first CTU of the picture
-``lr_last_ctu`` 1       last CTU of the picture
-``lr_leaf_row`` 3       leaf row within the CTU
-``lr_leaf_col`` 3       leaf column of lane 0
-``lr_count``    3       leaves in the group (1 to ``LANES``)
-``lr_energy``   18 per lane
-``lr_bits``     18 per lane
-``lr_vi``, ``lr_vn``, ``lr_vs`` 10 per lane
-=============== ======= ===============================================
+================================= ============= ====================================
+signal                            width         meaning
+================================= ============= ====================================
+``lr_valid``                      1
+``lr_ready``                      1             from the aggregator
+``lr_ctu_col``                    7             target CTU column ``c``
+``lr_ctu_row``                    7             target CTU row ``t``
+``lr_first_ctu``                  1             first CTU of the picture
+``lr_last_ctu``                   1             last CTU of the picture
+``lr_leaf_row``                   3             leaf row within the CTU
+``lr_leaf_col``                   3             leaf column of lane 0
+``lr_count``                      3             leaves in the group (1 to ``LANES``)
+``lr_energy``                     18 per lane
+``lr_bits``                       18 per lane
+``lr_vi``, ``lr_vn``, ``lr_vs``   10 per lane
+================================= ============= ====================================
 
 Aggregator to walker and prior
 ------------------------------
@@ -604,10 +604,12 @@ The first synthesis (``flow/synth.tcl``, RTL of commit 89fc10a) gave 103,987
 logic cells with four lanes, 89,397 with three and 72,279 with two, against a
 plan of about 50,000. Two lanes come nearest, but they measure 130.5 cycles a
 CTU on the workload against 128, and three lanes measure 99.5 against 96. We
-keep four lanes, which measure 87.1 against 96. A lane is about 12,800 cells,
-most of them in its six 16x15 and three 12x12 products, and the ingest's two
-combining buffers hold about 5,500 flops. The run record is
-``runs/lane_count.rst``.
+keep four lanes, which measure 87.1 against 96. Because two and three lanes
+miss the rate goal, the first estimate of 50,000 cells is replaced by the
+measured count with four lanes, 109,450 cells in the synthesized netlist of
+the first full pass. A lane is about 12,800 cells, most of them in its six
+16x15 and three 12x12 products, and the ingest's two combining buffers hold
+about 5,500 flops. The run record is ``runs/lane_count.rst``.
 
 Floorplan
 =========

@@ -1,6 +1,6 @@
-==========================
+=============================
 Lane count at first synthesis
-==========================
+=============================
 
 The requirements plan four lanes and accept two to six once synthesis gives
 the area, aiming at about 50,000 cells. We synthesized the RTL of commit

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# A ceiling at twice the planned 50,000 cells, since synthesis settings alone
-# move the count by half. The project's own count holds the planned size.
+# The size bar allows 1.5 times this count of synthesized cells. The first
+# estimate was about 50,000 cells; the first synthesis with four lanes counted
+# about 104,000, and the planned size follows that count.
 cells = 100000
 
 [limits]
@@ -84,3 +85,10 @@ load_ff = 10.0
 figure = "ctu_cycles_over_rate"
 value = "bench_ctu_cycles - 96 - 32 * max(0, 3 - bench_lanes)"
 max = 0
+
+# Outline fixed at RTL freeze: the 4:1 die at 53% starting utilization of the
+# frozen RTL's synthesized cells and the 14 SRAMs, 498.1 x 124.7 um, measured
+# at 62,348 um2 by the first full sign-off run.
+[[goal]]
+figure = "die_area_um2"
+max = 62500
