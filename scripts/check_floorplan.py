@@ -20,6 +20,7 @@ WEST_PORTS = re.compile(r"^(rec_|s_axi_|clk$|rst_n$|scan_en$|test_mode$|scan_in\
 EAST_PORTS = re.compile(r"^(hint_|scan_out\[)")
 FIELD_NAME = re.compile(r"u_column([0-9]).*gen_bank[^0-9]*([0-9])")
 TURNED = {"R90", "R270", "MXR90", "MYR90"}
+PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 results = []
 
@@ -274,9 +275,11 @@ def main():
               f"y {walker_box[1] / dbu:.1f} to {walker_box[3] / dbu:.1f}")
     else:
         check("walker place", False, "no instance named u_walker is placed")
+    # Leave out fill, taps and decaps, which cover every free site after the
+    # final stage.
     area = 0
     for inst in insts:
-        if inst.getMaster().isCore() and inst.isPlaced():
+        if inst.getMaster().isCore() and inst.isPlaced() and not PHYSICAL_ONLY.match(inst.getMaster().getName()):
             b = box_of(inst)
             dx = min(b[2], walker_box[2]) - max(b[0], walker_box[0])
             dy = min(b[3], walker_box[3]) - max(b[1], walker_box[1])
