@@ -44,10 +44,31 @@ read_slang -D SYNTHESIS --top hint_mapper {*}$sources
 hierarchy -check -top hint_mapper
 
 # Generic synthesis, flat
-synth -top hint_mapper -flatten -noabc -run :fine
-synth -top hint_mapper -flatten -noabc -run fine:check \
-    -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-opt -purge
+# These are the steps of synth without fsm, and every opt keeps don't-care
+# start values. The state machine recoding and the merged or dropped flops
+# of the stock script left 195 RTL registers without a partner in the
+# netlist, which the sign-off comparison with the RTL could not prove.
+yosys proc
+flatten
+opt_expr -keepdc
+opt_clean
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
+check
+opt -purge -keepdc
 
 # Register names
 # Each flop instance takes the name of the register bit that it drives, so that equivalence
