@@ -19,9 +19,10 @@ PDN_VARS = RAIL_PITCH STRAP_PITCH TOP_STRAP_PITCH TOP_STRAP_WIDTH TOP_CUT_PITCH 
 PLACE_VARS = PLACE_CORNERS PLACE_DENSITY DONT_USE OCV_DERATE TYPICAL_ONLY_DERATE ROUTING_LAYERS \
   CLOCK_ROUTING_LAYERS THREADS
 CTS_VARS = CTS_CORNERS CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-  CTS_BALANCE_BUFFER CTS_BALANCE_STEP CTS_BALANCE_LIMIT CTS_SRAM_TAP_BUFFER CTS_SRAM_LEAD SETUP_MARGIN \
+  CTS_BRANCH_BUFFER CTS_BRANCH_TARGET CTS_BRANCH_STEP CTS_BRANCH_ROUNDS \
+  CTS_BALANCE_BUFFER CTS_BALANCE_STEP CTS_BALANCE_LIMIT CTS_SRAM_TAP_BUFFER CTS_SRAM_LEAD CTS_SRAM_LEAD_MIN CTS_SRAM_LEAD_MAX SETUP_MARGIN \
   HOLD_MARGIN CTS_HOLD_MARGIN MAX_UTILIZATION DONT_USE MACRO_HALO ROUTING_LAYERS CLOCK_ROUTING_LAYERS THREADS
-GRT_VARS = $(CTS_VARS) GRT_ADJUSTMENTS GRT_ITERATIONS
+GRT_VARS = $(CTS_VARS) GRT_ADJUSTMENTS GRT_ITERATIONS GRT_SLEW_MARGIN GRT_CAP_MARGIN
 ROUTE_VARS = ROUTING_LAYERS CLOCK_ROUTING_LAYERS DRT_ITERATIONS ROUTE_THREADS
 ECO_VARS = CTS_CORNERS DONT_USE ECO_REPAIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN MAX_UTILIZATION ROUTING_LAYERS \
   CLOCK_ROUTING_LAYERS DRT_ITERATIONS ROUTE_THREADS
@@ -33,7 +34,7 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: all synth floorplan pdn gpl place sram-trial check-floorplan early test clean \
-  cts grt route eco final picture gds views signoff scan-shift four-state vt-share clock-skew FORCE
+  cts grt route eco final picture gds views signoff scan-shift four-state four-state-bad vt-share clock-skew FORCE
 all: place
 
 # A stamp holds the hash of a stage's inputs and settings. It is rewritten
@@ -128,10 +129,11 @@ early: $(FLOW_DIR)/4_1_gpl.odb
 cts: $(FLOW_DIR)/5_cts.odb
 
 $(FLOW_DIR)/5_cts.stamp: $(FLOW_DIR)/4_place.odb FORCE
-	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/5_cts.tcl,$(CTS_VARS))
+	$(call stamp,$< $(FUNC_SDC) $(SHIFT_SDC) flow/common.tcl flow/5_cts.tcl flow/5_2_shift.tcl $(SCAN_REORDER_TCL),$(CTS_VARS))
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.stamp
-	$(call run_stage,5_cts,clock tree,$(OPENROAD) flow/5_cts.tcl)
+	$(call run_stage,5_1_cts,clock tree,$(OPENROAD) flow/5_cts.tcl)
+	$(call run_stage,5_2_shift,shift-mode hold,$(OPENROAD) flow/5_2_shift.tcl)
 
 # Global route with repair; it fails on overflow
 grt: $(FLOW_DIR)/6_1_grt.odb
@@ -200,6 +202,22 @@ scan-shift: $(FLOW_DIR)/6_final.odb
 
 # Icarus cannot compile the RTL's field store (a loop index in a constant
 # select), so the four-state run is on the final netlist.
+
+# The four-state run must fail on a copy of the final netlist in which the
+# flop behind hint_valid has no data input.
+FOUR_STATE_BAD = $(FLOW_DIR)/four_state_bad
+four-state-bad: $(FLOW_DIR)/6_final.odb
+	python3 tests/cases/four_state_bad/cut_hint_valid.py $(FLOW_DIR)/6_final.v $(FOUR_STATE_BAD)/hint_valid_cut.v
+	@if python3 scripts/four_state_sim.py --netlist $(FOUR_STATE_BAD)/hint_valid_cut.v --out $(FOUR_STATE_BAD)/run \
+	  > $(FOUR_STATE_BAD)/result.log 2>&1; then \
+	  cat $(FOUR_STATE_BAD)/result.log; echo "four-state-bad: the script passed a netlist with hint_valid cut" >&2; exit 1; \
+	fi; \
+	cat $(FOUR_STATE_BAD)/result.log; \
+	if ! grep -q "^FOUR-STATE FAIL: unknown after reset: hint_valid (" $(FOUR_STATE_BAD)/result.log; then \
+	  echo "four-state-bad: the script failed, but not on hint_valid alone" >&2; exit 1; \
+	fi; \
+	echo "four-state-bad: the script fails on the cut netlist, as it must"
+
 four-state: $(FLOW_DIR)/6_final.odb
 	python3 scripts/four_state_sim.py --netlist $(FLOW_DIR)/6_final.v --out build/four_state_final
 
@@ -213,11 +231,11 @@ clock-skew: $(FLOW_DIR)/6_final.odb
 # Everything from the checkout to GDS, the sign-off run and the project's own
 # checks. Every check runs even when an earlier one fails, and the target
 # fails at the end if any did.
-PROJECT_CHECKS = scan-shift four-state vt-share clock-skew check-floorplan
+PROJECT_CHECKS = scan-shift four-state four-state-bad vt-share clock-skew check-floorplan
 SIGNOFF_CORES = 14
 signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
 	@failed=""; \
-	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG) --record || failed="$$failed signoff"; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_ODB=$(FLOW_DIR)/6_final.odb || failed="$$failed $$check"; \
 	done; \

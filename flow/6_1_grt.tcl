@@ -29,8 +29,10 @@ report_worst_slack -min -digits 1
 # Electrical and setup repair with global-route parasitics. Each repair is
 # followed by legalization and an incremental route of the moved nets. Hold
 # is left to the clock tree stage's margin and the routed ECO.
+# Repaired without a margin here, the routed block still had 163 pins over
+# the slew limit at SS, so the repair keeps a margin below the limits.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_grt_repair_design.rpt
 estimate_parasitics -global_routing

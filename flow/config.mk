@@ -50,6 +50,7 @@ export PLACE_DENSITY = 0.55
 export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 export FUNC_SDC ?= constraints/func.sdc
+export SHIFT_SDC ?= constraints/shift.sdc
 export OCV_DERATE = 0.05
 export TYPICAL_ONLY_DERATE = 0.10
 export ROUTING_LAYERS = M2-M7
@@ -60,13 +61,27 @@ export CTS_CORNERS = ss ff
 export CLOCK_WIRE_LAYER = M5
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-export CTS_CLUSTER_SIZE = 24
-export CTS_CLUSTER_DIAMETER = 40
+# Leaves of up to 24 sinks within 40 um gave clock pins up to 191.6 ps of
+# slew at TT, against a limit of 60 ps.
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 30
+# Branch balance: delay buffers ahead of each early clock gate or leaf
+# buffer, up to the late branches' mean arrival
+export CTS_BRANCH_BUFFER = BUFx2_ASAP7_75t_R
+export CTS_BRANCH_TARGET = 0.95
+export CTS_BRANCH_STEP = 25
+export CTS_BRANCH_ROUNDS = 8
+export SCAN_REORDER_TCL = flow/scan_reorder.tcl
 export CTS_BALANCE_BUFFER = BUFx4f_ASAP7_75t_SL
 export CTS_BALANCE_STEP = 10
-export CTS_BALANCE_LIMIT = 30
+export CTS_BALANCE_LIMIT = 50
 export CTS_SRAM_TAP_BUFFER = BUFx4f_ASAP7_75t_SL
+# SRAM clock lead ahead of the registers' mean: 90 ps to start with, then
+# per SRAM from its read and input slack. The launching registers'
+# clock-to-output and 40 ps of lead still cover the SRAM inputs' 50 ps hold.
 export CTS_SRAM_LEAD = 90
+export CTS_SRAM_LEAD_MIN = 40
+export CTS_SRAM_LEAD_MAX = 250
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
 export CTS_HOLD_MARGIN = 30
@@ -75,8 +90,12 @@ export MAX_UTILIZATION = 70
 # Routing
 export GRT_ADJUSTMENTS = M2 0.45 M3 0.30 M4 0.20 M5 0.20 M6 0.15 M7 0.15
 export GRT_ITERATIONS = 50
+export GRT_SLEW_MARGIN = 20
+export GRT_CAP_MARGIN = 10
 export DRT_ITERATIONS = 64
-export ROUTE_THREADS = 12
+# Detailed routing held 42 to 48 GB at 12 threads. Eight leave room for a
+# sign-off run beside it.
+export ROUTE_THREADS = 8
 
 # Finish
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
