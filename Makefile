@@ -129,11 +129,13 @@ early: $(FLOW_DIR)/4_1_gpl.odb
 cts: $(FLOW_DIR)/5_cts.odb
 
 $(FLOW_DIR)/5_cts.stamp: $(FLOW_DIR)/4_place.odb FORCE
-	$(call stamp,$< $(FUNC_SDC) $(SHIFT_SDC) flow/common.tcl flow/5_cts.tcl flow/5_2_shift.tcl $(SCAN_REORDER_TCL),$(CTS_VARS))
+	$(call stamp,$< $(FUNC_SDC) $(SHIFT_SDC) flow/common.tcl flow/clock_report.tcl flow/5_cts.tcl \
+	  flow/5_2_repair.tcl flow/5_3_shift.tcl $(SCAN_REORDER_TCL),$(CTS_VARS))
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.stamp
 	$(call run_stage,5_1_cts,clock tree,$(OPENROAD) flow/5_cts.tcl)
-	$(call run_stage,5_2_shift,shift-mode hold,$(OPENROAD) flow/5_2_shift.tcl)
+	$(call run_stage,5_2_repair,scan order and repair,$(OPENROAD) flow/5_2_repair.tcl)
+	$(call run_stage,5_3_shift,shift-mode hold,$(OPENROAD) flow/5_3_shift.tcl)
 
 # Global route with repair; it fails on overflow
 grt: $(FLOW_DIR)/6_1_grt.odb

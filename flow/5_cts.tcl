@@ -92,33 +92,7 @@ proc driver_arrival {net} {
   return ""
 }
 
-# Clock arrival at the register clock pins of one clock: min, mean, max
-proc register_arrivals {clock} {
-  set values {}
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival < 1.0e9} {
-      lappend values $arrival
-    }
-  }
-  if {[llength $values] == 0} {
-    utl::error FLW 51 "no register clock pin of $clock has an arrival"
-  }
-  set sum 0.0
-  foreach value $values {
-    set sum [expr {$sum + $value}]
-  }
-  return [list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] \
-    [tcl::mathfunc::max {*}$values] [llength $values]]
-}
-
-proc report_arrivals {label} {
-  foreach clock {clk s_axi_aclk} {
-    lassign [register_arrivals $clock] low mean high count
-    puts [format "Clock arrival %s %s: %d registers, min %.1f mean %.1f max %.1f ps" \
-      $label $clock $count $low $mean $high]
-  }
-}
+source flow/clock_report.tcl
 
 report_worst_slack -max -digits 1
 report_arrivals "after tree"
@@ -283,8 +257,6 @@ balance_branches [[$block findBTerm clk] getNet]
 estimate_parasitics -placement
 report_arrivals "branches balanced"
 
-# Scan order by clock leaf
-source $::env(SCAN_REORDER_TCL)
 
 # Clock balance. The AXI4-Lite tree is far smaller and so arrives earlier,
 # which would skew every path between the clocks. Buffers between its port
@@ -420,45 +392,4 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_arrivals "balanced"
 
-# Timing repair against the tree. scan_en and test_mode are freed for hold
-# repair, so that the scan shift paths get their hold buffers too. Hold is
-# repaired here with a wide margin, because global routing was seen to take
-# 40 to 60 ps from the hold slack that placement parasitics give, and hold
-# repair with global-route parasitics ran for over half an hour.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
-  -max_utilization $::env(MAX_UTILIZATION)
-set test_inputs [get_ports {scan_en test_mode}]
-unset_case_analysis $test_inputs
-# One call of the hold repair can stop early (RSZ-0064) with misses that a
-# second call then clears, so it runs until none is left or three times.
-for {set round 0} {$round < 3} {incr round} {
-  repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-  if {[sta::worst_slack_cmd min] >= 0.0} {
-    break
-  }
-}
-set_case_analysis 0 $test_inputs
-global_connect
-detailed_placement
-check_placement
-estimate_parasitics -placement
-
-# Reports at both corners
-set timing $reports/5_cts_timing.rpt
-report_arrivals "repaired"
-report_worst_slack -max -digits 1 > $timing
-report_worst_slack -min -digits 1 >> $timing
-report_tns -digits 1 >> $timing
-report_check_types -max_slew -max_capacitance -max_fanout >> $timing
-report_checks -path_delay max -group_path_count 5 -format end >> $timing
-report_checks -path_delay min -group_path_count 5 -format end >> $timing
-report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1 >> $timing
-report_checks -path_delay min -group_path_count 1 -fields {fanout cap slew} -digits 1 >> $timing
-report_clock_skew -digits 1 >> $timing
-utl::teeStringBegin
-report_design_area
-set area [utl::teeStringEnd]
-set report [open $timing a]
-puts $report $area
-close $report
 save_stage 5_1_cts

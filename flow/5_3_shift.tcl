@@ -4,7 +4,7 @@ source $platform/liberty_suppressions.tcl
 set reports $flow_dir/reports
 file mkdir $reports
 
-load_stage $flow_dir/5_1_cts.odb $::env(CTS_CORNERS)
+load_stage $flow_dir/5_2_cts.odb $::env(CTS_CORNERS)
 set ::clock_tree_built 1
 read_constraints $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
@@ -13,7 +13,7 @@ set_dont_use $::env(DONT_USE)
 estimate_parasitics -placement
 
 # Shift timing before repair
-set timing $reports/5_2_shift_timing.rpt
+set timing $reports/5_3_shift_timing.rpt
 report_worst_slack -min -digits 1 > $timing
 report_checks -path_delay min -group_path_count 5 -format end >> $timing
 
