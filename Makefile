@@ -34,7 +34,7 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: all synth floorplan pdn gpl place sram-trial check-floorplan early test clean \
-  cts grt route eco final picture gds views signoff scan-shift four-state four-state-bad vt-share clock-skew FORCE
+  cts grt route eco final picture gds views signoff scan-shift four-state four-state-bad vt-share clock-skew b-tree test-b FORCE
 all: place
 
 # A stamp holds the hash of a stage's inputs and settings. It is rewritten
@@ -121,6 +121,26 @@ check-floorplan: $(CHECK_ODB)
 # Sign-off entry points
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+
+
+# B stepping: the frozen sources with the ECO patch applied, in a copy
+B_TREE = build/b
+B_SOURCES = $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv doc/*.rst tests/cases/*/*)) design.json
+B_SIGNOFF_CONFIG = signoff/hint_mapper_b.toml
+b-tree: $(B_TREE)/design.json
+
+$(B_TREE)/.stamp: FORCE
+	$(call stamp,eco/b_stepping.patch $(B_SOURCES),)
+
+$(B_TREE)/design.json: $(B_TREE)/.stamp
+	rm -rf $(B_TREE)/rtl $(B_TREE)/model $(B_TREE)/tb $(B_TREE)/doc $(B_TREE)/tests
+	mkdir -p $(B_TREE)
+	cp -r rtl model tb doc tests $(B_TREE)/
+	patch -p1 -d $(B_TREE) --no-backup-if-mismatch -s < eco/b_stepping.patch
+	python3 eco/design_b.py design.json $(B_TREE) > $@
+
+test-b: $(B_TREE)/design.json
+	signoff run $(B_SIGNOFF_CONFIG) --only design,bench,mutants,coverage
 
 early: $(FLOW_DIR)/4_1_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_1_gpl.odb
