@@ -111,3 +111,33 @@ F6   The plan gave the die height twice (124.2 and 124.7 um). low      The plan 
 F7   Window word counts assumed six lanes.                    low      The plan gives three statistics and two mode   bench ``workload`` (trace)                   closed
                                                                        words for four lanes.
 ==== ======================================================== ======== ============================================== ============================================ ========
+
+B stepping review
+=================
+
+The near-threshold split of the B stepping was reviewed in the same way, from
+the requirements, the plan and the change alone. The reviewer worked margins
+0, 1, 8 and 15 at and one below the lowered threshold, thresholds below the
+margin, the may and must thresholds together, commits in mid-picture and
+across a bus reset, byte-strobe writes of byte 3, the readback, and the A
+stepping's reserved bits, and found no fault in the RTL's function.
+
+==== ======================================================== ======== ============================================== ============================================ ========
+id   failing case                                             severity fix                                            covered by                                   status
+==== ======================================================== ======== ============================================== ============================================ ========
+E1   The requirements give one 4-bit margin, and the change   low      One margin in ``THRESH1[31:28]`` serves both   bench ``thresholds`` (margin phase),         closed
+     had one for each depth. Software that set only                    depths. ``THRESH2[31:28]`` stays reserved.     bench ``registers`` (readback)
+     ``THRESH1`` left 16x16 nodes unchanged (a score of 295
+     against ``lo[2] = 300`` and margin 8 pruned).
+E2   The ID read "HMPA" on both steppings. The documented     low      The B stepping reads "HMPB" (0x484D5042).      bench ``registers`` and ``reset_phases``     closed
+     probe (write a margin, read it back) shares byte 3 with                                                          (ID per stepping)
+     ``hi[1]``, so a byte-3 write of 0x80000000 from reset
+     set ``hi[1]`` to 0 and the next commit was refused.
+E3   The model took a threshold override without its          low      Thresholds and margin travel as one object,    ``model/test_model.py`` (override error)     closed
+     margin: the margin came from another setting and gave             and an override without its margin raises an
+     a maximum depth of 1 where the RTL gives 3.                       error.
+E4   The model read margins in the A stepping too, so it      low      The model takes the stepping as an argument;   ``model/test_model.py`` (stepping A),        closed
+     predicted a split at score 192 for ``THRESH1 =                    A ignores and reads zero in bits 31:28.        bench with ``+stepping=a`` on the A RTL
+     0x840000C8``, where the A stepping reads ``0x040000C8``
+     and prunes.
+==== ======================================================== ======== ============================================== ============================================ ========

@@ -671,33 +671,56 @@ Clock tree
 
 Both clocks enter on the west edge. The tree builder builds one tree for
 each, with SLVT buffers (BUFx4f to BUFx12f) and wires estimated on M5, and
-the clock gates' own subtrees below them. Dummy loads are left out, because
-the tree builder finds no master for its dummy cell in this kit.
+the clock gates' own subtrees below them. Its leaves hold at most 20 sinks
+within 30 um, because leaves of 24 sinks within 40 um gave some clock pins
+190 ps of slew at the typical corner, against a limit of 60 ps. Dummy loads
+are left out, because the tree builder finds no master for its dummy cell in
+this kit.
+
+The tree builder balances the clock gates' subtrees against the ungated
+registers only coarsely. On the first pass the 64 gated ingest groups, which
+also capture the block records, arrived up to 100 ps after the hint
+registers, and the port registers missed their skew limit. We therefore
+treat every clock gate and every leaf buffer of the ungated tree as a branch
+and measure its registers' mean arrival at the slow corner. Each branch that
+is more than half a buffer's delay earlier than the late branches (the 95th
+percentile of the branch means) gets a delay buffer ahead of its input, and
+this repeats until none is left. The step of each branch's buffer is
+measured after its first one.
+
+The scan chains are stitched by location at global placement, when no flop
+has a clock leaf yet. After the tree each chain is stitched again leaf by
+leaf, with the leaves from west to east and the flops of a leaf by x, and
+keeps its flops, its first and its last. Most shift paths then stay within
+one leaf, where hold is easy.
 
 The SRAM clock pins are taken off the net before the tree is built, since
 the builder would give them a macro tree balanced apart from the registers.
 Each SRAM then gets a buffer beside its clock pin, fed from the tree net
 whose arrival lies nearest 90 ps ahead of the registers' mean at the slow
 corner. The SRAM inputs need 50 ps of hold, and the registers that drive
-them launch about 45 ps later than the SRAM's clock at the fast corner, so
-their clock-to-output covers most of it. The SRAM read paths gain the same
-90 ps, and the input paths lose it out of about 800 ps of slack.
+them launch later than the SRAM's clock, so their clock-to-output covers
+most of it. The lead is then set for each SRAM from both sides: the tap
+moves by half the difference between the setup slack of the SRAM's read
+data and that of its inputs, within 40 and 250 ps. Column 1's read data
+into the window merge and column 0's inputs from ingest are the two tight
+sides.
 
-The AXI4-Lite tree has about 250 sinks against 16,900 on ``clk``, so it
+The AXI4-Lite tree has about 250 sinks against 17,000 on ``clk``, so it
 arrives about 330 ps earlier. Buffers between its port and its root bring
 its mean arrival to within 10 to 15 ps of the core clock's at the slow
 corner, because every AXI4-Lite access crosses between the two. After the
 tree the SDC is read again, so that the port budgets count from the mean
 register arrival, and setup and hold are repaired at the slow and fast
-corners.
+corners. A second session then reads the shift-mode SDC and repairs hold and
+removal there, because with ``test_mode`` high the reset synchronizers are
+bypassed and each reset port reaches its registers within a shift cycle.
 
 Hold is repaired with a 30 ps margin at the tree, because global routing
 took 40 to 60 ps from the hold slack seen with placement parasitics. A
 50 ps margin added 13.8% of cell area and left no room to legalize. What
-remains after detailed routing is for the routed ECO stage
-(``flow/6_3_eco.tcl``) to repair against extracted parasitics. Its repair is
-switched off (``ECO_REPAIR = 0``) until its incremental detailed route has
-passed a trial.
+remains after detailed routing is repaired by the routed ECO stage
+(``flow/6_3_eco.tcl``) against extracted parasitics.
 
 Verification
 ============
