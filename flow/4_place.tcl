@@ -50,7 +50,37 @@ if {$step eq "global"} {
   }
 
   buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+
+  # Threshold slots held beside the aggregator's compare. Their loads from
+  # the thresholds in the west pulled them to the west edge, and the path
+  # from the slots through the depth select to lo_gap and hi_gap then ran
+  # 850 um there and back (-191 ps after placement repair). They are fixed
+  # during global placement only.
+  lassign $::env(ANCHOR_BOX) x0 y0 x1 y1
+  set anchored {}
+  foreach inst [$block getInsts] {
+    foreach pattern $::env(ANCHOR_CELLS) {
+      if {[string match $pattern [$inst getName]]} {
+        lappend anchored $inst
+        break
+      }
+    }
+  }
+  if {[llength $anchored] == 0} {
+    utl::error FLW 46 "no cell matches ANCHOR_CELLS"
+  }
+  set columns [expr {int(($x1 - $x0) / 2.0)}]
+  set index 0
+  foreach inst $anchored {
+    $inst setLocation [expr {round(($x0 + 2.0 * ($index % $columns)) * 1000)}] \
+      [expr {round(($y0 + 0.54 * ($index / $columns)) * 1000)}]
+    $inst setPlacementStatus FIRM
+    incr index
+  }
   global_placement -timing_driven -density $::env(PLACE_DENSITY)
+  foreach inst $anchored {
+    $inst setPlacementStatus PLACED
+  }
 
   if {![file exists $::env(SCAN_STITCH_TCL)]} {
     utl::error FLW 40 "$::env(SCAN_STITCH_TCL) is missing: scan stitching comes with synthesis"

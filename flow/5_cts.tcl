@@ -283,11 +283,16 @@ puts [format "Clock balance: %d buffers ahead of the s_axi_aclk tree" $count]
 # from the tree net whose arrival lies nearest its lead ahead of the
 # registers' mean. The lead starts at CTS_SRAM_LEAD, which with the launching
 # registers' clock-to-output covers the SRAM inputs' 50 ps hold.
+# The taps' own nets are left out, since a tap fed from one would close a
+# loop through its buffer.
 proc nearest_tree_net {root target pin_x pin_y} {
   set best NULL
   set best_cost 1.0e12
   set best_arrival 0.0
   foreach net [tree_nets $root] {
+    if {[string match sram_clock_* [$net getName]]} {
+      continue
+    }
     set arrival [driver_arrival $net]
     if {$arrival eq "" || $arrival > 1.0e9} {
       continue

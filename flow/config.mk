@@ -47,6 +47,10 @@ export TOP_CUT_PITCH = 0.34 0.08
 # Placement
 export PLACE_CORNERS = ss
 export PLACE_DENSITY = 0.55
+# The aggregator's threshold slots, fixed beside its compare during global
+# placement (x0 y0 x1 y1 in um)
+export ANCHOR_CELLS = u_aggregator.slot_lo_set* u_aggregator.slot_hi_set*
+export ANCHOR_BOX = 390 96 420 116
 export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 export FUNC_SDC ?= constraints/func.sdc
