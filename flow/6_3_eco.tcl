@@ -19,45 +19,93 @@ set_dont_use $::env(DONT_USE)
 foreach corner $::env(CTS_CORNERS) {
   read_spef -corner $corner $flow_dir/6_2_route.spef
 }
+
+# Slack at each corner and the slew and load misses
 set timing $reports/6_3_eco_timing.rpt
-report_worst_slack -max -digits 1 > $timing
-report_worst_slack -min -digits 1 >> $timing
-report_tns -digits 1 >> $timing
-report_checks -path_delay max -group_path_count 5 -format end >> $timing
-report_checks -path_delay min -group_path_count 5 -format end >> $timing
+proc report_summary {title} {
+  global timing
+  set report [open $timing a]
+  puts $report $title
+  foreach corner $::env(CTS_CORNERS) {
+    set scene [sta::find_scene $corner]
+    set line [format "  %-3s" $corner]
+    foreach min_max {max min} check {setup hold} {
+      set worst [sta::format_time [sta::worst_slack_scene $scene $min_max] 1]
+      set total [sta::format_time [sta::total_negative_slack_scene_cmd $scene $min_max] 1]
+      append line [format "  %s WNS %7s TNS %9s" $check $worst $total]
+    }
+    puts $report $line
+  }
+  puts $report "  failing endpoints: setup [sta::endpoint_violation_count max],\
+    hold [sta::endpoint_violation_count min]"
+  puts $report "  slew misses [sta::max_slew_violation_count],\
+    capacitance misses [sta::max_capacitance_violation_count]"
+  close $report
+}
+
+file delete $timing
+report_summary "Routed, with the route stage's parasitics"
 
 # With ECO_REPAIR = 0 the stage only reports the routed timing and passes
 # the routed database on.
 if {!$::env(ECO_REPAIR)} {
+  report_checks -path_delay max -group_path_count 5 -format end >> $timing
+  report_checks -path_delay min -group_path_count 5 -format end >> $timing
   save_stage 6_3_eco
   exit
 }
 
-# Cells as routed: master and place of each, to find what the repair changes
-set before [dict create]
+# Cells and net pins as routed, to find what the repair changes
+set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set cells_before [$inst getName] \
+    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [$term getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
+# Rebuffering reads each net's global route, which on a routed database is
+# rebuilt from the stored guides and can miss pins (RSZ-0074), so setup is
+# repaired by sizing, threshold swaps, pin swaps and cloning only.
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+repair_design -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -setup -skip_buffering -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -max_utilization $::env(MAX_UTILIZATION)
+
+# Scan shift paths get hold repair too
 set test_inputs [get_ports {scan_en test_mode}]
 unset_case_analysis $test_inputs
 for {set round 0} {$round < 3} {incr round} {
+  set worst [sta::worst_slack_cmd min]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-  if {[sta::worst_slack_cmd min] >= 0.0} {
+  if {[sta::worst_slack_cmd min] >= 0.0 || [sta::worst_slack_cmd min] <= $worst} {
     break
   }
 }
 set_case_analysis 0 $test_inputs
+report_summary "Repaired, before legalization (new nets estimated)"
 
 # Only new and resized cells move in legalization: every cell that the
 # repair left alone is locked around it.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -68,39 +116,106 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 global_connect
+check_placement
 
-# Wires of every net on a new, resized or moved cell are removed, so that
-# the incremental routes below rebuild them.
-set touched [dict create]
-set changed_cells 0
+# Cells added, resized or moved, and removed
+set added 0
+set resized 0
+set moved 0
+set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-      continue
-    }
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex $now 0] ne [lindex [dict get $cells_before $name] 0]} {
+    incr resized
+  } elseif {$now ne [dict get $cells_before $name]} {
+    incr moved
+  } else {
+    continue
   }
-  incr changed_cells
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
+  dict set changed_cells $name 1
+}
+set removed 0
+dict for {name cell} $cells_before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
   }
 }
-dict for {name net} $touched {
+
+# A net is routed again when a cell on it changed or when its pins changed.
+# Swapped pins and removed buffers change a net without changing any cell
+# on it, and its old wire would then end on another net's pin.
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set pins [net_pins $net]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+  foreach pin $pins {
+    if {$changed} {
+      break
+    }
+    set changed [dict exists $changed_cells [lindex [split $pin /] 0]]
+  }
+  if {$changed} {
+    lappend touched $net
+  }
+}
+foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: $changed_cells cells new, resized or moved, [dict size $touched] nets to route again"
+puts "ECO: $added cells added, $resized resized, $moved moved, $removed removed,\
+  [llength $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
 
-detailed_route -output_drc $reports/6_3_eco_drc.rpt \
-  -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1
+# A pin beside a new cell can lose its access points (DRT-1231) even on a
+# net that the repair did not touch. Its net's wire is removed and the
+# route runs again.
+set drc_report $reports/6_3_eco_drc.rpt
+set rerouted_untouched 0
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {$pins eq "" || $attempt == 3} {
+    error $message
+  }
+  foreach {line pin} $pins {
+    set term [$block findITerm $pin]
+    if {$term ne "NULL" && [$term getNet] ne "NULL" && [[$term getNet] getWire] ne "NULL"} {
+      odb::dbWire_destroy [[$term getNet] getWire]
+      incr rerouted_untouched
+    }
+  }
+}
 if {![design_is_routed]} {
   utl::error FLW 62 "the design has unrouted nets after the ECO"
 }
 save_stage 6_3_eco
+
+# Count of the router's markers after the last iteration
+set file [open $drc_report]
+set markers [regexp -all -line {^violation type} [read $file]]
+close $file
+
+report_summary "Routed again (rerouted nets estimated, the rest from the route stage)"
+set report [open $timing a]
+puts $report "Cells: $added added, $resized resized, $moved moved, $removed removed"
+puts $report "Nets routed again: [llength $touched], and $rerouted_untouched for pin access"
+puts $report "Router markers after the ECO route: $markers"
+close $report
+report_checks -path_delay max -group_path_count 5 -format end >> $timing
+report_checks -path_delay min -group_path_count 5 -format end >> $timing

@@ -106,9 +106,9 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 export GDS_ALLOW_EMPTY = fakeram.*
 
-# Routed timing ECO. The repair is off for the first full pass: its
-# incremental detailed route failed a trial on a small routed block
-# (DRT-0206, pins not visited), and the pass runs without it.
-export ECO_REPAIR = 0
+# Routed timing ECO. Its incremental detailed route of the whole block grew
+# past 20 GB within minutes on a trial, like the first route, so the stage
+# runs alone, after the route and ahead of sign-off.
+export ECO_REPAIR = 1
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 5
