@@ -223,7 +223,11 @@ proc balance_branches {root} {
         continue
       }
       set input [clock_input $inst]
-      lassign [$inst getLocation] x y
+      # Tree buffers that are not legalized yet can sit on the die's edge,
+      # where insert_buffer stops on a negative location (RSZ-0086).
+      set box [$inst getBBox]
+      set x [expr {max(([$box xMin] + [$box xMax]) / 2, 2000)}]
+      set y [expr {max(([$box yMin] + [$box yMax]) / 2, 2000)}]
       insert_buffer -buffer_cell $delay_cell -load_pins [list [pin_name $input]] \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
         -buffer_name clock_branch_delay_$inserted -net_name clock_branch_$inserted
