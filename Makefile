@@ -34,7 +34,7 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: all synth floorplan pdn gpl place sram-trial check-floorplan early test clean \
-  cts grt route eco final picture gds views signoff scan-shift four-state four-state-bad vt-share clock-skew b-tree test-b FORCE
+  cts grt route eco final picture gds views signoff scan-shift four-state four-state-bad vt-share clock-skew b-tree test-b eco-b eco-b-gds signoff-b FORCE
 all: place
 
 # A stamp holds the hash of a stage's inputs and settings. It is rewritten
@@ -141,6 +141,63 @@ $(B_TREE)/design.json: $(B_TREE)/.stamp
 
 test-b: $(B_TREE)/design.json
 	signoff run $(B_SIGNOFF_CONFIG) --only design,bench,mutants,coverage
+
+
+# B stepping: the functional ECO on the A stepping's final database
+ECO_B_RTL ?= $(B_TREE)/rtl
+ECO_B_DIR ?= $(FLOW_DIR)_b
+ECO_B_BASE ?= $(FLOW_DIR)/6_final.odb
+ECO_B_LAYOUT ?= $(basename $(ECO_B_BASE)).v
+ECO_A_NETLIST ?= $(FLOW_DIR)/1_synth.v
+ECO_B_ABS = $(abspath $(ECO_B_DIR))
+$(ECO_B_DIR)/%: LOGS = $(ECO_B_ABS)/logs
+$(ECO_B_DIR)/%: REPORTS = $(ECO_B_ABS)/reports
+
+eco-b: $(ECO_B_DIR)/6_final.odb
+
+# GDS and picture of B, by the A targets on the B folder
+eco-b-gds: $(ECO_B_DIR)/6_final.odb
+	$(MAKE) gds picture FLOW_DIR=$(ECO_B_DIR) -o $(ECO_B_DIR)/6_final.odb
+
+$(ECO_B_DIR)/1_synth.stamp: $(B_TREE)/design.json FORCE
+	$(call stamp,$(SYNTH_SCRIPT) design.json $(ECO_B_RTL)/*.sv,DESIGN)
+
+$(ECO_B_DIR)/1_synth.v: $(ECO_B_DIR)/1_synth.stamp
+	rm -rf $(ECO_B_DIR)/source && mkdir -p $(ECO_B_DIR)/source
+	cp design.json $(ECO_B_DIR)/source/ && cp -r $(ECO_B_RTL) $(ECO_B_DIR)/source/rtl
+	$(call run_stage,1_synth,yosys on the B sources,cd $(ECO_B_DIR)/source && \
+	  FLOW_DIR=$(ECO_B_ABS) yosys -c $(abspath $(SYNTH_SCRIPT)))
+
+$(ECO_B_DIR)/eco_b/changes.txt: $(ECO_A_NETLIST) $(ECO_B_DIR)/1_synth.v flow/eco_b_compare.tcl
+	$(call run_stage,eco_b_compare,register comparison of A and B,ECO_A_NETLIST=$(ECO_A_NETLIST) \
+	  ECO_B_NETLIST=$(ECO_B_DIR)/1_synth.v ECO_LIB_DIR=$(ECO_B_DIR)/lib ECO_OUT_DIR=$(ECO_B_DIR)/eco_b \
+	  yosys -c flow/eco_b_compare.tcl)
+
+$(ECO_B_LAYOUT): $(ECO_B_BASE) ;
+
+# The A layout against the A netlist, whose register names the patch uses
+$(ECO_B_DIR)/layout_check/changes.txt: $(ECO_A_NETLIST) $(ECO_B_LAYOUT) $(ECO_B_DIR)/1_synth.v flow/eco_b_compare.tcl
+	$(call run_stage,eco_b_layout_check,A layout against the A netlist,ECO_A_NETLIST=$(ECO_A_NETLIST) \
+	  ECO_B_NETLIST=$(ECO_B_LAYOUT) ECO_LIB_DIR=$(ECO_B_DIR)/lib ECO_OUT_DIR=$(ECO_B_DIR)/layout_check \
+	  yosys -c flow/eco_b_compare.tcl)
+
+$(ECO_B_DIR)/eco_b/patch.tcl: $(ECO_B_DIR)/eco_b/changes.txt $(ECO_B_DIR)/layout_check/changes.txt flow/eco_b_cones.py
+	python3 flow/eco_b_cones.py $(ECO_B_DIR)/eco_b/netlists.json $< $(ECO_B_LAYOUT) $(ECO_B_DIR)/lib \
+	  $(ECO_B_DIR)/layout_check/changes.txt $@
+
+$(ECO_B_DIR)/6_final.odb: $(ECO_B_BASE) $(ECO_B_DIR)/eco_b/patch.tcl flow/eco_b.tcl flow/6_final.tcl $(FUNC_SDC)
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(call run_stage,eco_b,B patch and route,FLOW_DIR=$(ECO_B_DIR) ECO_B_BASE=$(ECO_B_BASE) \
+	  ECO_B_PATCH=$(ECO_B_DIR)/eco_b/patch.tcl $(OPENROAD) flow/eco_b.tcl)
+	$(call run_stage,eco_b_final,fill and extraction of B,FLOW_DIR=$(ECO_B_DIR) $(OPENROAD) flow/6_final.tcl)
+
+# Sign-off of the B stepping and the project's checks on its layout
+signoff-b: eco-b-gds
+	@failed=""; \
+	signoff run -j $(SIGNOFF_CORES) $(B_SIGNOFF_CONFIG) --record || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory scan-shift FLOW_DIR=$(ECO_B_DIR) -o $(ECO_B_DIR)/6_final.odb || failed="$$failed scan-shift"; \
+	if [ -n "$$failed" ]; then echo "make signoff-b: failed:$$failed" >&2; exit 1; fi; \
+	echo "make signoff-b: every check passed"
 
 early: $(FLOW_DIR)/4_1_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_1_gpl.odb
@@ -261,6 +318,7 @@ signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_ODB=$(FLOW_DIR)/6_final.odb || failed="$$failed $$check"; \
 	done; \
+	$(MAKE) --no-print-directory signoff-b || failed="$$failed signoff-b"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "make signoff: every check passed"
 

@@ -1,0 +1,624 @@
+# B stepping's functional ECO on the A stepping's final database
+source flow/common.tcl
+set_thread_count $::env(ROUTE_THREADS)
+source $platform/liberty_suppressions.tcl
+set reports $flow_dir/reports
+file mkdir $reports
+
+load_stage $::env(ECO_B_BASE) $::env(CTS_CORNERS)
+set block [ord::get_db_block]
+set db [ord::get_db]
+remove_fillers
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_derates
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+
+# Cells and net pins as routed
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] \
+    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [$term getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+global_route -start_incremental
+
+# Patch from the B netlist: eco_cells, eco_flops, eco_targets
+source $::env(ECO_B_PATCH)
+
+# The database escapes brackets in names, and the floorplan renames flops
+# that carry a port's name, with a suffix
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc lookup_inst {name} {
+  set block [ord::get_db_block]
+  set escaped [db_name $name]
+  foreach candidate [list $escaped ${escaped}_reg] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
+proc find_inst {name} {
+  set inst [lookup_inst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 70 "eco_b: no instance $name in the database"
+  }
+  return $inst
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# The net that carries a signal of the B netlist. Inputs are taken behind
+# their port buffers.
+set new_nets [dict create]
+proc signal_net {signal} {
+  global block new_nets
+  lassign $signal kind name pin
+  switch $kind {
+    net {
+      if {![dict exists $new_nets $name]} {
+        dict set new_nets $name [odb::dbNet_create $block eco_b_net_$name]
+      }
+      return [dict get $new_nets $name]
+    }
+    pin {
+      set term [[find_inst $name] findITerm $pin]
+      set net [$term getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block eco_b_[string map {. _ [ _ ] _} $name]_$pin]
+        $term connect $net
+      }
+      return $net
+    }
+    port {
+      set net [[$block findBTerm $name] getNet]
+      foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [is_buffer [$term getInst]]} {
+          return [[[$term getInst] findITerm Y] getNet]
+        }
+      }
+      return $net
+    }
+  }
+  utl::error FLW 71 "eco_b: signal $signal has no net"
+}
+
+# Constants get one tie cell for each pin, as the floorplan gives them
+set ties 0
+set new_cells {}
+proc connect_signal {term signal} {
+  global block db ties new_cells
+  if {[lindex $signal 0] eq "const"} {
+    set master [expr {[lindex $signal 1] ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
+    set tie [odb::dbInst_create $block [$db findMaster $master] eco_b_tie_$ties]
+    set net [odb::dbNet_create $block eco_b_tie_$ties]
+    [$tie findITerm [expr {[lindex $signal 1] ? "H" : "L"}]] connect $net
+    lappend new_cells $tie
+    incr ties
+  } else {
+    set net [signal_net $signal]
+  }
+  $term connect $net
+}
+
+# New flops keep their register names, as scan flops
+foreach flop $eco_flops {
+  lassign $flop name master
+  set inst [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
+  lappend new_cells $inst
+}
+
+# Cone cells
+foreach cell $eco_cells {
+  lassign $cell name master pins
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  lappend new_cells $inst
+  dict for {pin signal} $pins {
+    connect_signal [$inst findITerm $pin] $signal
+  }
+}
+
+# Changed registers, clock gate and SRAM inputs, and outputs
+set old_nets {}
+foreach target $eco_targets {
+  lassign $target place signal
+  lassign $place kind name pin
+  if {$kind eq "pin"} {
+    set term [[find_inst $name] findITerm $pin]
+  } else {
+    set net [[$block findBTerm $name] getNet]
+    set term ""
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal] && [is_buffer [$load getInst]]} {
+        set term [[$load getInst] findITerm A]
+      }
+    }
+    if {$term eq ""} {
+      utl::error FLW 72 "eco_b: output $name has no port buffer"
+    }
+  }
+  set old [$term getNet]
+  if {$old ne "NULL"} {
+    $term disconnect
+    lappend old_nets $old
+  }
+  connect_signal $term $signal
+}
+
+# Places: each new cell at the centre of the pins that it joins (the driver
+# of each input and the loads of each output), repeated until the cells that
+# join only new cells settle
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set is_new [dict create]
+foreach inst $new_cells {
+  dict set is_new [$inst getName] 1
+}
+set estimate [dict create]
+for {set round 0} {$round < 30} {incr round} {
+  foreach inst $new_cells {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst || [$other isOutputSignal] == [$term isOutputSignal]} {
+          continue
+        }
+        set other_name [$neighbour getName]
+        if {[dict exists $is_new $other_name]} {
+          if {![dict exists $estimate $other_name]} {
+            continue
+          }
+          lassign [dict get $estimate $other_name] x y
+        } else {
+          lassign [centre $neighbour] x y
+        }
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count > 0} {
+      dict set estimate [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+}
+foreach inst $new_cells {
+  if {![dict exists $estimate [$inst getName]]} {
+    utl::error FLW 73 "eco_b: [$inst getName] joins no placed cell"
+  }
+  lassign [dict get $estimate [$inst getName]] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Scan chains in shift order, from each scan input port
+proc next_scan_input {net} {
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach term [$current getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      if {[[$term getMTerm] getName] eq "SI"} {
+        return $term
+      }
+      if {[is_buffer [$term getInst]]} {
+        set out [[[$term getInst] findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend queue $out
+        }
+      }
+    }
+  }
+  return NULL
+}
+set chain_of [dict create]
+set chain_length [dict create]
+set chain_last [dict create]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set term [next_scan_input [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  set length 0
+  while {$term ne "NULL"} {
+    set flop [$term getInst]
+    set last $flop
+    dict set chain_of [$flop getName] $chain
+    incr length
+    set term [next_scan_input [[$flop findITerm QN] getNet]]
+  }
+  dict set chain_length $chain $length
+  dict set chain_last [$last getName] 1
+}
+
+# Whether a buffer on a scan path feeds the next scan input and nothing else
+proc scan_only {term} {
+  if {[[$term getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  if {![is_buffer [$term getInst]]} {
+    return 0
+  }
+  set out [[[$term getInst] findITerm Y] getNet]
+  if {$out eq "NULL"} {
+    return 0
+  }
+  foreach load [$out getITerms] {
+    if {[$load isInputSignal] && ![scan_only $load]} {
+      return 0
+    }
+  }
+  return [expr {[llength [$out getBTerms]] == 0}]
+}
+
+# New flops: the clock leaf of the nearest flop behind the same clock or
+# clock gate, and a place in the chain after the flop of that leaf whose
+# chain is shortest. The s_axi_aclk flops are all on chain 15, so a new one
+# behind their gate joins it.
+set flop_report {}
+foreach flop $eco_flops {
+  lassign $flop name master clock siblings
+  set inst [find_inst $name]
+  lassign [centre $inst] x y
+  set best ""
+  foreach sibling $siblings {
+    set other [lookup_inst $sibling]
+    if {$other eq "NULL"} {
+      continue
+    }
+    lassign [centre $other] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  set leaf [[$best findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $leaf
+
+  set neighbour ""
+  foreach term [$leaf getITerms] {
+    set other [$term getInst]
+    if {![dict exists $chain_of [$other getName]] || [dict exists $chain_last [$other getName]]} {
+      continue
+    }
+    set length [dict get $chain_length [dict get $chain_of [$other getName]]]
+    lassign [centre $other] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$neighbour eq "" || $length < $neighbour_length
+        || ($length == $neighbour_length && $distance < $neighbour_distance)} {
+      set neighbour $other
+      set neighbour_length $length
+      set neighbour_distance $distance
+    }
+  }
+  if {$neighbour eq ""} {
+    utl::error FLW 74 "eco_b: leaf [$leaf getName] of $name clocks no chained flop"
+  }
+  [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
+
+  # The new flop takes over its neighbour's scan path, hold buffers included
+  set chain [dict get $chain_of [$neighbour getName]]
+  set path [[$neighbour findITerm QN] getNet]
+  set next [next_scan_input $path]
+  set moved ""
+  foreach term [$path getITerms] {
+    if {[$term isInputSignal] && ([[$term getMTerm] getName] eq "SI" || [is_buffer [$term getInst]])
+        && [scan_only $term]} {
+      set moved $term
+    }
+  }
+  if {$moved eq ""} {
+    set moved $next
+  }
+  set own [[$inst findITerm QN] getNet]
+  if {$own eq "NULL"} {
+    set own [odb::dbNet_create $block eco_b_[string map {. _ [ _ ] _} $name]_QN]
+    [$inst findITerm QN] connect $own
+  }
+  set scan_net [$moved getNet]
+  $moved disconnect
+  $moved connect $own
+  [$inst findITerm SI] connect $path
+  if {$scan_net ne $path} {
+    lappend old_nets $scan_net
+  }
+  dict set chain_of $name $chain
+  dict incr chain_length $chain
+  lappend flop_report [format "%s: leaf %s, chain %d after %s" $name [$leaf getName] $chain [$neighbour getName]]
+}
+
+# Cells of A that now drive nothing, and their own inputs in turn
+proc has_loads {net} {
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      return 1
+    }
+  }
+  return [expr {[llength [$net getBTerms]] > 0}]
+}
+set swept {}
+while {[llength $old_nets] > 0} {
+  set net [lindex $old_nets 0]
+  set old_nets [lrange $old_nets 1 end]
+  if {[has_loads $net]} {
+    continue
+  }
+  set driver ""
+  foreach term [$net getITerms] {
+    set driver [$term getInst]
+  }
+  odb::dbNet_destroy $net
+  if {$driver eq "" || [regexp {^(SDF|DFF|ICG|fakeram)} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set live 0
+  foreach term [$driver getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [has_loads [$term getNet]]} {
+      set live 1
+    }
+  }
+  if {$live} {
+    continue
+  }
+  foreach term [$driver getITerms] {
+    set input [$term getNet]
+    if {$input ne "NULL" && [$term isInputSignal] && [$input getSigType] ni {POWER GROUND}} {
+      $term disconnect
+      lappend old_nets $input
+    }
+  }
+  lappend swept [$driver getName]
+  odb::dbInst_destroy $driver
+}
+
+# Legalization moves only the new cells
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement
+
+# Cells added, resized, moved and removed
+set added 0
+set resized 0
+set moved 0
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex $now 0] ne [lindex [dict get $cells_before $name] 0]} {
+    incr resized
+  } elseif {$now ne [dict get $cells_before $name]} {
+    incr moved
+  } else {
+    continue
+  }
+  dict set changed_cells $name 1
+}
+set removed 0
+dict for {name cell} $cells_before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+
+# Nets whose pins changed or whose cells moved lose their wires
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set pins [net_pins $net]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+  foreach pin $pins {
+    if {$changed} {
+      break
+    }
+    set changed [dict exists $changed_cells [lindex [split $pin /] 0]]
+  }
+  if {$changed} {
+    lappend touched $net
+  }
+}
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set summary "ECO B: $added cells added, $resized resized, $moved moved, $removed removed,\
+  [llength $touched] nets to route again"
+puts $summary
+if {$added + $resized + $moved > 300} {
+  utl::error FLW 75 "eco_b: [expr {$added + $resized + $moved}] cells added, resized or moved, over 300"
+}
+global_route -end_incremental -congestion_report_file $reports/eco_b_congestion.rpt
+
+# Detailed route of the touched nets alone. On a routed block the router
+# takes as much memory as a full route (34.6 GB at 15% of its first pass
+# here), so every other net is made special for the route, which the router
+# leaves as it is, but their guides must go. Those near the patch lend it
+# their wires as special wires, so that it keeps clear of them, and all get
+# their own wires back after.
+set to_route [dict create]
+lassign [list [[$block getDieArea] xMax] [[$block getDieArea] yMax] 0 0] x0 y0 x1 y1
+foreach net $touched {
+  dict set to_route [$net getName] 1
+  foreach term [$net getITerms] {
+    set box [[$term getInst] getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+}
+set margin 20000
+set x0 [expr {$x0 - $margin}]
+set y0 [expr {$y0 - $margin}]
+set x1 [expr {$x1 + $margin}]
+set y1 [expr {$y1 + $margin}]
+
+proc near_patch {net} {
+  global x0 y0 x1 y1
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach term [$net getITerms] {
+    lassign [[$term getInst] getLocation] x y
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc hold_wires {net} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via {*}[$shape getViaXY] IOWIRE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] IOWIRE
+      }
+    }
+  }
+}
+
+proc release {net} {
+  $net destroySWires
+  $net clearSpecial
+}
+
+set held {}
+set lent 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $to_route [$net getName]]} {
+    continue
+  }
+  $net setSpecial
+  $net clearGuides
+  lappend held $net
+  if {[$net getWire] ne "NULL" && [near_patch $net]} {
+    hold_wires $net
+    incr lent
+  }
+}
+puts "ECO B: [dict size $to_route] nets to route, [llength $held] held, $lent of them as obstacles"
+
+# A pin beside a new cell can lose its access points (DRT-1231) on a net
+# that the patch did not touch. That net is released, its wire removed, and
+# the route runs again.
+set drc_report $reports/eco_b_drc.rpt
+set rerouted_untouched 0
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {$pins eq "" || $attempt == 3} {
+    error $message
+  }
+  foreach {line pin} $pins {
+    set term [$block findITerm $pin]
+    if {$term ne "NULL" && [$term getNet] ne "NULL" && [[$term getNet] isSpecial]} {
+      set net [$term getNet]
+      release $net
+      set held [lsearch -all -inline -not -exact $held $net]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted_untouched
+    }
+  }
+}
+foreach net $held {
+  release $net
+}
+if {![design_is_routed]} {
+  utl::error FLW 76 "eco_b: the design has unrouted nets"
+}
+save_stage 6_3_eco
+
+set file [open $drc_report]
+set markers [regexp -all -line {^violation type} [read $file]]
+close $file
+
+set report [open $reports/eco_b.rpt w]
+puts $report $summary
+puts $report "Cone cells [llength $eco_cells], new flops [llength $eco_flops], tie cells $ties,\
+  pins connected [llength $eco_targets]"
+puts $report "Removed: [lsort $swept]"
+foreach line $flop_report {
+  puts $report $line
+}
+dict for {chain length} $chain_length {
+  puts $report "Chain $chain: $length flops"
+}
+puts $report "Nets routed again: [llength $touched], and $rerouted_untouched for pin access"
+puts $report "Router markers after the route: $markers"
+close $report
+if {$markers > 0} {
+  utl::error FLW 77 "eco_b: $markers router markers, see $drc_report"
+}
