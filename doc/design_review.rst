@@ -107,7 +107,8 @@ F4   The plan gives no static-drop budget for twelve SRAMs    medium   The flat 
 F5   Channels and the gaps between pairs are not keep-outs.   low      No change. The 2 um keep-out leaves no rows    floorplan check (keep-outs)                  closed
                                                                        in a 4 um gap and 4 um of rows in a channel,
                                                                        which hold the SRAM clock taps.
-F6   The plan gave the die height twice (124.2 and 124.7 um). low      The plan gives the measured 498.1 x 124.7 um.  floorplan check (outline)                    closed
+F6   The plan gave the die height twice (124.2 and 124.7 um). low      The plan gives the measured die, 499.8 x       floorplan check (outline)                    closed
+                                                                       124.7 um, and core, 498.7 x 124.2 um.
 F7   Window word counts assumed six lanes.                    low      The plan gives three statistics and two mode   bench ``workload`` (trace)                   closed
                                                                        words for four lanes.
 ==== ======================================================== ======== ============================================== ============================================ ========

@@ -616,8 +616,10 @@ Floorplan
 
 The synthesized netlist has about 15,400 um2 of cells and the SRAMs take
 17,576 um2 (twelve of 16.72 x 84.0 um and two of 16.72 x 21.6 um). At 53%
-starting utilization the core needs about 62,000 um2, so the 4:1 die is
-498.1 x 124.7 um. The data flows from west to east.
+starting utilization the core needs about 62,000 um2, so the 4:1 core is
+498.7 x 124.2 um on rows and sites, and the die with its margins
+499.8 x 124.7 um (62,348 um2, the outline of the first full pass's LEF and
+sign-off). The data flows from west to east.
 
 ========= ================= ====================================================
 zone      x (um)            contents
@@ -627,7 +629,7 @@ west      0 to 80           record and AXI4-Lite pins, ingest with its two
 field     80 to 348.6       twelve field SRAMs in six upright pairs on the south
                             edge, the bank control of each column in the band
                             north of them
-east      348.6 to 498.1    scheduler, lanes, aggregator with the node SRAMs on
+east      348.6 to 499.8    scheduler, lanes, aggregator with the node SRAMs on
                             the north and south edges, walker, prior, hint output
                             and the hint pins
 ========= ================= ====================================================
