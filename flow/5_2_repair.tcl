@@ -22,15 +22,20 @@ source flow/clock_report.tcl
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Timing repair against the tree. scan_en and test_mode are freed for hold
-# repair, so that the scan shift paths get their hold buffers too. Hold is
-# repaired here with a wide margin, because global routing was seen to take
-# 40 to 60 ps from the hold slack that placement parasitics give, and hold
-# repair with global-route parasitics ran for over half an hour.
+# Timing repair against the tree. Hold is repaired with a wide margin,
+# because global routing was seen to take 40 to 60 ps from the hold slack
+# that placement parasitics give, and hold repair with global-route
+# parasitics ran for over half an hour.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
   -max_utilization $::env(MAX_UTILIZATION)
-set test_inputs [get_ports {scan_en test_mode}]
-unset_case_analysis $test_inputs
+
+# scan_en is freed so that the shift paths into the scan inputs get their
+# hold buffers too. Its own paths to the scan enables are left out: both
+# sign-off modes hold it constant, and repairing them put hold buffers on
+# the enable of every flop (-68 ps at u_ingest.fill_stat[1061]/SE).
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
+set_false_path -from $scan_enable
 # One call of the hold repair can stop early (RSZ-0064) with misses that a
 # second call then clears, so it runs until none is left or three times.
 for {set round 0} {$round < 3} {incr round} {
@@ -39,7 +44,7 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
-set_case_analysis 0 $test_inputs
+set_case_analysis 0 $scan_enable
 global_connect
 detailed_placement
 check_placement

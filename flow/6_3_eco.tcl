@@ -86,9 +86,11 @@ repair_design -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -setup -skip_buffering -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -max_utilization $::env(MAX_UTILIZATION)
 
-# Scan shift paths get hold repair too
-set test_inputs [get_ports {scan_en test_mode}]
-unset_case_analysis $test_inputs
+# Shift paths into the scan inputs get hold repair too, but not scan_en's
+# own paths, which both sign-off modes hold constant
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
+set_false_path -from $scan_enable
 for {set round 0} {$round < 3} {incr round} {
   set worst [sta::worst_slack_cmd min]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
@@ -96,7 +98,7 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
-set_case_analysis 0 $test_inputs
+set_case_analysis 0 $scan_enable
 report_summary "Repaired, before legalization (new nets estimated)"
 
 # Only new and resized cells move in legalization: every cell that the
