@@ -21,3 +21,7 @@ grt,-263.0,,-37.2,0,,,"commit 8baa946: global route before repair, no overflow"
 place,8.8,0.0,not run,10,,34148,"first full pass, commit 4bb342b RTL and flow: row floorplan, placement repair (first_full_pass.rst)"
 grt,-47.0,-967.1,-39.7,0,,37031,"first full pass, commit 8baa946: after slew and setup repair with global-route parasitics"
 route,-85.7,-1754.1,-57.2,0,0,37031,"first full pass: detailed route in 5244 s on 12 threads, extracted parasitics; routed repair off (first_full_pass.rst)"
+gpl,-461.5,-41608.9,not run,,,,"second pass, commit 47e4808: synthesis keeps every RTL register; threshold slots pulled to the west edge, slot-to-gap path 850 um there and back"
+place,-191.4,-6682.7,not run,,,,"second pass, commit 47e4808: placement repair left the slot-to-gap path (threshold_slots.rst)"
+gpl,-290.7,-10659.3,not run,,,,"threshold slots fixed beside the aggregator's compare during global placement; worst now column-1 SRAM read data (threshold_slots.rst)"
+place,-22.8,-22.8,not run,,,,"second pass, commit 2cc36f5: one endpoint over (stat_window1[116])"
