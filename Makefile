@@ -34,7 +34,7 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: all synth floorplan pdn gpl place sram-trial check-floorplan early test clean \
-  cts grt route eco final picture gds views signoff scan-shift four-state four-state-bad vt-share clock-skew b-tree test-b eco-b eco-b-gds signoff-b FORCE
+  cts grt route eco final picture gds views signoff scan-shift four-state four-state-bad vt-share clock-skew b-tree test-b eco-b eco-b-gds signoff-b views-b FORCE
 all: place
 
 # A stamp holds the hash of a stage's inputs and settings. It is rewritten
@@ -274,6 +274,10 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 	$(call run_stage,views,hand-off views,python3 flow/views.py)
 	@grep "^Views" $(LOGS)/views.log
+
+# The B stepping's views, from its own folder
+views-b: eco-b-gds
+	$(MAKE) views FLOW_DIR=$(ECO_B_DIR) -o $(ECO_B_DIR)/6_final.odb -o $(ECO_B_DIR)/6_final.gds
 
 # Project checks on the final layout and netlist
 scan-shift: $(FLOW_DIR)/6_final.odb
