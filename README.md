@@ -24,37 +24,65 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-The design is **not signed off**. The first full pass of `make signoff` from
-a clean checkout reached GDS and ran every sign-off check in both modes at
-the slow, typical and fast corners (power and IR drop stopped on the
-parasitics), and the project's own checks (run record
-`runs/first_full_pass.rst`; RTL and flow of commits 4bb342b to e10f866 as
-that record lists). The sign-off verdict is SIGNOFF FAIL: 20 checks pass
-(among them bench, gatesim, coverage, mutants, equiv, structure, crossings,
-placement, macros, grid, routing, DRC and LVS), and rtl, power, ir,
-parasitics, slack, clocks, electrical and record fail. The misses
-stand in `signoff/pending` with their figures: setup and hold, slew, clock
-slew and port skew, parasitics, power and IR drop (which could not read the
-parasitics), the RTL comparison, the run record (`runs/signoff.csv` is not
-written yet), the clock skew script, the floorplan check on the final
-database and the cell count. The routed
-timing repair (`flow/6_3_eco.tcl`) is written but was off in this pass.
-`make signoff` itself ended with `failed: signoff four-state clock-skew
-check-floorplan`; the four-state script was fixed after that run and passes
-on its final netlist. Since the run, the floorplan stage renames the flops
-that carry port names, the fix for the parasitics miss, tried only through
-global placement so far.
+The design is **not signed off**. The last complete sign-off run is that of
+the first full pass (run record `runs/first_full_pass.rst`, RTL and flow of
+commits 4bb342b to e10f866): SIGNOFF FAIL, with 20 checks passing and rtl,
+power, ir, parasitics, slack, clocks, electrical and record failing. The
+misses stand in `signoff/pending` with their figures and causes.
+
+Since that run, each failing class has a fix in the flow, tried on the first
+pass's databases or on the placement and clock tree of the second pass:
+
+- rtl: synthesis keeps every register as the RTL names it; the comparison
+  then proves all 17,423 registers and 299 outputs on the floorplan netlist
+  (`runs/rtl_compare.rst`).
+- parasitics, power and ir: the floorplan stage renames the flops that
+  carry port names.
+- clocks: leaves of 20 sinks within 30 um, and delay buffers that bring
+  every clock-gate and leaf branch to the late branches' mean
+  (`runs/clock_balance.rst`).
+- hold: scan chains restitched leaf by leaf after the tree, hold repair that
+  leaves out `scan_en`'s own paths, and the routed ECO stage
+  (`runs/routed_eco.rst`).
+- setup: the SRAM clock lead set per SRAM from its read and input slack,
+  and the aggregator's threshold slots held beside its compare during global
+  placement (`runs/threshold_slots.rst`).
+- removal in shift mode: a shift-mode hold and removal repair after the
+  tree.
+- record: `make signoff` runs `signoff run --record`.
+
+The second full pass (a clean checkout of these commits beside the project's
+checkout) is in progress. Its figures so far, with placement parasitics:
+
+| stage | setup WNS | hold WNS | notes |
+|---|---|---|---|
+| global placement | -290.7 ps | | threshold slots held (commit 2cc36f5) |
+| detailed placement | -22.8 ps, 1 endpoint | | |
+| clock tree, after repair | +2.1 ps | +15.9 ps (30 ps margin) | 36,544 um2 of cells, 59%; branch means 538.6 to 574.4 ps at SS |
+| shift-mode repair | | +24.5 ps | removal on both reset synchronizers was -108.1 ps before |
 
 The RTL is frozen at commit 4bb342b (see the plan's RTL freeze section). An
 RTL change now needs a reason from a report, a review or a failing test.
 
+The B stepping (one 4-bit near-threshold margin in `THRESH1[31:28]`, ID
+"HMPB") is a patch in `eco/`. Its bench, coverage and mutants pass on the
+patched copy (`make test-b`, `runs/b_stepping.rst`). Its layout ECO
+(`make eco-b`) copies the changed cones into the A database but has not yet
+routed clean, so the B stepping has no layout, views or sign-off yet.
+Release 1.0 is not declared.
+
+The table below gives the first full pass's sign-off figures unless a row
+names another run.
+
 | target | limit | measured | where from |
 |---|---|---|---|
-| sustained rate (workload) | at most 96 cycles a CTU | 87.1 cycles a CTU, 4 lanes | bench `workload` in the first full pass |
+| sustained rate (workload) | at most 96 cycles a CTU | 87.1 cycles a CTU, 4 lanes | bench `workload`, first full pass; the same on the B stepping (`make test-b`) |
 | hint trace | cycle-exact with the first passing RTL | identical, on the RTL and on the final netlist | bench `workload` against `tests/cases/workload/trace.hex` (commit 357c1f7), sign-off `bench` and `gatesim` |
 | bench, coverage, mutants | every run; 90% of lines and branches; mutant bars | 12 of 12 runs; 99.8% lines, 99.6% branches; 29 of 30 and 20 of 20 | first full pass |
 | gate-level bench | every run from random and all-ones starts | 24 of 24 items pass | sign-off `gatesim`, first full pass |
-| cells | about 104,000 planned at four lanes; 150,000 ceiling | 109,450 synthesized | sign-off `size` passes the ceiling; the first estimate of 50,000 was corrected to the four-lane count (`runs/lane_count.rst`) |
+| cells | about 104,000 planned at four lanes; 150,000 ceiling | 110,456 synthesized (109,450 in the first pass) | sign-off `size` passed the ceiling in the first pass; the first estimate of 50,000 was corrected to the four-lane count (`runs/lane_count.rst`) |
+| die area | at most 62,500 um2 | 62,348 um2 (499.8 x 124.7 um) | first full pass's outline |
+| RTL comparison | every register and output proved | 17,423 of 17,423 registers, 299 of 299 outputs | `signoff run --only rtl` on the second pass's synthesis through the floorplan stage (`runs/rtl_compare.rst`) |
 | setup at SS | no negative slack | -85.7 ps, 154 endpoints | sign-off `slack`, func, SS (open) |
 | hold | no negative slack | -15.6 ps at SS, -40.2 ps at TT, -57.2 ps at FF | sign-off `slack`, func (open) |
 | removal in shift | no negative slack | -81.7 ps on `s_axi_aresetn` | sign-off `slack`, shift, SS (open) |
@@ -65,11 +93,10 @@ RTL change now needs a reason from a report, a review or a failing test.
 | static IR drop | 2% per rail with 4 mW an SRAM | not measured (parasitics not read) | sign-off `ir` (open) |
 | starting utilization | 53% | 53.4% | `scripts/check_floorplan.py` |
 | SLVT share | at most 35% of cells | 11.5% of 151,506 cells | `make vt-share` on the final database |
-| clock balance | one insertion delay for both clocks | means 516.6 and 520.4 ps at SS after the tree | `5_cts` of the first full pass |
 | final utilization | | 60% (37,031 um2 of cells) | `6_final` of the first full pass |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; LEF pins, supplies, Liberty corners and GDS outline checked | `make views` on the first pass's final database |
 | scan chains | every chain shifts whole | 16 chains, 17,147 flops | `make scan-shift` on the final netlist |
-| four-state reset | no unknown control output after reset | none on the final netlist | `make four-state` after its fix (see the run record) |
+| four-state reset | no unknown control output after reset | none on the final netlist; fails on a netlist with `hint_valid`'s data input cut | `make four-state`, `make four-state-bad` |
 
 ## Tools
 
@@ -85,9 +112,10 @@ KLayout and Python 3, and the ASAP7 kit with its fakeram macros under
 runs `signoff run signoff/hint_mapper.toml --only lock,design,bench,mutants,coverage`:
 the testbench on the RTL against the reference model, with mutants and line
 and branch coverage. `.ci/run` also runs the model's self-test
-(`python3 model/test_model.py`), the flow through global placement
-(`make gpl`), the early sign-off run on the placed database (`make early`) and
-the floorplan check (`make check-floorplan`).
+(`python3 model/test_model.py`), the same checks on the B stepping's patched
+copy (`make test-b`), the flow through global placement (`make gpl`), the
+early sign-off run on the placed database (`make early`) and the floorplan
+check (`make check-floorplan`).
 
 ## Build
 
@@ -99,8 +127,10 @@ the floorplan check (`make check-floorplan`).
 | `make cts`, `grt`, `route`, `eco`, `final` | clock trees, global and detailed routing, the routed timing ECO, fill and extraction |
 | `make gds`, `picture` | the GDS stream and a picture of the routed layout |
 | `make views` | hand-off views: GDS, LEF, Liberty (ss, tt, ff, a session each), netlists, SPEF, SDC |
-| `make signoff` | everything above from the checkout, `signoff run`, and the project's checks |
-| `make scan-shift`, `four-state`, `vt-share`, `clock-skew`, `check-floorplan` | the project's own checks, on the final layout and netlist |
+| `make signoff` | everything above from the checkout, `signoff run --record`, the project's checks, and the same for the B stepping |
+| `make b-tree`, `test-b` | the B stepping's patched copy in `build/b`, and its bench, coverage and mutants |
+| `make eco-b`, `eco-b-gds`, `views-b`, `signoff-b` | the B stepping's layout ECO on the A database, its GDS and picture, views, and sign-off |
+| `make scan-shift`, `four-state`, `four-state-bad`, `vt-share`, `clock-skew`, `check-floorplan` | the project's own checks, on the final layout and netlist |
 | `make sram-trial` | the pin-access trial on field SRAMs |
 
 The SDC sets no clock-path transition limit, so the project has no clock slew
