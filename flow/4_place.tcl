@@ -51,31 +51,39 @@ if {$step eq "global"} {
 
   buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 
-  # Threshold slots held beside the aggregator's compare. Their loads from
-  # the thresholds in the west pulled them to the west edge, and the path
-  # from the slots through the depth select to lo_gap and hi_gap then ran
-  # 850 um there and back (-191 ps after placement repair). They are fixed
-  # during global placement only.
-  lassign $::env(ANCHOR_BOX) x0 y0 x1 y1
+  # Register groups held in place during global placement only, each in its
+  # box (ANCHOR_GROUPS: patterns and x0 y0 x1 y1 in um, groups split by
+  # "|"). The aggregator's threshold slots were pulled to the west edge by
+  # their loads from the thresholds there, and the path from the slots to
+  # lo_gap and hi_gap ran 850 um there and back (-191 ps after placement
+  # repair). The field store's read windows went to the west zone as well,
+  # and the SRAM read data then crossed the field on M4 and M6 (32,000
+  # global-route overflow), so each window stays over its own column.
   set anchored {}
-  foreach inst [$block getInsts] {
-    foreach pattern $::env(ANCHOR_CELLS) {
-      if {[string match $pattern [$inst getName]]} {
-        lappend anchored $inst
-        break
+  foreach group [split $::env(ANCHOR_GROUPS) "|"] {
+    set patterns [lrange $group 0 end-4]
+    lassign [lrange $group end-3 end] x0 y0 x1 y1
+    set members {}
+    foreach inst [$block getInsts] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          lappend members $inst
+          break
+        }
       }
     }
-  }
-  if {[llength $anchored] == 0} {
-    utl::error FLW 46 "no cell matches ANCHOR_CELLS"
-  }
-  set columns [expr {int(($x1 - $x0) / 2.0)}]
-  set index 0
-  foreach inst $anchored {
-    $inst setLocation [expr {round(($x0 + 2.0 * ($index % $columns)) * 1000)}] \
-      [expr {round(($y0 + 0.54 * ($index / $columns)) * 1000)}]
-    $inst setPlacementStatus FIRM
-    incr index
+    if {[llength $members] == 0} {
+      utl::error FLW 46 "no cell matches the anchor group $patterns"
+    }
+    set columns [expr {max(1, int(($x1 - $x0) / 2.0))}]
+    set index 0
+    foreach inst $members {
+      $inst setLocation [expr {round(($x0 + 2.0 * ($index % $columns)) * 1000)}] \
+        [expr {round(($y0 + 0.54 * ($index / $columns)) * 1000)}]
+      $inst setPlacementStatus FIRM
+      incr index
+    }
+    lappend anchored {*}$members
   }
   global_placement -timing_driven -density $::env(PLACE_DENSITY)
   foreach inst $anchored {

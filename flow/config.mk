@@ -47,10 +47,12 @@ export TOP_CUT_PITCH = 0.34 0.08
 # Placement
 export PLACE_CORNERS = ss
 export PLACE_DENSITY = 0.55
-# The aggregator's threshold slots, fixed beside its compare during global
-# placement (x0 y0 x1 y1 in um)
-export ANCHOR_CELLS = u_aggregator.slot_lo_set* u_aggregator.slot_hi_set*
-export ANCHOR_BOX = 390 96 420 116
+# Register groups fixed during global placement, each with its box
+# (x0 y0 x1 y1 in um): the aggregator's threshold slots beside its compare,
+# and the field store's read windows in the band over columns 0 and 1
+export ANCHOR_GROUPS = u_aggregator.slot_lo_set* u_aggregator.slot_hi_set* 390 96 420 116 | \
+  u_field_store.stat_window0* u_field_store.column0_keep* 100 88 160 120 | \
+  u_field_store.stat_window1* u_field_store.column1_select* 190 88 250 120
 export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 export FUNC_SDC ?= constraints/func.sdc
