@@ -26,3 +26,5 @@ place,-191.4,-6682.7,not run,,,,"second pass, commit 47e4808: placement repair l
 gpl,-290.7,-10659.3,not run,,,,"threshold slots fixed beside the aggregator's compare during global placement; worst now column-1 SRAM read data (threshold_slots.rst)"
 place,-22.8,-22.8,not run,,,,"second pass, commit 2cc36f5: one endpoint over (stat_window1[116])"
 cts,2.1,0.0,15.9,,,36544,"second pass, commit 0280c4e: branch balance (524 delay buffers), scan order by leaf, SRAM lead per SRAM, hold repair without scan_en's own paths (3,540 buffers); shift repair then 1,050 buffers, removal +24.5 ps (clock_balance.rst)"
+grt,,,,not converged,,,"second pass, commit 0280c4e: 50 extra iterations and a second round without clock NDRs ran over an hour and were stopped; 32,315 overflow after three iterations, SRAM read data over the field (threshold_slots.rst)"
+gpl,-405.6,-26308.1,not run,870,,,"read windows held over their columns: three-iteration global route 870 overflow against 27,482, wirelength 1.33 against 1.44 mm (threshold_slots.rst)"

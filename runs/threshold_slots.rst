@@ -1,5 +1,5 @@
-Threshold slots at placement
-============================
+Threshold slots and read windows at placement
+=============================================
 
 The second full pass began with the new synthesis (every RTL register kept,
 see the run record on the register comparison). Its placement repair ended
@@ -45,3 +45,46 @@ frees them for legalization and repair (``flow/4_place.tcl``).
 The worst path is now column 1's SRAM read data into the window merge
 (``u_field_store.stat_window1``), which the SRAM lead of the clock tree
 stage serves.
+
+Read windows and global-route overflow
+--------------------------------------
+
+The second pass's global route after the clock tree (commit 0280c4e) did
+not converge: 50 extra iterations, then a second round that dropped the
+clock nets' non-default rules (GRT-0273), were still running after an hour.
+A global route of three iterations on the same database gave 32,315
+overflow, mostly horizontal on M4 (14,837) and M6 (15,869), in gcells over
+the field at x = 50 to 200 um. The sources were the SRAM read data of
+columns 0 and 1 (``u_field_store.u_column1.gen_bank[0].u_sram.rdata[10]``
+and the like).
+
+Global placement had put the read windows that take that data into the west
+zone: ``stat_window0`` at x = 38 to 75 um and ``column1_select`` at 37 to
+69 um, with ``stat_window1`` spread from 38 to 457 um. The window pipeline
+runs from column 0 through column 1 to column 2 and on to the lanes in the
+east, so each window belongs over its own column. They are now held during
+global placement in the band north of their column, x = 100 to 160 um for
+``stat_window0`` and ``column0_keep``, and 190 to 250 um for
+``stat_window1`` and ``column1_select`` (``ANCHOR_GROUPS``).
+
+Global route of three iterations on each globally placed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global placement
+     - Overflow (M4 / M6 / all)
+     - Wirelength (um)
+     - WNS / TNS (ps)
+   * - threshold slots held
+     - 18,452 / 8,177 / 27,482
+     - 1,440,458
+     - -290.7 / -10,659.3
+   * - slots and read windows held
+     - 369 / 490 / 870
+     - 1,332,401
+     - -405.6 / -26,308.1
+
+The worst path moved to lane 2's weights
+(``u_regrid_sched.g_lane[2].u_lane.weight_low[0][5]``). Placement repair
+and the later stages have not yet run on this placement.

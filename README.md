@@ -44,15 +44,16 @@ pass's databases or on the placement and clock tree of the second pass:
 - hold: scan chains restitched leaf by leaf after the tree, hold repair that
   leaves out `scan_en`'s own paths, and the routed ECO stage
   (`runs/routed_eco.rst`).
-- setup: the SRAM clock lead set per SRAM from its read and input slack,
-  and the aggregator's threshold slots held beside its compare during global
-  placement (`runs/threshold_slots.rst`).
+- setup and routability: the SRAM clock lead set per SRAM from its read and
+  input slack, and the aggregator's threshold slots and the field store's
+  read windows held in place during global placement
+  (`runs/threshold_slots.rst`).
 - removal in shift mode: a shift-mode hold and removal repair after the
   tree.
 - record: `make signoff` runs `signoff run --record`.
 
-The second full pass (a clean checkout of these commits beside the project's
-checkout) is in progress. Its figures so far, with placement parasitics:
+The second full pass (a clean checkout beside the project's checkout) ran
+through the clock tree with placement parasitics:
 
 | stage | setup WNS | hold WNS | notes |
 |---|---|---|---|
@@ -60,6 +61,13 @@ checkout) is in progress. Its figures so far, with placement parasitics:
 | detailed placement | -22.8 ps, 1 endpoint | | |
 | clock tree, after repair | +2.1 ps | +15.9 ps (30 ps margin) | 36,544 um2 of cells, 59%; branch means 538.6 to 574.4 ps at SS |
 | shift-mode repair | | +24.5 ps | removal on both reset synchronizers was -108.1 ps before |
+| global route | | | did not converge: the field store's read windows sat in the west zone and the SRAM read data crossed the field |
+
+With the read windows also held over their columns, a three-iteration global
+route of the placed database gave 870 overflow against 27,482
+(`runs/threshold_slots.rst`), and the pass was started again from global
+placement at commit bf64e40. Routing, the routed ECO and sign-off of that
+pass are still to come.
 
 The RTL is frozen at commit 4bb342b (see the plan's RTL freeze section). An
 RTL change now needs a reason from a report, a review or a failing test.
