@@ -29,8 +29,10 @@ export NODE_SRAM_OFFSET = 40
 # edge) and from the south edge, where placement puts the walker's registers
 # east of the south node SRAM. A larger area also holds down the aggregator
 # and cost it 125 ns of TNS. In the row floorplan the walker's registers
-# centre at y = 47.9 um, so the area reaches 55 um.
-export WALKER_X = 60 140
+# centre at y = 47.9 um, so the area reaches 55 um, and with the synthesis
+# that keeps every RTL register they centre at x = 492 to 494 um, so it
+# reaches the die edge.
+export WALKER_X = 60 160
 export WALKER_Y = 0 55
 export WALKER_DENSITY = 60
 export PIN_LAYER = M4
