@@ -65,9 +65,12 @@ through the clock tree with placement parasitics:
 
 With the read windows also held over their columns, a three-iteration global
 route of the placed database gave 870 overflow against 27,482
-(`runs/threshold_slots.rst`), and the pass was started again from global
-placement at commit bf64e40. Routing, the routed ECO and sign-off of that
-pass are still to come.
+(`runs/threshold_slots.rst`). The walker's cells then centred at x = 492 um,
+east of the walker area, so that area now reaches the die edge. The pass was
+started again from the floorplan at commit a18b1e0: its global placement
+gives -352.9 ps and passes the floorplan check 20 of 20. Detailed placement,
+the clock tree, routing, the routed ECO and sign-off of that pass are still
+to come.
 
 The RTL is frozen at commit 4bb342b (see the plan's RTL freeze section). An
 RTL change now needs a reason from a report, a review or a failing test.
