@@ -28,4 +28,4 @@ place,-22.8,-22.8,not run,,,,"second pass, commit 2cc36f5: one endpoint over (st
 cts,2.1,0.0,15.9,,,36544,"second pass, commit 0280c4e: branch balance (524 delay buffers), scan order by leaf, SRAM lead per SRAM, hold repair without scan_en's own paths (3,540 buffers); shift repair then 1,050 buffers, removal +24.5 ps (clock_balance.rst)"
 grt,,,,not converged,,,"second pass, commit 0280c4e: 50 extra iterations and a second round without clock NDRs ran over an hour and were stopped; 32,315 overflow after three iterations, SRAM read data over the field (threshold_slots.rst)"
 gpl,-405.6,-26308.1,not run,870,,,"read windows held over their columns: three-iteration global route 870 overflow against 27,482, wirelength 1.33 against 1.44 mm (threshold_slots.rst)"
-gpl,-352.9,,not run,,,,"second pass restarted at commit a18b1e0: threshold slots and read windows held, walker area to the die edge; floorplan check 20 of 20"
+gpl,-352.9,,not run,1559,,,"second pass restarted at commit a18b1e0: threshold slots and read windows held, walker area to the die edge; three-iteration global route 1,559 overflow, 1.34 mm; floorplan check 20 of 20, early sign-off passes"
