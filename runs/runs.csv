@@ -29,3 +29,4 @@ cts,2.1,0.0,15.9,,,36544,"second pass, commit 0280c4e: branch balance (524 delay
 grt,,,,not converged,,,"second pass, commit 0280c4e: 50 extra iterations and a second round without clock NDRs ran over an hour and were stopped; 32,315 overflow after three iterations, SRAM read data over the field (threshold_slots.rst)"
 gpl,-405.6,-26308.1,not run,870,,,"read windows held over their columns: three-iteration global route 870 overflow against 27,482, wirelength 1.33 against 1.44 mm (threshold_slots.rst)"
 gpl,-352.9,,not run,1559,,,"second pass restarted at commit a18b1e0: threshold slots and read windows held, walker area to the die edge; three-iteration global route 1,559 overflow, 1.34 mm; floorplan check 20 of 20, early sign-off passes"
+place,9.0,0.0,not run,26,,34256,"second pass, commit a18b1e0: placement repair meets setup; congestion trial 26 overflow"

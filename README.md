@@ -69,8 +69,9 @@ route of the placed database gave 870 overflow against 27,482
 east of the walker area, so that area now reaches the die edge. The pass was
 started again from the floorplan at commit a18b1e0: its global placement
 gives -352.9 ps, 1,559 overflow in a three-iteration global route, and
-passes the floorplan check 20 of 20 and the early sign-off run. Detailed placement,
-the clock tree, routing, the routed ECO and sign-off of that pass are still
+passes the floorplan check 20 of 20 and the early sign-off run. Detailed
+placement then meets setup (+9.0 ps) with 26 overflow in its congestion trial.
+The clock tree, routing, the routed ECO and sign-off of that pass are still
 to come.
 
 The RTL is frozen at commit 4bb342b (see the plan's RTL freeze section). An
