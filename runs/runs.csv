@@ -30,3 +30,4 @@ grt,,,,not converged,,,"second pass, commit 0280c4e: 50 extra iterations and a s
 gpl,-405.6,-26308.1,not run,870,,,"read windows held over their columns: three-iteration global route 870 overflow against 27,482, wirelength 1.33 against 1.44 mm (threshold_slots.rst)"
 gpl,-352.9,,not run,1559,,,"second pass restarted at commit a18b1e0: threshold slots and read windows held, walker area to the die edge; three-iteration global route 1,559 overflow, 1.34 mm; floorplan check 20 of 20, early sign-off passes"
 place,9.0,0.0,not run,26,,34256,"second pass, commit a18b1e0: placement repair meets setup; congestion trial 26 overflow"
+cts,-11.7,-32.2,21.0,,,36270,"second pass, commit a18b1e0: register arrivals 509.7 to 572.7 ps at SS after branch balance (488 delay buffers); column-1 SRAM lead 152 to 154 ps; hold repair +4.2% and +0.5% area"

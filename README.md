@@ -71,7 +71,10 @@ started again from the floorplan at commit a18b1e0: its global placement
 gives -352.9 ps, 1,559 overflow in a three-iteration global route, and
 passes the floorplan check 20 of 20 and the early sign-off run. Detailed
 placement then meets setup (+9.0 ps) with 26 overflow in its congestion trial.
-The clock tree, routing, the routed ECO and sign-off of that pass are still
+After the clock tree and its repair, setup is at -11.7 ps (TNS -32.2 ps) and
+hold at +21.0 ps with placement parasitics, 36,270 um2 of cells (58%), and the
+balanced tree spreads the core registers' arrivals over 509.7 to 572.7 ps at
+SS. Global routing, the routed ECO and sign-off of that pass are still
 to come.
 
 The RTL is frozen at commit 4bb342b (see the plan's RTL freeze section). An
