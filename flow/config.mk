@@ -116,3 +116,8 @@ export GDS_ALLOW_EMPTY = fakeram.*
 export ECO_REPAIR = 1
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 5
+
+# B stepping's ECO: hold repair of its new paths without margin, so that
+# paths of A that meet hold are left alone, and a plain incremental route
+export ECO_B_HOLD_MARGIN = 0
+export ECO_B_ROUTE = plain

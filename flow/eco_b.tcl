@@ -422,6 +422,47 @@ foreach inst $locked {
 global_connect
 check_placement
 
+# Hold of the new paths. The base's extracted parasitics stand for the nets
+# that the patch left alone; new nets have none here. The A database meets
+# hold, so the repair answers the new paths (the AXI4-Lite write data of
+# bits 31:28 has no hold buffers in A, where those bits are unread). Its
+# buffers are then legalized with every other cell locked.
+set spef [file rootname $::env(ECO_B_BASE)].spef
+foreach corner $::env(CTS_CORNERS) {
+  read_spef -corner $corner $spef
+}
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
+set_false_path -from $scan_enable
+set hold_before [sta::worst_slack_cmd min]
+set violations_before [sta::endpoint_violation_count min]
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -hold -hold_margin $::env(ECO_B_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+set hold_after [sta::worst_slack_cmd min]
+set violations_after [sta::endpoint_violation_count min]
+set_case_analysis 0 $scan_enable
+set hold_line [format "Hold before repair %s ps on %d endpoints, after %s ps on %d" \
+  [sta::format_time $hold_before 1] $violations_before [sta::format_time $hold_after 1] $violations_after]
+puts "ECO B: $hold_line"
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_repair $name] && [dict get $before_repair $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement
+
 # Cells added, resized, moved and removed
 set added 0
 set resized 0
@@ -481,6 +522,35 @@ if {$added + $resized + $moved > 300} {
 }
 global_route -end_incremental -congestion_report_file $reports/eco_b_congestion.rpt
 
+# Detailed route. With ECO_B_ROUTE = plain the router works on the whole
+# routed block as the timing ECO does (its memory is that of a full route,
+# so it runs alone); with ECO_B_ROUTE = held every other net is held as
+# special wiring, which left 37 markers on the first pass's layout.
+set drc_report $reports/eco_b_drc.rpt
+set rerouted_untouched 0
+if {$::env(ECO_B_ROUTE) eq "plain"} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {$pins eq "" || $attempt == 3} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set term [$block findITerm $pin]
+      if {$term ne "NULL" && [$term getNet] ne "NULL" && [[$term getNet] getWire] ne "NULL"} {
+        odb::dbWire_destroy [[$term getNet] getWire]
+        incr rerouted_untouched
+      }
+    }
+  }
+} elseif {$::env(ECO_B_ROUTE) eq "held"} {
 # Detailed route of the touched nets alone. On a routed block the router
 # takes as much memory as a full route (34.6 GB at 15% of its first pass
 # here), so every other net is made special for the route, which the router
@@ -596,6 +666,9 @@ for {set attempt 1} {1} {incr attempt} {
 foreach net $held {
   release $net
 }
+} else {
+  utl::error FLW 78 "eco_b: ECO_B_ROUTE is $::env(ECO_B_ROUTE), not plain or held"
+}
 if {![design_is_routed]} {
   utl::error FLW 76 "eco_b: the design has unrouted nets"
 }
@@ -617,6 +690,7 @@ dict for {chain length} $chain_length {
   puts $report "Chain $chain: $length flops"
 }
 puts $report "Nets routed again: [llength $touched], and $rerouted_untouched for pin access"
+puts $report $hold_line
 puts $report "Router markers after the route: $markers"
 close $report
 if {$markers > 0} {
