@@ -59,14 +59,50 @@ if {$step eq "global"} {
   # repair). The field store's read windows went to the west zone as well,
   # and the SRAM read data then crossed the field on M4 and M6 (32,000
   # global-route overflow), so each window stays over its own column.
+  # A pattern reads:NETS takes the cells that read those nets, in the order
+  # of their drivers' pins from south to north. Column 0's read multiplexers
+  # sat in the west zone, and its 512 read data nets then ran west over
+  # bank 0 on M6 (696 global-route overflow after the tree), so they are
+  # held in the pin channel of their own SRAM pair.
   set anchored {}
+  set taken [dict create]
   foreach group [split $::env(ANCHOR_GROUPS) "|"] {
     set patterns [lrange $group 0 end-4]
     lassign [lrange $group end-3 end] x0 y0 x1 y1
     set members {}
+    set readers {}
+    foreach pattern $patterns {
+      if {![string match "reads:*" $pattern]} {
+        continue
+      }
+      set net_pattern [string range $pattern 6 end]
+      foreach net [$block getNets] {
+        if {![string match $net_pattern [$net getName]]} {
+          continue
+        }
+        set pin_y 0
+        foreach term [$net getITerms] {
+          if {[$term isOutputSignal]} {
+            set pin_y [[$term getBBox] yMin]
+          }
+        }
+        foreach term [$net getITerms] {
+          set inst [$term getInst]
+          if {[$term isInputSignal] && ![[$inst getMaster] isBlock]
+              && ![dict exists $taken [$inst getName]]} {
+            dict set taken [$inst getName] 1
+            lappend readers [list $pin_y $inst]
+          }
+        }
+      }
+    }
+    foreach reader [lsort -integer -index 0 $readers] {
+      lappend members [lindex $reader 1]
+    }
     foreach inst [$block getInsts] {
       foreach pattern $patterns {
-        if {[string match $pattern [$inst getName]]} {
+        if {[string match $pattern [$inst getName]] && ![dict exists $taken [$inst getName]]} {
+          dict set taken [$inst getName] 1
           lappend members $inst
           break
         }
@@ -75,14 +111,24 @@ if {$step eq "global"} {
     if {[llength $members] == 0} {
       utl::error FLW 46 "no cell matches the anchor group $patterns"
     }
-    set columns [expr {max(1, int(($x1 - $x0) / 2.0))}]
+
+    # Two micrometres apart on every other row, closer across where the
+    # group would not fit in its box
+    set pitch 2.0
+    set columns [expr {max(1, int(($x1 - $x0) / $pitch))}]
+    set rows [expr {int(($y1 - $y0) / 0.54) + 1}]
+    if {[llength $members] > $columns * $rows} {
+      set columns [expr {int(ceil([llength $members] / double($rows)))}]
+      set pitch [expr {($x1 - $x0) / double($columns)}]
+    }
     set index 0
     foreach inst $members {
-      $inst setLocation [expr {round(($x0 + 2.0 * ($index % $columns)) * 1000)}] \
+      $inst setLocation [expr {round(($x0 + $pitch * ($index % $columns)) * 1000)}] \
         [expr {round(($y0 + 0.54 * ($index / $columns)) * 1000)}]
       $inst setPlacementStatus FIRM
       incr index
     }
+    puts "Anchor group [lindex $patterns 0]: [llength $members] cells, $columns a row"
     lappend anchored {*}$members
   }
   global_placement -timing_driven -density $::env(PLACE_DENSITY)

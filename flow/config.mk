@@ -51,10 +51,15 @@ export PLACE_CORNERS = ss
 export PLACE_DENSITY = 0.55
 # Register groups fixed during global placement, each with its box
 # (x0 y0 x1 y1 in um): the aggregator's threshold slots beside its compare,
-# and the field store's read windows in the band over columns 0 and 1
+# the field store's read windows in the band over columns 0 and 1, and
+# column 0's read multiplexers in the pin channels of its two SRAM pairs
 export ANCHOR_GROUPS = u_aggregator.slot_lo_set* u_aggregator.slot_hi_set* 390 96 420 116 | \
   u_field_store.stat_window0* u_field_store.column0_keep* 100 88 160 120 | \
-  u_field_store.stat_window1* u_field_store.column1_select* 190 88 250 120
+  u_field_store.stat_window1* u_field_store.column1_select* 190 88 250 120 | \
+  reads:u_field_store.u_column0.gen_bank??0??.u_sram.rdata* \
+  reads:u_field_store.u_column0.gen_bank??1??.u_sram.rdata* 98.7 2 102.7 86 | \
+  reads:u_field_store.u_column0.gen_bank??2??.u_sram.rdata* \
+  reads:u_field_store.u_column0.gen_bank??3??.u_sram.rdata* 144.2 2 148.2 86
 export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 export FUNC_SDC ?= constraints/func.sdc
