@@ -31,3 +31,6 @@ gpl,-405.6,-26308.1,not run,870,,,"read windows held over their columns: three-i
 gpl,-352.9,,not run,1559,,,"second pass restarted at commit a18b1e0: threshold slots and read windows held, walker area to the die edge; three-iteration global route 1,559 overflow, 1.34 mm; floorplan check 20 of 20, early sign-off passes"
 place,9.0,0.0,not run,26,,34256,"second pass, commit a18b1e0: placement repair meets setup; congestion trial 26 overflow"
 cts,-11.7,-32.2,21.0,,,36270,"second pass, commit a18b1e0: register arrivals 509.7 to 572.7 ps at SS after branch balance (488 delay buffers); column-1 SRAM lead 152 to 154 ps; hold repair +4.2% and +0.5% area"
+grt,,,,not converged,,,"second pass at commit 7c60df1, rebuilt from synthesis with identical figures through the clock tree: stopped after 62 min in the second round of 50 extra iterations; trial after 8 iterations 696 overflow, 628 of it over field column 0 (column0_read.rst)"
+gpl,-223.7,,not run,,,,"commit 7597397: column 0's read multiplexers held in their pin channels during global placement (column0_read.rst)"
+place,8.4,0.0,not run,21,,34278,"commit 7597397: congestion trial 21 overflow"
