@@ -101,7 +101,10 @@ export CTS_HOLD_MARGIN = 30
 export MAX_UTILIZATION = 70
 
 # Routing
-export GRT_ADJUSTMENTS = M2 0.45 M3 0.30 M4 0.20 M5 0.20 M6 0.15 M7 0.15
+# M4 and M6 are the horizontal layers over the field SRAMs, where M4 is
+# blocked, and their last overflow after the tree was there (142 after eight
+# iterations at 0.20 and 0.15 against 12 at 0.10 and 0.05).
+export GRT_ADJUSTMENTS = M2 0.45 M3 0.30 M4 0.10 M5 0.20 M6 0.05 M7 0.15
 export GRT_ITERATIONS = 50
 export GRT_SLEW_MARGIN = 20
 export GRT_CAP_MARGIN = 10
