@@ -78,5 +78,26 @@ the height of the SRAM pin that each reads, during global placement only.
      - 26
      - 21
 
-The trials ran in scratch sessions outside the flow. The figures after the
-clock tree and the global route of commit 7597397 are in the runs table.
+After the clock tree (setup -7.3 ps, hold +26.2 ps with placement
+parasitics) the global route again ran past 35 extra iterations. Trials on
+that database, eight extra iterations each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer adjustments
+     - Overflow
+     - Where
+   * - the stage's
+     - 142 (M4 33, M6 96)
+     - 137 over column 0 (x = 75 to 150 um), on the nets between its two
+       pin channels and on nets from the west zone
+   * - M4 0.10 and M6 0.05, the rest as the stage's
+     - 12 (M4 2, M7 10)
+     -
+
+M4 is blocked over the SRAMs, so over the field M6 is the only horizontal
+layer, and its adjustment of 0.15 took a seventh of the little room there.
+The stage now uses 0.10 on M4 and 0.05 on M6 (commit 66f2ed8).
+
+The trials ran in scratch sessions outside the flow.
