@@ -34,3 +34,6 @@ cts,-11.7,-32.2,21.0,,,36270,"second pass, commit a18b1e0: register arrivals 509
 grt,,,,not converged,,,"second pass at commit 7c60df1, rebuilt from synthesis with identical figures through the clock tree: stopped after 62 min in the second round of 50 extra iterations; trial after 8 iterations 696 overflow, 628 of it over field column 0 (column0_read.rst)"
 gpl,-223.7,,not run,,,,"commit 7597397: column 0's read multiplexers held in their pin channels during global placement (column0_read.rst)"
 place,8.4,0.0,not run,21,,34278,"commit 7597397: congestion trial 21 overflow"
+cts,-7.3,-7.3,26.2,,,36276,"commit 7597397: after the tree, scan reorder, repair and shift repair, placement parasitics"
+grt,,,,103,,,"commit 7597397: stopped with GRT-0116 after 50 extra iterations in 58 min (column0_read.rst)"
+grt,10.1,0.0,-13.1,0,,36471,"commit 66f2ed8 (M4 0.10, M6 0.05): no overflow after 7 extra iterations, then slew and setup repair with global-route parasitics, 1,189 s; no slew or load miss"
