@@ -100,4 +100,10 @@ M4 is blocked over the SRAMs, so over the field M6 is the only horizontal
 layer, and its adjustment of 0.15 took a seventh of the little room there.
 The stage now uses 0.10 on M4 and 0.05 on M6 (commit 66f2ed8).
 
+With those adjustments the stage's global route had no overflow after seven
+extra iterations, and after its slew and setup repair setup was at +10.1 ps and hold at -13.1 ps
+with global-route parasitics, 36,471 um2 of cells and no slew or load miss.
+At commit 7597397 the same stage had stopped with GRT-0116 after 50 extra
+iterations, 103 overflow (M6 54, M4 29).
+
 The trials ran in scratch sessions outside the flow.
