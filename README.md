@@ -47,35 +47,32 @@ pass's databases or on the placement and clock tree of the second pass:
 - setup and routability: the SRAM clock lead set per SRAM from its read and
   input slack, and the aggregator's threshold slots and the field store's
   read windows held in place during global placement
-  (`runs/threshold_slots.rst`).
+  (`runs/threshold_slots.rst`), and field column 0's read multiplexers
+  held in their pin channels (`runs/column0_read.rst`).
 - removal in shift mode: a shift-mode hold and removal repair after the
   tree.
 - record: `make signoff` runs `signoff run --record`.
 
-The second full pass (a clean checkout beside the project's checkout) ran
-through the clock tree with placement parasitics:
+The second full pass (a clean checkout beside the project's checkout) was
+rebuilt from synthesis on a new machine. Through the clock tree it repeated
+its earlier figures exactly, and its global route did not converge: the 512
+read data nets of field column 0 crossed bank 0 on M6 to read multiplexers
+in the west zone (`runs/column0_read.rst`). With those multiplexers held in
+their SRAM pairs' pin channels during global placement (commit 7597397) and
+lower global-route adjustments on M4 and M6 (commit 66f2ed8), the pass gives:
 
-| stage | setup WNS | hold WNS | notes |
-|---|---|---|---|
-| global placement | -290.7 ps | | threshold slots held (commit 2cc36f5) |
-| detailed placement | -22.8 ps, 1 endpoint | | |
-| clock tree, after repair | +2.1 ps | +15.9 ps (30 ps margin) | 36,544 um2 of cells, 59%; branch means 538.6 to 574.4 ps at SS |
-| shift-mode repair | | +24.5 ps | removal on both reset synchronizers was -108.1 ps before |
-| global route | | | did not converge: the field store's read windows sat in the west zone and the SRAM read data crossed the field |
+| stage | setup WNS | hold WNS | overflow | cell area |
+|---|---|---|---|---|
+| global placement | -223.7 ps | | | |
+| detailed placement | +8.4 ps | | 21 in the congestion trial | 34,278 um2 |
+| clock tree, repair and shift repair | -7.3 ps | +26.2 ps (30 ps margin) | | 36,276 um2 |
+| global route and repair | +10.1 ps | -13.1 ps | 0 | 36,471 um2 (59%) |
 
-With the read windows also held over their columns, a three-iteration global
-route of the placed database gave 870 overflow against 27,482
-(`runs/threshold_slots.rst`). The walker's cells then centred at x = 492 um,
-east of the walker area, so that area now reaches the die edge. The pass was
-started again from the floorplan at commit a18b1e0: its global placement
-gives -352.9 ps, 1,559 overflow in a three-iteration global route, and
-passes the floorplan check 20 of 20 and the early sign-off run. Detailed
-placement then meets setup (+9.0 ps) with 26 overflow in its congestion trial.
-After the clock tree and its repair, setup is at -11.7 ps (TNS -32.2 ps) and
-hold at +21.0 ps with placement parasitics, 36,270 um2 of cells (58%), and the
-balanced tree spreads the core registers' arrivals over 509.7 to 572.7 ps at
-SS. Global routing, the routed ECO and sign-off of that pass are still
-to come.
+Placement is timed at SS alone and the later stages at SS and FF, each
+figure being the worst of the corners timed, with placement or global-route
+parasitics. Detailed routing, the routed ECO and sign-off of
+this pass had not finished at this commit. `runs/runs.csv` has a row for
+each stage reached.
 
 The RTL is frozen at commit 4bb342b (see the plan's RTL freeze section). An
 RTL change now needs a reason from a report, a review or a failing test.
