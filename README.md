@@ -67,11 +67,15 @@ lower global-route adjustments on M4 and M6 (commit 66f2ed8), the pass gives:
 | detailed placement | +8.4 ps | | 21 in the congestion trial | 34,278 um2 |
 | clock tree, repair and shift repair | -7.3 ps | +26.2 ps (30 ps margin) | | 36,276 um2 |
 | global route and repair | +10.1 ps | -13.1 ps | 0 | 36,471 um2 (59%) |
+| detailed route, extracted | -45.6 ps (68 endpoints) | -18.2 ps (78 endpoints) | no violation after 8 iterations | 36,471 um2 |
+| routed ECO, before its route (new nets estimated) | +0.2 ps | +5.1 ps | 108 cells added, 79 resized | |
 
 Placement is timed at SS alone and the later stages at SS and FF, each
 figure being the worst of the corners timed, with placement or global-route
-parasitics. Detailed routing, the routed ECO and sign-off of
-this pass had not finished at this commit. `runs/runs.csv` has a row for
+parasitics, and the detailed route's row with extracted parasitics. The
+detailed route took 6,225 s on 8 threads and peaked at 45.7 GB. The ECO's
+incremental route, fill, extraction and sign-off of this pass had not
+finished at this commit. `runs/runs.csv` has a row for
 each stage reached.
 
 The RTL is frozen at commit 4bb342b (see the plan's RTL freeze section). An
