@@ -407,7 +407,8 @@ while {[llength $old_nets] > 0} {
   odb::dbInst_destroy $driver
 }
 
-# Legalization moves only the new cells
+# Legalization moves only the new cells, each with one clear site on either
+# side (see the routed ECO stage on DRT-1231)
 set locked {}
 foreach inst [$block getInsts] {
   if {![dict exists $is_new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -415,7 +416,15 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set padded {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend padded [sta::find_instance [$inst getName]]
+  }
+}
+set_placement_padding -instances $padded -left 1 -right 1
 detailed_placement
+set_placement_padding -instances $padded -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -456,7 +465,15 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set padded {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend padded [sta::find_instance [$inst getName]]
+  }
+}
+set_placement_padding -instances $padded -left 1 -right 1
 detailed_placement
+set_placement_padding -instances $padded -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -539,7 +556,7 @@ if {$::env(ECO_B_ROUTE) eq "plain"} {
       break
     }
     set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $route_log]
-    if {$pins eq "" || $attempt == 3} {
+    if {$pins eq "" || $attempt == 5} {
       error $message
     }
     foreach {line pin} $pins {
@@ -647,7 +664,7 @@ for {set attempt 1} {1} {incr attempt} {
     break
   }
   set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {$pins eq "" || $attempt == 3} {
+  if {$pins eq "" || $attempt == 5} {
     error $message
   }
   foreach {line pin} $pins {
