@@ -80,3 +80,50 @@ second try with fewer malloc arenas grew the same way. The stage therefore
 runs alone in the flow, after the route and ahead of sign-off, where the
 whole machine's memory is free. Its routed result on the full block is not
 recorded yet.
+
+Full block, second pass
+-----------------------
+
+The stage ran on the second pass's routed block (commit 66f2ed8, eight
+threads). Its repair went as planned:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - SS setup WNS / TNS (ps)
+     - FF hold WNS / TNS (ps)
+     - Failing endpoints
+     - Slew misses
+   * - routed, extracted
+     - -45.6 / -800.4
+     - -18.2 / -380.1
+     - setup 68, hold 78
+     - 12
+   * - after repair, before routing (new nets estimated)
+     - +0.2 / 0.0
+     - +5.1 / 0.0
+     - none
+     - 3
+
+The repair inserted 20 slew buffers and 86 hold buffers and resized 95
+cells (69 of them threshold swaps); 108 cells were added, 79 resized and 425
+nets were to be routed again. The incremental route peaked at 47.4 GB and
+stopped three times, each time about ten minutes into its first pass::
+
+    [ERROR DRT-1231] Pin u_ingest.fill_mode\[112\]/SE does not have access point
+    [ERROR DRT-1231] Pin u_ingest.drain_mode\[646\]/SE does not have access point
+    [ERROR DRT-1231] Pin u_aggregator.source_max\[100\]/D does not have access point
+
+None of those nets was touched by the repair. The first two pins are on
+``scan_en``, so the retry destroyed and routed that whole net again, and the
+third attempt's first pass grew to 2,094 violations before it stopped. The
+stage gave up after three attempts.
+
+The stage now gives new and resized cells one clear site on each side in
+legalization, so that none abuts an unchanged cell, and allows five
+attempts. That abutting cells take the pins' access points is a guess from
+the symptom; we did not check where the failing pins sit against the new
+cells, and the fix has not run yet.
+The sign-off run of this pass was therefore made on the routed block without
+the ECO (``ECO_REPAIR=0``, see the runs table).
