@@ -10,12 +10,13 @@ slow corner), with 14 SRAMs in a 4:1 strip.
 
 ![routed layout](runs/6_final.png)
 
-The picture is the routed layout of the first full pass (commit e10f866): the
-west zone with the ingest, the twelve field SRAMs (grey) in six pairs on the
+The picture is the routed and filled layout of the second pass (commit
+66f2ed8, without the routed ECO): the west zone with the ingest, the twelve field SRAMs (grey) in six pairs on the
 south edge with the bank control in the band above them, and the east zone
 with the scheduler, lanes, aggregator, walker and the two node SRAMs. Cells
 are coloured by threshold voltage (blue RVT, orange LVT, red SLVT); green
-shows M7, the supply straps and the SRAM pin escapes.
+shows M7, the supply straps and the SRAM pin escapes. The M7 wires over field
+column 0 carry its read data up to the read window.
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the integration notes in
