@@ -15,8 +15,7 @@ The picture is the routed and filled layout of the second pass (commit
 south edge with the bank control in the band above them, and the east zone
 with the scheduler, lanes, aggregator, walker and the two node SRAMs. Cells
 are coloured by threshold voltage (blue RVT, orange LVT, red SLVT); green
-shows M7, the supply straps and the SRAM pin escapes. The M7 wires over field
-column 0 carry its read data up to the read window.
+shows M7, the supply straps and the SRAM pin escapes.
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the integration notes in
