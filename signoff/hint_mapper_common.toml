@@ -72,11 +72,6 @@ names = ["hint_data[216]", "hint_data[217]", "hint_data[218]", "hint_data[219]",
     "hint_data[251]", "hint_data[252]", "hint_data[253]", "hint_data[254]", "hint_data[255]"]
 reason = "bits 255:216 of a hint record are zero"
 
-[[allow]]
-what = "constant_output"
-names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "the slave answers only OKAY (0) or SLVERR (2)"
-
 [[coverage.exclude]]
 module = "regrid_sched"
 text = ["if (8 - int'(group) * LANES < LANES) begin"]
