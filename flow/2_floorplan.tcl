@@ -50,6 +50,12 @@ set row_pair 0.54
 set site_step 0.432
 set die_height [expr {$row_pair * round(sqrt($core_area / $::env(ASPECT_RATIO)) / $row_pair)}]
 set die_width [expr {$site_step * round($core_area / $die_height / $site_step)}]
+
+# The outline is fixed at RTL freeze (DIE_SIZE). Sized from the netlist, the
+# die grew by one row pair to 62,672 um2 once synthesis kept every register.
+if {$::env(DIE_SIZE) ne ""} {
+  lassign $::env(DIE_SIZE) die_width die_height
+}
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um" \
   $cell_area $macro_area $die_width $die_height]
 

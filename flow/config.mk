@@ -10,6 +10,9 @@ export SYNTH_SCRIPT = flow/synth.tcl
 
 # Floorplan
 export CORE_UTILIZATION = 53
+# Outline of the first full pass at RTL freeze, width and height in um
+# (62,348 um2, under the 62,500 um2 goal)
+export DIE_SIZE = 499.824 124.74
 export ASPECT_RATIO = 4
 export WEST_ZONE_WIDTH = 80
 export MACRO_HALO = 2

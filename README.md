@@ -24,59 +24,43 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-The design is **not signed off**. The last complete sign-off run is that of
-the first full pass (run record `runs/first_full_pass.rst`, RTL and flow of
-commits 4bb342b to e10f866): SIGNOFF FAIL, with 20 checks passing and rtl,
-power, ir, parasitics, slack, clocks, electrical and record failing. The
-misses stand in `signoff/pending` with their figures and causes.
+The design is **not signed off**. The latest sign-off run is that of the
+second pass (a clean checkout of commit 66f2ed8 beside the project's
+checkout), made on its routed and filled block without the routed ECO
+(`make gds picture ECO_REPAIR=0`, then `signoff run -j 14
+signoff/hint_mapper.toml` without `--record`). The routed ECO had stopped in
+its incremental route with DRT-1231 (`runs/routed_eco.rst`), so that run is
+not the run of record and `runs/signoff.csv` has no row yet. It ended in
+SIGNOFF FAIL with 19 checks passing. Of the five that failed, rtl, power and
+parasitics passed their items and failed only because their pending rows
+were still listed (removed since), structure failed on an allowance for two
+constant outputs that the netlist no longer has (removed since), and goals
+failed on the die area, which the floorplan sized from the netlist (fixed
+since, not yet run). Slack, clocks, electrical, ir and record stayed open.
+What is open stands in `signoff/pending` with its figures and causes.
 
-Since that run, each failing class has a fix in the flow, tried on the first
-pass's databases or on the placement and clock tree of the second pass:
+The second pass was rebuilt from synthesis on a new machine. Through the
+clock tree it repeated its earlier figures exactly, and its global route did
+not converge: the 512 read data nets of field column 0 crossed bank 0 on M6
+to read multiplexers in the west zone (`runs/column0_read.rst`). With those
+multiplexers held in their SRAM pairs' pin channels during global placement
+(commit 7597397) and lower global-route adjustments on M4 and M6 (commit
+66f2ed8), the pass gives:
 
-- rtl: synthesis keeps every register as the RTL names it; the comparison
-  then proves all 17,423 registers and 299 outputs on the floorplan netlist
-  (`runs/rtl_compare.rst`).
-- parasitics, power and ir: the floorplan stage renames the flops that
-  carry port names.
-- clocks: leaves of 20 sinks within 30 um, and delay buffers that bring
-  every clock-gate and leaf branch to the late branches' mean
-  (`runs/clock_balance.rst`).
-- hold: scan chains restitched leaf by leaf after the tree, hold repair that
-  leaves out `scan_en`'s own paths, and the routed ECO stage
-  (`runs/routed_eco.rst`).
-- setup and routability: the SRAM clock lead set per SRAM from its read and
-  input slack, and the aggregator's threshold slots and the field store's
-  read windows held in place during global placement
-  (`runs/threshold_slots.rst`), and field column 0's read multiplexers
-  held in their pin channels (`runs/column0_read.rst`).
-- removal in shift mode: a shift-mode hold and removal repair after the
-  tree.
-- record: `make signoff` runs `signoff run --record`.
-
-The second full pass (a clean checkout beside the project's checkout) was
-rebuilt from synthesis on a new machine. Through the clock tree it repeated
-its earlier figures exactly, and its global route did not converge: the 512
-read data nets of field column 0 crossed bank 0 on M6 to read multiplexers
-in the west zone (`runs/column0_read.rst`). With those multiplexers held in
-their SRAM pairs' pin channels during global placement (commit 7597397) and
-lower global-route adjustments on M4 and M6 (commit 66f2ed8), the pass gives:
-
-| stage | setup WNS | hold WNS | overflow | cell area |
+| stage | setup WNS | hold WNS | overflow or violations | cell area |
 |---|---|---|---|---|
 | global placement | -223.7 ps | | | |
 | detailed placement | +8.4 ps | | 21 in the congestion trial | 34,278 um2 |
 | clock tree, repair and shift repair | -7.3 ps | +26.2 ps (30 ps margin) | | 36,276 um2 |
 | global route and repair | +10.1 ps | -13.1 ps | 0 | 36,471 um2 (59%) |
-| detailed route, extracted | -45.6 ps (68 endpoints) | -18.2 ps (78 endpoints) | no violation after 8 iterations | 36,471 um2 |
+| detailed route, extracted | -45.6 ps (68 endpoints) | -18.2 ps (78 endpoints) | none after 8 iterations | 36,471 um2 |
 | routed ECO, before its route (new nets estimated) | +0.2 ps | +5.1 ps | 108 cells added, 79 resized | |
 
 Placement is timed at SS alone and the later stages at SS and FF, each
-figure being the worst of the corners timed, with placement or global-route
-parasitics, and the detailed route's row with extracted parasitics. The
-detailed route took 6,225 s on 8 threads and peaked at 45.7 GB. The ECO's
-incremental route, fill, extraction and sign-off of this pass had not
-finished at this commit. `runs/runs.csv` has a row for
-each stage reached.
+figure being the worst of the corners timed. The detailed route took
+6,225 s on 8 threads and peaked at 45.7 GB, more than leaves room for a
+sign-off run beside it. The routed ECO now keeps a clear site beside each
+new or resized cell and allows five route attempts, which has not run yet.
 
 The RTL is frozen at commit 4bb342b (see the plan's RTL freeze section). An
 RTL change now needs a reason from a report, a review or a failing test.
@@ -84,36 +68,40 @@ RTL change now needs a reason from a report, a review or a failing test.
 The B stepping (one 4-bit near-threshold margin in `THRESH1[31:28]`, ID
 "HMPB") is a patch in `eco/`. Its bench, coverage and mutants pass on the
 patched copy (`make test-b`, `runs/b_stepping.rst`). Its layout ECO
-(`make eco-b`) copies the changed cones into the A database but has not yet
-routed clean, so the B stepping has no layout, views or sign-off yet.
-Release 1.0 is not declared.
+(`make eco-b`) copies the changed cones into the A database. It has not run
+on the second pass's layout, so the B stepping has no layout, views or
+sign-off yet. Release 1.0 is not declared.
 
-The table below gives the first full pass's sign-off figures unless a row
-names another run.
+The table gives the second pass's sign-off run described above (commit
+66f2ed8, routed block without the routed ECO) unless a row names another
+run. The project's own checks ran on the same database.
 
 | target | limit | measured | where from |
 |---|---|---|---|
-| sustained rate (workload) | at most 96 cycles a CTU | 87.1 cycles a CTU, 4 lanes | bench `workload`, first full pass; the same on the B stepping (`make test-b`) |
+| sustained rate (workload) | at most 96 cycles a CTU | 87.1 cycles a CTU, 4 lanes | bench `workload`; the same on the B stepping (`make test-b`) |
 | hint trace | cycle-exact with the first passing RTL | identical, on the RTL and on the final netlist | bench `workload` against `tests/cases/workload/trace.hex` (commit 357c1f7), sign-off `bench` and `gatesim` |
-| bench, coverage, mutants | every run; 90% of lines and branches; mutant bars | 12 of 12 runs; 99.8% lines, 99.6% branches; 29 of 30 and 20 of 20 | first full pass |
-| gate-level bench | every run from random and all-ones starts | 24 of 24 items pass | sign-off `gatesim`, first full pass |
-| cells | about 104,000 planned at four lanes; 150,000 ceiling | 110,456 synthesized (109,450 in the first pass) | sign-off `size` passed the ceiling in the first pass; the first estimate of 50,000 was corrected to the four-lane count (`runs/lane_count.rst`) |
-| die area | at most 62,500 um2 | 62,348 um2 (499.8 x 124.7 um) | first full pass's outline |
-| RTL comparison | every register and output proved | 17,423 of 17,423 registers, 299 of 299 outputs | `signoff run --only rtl` on the second pass's synthesis through the floorplan stage (`runs/rtl_compare.rst`) |
-| setup at SS | no negative slack | -85.7 ps, 154 endpoints | sign-off `slack`, func, SS (open) |
-| hold | no negative slack | -15.6 ps at SS, -40.2 ps at TT, -57.2 ps at FF | sign-off `slack`, func (open) |
-| removal in shift | no negative slack | -81.7 ps on `s_axi_aresetn` | sign-off `slack`, shift, SS (open) |
-| clock slew and port skew | 60 ps at TT; within 47.2 ps of the mean | 191.6 ps (99 pins); 78.0 ps (3 port registers) | sign-off `clocks` (open) |
-| slew | 320 ps | 163 pins over at SS, worst 417.4 ps | sign-off `electrical` (open) |
-| routing | no marker, no open or short | pass: 1,237,942 um of wire, no marker, open or short | sign-off `routing` |
+| bench, coverage, mutants | every run; 90% of lines and branches; mutant bars | 16 of 16 bench items; coverage 7 of 7 items; mutants pass with one survivor (`rtl/regrid_lane.sv:92`) | sign-off `bench`, `coverage`, `mutants` |
+| gate-level bench | every run from random and all-ones starts | 24 of 24 items pass | sign-off `gatesim` |
+| equivalence and RTL comparison | proved | `equiv` 6 of 6; `rtl` proves every register and output | sign-off `equiv`, `rtl` |
+| cells | about 104,000 planned at four lanes; 150,000 ceiling | 110,456 synthesized | sign-off `size`; the first estimate of 50,000 was corrected to the four-lane count (`runs/lane_count.rst`) |
+| die area | at most 62,500 um2 | 62,672 um2 (500.3 x 125.3 um), over the goal; the floorplan now fixes the outline at 499.8 x 124.7 um (62,348 um2, the first pass's), not yet run | sign-off `goals` (fail) |
+| setup at SS | no negative slack | -42.7 ps, 74 endpoints (worst `s_axi_araddr[7]` to `s_axi_rdata[16]_reg`) | sign-off `slack`, func (open) |
+| hold | no negative slack | -18.2 ps at FF (78 endpoints), -9.5 ps at TT (4), met at SS; the same in shift mode | sign-off `slack` (open) |
+| clock slew and port skew | 60 ps at TT; within 47.15 ps of the mean | 102.5 ps (32 of 17,423 pins); 49.7 ps (1 of 376 port registers) | sign-off `clocks` (open) |
+| slew | 320 ps | 12 pins over at SS, worst 383.5 ps; 2 at TT, 1 at FF | sign-off `electrical` (open) |
+| routing | no marker, no open or short | pass: 1,243,500 um of wire, no marker, open or short | sign-off `routing` |
 | DRC and LVS | the kit's decks | pass | sign-off `drc`, `lvs` |
-| static IR drop | 2% per rail with 4 mW an SRAM | not measured (parasitics not read) | sign-off `ir` (open) |
+| parasitics and power | every net extracted; power on the workload | pass; 129.9 mW on the workload | sign-off `parasitics`, `power` |
+| static IR drop | 2% per rail with 4 mW an SRAM | 2.44% on VDD (17.1 mV) at node SRAM `u_aggregator.g_sram[0]`; VSS within | sign-off `ir` (open) |
+| clock skew within `clk` | 60 ps | 114.0 ps at SS, 89.9 ps at FF | `make clock-skew` (open) |
+| exchange offset between the clocks | 30 ps | +22.0 ps at SS, +13.6 ps at FF | `make clock-skew` |
 | starting utilization | 53% | 53.4% | `scripts/check_floorplan.py` |
-| SLVT share | at most 35% of cells | 11.5% of 151,506 cells | `make vt-share` on the final database |
-| final utilization | | 60% (37,031 um2 of cells) | `6_final` of the first full pass |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; LEF pins, supplies, Liberty corners and GDS outline checked | `make views` on the first pass's final database |
-| scan chains | every chain shifts whole | 16 chains, 17,147 flops | `make scan-shift` on the final netlist |
+| floorplan and scan targets | every item | 20 of 20 on the final database | `make check-floorplan` |
+| SLVT share | at most 35% of cells | 11.8% of 142,793 cells | `make vt-share` |
+| final utilization | | 59% (36,471 um2 of cells) | `6_final` |
+| scan chains | every chain shifts whole | 16 chains, 17,419 flops | `make scan-shift` on the final netlist |
 | four-state reset | no unknown control output after reset | none on the final netlist; fails on a netlist with `hint_valid`'s data input cut | `make four-state`, `make four-state-bad` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | not written for this pass; the first pass's were written and checked | `make views` (first pass) |
 
 ## Tools
 
