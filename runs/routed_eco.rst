@@ -122,8 +122,12 @@ stage gave up after three attempts.
 
 The stage now gives new and resized cells one clear site on each side in
 legalization, so that none abuts an unchanged cell, and allows five
-attempts. That abutting cells take the pins' access points is a guess from
-the symptom; we did not check where the failing pins sit against the new
-cells, and the fix has not run yet.
+attempts. That abutting cells took the pins' access points was a guess from
+the symptom, and it was wrong or incomplete: a trial of the stage with the
+padding on the same routed block (the second pass's checkout with only
+``flow/6_3_eco.tcl`` replaced) stopped on the same first pin,
+``u_ingest.fill_mode[112]/SE``, about ten minutes into its route, and was
+stopped there. Where that pin sits against the new cells has not been
+checked, so the cause of DRT-1231 here is still open.
 The sign-off run of this pass was therefore made on the routed block without
 the ECO (``ECO_REPAIR=0``, see the runs table).

@@ -60,7 +60,9 @@ Placement is timed at SS alone and the later stages at SS and FF, each
 figure being the worst of the corners timed. The detailed route took
 6,225 s on 8 threads and peaked at 45.7 GB, more than leaves room for a
 sign-off run beside it. The routed ECO now keeps a clear site beside each
-new or resized cell and allows five route attempts, which has not run yet.
+new or resized cell and allows five route attempts, but a trial with that
+change stopped on the same pin, so DRT-1231 in the ECO route is still
+open (`runs/routed_eco.rst`).
 
 The RTL is frozen at commit 4bb342b (see the plan's RTL freeze section). An
 RTL change now needs a reason from a report, a review or a failing test.
