@@ -113,21 +113,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-
-# New and resized cells keep one site clear on each side, so that they do
-# not abut unchanged cells. Without it the route stopped three times with
-# DRT-1231 on pins of untouched nets beside the repair's cells
-# (u_ingest.fill_mode[112]/SE, u_ingest.drain_mode[646]/SE and
-# u_aggregator.source_max[100]/D).
-set padded {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend padded [sta::find_instance [$inst getName]]
-  }
-}
-set_placement_padding -instances $padded -left 1 -right 1
 detailed_placement
-set_placement_padding -instances $padded -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -407,8 +407,7 @@ while {[llength $old_nets] > 0} {
   odb::dbInst_destroy $driver
 }
 
-# Legalization moves only the new cells, each with one clear site on either
-# side (see the routed ECO stage on DRT-1231)
+# Legalization moves only the new cells
 set locked {}
 foreach inst [$block getInsts] {
   if {![dict exists $is_new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -416,15 +415,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set padded {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend padded [sta::find_instance [$inst getName]]
-  }
-}
-set_placement_padding -instances $padded -left 1 -right 1
 detailed_placement
-set_placement_padding -instances $padded -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -465,15 +456,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set padded {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend padded [sta::find_instance [$inst getName]]
-  }
-}
-set_placement_padding -instances $padded -left 1 -right 1
 detailed_placement
-set_placement_padding -instances $padded -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -120,14 +120,14 @@ None of those nets was touched by the repair. The first two pins are on
 third attempt's first pass grew to 2,094 violations before it stopped. The
 stage gave up after three attempts.
 
-The stage now gives new and resized cells one clear site on each side in
-legalization, so that none abuts an unchanged cell, and allows five
-attempts. That abutting cells took the pins' access points was a guess from
+We gave new and resized cells one clear site on each side in legalization,
+so that none abuts an unchanged cell, and allowed five attempts. That abutting cells took the pins' access points was a guess from
 the symptom, and it was wrong or incomplete: a trial of the stage with the
 padding on the same routed block (the second pass's checkout with only
 ``flow/6_3_eco.tcl`` replaced) stopped on the same first pin,
 ``u_ingest.fill_mode[112]/SE``, about ten minutes into its route, and was
-stopped there. Where that pin sits against the new cells has not been
+stopped there. The padding was therefore taken out again and only the five
+attempts kept. Where that pin sits against the new cells has not been
 checked, so the cause of DRT-1231 here is still open.
 The sign-off run of this pass was therefore made on the routed block without
 the ECO (``ECO_REPAIR=0``, see the runs table).

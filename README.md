@@ -59,10 +59,9 @@ multiplexers held in their SRAM pairs' pin channels during global placement
 Placement is timed at SS alone and the later stages at SS and FF, each
 figure being the worst of the corners timed. The detailed route took
 6,225 s on 8 threads and peaked at 45.7 GB, more than leaves room for a
-sign-off run beside it. The routed ECO now keeps a clear site beside each
-new or resized cell and allows five route attempts, but a trial with that
-change stopped on the same pin, so DRT-1231 in the ECO route is still
-open (`runs/routed_eco.rst`).
+sign-off run beside it. A trial of the routed ECO with a clear site beside
+each new or resized cell stopped on the same pin, so DRT-1231 in the ECO
+route is still open (`runs/routed_eco.rst`).
 
 The RTL is frozen at commit 4bb342b (see the plan's RTL freeze section). An
 RTL change now needs a reason from a report, a review or a failing test.
