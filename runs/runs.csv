@@ -39,3 +39,4 @@ grt,,,,103,,,"commit 7597397: stopped with GRT-0116 after 50 extra iterations in
 grt,10.1,0.0,-13.1,0,,36471,"commit 66f2ed8 (M4 0.10, M6 0.05): no overflow after 7 extra iterations, then slew and setup repair with global-route parasitics, 1,189 s; no slew or load miss"
 route,-45.6,-800.4,-18.2,0,0,36471,"commit 66f2ed8: detailed route in 6,225 s on 8 threads (33,988 violations after the first iteration, none after the eighth), extracted parasitics; 68 setup and 78 hold endpoints, 12 slew misses"
 signoff,-42.7,-779.0,-18.2,,0,36471,"commit 66f2ed8, routed block without the routed ECO (ECO_REPAIR=0), signoff run without --record: SIGNOFF FAIL, 19 checks passing; DRC, LVS, routing, power and parasitics pass; die 62,672 um2 over its goal (second_pass_signoff.rst)"
+eco,0.2,0.0,5.1,,,,"commit 66f2ed8: routed ECO repair (new nets estimated), 108 cells added, 79 resized; incremental route stopped three times with DRT-1231 on untouched pins; a trial with padding beside new cells stopped on the same pin (routed_eco.rst)"
