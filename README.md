@@ -63,6 +63,11 @@ sign-off run beside it. A trial of the routed ECO with a clear site beside
 each new or resized cell stopped on the same pin, so DRT-1231 in the ECO
 route is still open (`runs/routed_eco.rst`).
 
+With the outline fixed at 499.824 x 124.74 um (commit 7e5e414), the
+floorplan, global placement, the early sign-off run and the floorplan check
+pass (53.6% starting utilization, 20 of 20). No later stage has run on that
+outline yet.
+
 The RTL is frozen at commit 4bb342b (see the plan's RTL freeze section). An
 RTL change now needs a reason from a report, a review or a failing test.
 
