@@ -201,9 +201,9 @@ $(ECO_B_DIR)/6_final.odb: $(ECO_B_BASE) $(ECO_B_DIR)/eco_b/patch.tcl flow/eco_b.
 	$(call run_stage,eco_b,B patch and route,FLOW_DIR=$(ECO_B_DIR) ECO_B_BASE=$(ECO_B_BASE) \
 	  ECO_B_PATCH=$(ECO_B_DIR)/eco_b/patch.tcl $(OPENROAD) flow/eco_b.tcl)
 	$(call run_stage,eco_b_sweep,B cells left without loads,FLOW_DIR=$(ECO_B_DIR) $(OPENROAD) flow/eco_b_sweep.tcl)
-	$(call run_stage,eco_b_route,B incremental route,FLOW_DIR=$(ECO_B_DIR) $(OPENROAD_ROUTE) flow/6_3_eco_route.tcl)
-	$(call run_stage,eco_b_full,B route on the kept guides,FLOW_DIR=$(ECO_B_DIR) $(OPENROAD_ROUTE) flow/6_3_eco_full.tcl)
-	$(call run_stage,eco_b_final,fill and extraction of B,FLOW_DIR=$(ECO_B_DIR) $(OPENROAD) flow/6_final.tcl)
+	$(call run_stage,eco_b_route,B incremental route,FLOW_DIR=$(ECO_B_DIR) ECO_NAME=6_3_eco $(OPENROAD_ROUTE) flow/6_3_eco_route.tcl)
+	$(call run_stage,eco_b_full,B route on the kept guides,FLOW_DIR=$(ECO_B_DIR) ECO_NAME=6_3_eco $(OPENROAD_ROUTE) flow/6_3_eco_full.tcl)
+	$(call run_stage,eco_b_final,fill and extraction of B,FLOW_DIR=$(ECO_B_DIR) FINAL_INPUT=6_3_eco FINAL_NAME=6_final $(OPENROAD) flow/6_final.tcl)
 
 # Sign-off of the B stepping and the project's checks on its layout
 signoff-b: eco-b-gds
@@ -255,18 +255,40 @@ $(FLOW_DIR)/6_3_eco.stamp: $(FLOW_DIR)/6_2_route.odb FORCE
 
 $(FLOW_DIR)/6_3_eco.odb: $(FLOW_DIR)/6_3_eco.stamp
 	$(call require,$(ROUTE_MALLOC),install libjemalloc2 for the routing stages)
-	$(call run_stage,6_3_eco,routed timing ECO,$(OPENROAD) flow/6_3_eco.tcl)
-	$(call run_stage,6_3_eco_route,ECO incremental route,$(OPENROAD_ROUTE) flow/6_3_eco_route.tcl)
-	$(call run_stage,6_3_eco_full,ECO route on the kept guides,$(OPENROAD_ROUTE) flow/6_3_eco_full.tcl)
+	$(call run_stage,6_3_eco,routed timing ECO,ECO_INPUT=6_2_route ECO_NAME=6_3_eco $(OPENROAD) flow/6_3_eco.tcl)
+	$(call run_stage,6_3_eco_route,ECO incremental route,ECO_NAME=6_3_eco $(OPENROAD_ROUTE) flow/6_3_eco_route.tcl)
+	$(call run_stage,6_3_eco_full,ECO route on the kept guides,ECO_NAME=6_3_eco $(OPENROAD_ROUTE) flow/6_3_eco_full.tcl)
 
-# Fill, extraction and final database
-final: $(FLOW_DIR)/6_final.odb
-
-$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/6_3_eco.odb FORCE
+# Second ECO round: the first round's routed block is filled and extracted
+# (6_4_eco_final), and the same ECO repairs it against those parasitics
+$(FLOW_DIR)/6_4_eco_final.stamp: $(FLOW_DIR)/6_3_eco.odb FORCE
 	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/6_final.tcl,$(FINAL_VARS))
 
+$(FLOW_DIR)/6_4_eco_final.odb: $(FLOW_DIR)/6_4_eco_final.stamp
+	$(call run_stage,6_4_eco_final,fill and extraction of the first ECO round,\
+	  FINAL_INPUT=6_3_eco FINAL_NAME=6_4_eco_final $(OPENROAD) flow/6_final.tcl)
+
+$(FLOW_DIR)/6_5_eco2.stamp: $(FLOW_DIR)/6_4_eco_final.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/6_3_eco.tcl flow/6_3_eco_route.tcl flow/6_3_eco_full.tcl,$(ECO_VARS))
+
+$(FLOW_DIR)/6_5_eco2.odb: $(FLOW_DIR)/6_5_eco2.stamp
+	$(call require,$(ROUTE_MALLOC),install libjemalloc2 for the routing stages)
+	$(call run_stage,6_5_eco2,second routed timing ECO,ECO_INPUT=6_4_eco_final ECO_NAME=6_5_eco2 \
+	  $(OPENROAD) flow/6_3_eco.tcl)
+	$(call run_stage,6_5_eco2_route,second ECO incremental route,ECO_NAME=6_5_eco2 \
+	  $(OPENROAD_ROUTE) flow/6_3_eco_route.tcl)
+	$(call run_stage,6_5_eco2_full,second ECO route on the kept guides,ECO_NAME=6_5_eco2 \
+	  $(OPENROAD_ROUTE) flow/6_3_eco_full.tcl)
+
+# Fill, extraction and final database, after the last ECO round
+ECO_LAST = $(if $(filter 2,$(ECO_ROUNDS)),6_5_eco2,$(if $(filter 1,$(ECO_ROUNDS)),6_3_eco,$(error ECO_ROUNDS is $(ECO_ROUNDS), not 1 or 2)))
+final: $(FLOW_DIR)/6_final.odb
+
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/$(ECO_LAST).odb FORCE
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/6_final.tcl,$(FINAL_VARS) ECO_ROUNDS)
+
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
-	$(call run_stage,6_final,fill and extraction,$(OPENROAD) flow/6_final.tcl)
+	$(call run_stage,6_final,fill and extraction,FINAL_INPUT=$(ECO_LAST) FINAL_NAME=6_final $(OPENROAD) flow/6_final.tcl)
 
 # Picture of the routed layout
 picture: $(FLOW_DIR)/6_final.png

@@ -6,10 +6,14 @@ source $platform/liberty_suppressions.tcl
 set reports $flow_dir/reports
 file mkdir $reports
 
-foreach stale {6_3_eco.odb 6_3_eco_placed.odb 6_3_eco_unrouted.odb} {
+# ECO_INPUT names the routed stage that the round starts from (its .odb and
+# its extracted .spef), ECO_NAME the round's own databases and reports
+set eco $::env(ECO_NAME)
+set input $::env(ECO_INPUT)
+foreach stale [list $eco.odb ${eco}_placed.odb ${eco}_unrouted.odb] {
   file delete $flow_dir/$stale
 }
-load_stage $flow_dir/6_2_route.odb $::env(CTS_CORNERS)
+load_stage $flow_dir/$input.odb $::env(CTS_CORNERS)
 set block [ord::get_db_block]
 remove_fillers
 set ::clock_tree_built 1
@@ -20,11 +24,11 @@ set_wire_parasitics
 set_dont_use $::env(DONT_USE)
 
 foreach corner $::env(CTS_CORNERS) {
-  read_spef -corner $corner $flow_dir/6_2_route.spef
+  read_spef -corner $corner $flow_dir/$input.spef
 }
 
 # Slack at each corner and the slew and load misses
-set timing $reports/6_3_eco_timing.rpt
+set timing $reports/${eco}_timing.rpt
 proc report_summary {title} {
   global timing
   set report [open $timing a]
@@ -54,7 +58,7 @@ report_summary "Routed, with the route stage's parasitics"
 if {!$::env(ECO_REPAIR)} {
   report_checks -path_delay max -group_path_count 5 -format end >> $timing
   report_checks -path_delay min -group_path_count 5 -format end >> $timing
-  save_stage 6_3_eco
+  save_stage $eco
   exit
 }
 
@@ -505,7 +509,7 @@ repair_hold_rounds
 report_summary "Repaired, before legalization (new nets estimated)"
 legalize_changed
 remove_changed_wires
-end_incremental_route 6_3_eco_congestion.rpt
+end_incremental_route ${eco}_congestion.rpt
 
 # The repair above saw new nets as placement estimates; the incremental
 # route's layers change them, and hold most. Judged again on global-route
@@ -522,13 +526,13 @@ remove_changed_wires
 # The second route, with the hold buffers of the second repair, ended in
 # congestion (GRT-0116) in the trial; it is allowed here and the overflow is
 # reported, for the detailed router to settle
-end_incremental_route 6_3_eco_congestion2.rpt -allow_congestion
+end_incremental_route ${eco}_congestion2.rpt -allow_congestion
 estimate_parasitics -global_routing
 report_summary "Repaired again on global-route parasitics"
 
 # The route runs in a fresh session (flow/6_3_eco_route.tcl), since the
 # router's memory (about 45 GB on this block) comes on top of this one's
-save_stage 6_3_eco_placed
+save_stage ${eco}_placed
 set report [open $timing a]
 puts $report "Cells: $added added ($clock_split clock split buffers, $clock_skewed skew buffers), $resized resized ($clock_upsized clock drivers),\
   $moved moved, $removed removed"

@@ -8,21 +8,22 @@
 source flow/common.tcl
 set_thread_count $::env(ROUTE_THREADS)
 set reports $flow_dir/reports
-set timing $reports/6_3_eco_timing.rpt
+set eco $::env(ECO_NAME)
+set timing $reports/${eco}_timing.rpt
 
-if {![file exists $flow_dir/6_3_eco_placed.odb]} {
+if {![file exists $flow_dir/${eco}_placed.odb]} {
   # ECO_REPAIR = 0: the repair stage passed the routed database on
-  if {![file exists $flow_dir/6_3_eco.odb]} {
-    utl::error FLW 64 "neither 6_3_eco_placed.odb nor 6_3_eco.odb was written"
+  if {![file exists $flow_dir/$eco.odb]} {
+    utl::error FLW 64 "neither ${eco}_placed.odb nor $eco.odb was written"
   }
   puts "ECO route: nothing to route"
   exit
 }
-read_db $flow_dir/6_3_eco_placed.odb
+read_db $flow_dir/${eco}_placed.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 
-set drc_report $reports/6_3_eco_drc.rpt
+set drc_report $reports/${eco}_drc.rpt
 set rerouted_untouched 0
 set routed 0
 set tried 0
@@ -69,7 +70,7 @@ if {$routed} {
   if {![design_is_routed]} {
     utl::error FLW 62 "the design has unrouted nets after the ECO"
   }
-  save_stage 6_3_eco
+  save_stage $eco
   set file [open $drc_report]
   set markers [regexp -all -line {^violation type} [read $file]]
   close $file
@@ -83,7 +84,7 @@ if {$routed} {
       incr removed
     }
   }
-  save_stage 6_3_eco_unrouted
+  save_stage ${eco}_unrouted
   if {$tried == 0} {
     puts $report "ECO route: no incremental attempt (ECO_ROUTE_ATTEMPTS = 0);\
       the wires of all $removed signal nets are removed for a route on the kept guides"

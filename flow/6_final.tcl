@@ -5,7 +5,11 @@ source $platform/liberty_suppressions.tcl
 set reports $flow_dir/reports
 file mkdir $reports
 
-load_stage $flow_dir/6_3_eco.odb $::env(CTS_CORNERS)
+# FINAL_INPUT names the routed stage, FINAL_NAME the filled and extracted
+# database (6_final, or the first ECO round's 6_4_eco_final when a second
+# round follows)
+set name $::env(FINAL_NAME)
+load_stage $flow_dir/$::env(FINAL_INPUT).odb $::env(CTS_CORNERS)
 set block [ord::get_db_block]
 
 filler_placement $::env(FILL_CELLS)
@@ -14,9 +18,9 @@ check_placement
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
-save_stage 6_final
-write_def $flow_dir/6_final.def
-write_verilog $flow_dir/6_final.v
+save_stage $name
+write_def $flow_dir/$name.def
+write_verilog $flow_dir/$name.v
 
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
@@ -28,12 +32,12 @@ set_propagated_clock [all_clocks]
 set_cut_resistances
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/6_final.spef
+write_spef $flow_dir/$name.spef
 foreach corner $::env(CTS_CORNERS) {
-  read_spef -corner $corner $flow_dir/6_final.spef
+  read_spef -corner $corner $flow_dir/$name.spef
 }
 
-set timing $reports/6_final_timing.rpt
+set timing $reports/${name}_timing.rpt
 report_worst_slack -max -digits 1 > $timing
 report_worst_slack -min -digits 1 >> $timing
 report_tns -digits 1 >> $timing

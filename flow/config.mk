@@ -156,6 +156,19 @@ export ECO_SKEW_MARGIN = 10
 # guides at once (about two hours).
 export ECO_ROUTE_ATTEMPTS = 0
 export ECO_ROUTE_NET_PINS = 200
+# ECO rounds on the routed block. The first round's repair judges the nets
+# that it changes on estimates; on the third pass it left -57.9 ps of setup
+# after its route (lane 2's weight_low[0] registers) against +61.2 ps on
+# global-route parasitics. A second round starts from the first one's filled
+# and extracted block (6_4_eco_final), so it repairs against extracted
+# parasitics again (trial: 213 cells added, 42 resized).
+export ECO_ROUNDS = 2
+# Stage names that flow/6_3_eco.tcl, 6_3_eco_route.tcl, 6_3_eco_full.tcl and
+# 6_final.tcl read and write; the Makefile sets them for each round
+export ECO_INPUT ?= 6_2_route
+export ECO_NAME ?= 6_3_eco
+export FINAL_INPUT ?= 6_3_eco
+export FINAL_NAME ?= 6_final
 export ECO_CLOCK_SIZES = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 
