@@ -111,3 +111,36 @@ stepping's next ECO run could go on), in the third pass's checkout with
 Not run: the B stepping's detailed route, fill, extraction, GDS, sign-off
 and scan shift, since they belong on the A stepping's next ECO, which was
 routing when this was written.
+
+On the resistance-aware ECO's layout
+------------------------------------
+
+The patch stage ran again on the third pass's block with the
+resistance-aware routed ECO (commit 0e9ffdc), from the project's checkout
+at commit 98022ea with that block's final database, netlist and SPEF
+copied into a folder of their own as ``FLOW_DIR`` (``make
+FLOW_DIR/_b/eco_b/patch.tcl``, then ``flow/eco_b.tcl`` and
+``flow/eco_b_sweep.tcl`` by hand):
+
+- The same 58 changed points, 12 new flops, 230 cone cells, 117 layout
+  gates joined and 46 pins connected.
+- Hold of the new paths: -19.9 ps on 14 endpoints before repair, +0.7 ps
+  after it (20 hold buffers).
+- 262 cells added, none resized or moved; 479 nets to route again; the
+  sweep removed 126 cells in its own session (4 s), without an abort.
+
+Sign-off's ``frozen`` check on that patched, unrouted database against the
+A database (``signoff run`` with a scratch copy of the B configuration that
+names those two databases, ``--only frozen``): the first runs failed
+``listed`` and ``clock_tree``, since the ``except`` names matched none of
+the twelve new registers. The check printed them as ``stage_margin[0]``
+and the like, and matched neither ``stage_margin?[0-3]?`` nor
+``stage_margin???``; only ``*`` is a wildcard there. With
+``stage_margin*``, ``u_core_ctrl.new_margin*`` and
+``u_axi_regs.write_data*28]*`` to ``*31]*`` it passed 6 of 6 items
+(``clock_tree``: 12 changes allowed). Its figures: cells_added 262,
+cells_removed 126, cells_resized 0, cells_moved 0, nets_rerouted 305; the
+filler cells that the patch stage removes are not counted.
+
+Not run on this layout either: the B route, fill, extraction, GDS,
+sign-off and scan shift. The A stepping's second ECO round was routing.

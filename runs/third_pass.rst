@@ -555,3 +555,47 @@ misses at TT) reads on this block: no register clock pin over 60 ps at TT
 or SS, 3 slew misses at TT and 12 at SS, setup +109.1 ps and hold +13.9 ps
 at TT. This block has not been signed off; the run of record stays the one
 above.
+
+Its timing checks in sign-off (``signoff run -j 14 signoff/hint_mapper.toml
+--only timing``, checkout /work/run3 as above, not a run of record): slack
+setup -57.9 ps at SS (``g_lane[2].ox[9]`` to ``weight_low[0][5]``, 167 of
+36,675 endpoints), hold -1.2 ps at FF on one endpoint
+(``u_ingest.fill_stat[1736]/SI``) in both modes; electrical 12 pins over the
+320 ps bar at SS and 3 at TT and FF (worst ``place19126/A`` 440.2 ps at SS);
+clocks passes (it failed only on the pending row left from the run of
+record); parasitics, corners, exceptions, constrained and sdc pass. The
+flow's extraction and the script above gave the same figures.
+
+Second ECO round
+----------------
+
+The first round repairs against the routed block's extracted parasitics
+but judges the nets that it changes on estimates: on this block its
+repair read +0.1 ps on placement estimates and +61.2 ps on global-route
+parasitics, and the routed result read -57.9 ps. A second round of the same
+ECO on the first round's filled and extracted block repairs against
+extracted parasitics again (``ECO_ROUNDS = 2``, stages ``6_4_eco_final``
+and ``6_5_eco2``). Trial on the block above (scripts of commit 98022ea, in
+a folder whose ``6_2_route`` database and SPEF are that block's
+``6_final``), from its ``6_3_eco_timing.rpt``::
+
+    Routed, with the route stage's parasitics
+      ss   setup WNS   -57.9 TNS    -532.1  hold WNS    27.7
+      ff   setup WNS   172.2                hold WNS    -1.2
+      failing endpoints: setup 56, hold 1; slew misses 12
+    Repaired, before legalization (new nets estimated)
+      ss   setup WNS     0.0  hold WNS 35.0;  ff hold WNS 5.0; slew misses 9
+    After the incremental global route (global-route parasitics)
+      ss   setup WNS    34.7  hold WNS -3.1;  ff hold WNS -40.5 (273 endpoints)
+    Repaired again on global-route parasitics
+      ss   setup WNS     4.8  hold WNS 17.9;  ff hold WNS 5.0; slew misses 0
+    Cells: 213 added (0 clock split buffers, 3 skew buffers), 42 resized
+    Nets to route again: 622
+
+Sizing took setup from -57.9 to -8.8 ps (46 resized, 47 pin swaps, one
+clone); three skew buffers on ``weight_low[0][5]`` (two) and
+``weight_low[0][8]`` did the rest. The global-route parasitics read every
+net, the routed ones too, and put hold 40.5 ps worse at FF than the
+extraction did: the second hold repair's 171 buffers answer that estimate,
+and cost setup 30 ps on it. The route on the kept guides started at
+13:11.

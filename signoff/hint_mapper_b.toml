@@ -13,7 +13,11 @@ gds = "build/flow_b/6_final.gds"
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["stage_margin?[0-3]?", "u_core_ctrl.new_margin?[0-3]?", "u_axi_regs.write_data?2[89]?", "u_axi_regs.write_data?3[01]?"]
+# Only '*' is a wildcard in these names: the check printed the registers as
+# stage_margin[0] and the like and matched none of them to
+# stage_margin?[0-3]? or to stage_margin???
+except = ["stage_margin*", "u_core_ctrl.new_margin*", "u_axi_regs.write_data*28]*", "u_axi_regs.write_data*29]*",
+  "u_axi_regs.write_data*30]*", "u_axi_regs.write_data*31]*"]
 reason = "the B stepping is a functional ECO on the A stepping's routed layout; its twelve new registers (the margin in THRESH1[31:28], its committed copy in the core and its per-bank capture) join existing clock leaf nets, so they are new sinks of the frozen clock tree"
 
 [[goal]]
