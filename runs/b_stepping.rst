@@ -118,8 +118,8 @@ On the resistance-aware ECO's layout
 The patch stage ran again on the third pass's block with the
 resistance-aware routed ECO (commit 0e9ffdc), from the project's checkout
 at commit 98022ea with that block's final database, netlist and SPEF
-copied into a folder of their own as ``FLOW_DIR`` (``make
-FLOW_DIR/_b/eco_b/patch.tcl``, then ``flow/eco_b.tcl`` and
+copied into a folder of their own, given as ``FLOW_DIR`` (make's target
+``$(FLOW_DIR)_b/eco_b/patch.tcl``, then ``flow/eco_b.tcl`` and
 ``flow/eco_b_sweep.tcl`` by hand):
 
 - The same 58 changed points, 12 new flops, 230 cone cells, 117 layout
