@@ -280,8 +280,29 @@ $(FLOW_DIR)/6_5_eco2.odb: $(FLOW_DIR)/6_5_eco2.stamp
 	$(call run_stage,6_5_eco2_full,second ECO route on the kept guides,ECO_NAME=6_5_eco2 \
 	  $(OPENROAD_ROUTE) flow/6_3_eco_full.tcl)
 
+# Third ECO round, the same again on the second round's filled and
+# extracted block
+$(FLOW_DIR)/6_6_eco2_final.stamp: $(FLOW_DIR)/6_5_eco2.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/6_final.tcl,$(FINAL_VARS))
+
+$(FLOW_DIR)/6_6_eco2_final.odb: $(FLOW_DIR)/6_6_eco2_final.stamp
+	$(call run_stage,6_6_eco2_final,fill and extraction of the second ECO round,\
+	  FINAL_INPUT=6_5_eco2 FINAL_NAME=6_6_eco2_final $(OPENROAD) flow/6_final.tcl)
+
+$(FLOW_DIR)/6_7_eco3.stamp: $(FLOW_DIR)/6_6_eco2_final.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/6_3_eco.tcl flow/6_3_eco_route.tcl flow/6_3_eco_full.tcl,$(ECO_VARS))
+
+$(FLOW_DIR)/6_7_eco3.odb: $(FLOW_DIR)/6_7_eco3.stamp
+	$(call require,$(ROUTE_MALLOC),install libjemalloc2 for the routing stages)
+	$(call run_stage,6_7_eco3,third routed timing ECO,ECO_INPUT=6_6_eco2_final ECO_NAME=6_7_eco3 \
+	  $(OPENROAD) flow/6_3_eco.tcl)
+	$(call run_stage,6_7_eco3_route,third ECO incremental route,ECO_NAME=6_7_eco3 \
+	  $(OPENROAD_ROUTE) flow/6_3_eco_route.tcl)
+	$(call run_stage,6_7_eco3_full,third ECO route on the kept guides,ECO_NAME=6_7_eco3 \
+	  $(OPENROAD_ROUTE) flow/6_3_eco_full.tcl)
+
 # Fill, extraction and final database, after the last ECO round
-ECO_LAST = $(if $(filter 2,$(ECO_ROUNDS)),6_5_eco2,$(if $(filter 1,$(ECO_ROUNDS)),6_3_eco,$(error ECO_ROUNDS is $(ECO_ROUNDS), not 1 or 2)))
+ECO_LAST = $(or $(word $(ECO_ROUNDS),6_3_eco 6_5_eco2 6_7_eco3),$(error ECO_ROUNDS is $(ECO_ROUNDS), not 1, 2 or 3))
 final: $(FLOW_DIR)/6_final.odb
 
 $(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/$(ECO_LAST).odb FORCE

@@ -23,6 +23,12 @@ set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_dont_use $::env(DONT_USE)
 
+# Placement estimates first, then the extracted SPEF over them: the timer
+# reads every routed net from the SPEF, and the resizer estimates each net
+# that it creates or changes from placement. Without the estimate the
+# resizer warned EST-0027 and took wire-load models (next to nothing in the
+# kit) for those nets.
+estimate_parasitics -placement
 foreach corner $::env(CTS_CORNERS) {
   read_spef -corner $corner $flow_dir/$input.spef
 }
@@ -382,16 +388,22 @@ proc skew_capture_clocks {} {
 
 # Rebuffering reads each net's global route, which on a routed database is
 # rebuilt from the stored guides and can miss pins (RSZ-0074), so setup is
-# repaired by sizing, threshold swaps, pin swaps and cloning only.
+# repaired by sizing and threshold swaps only. Pin swaps, cloning and buffer
+# removal are left out too: they move pins between nets, whose SPEF networks
+# then no longer match their pins (STA-1651 when the SPEF is read again), so
+# the wire to a moved pin reads as nothing. On the third pass's second ECO
+# round that made a cone read +19.9 ps that read -51.3 ps once routed
+# (runs/third_pass.rst).
+set setup_moves {-skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 global_route -start_incremental
 set clock_split [split_clock_leaves]
 set clock_upsized [upsize_clock_drivers]
 repair_design -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -setup -skip_buffering -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+repair_timing -setup {*}$setup_moves -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -max_utilization $::env(MAX_UTILIZATION)
 set clock_skewed [skew_capture_clocks]
 if {$clock_skewed} {
-  repair_timing -setup -skip_buffering -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+  repair_timing -setup {*}$setup_moves -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
     -max_utilization $::env(MAX_UTILIZATION)
 }
 
