@@ -14,11 +14,13 @@ must keep is in the plan (Quilotoa-HMP hint mapper: the plan, section Block
 records).
 
 The design is not signed off yet. Layout figures here are from the run of
-record, the third pass with its routed ECO (run record Third pass: fixed
-outline, node SRAM grid, routed ECO in sessions), unless another run is
-named. That layout misses setup by 220.2 ps at the slow corner and hold by
-8.4 ps at the fast corner, so its views serve for floorplanning and first
-chip timing, not for the chip's sign-off.
+record, the third pass with its routed ECO in two rounds (run record Third
+pass: fixed outline, node SRAM grid, routed ECO in sessions, section Run of
+record: the ECO in two rounds), unless another run is named. That layout
+misses setup by 51.3 ps at the slow corner (lane 2's weight registers and
+four AXI4-Lite read data registers) and has 11 pins over the slew limit at
+the slow corner; hold passes at every corner. Its views serve for
+floorplanning and first chip timing, not for the chip's sign-off.
 
 The macro
 =========
@@ -172,10 +174,10 @@ against is in the Liberty views, as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and
 ``s_axi_aclk`` at each corner, and the chip should take it from the views
 that it builds with. For reference, the run of record measured a mean clock
-arrival of 478.9 ps at the 17,172 ``clk`` registers at the slow corner and
-326.4 ps at the fast corner, and 475.8 ps and 322.0 ps at the 251
+arrival of 478.8 ps at the 17,172 ``clk`` registers at the slow corner and
+326.4 ps at the fast corner, and 475.6 ps and 321.8 ps at the 251
 ``s_axi_aclk`` registers (the project's clock skew script). Within each
-clock the arrivals spread over 126.6 ps (``clk``) and 89.8 ps
+clock the arrivals spread over 121.4 ps (``clk``) and 83.8 ps
 (``s_axi_aclk``) at the slow corner.
 
 The port budgets below count from the mean clock arrival at the block's

@@ -144,3 +144,16 @@ filler cells that the patch stage removes are not counted.
 
 Not run on this layout either: the B route, fill, extraction, GDS,
 sign-off and scan shift. The A stepping's second ECO round was routing.
+
+On the run of record's layout (ECO in two rounds)
+-------------------------------------------------
+
+The patch stage ran once more on the run of record's final database
+(the third pass with the routed ECO in two rounds), from the project's
+checkout at commit 08d5de6 in that record's build folder: the same 58
+changed points, 12 new flops and 230 cone cells; hold of the new paths
+-18.4 ps on 13 endpoints before repair, +3.4 ps after it (18 hold
+buffers); 260 cells added, none resized or moved, 476 nets to route
+again; the sweep removed 126 cells. Its route, fill, extraction, GDS,
+sign-off, scan shift and views have not run: the machine's router was
+busy with the A stepping's third ECO round.

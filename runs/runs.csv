@@ -59,3 +59,9 @@ place,-96.5,-1087.8,,,,,"trial A in a checkout of efde131: scheduler coordinates
 place,,,,,,,"trial B in a checkout of efde131: each lane's registers in a box of its own (gpl -1,073.6 ps; repair started at -739.5 ps on 2,783 endpoints and was stopped); not taken (third_pass.rst)"
 eco,61.2,0.0,4.9,27,,,"commit 0e9ffdc, trial on the third pass's routed block: resistance-aware incremental global route and a second hold repair on global-route parasitics, 1,505 cells added, 3,423 nets to route; global-route parasitics, not routed (third_pass.rst)"
 eco,-57.9,-532.1,-1.2,,0,,"ECO of commit 0e9ffdc on the third pass's routed block, routed on its kept guides in 8,680 s, no marker; the flow's extraction at fill, not signed off (third_pass.rst)"
+signoff,-57.9,,-1.2,,,,"the block above, signoff run --only timing (not a record): slack, electrical (12 pins at SS) open; clocks, parasitics, corners, exceptions, constrained, sdc pass (third_pass.rst)"
+eco,-8.8,,5.0,,,,"second ECO round (scripts of commit 98022ea) on that block's extracted parasitics: sizing -57.9 to -8.8 ps, 3 skew buffers, 213 cells added, 42 resized; the sizing read stale SPEF on nets with swapped pins (third_pass.rst)"
+eco,-51.3,-525.0,3.7,,0,36775,"second ECO round routed on the kept guides in 7,627 s, no marker, peak 40.8 GB; the flow's extraction at fill; 11 slew pins at SS (third_pass.rst)"
+eco,-7.4,-7.4,5.0,,,,"third ECO round trial (sizing and threshold swaps only, no pin swaps or cloning) on the second round's block: 33 resized, 18 skew buffers, 66 cells added; extracted parasitics for unchanged nets, not routed (third_pass.rst)"
+signoff,-51.3,-1084.0,3.7,,0,36775,"run of record: second ECO round's block, signoff run --record in a clean checkout of 08d5de6: SIGNOFF OPEN, 26 pass, slack and electrical (11 slew pins at SS) open; clocks pass (third_pass.rst)"
+eco,-7.0,-7.0,5.0,,,,"third ECO round (commit 63eaba8: sizing and threshold swaps only, placement estimates for changed nets under the SPEF) on the record's block: 18 resized, 65 added (17 skew buffers); extracted parasitics for unchanged nets, before its route (third_pass.rst)"

@@ -597,5 +597,146 @@ clone); three skew buffers on ``weight_low[0][5]`` (two) and
 ``weight_low[0][8]`` did the rest. The global-route parasitics read every
 net, the routed ones too, and put hold 40.5 ps worse at FF than the
 extraction did: the second hold repair's 171 buffers answer that estimate,
-and cost setup 30 ps on it. The route on the kept guides started at
-13:11.
+and cost setup 30 ps on it.
+
+Routed on the kept guides (``6_3_eco_route.tcl`` with no incremental
+attempt, then ``6_3_eco_full.tcl`` under jemalloc on 8 threads): 7,627 s,
+no router marker, peak 40.8 GB. Fill and extraction (``6_final.tcl``,
+198 s), the flow's own report::
+
+    worst slack max  -51.3   (g_lane[2].u_lane.weight_low[0][11]/D)
+    worst slack min   +3.7   (u_ingest.drain_mode[360]/D, FF)
+    tns max         -525.0
+    max slew: place19126/A 431.5 ps
+    Design area 36775 um^2 59% utilization
+
+The setup misses are the same registers as before the second round:
+lane 2's ``weight_low[0][11]`` -51.3 ps, ``[0][8]`` -44.9, ``[0][7]``
+-39.4, ``weight_high[0][15]`` -37.4, ``weight_low[0][5]`` -28.2, and the
+AXI4-Lite read data registers ``s_axi_rdata[4]``, ``[17]``, ``[6]`` and
+``[23]`` (-18.5 to -9.0 ps). The prediction script on this block: no
+register clock pin over 60 ps at TT, SS or FF; slew over 320 ps on 2 pins
+at TT, 11 at SS and 3 at FF (``place19126/A`` and ``place15900/A`` at
+every corner); hold +17.0 ps at TT, +3.7 ps at FF.
+
+Why the second round's repair did not hold. The worst path, read on both
+blocks with the same script (``report_checks -format
+full_clock_expanded`` at SS on each block's own SPEF):
+
+- ``g_lane[2].ox[9]`` is clocked at 485 ps from ``clkbuf_leaf_47_clk_regs``
+  (under ``clkbuf_1_0``, the west half of the tree), and
+  ``weight_low[0][11]`` at 423.7 ps (plus the period) from
+  ``clkbuf_leaf_440_clk_regs`` (under ``clkbuf_1_1``, the east half): 61 ps
+  of skew against the path, with 820 ps of data behind it, 108 ps of which
+  is one wire from ``place21590`` to ``place21588``.
+- The second round's sizing took this endpoint from -53.2 ps to passing on
+  the first round's extraction, through another cell of the same cone
+  (``_118466_`` is now a MAJx3 driving 24.8 fF). The route on the kept
+  guides removes the wires of all 145,890 signal nets and routes them all
+  again, so every net's extracted load moves, and the endpoint read
+  -51.3 ps again.
+- The skew buffers held: ``weight_low[0][5]`` went from -57.9 to -28.2 ps
+  with two, ``weight_low[0][8]`` from -56.0 to -44.9 ps with one.
+- ``place19126/A`` sits behind ``place19127``, a BUFx2 (LVT) driving 40 fF
+  of wire; the round's ``repair_design`` buffered 14 nets and left this one.
+
+The second round's own database before its route (``6_3_eco_placed``)
+read with the first round's SPEF shows where the gain came from. The
+timer warns 640 times that a SPEF pin is no longer on its net (STA-1651),
+44 of them in this cone: the repair swapped pins on 47 cells and inserted
+buffers, and a net so changed keeps a parasitic network whose pin nodes
+no longer match its pins, so the wire to a moved pin reads as nothing.
+Stage by stage, the same path on that database and after the route:
+``_118466_`` (MAJx3, the same 24.7 fF load) 51.1 ps against 112.9 ps,
+``_118471_`` 22.0 against 27.8 ps; the endpoint read +19.9 ps through
+``_118466_`` before the route and -51.3 ps after. The first round's
+estimate (+0.1 ps, then -57.9 ps routed) has the same cause. A repair on
+a routed block should therefore swap no pins (``-skip_pin_swap``) and
+judge every net whose connections it changed on estimates, not on the
+stale SPEF; not yet done.
+
+So a repair against extracted parasitics holds only where the route keeps
+the other wires. The incremental route that would keep them stopped with
+DRT-1231 on every attempt on this block (about an hour each), and a
+route on the kept guides moves every net. Next: skew with a margin for the
+route's spread on lane 2's capturing registers, and the placement that
+holds lane 2's ox registers beside their lane (a new pass).
+
+Run of record: the ECO in two rounds
+------------------------------------
+
+The block of the second round above was signed off as the run of record:
+its final database, GDS, netlist and SPEF and the third pass's synthesis
+netlist in the build folder of a clean checkout of commit 08d5de6 beside
+the project's checkout, ``signoff run -j 14 signoff/hint_mapper.toml
+--record`` (2,146 s). Verdict **SIGNOFF OPEN**: 26 checks pass (lock,
+size, bench 16/16, structure, design, coverage, equiv, crossings, mutants,
+rtl, gatesim 24/24, lvs, placement, drc, power 129.9 mW, grid, parasitics,
+corners, macros, exceptions, constrained, clocks, sdc, ir, routing,
+goals); slack and electrical are open. The tool's lines::
+
+    OPEN  slack  44 of 45 items passed
+      fail setup/func/SS: -0.051345 ns (at least 0), u_regrid_sched.g_lane[2].ox[9]/QN
+        to u_regrid_sched.g_lane[2].u_lane.weight_low[0][11]/D; 79 of 36675 endpoints miss,
+        by 1.084 ns in all
+    OPEN  electrical  7 of 13 items passed
+      fail slew/func/SS: 11 pins over; worst place19126/A 0.4315 ns (at most 0.32)
+      fail slew/func/TT: 2 pins over; worst place15900/A 0.3795 ns
+      fail slew/func/FF: 3 pins over; worst place15900/A 0.3821 ns
+      (the same in shift mode)
+    PASS  clocks  slew/func/TT: 54.121 ps (at most 60), u_ingest.fill_stat[968]/CLK;
+      port_skew/func/SS/clk 0.039732 ns (at most 0.04715);
+      port_skew/func/SS/s_axi_aclk 0.059815 ns (at most 0.0943)
+    PASS  ir  drop/VDD 1.2894 %, 9.03 mV; drop/VSS 1.3699 %, 9.59 mV,
+      at u_aggregator.g_sram[0].u_sram.u_ram
+    PASS  routing  0 of 147344 signal nets open, 0 shorts, 0 violations
+    figures: setup_slack_ns=-0.051345 hold_slack_ns=0.003676 power_mw=129.94
+      wire_length_um=1.2963e+06 cell_area_um2=18957 die_area_um2=62348
+
+Hold passes at every corner and in both modes (+3.7 ps at FF), and clocks
+passes: the clock splits of the first round and no new split in the
+second left no register clock pin over 60 ps. Sign-off's slack, slew and
+clock items equal the flow's extraction and the prediction script above.
+
+The project's checks on the same database, in the same checkout:
+``make vt-share`` pass (SLVT 12.6% of 145,457 cells); ``make scan-shift``
+pass (16 chains, 17,419 flops, 17,675 shift cycles); ``make four-state``
+pass and ``make four-state-bad`` fails as it must (``hint_valid`` unknown
+after reset); ``make clock-skew`` fails (clk 121.4 ps at SS and 83.6 ps at
+FF, s_axi_aclk 83.8 and 57.5 ps, against 60 ps; exchange offset 10.4 and
+5.5 ps, within 30 ps); ``make check-floorplan`` with the final database
+19 of 20 (the 32 M5 supply pin shapes of this pass's grid fail "pin
+layers", as before).
+
+Third ECO round
+---------------
+
+The ECO now repairs setup by sizing and threshold swaps only and lets the
+resizer estimate each net that it changes from placement, with the SPEF
+read over the estimates (commit 63eaba8). Run on the record's block in a
+folder whose ``6_2_route`` database and SPEF are that block's ``6_final``
+(the same as the stage ``6_7_eco3`` of ``ECO_ROUNDS = 3``)::
+
+    Routed, with the route stage's parasitics
+      ss   setup WNS   -51.3 TNS  -525.0;  ff hold WNS 3.7; slew misses 11
+    Repaired, before legalization (new nets estimated)
+      ss   setup WNS    -7.0 TNS    -7.0;  ff hold WNS 5.0; slew misses 10
+    After the incremental global route (global-route parasitics)
+      ss   setup WNS    60.6;  ff hold WNS -40.5 (176 endpoints)
+    Repaired again on global-route parasitics
+      ss   setup WNS    60.6;  ff hold WNS 5.0; slew misses 0
+    Cells: 65 added (0 clock split buffers, 17 skew buffers), 18 resized
+    Nets to route again: 162
+
+Sizing (19 cells, 10 up, 9 threshold swaps) left the worst endpoint at
+-51.3 ps; the skew buffers did the rest (``weight_low[0][11]`` three,
+-51.3 to +16.3 ps; ``weight_low[0][8]``, ``[0][7]`` and
+``weight_high[0][15]`` three each, and five more registers one or two).
+``weight_low[0][5]`` stopped at one buffer with -7.0 ps, since its hold
+slack was 1.3 ps. The resizer no longer warns EST-0027. A
+first try of the same round without the placement estimates gave -7.4 ps
+with 33 resized and 66 added. The global-route parasitics read setup
++60.6 ps and hold -40.5 ps at FF, far from the extraction on both sides,
+so only the extraction after the route can judge this round. The route
+on the kept guides started at 15:54 on 8 threads; its result is not part
+of this record.

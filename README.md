@@ -11,8 +11,8 @@ slow corner), with 14 SRAMs in a 4:1 strip.
 ![routed layout](runs/6_final.png)
 
 The picture is the routed and filled layout of the run of record: the third
-pass (flow of commit c7f3925, run at commit 1850655) with the routed ECO of
-commit c22e203. It shows the west zone with the ingest, the twelve field SRAMs (grey) in six pairs on the
+pass (flow of commit c7f3925, run at commit 1850655) with the routed ECO in
+two rounds (the second round by the scripts of commit 98022ea). It shows the west zone with the ingest, the twelve field SRAMs (grey) in six pairs on the
 south edge with the bank control in the band above them, and the east zone
 with the scheduler, lanes, aggregator, walker and the two node SRAMs. Cells
 are coloured by threshold voltage (blue RVT, orange LVT, red SLVT); green
@@ -26,14 +26,17 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 ## Status
 
 The design is **not signed off**. The run of record is the third pass with
-its routed ECO: the flow of commit c7f3925 from the floorplan on the outline
-fixed at 499.824 x 124.74 um, in a clean checkout beside the project's
-checkout at commit 1850655, with the ECO stage of commit c22e203 (clock
-leaf splits, useful skew; its settings given on make's command line) and
-the route on the kept guides. Its sign-off (`signoff run -j 12
-signoff/hint_mapper.toml --record`, `runs/signoff.csv`) ended in
-**SIGNOFF OPEN**: 25 checks pass, and slack, clocks and electrical stay open
-(`runs/third_pass.rst`). Stage figures:
+its routed ECO in two rounds: the flow of commit c7f3925 from the floorplan
+on the outline fixed at 499.824 x 124.74 um (in a clean checkout at commit
+1850655), the first ECO round by the scripts of commit 0e9ffdc
+(resistance-aware incremental global route, clock leaf splits, useful
+skew), and a second round of the same ECO on the first round's filled and
+extracted block by the scripts of commit 98022ea (`ECO_ROUNDS = 2`, commit
+d93fe4b), each routed again on its kept guides. Its sign-off (`signoff run
+-j 14 signoff/hint_mapper.toml --record` in a clean checkout of commit
+08d5de6 beside the project's checkout, `runs/signoff.csv`) ended in
+**SIGNOFF OPEN**: 26 checks pass, clocks among them, and slack and
+electrical stay open (`runs/third_pass.rst`). Stage figures:
 
 | stage | setup WNS | hold WNS | overflow or violations | cell area |
 |---|---|---|---|---|
@@ -42,29 +45,37 @@ signoff/hint_mapper.toml --record`, `runs/signoff.csv`) ended in
 | clock tree, repair and shift repair | -119.9 ps (18 endpoints) | +22.1 ps (30 ps margin) | | 36,435 um2 |
 | global route and repair | -66.1 ps (11 endpoints) | -54.6 ps | 0 | 36,643 um2 (59%) |
 | detailed route, extracted | -71.4 ps (90 endpoints) | -38.7 ps (465 endpoints) | none after 8 iterations | |
-| routed ECO, before its route (new nets estimated) | +0.1 ps | +5.0 ps | 893 cells added (16 clock split and 11 skew buffers), 136 resized | |
-| ECO route on the kept guides, extracted | -218.0 ps | -8.4 ps | none after 8 iterations (8,457 s) | |
-| sign-off | -220.2 ps at SS (248 endpoints) | -8.4 ps at FF (4 endpoints) | | |
+| first ECO round, on global-route parasitics | +61.2 ps | +4.9 ps | 1,505 cells added, 27 overflow | |
+| first ECO round routed on the kept guides, extracted | -57.9 ps | -1.2 ps | none (8,680 s) | |
+| second ECO round, before its route | 0.0 ps (stale SPEF on swapped pins) | +5.0 ps | 213 cells added (3 skew buffers), 42 resized | |
+| second ECO round routed on the kept guides, extracted | -51.3 ps | +3.7 ps | none (7,627 s) | 36,775 um2 (59%) |
+| sign-off | -51.3 ps at SS (79 endpoints) | +3.7 ps at FF | | |
 
 Placement is timed at SS alone and the later stages at SS and FF, each
 figure being the worst of the corners timed.
 
-The routed ECO closed hold to -8.4 ps and clock-pin slew to 76.8 ps, but
-setup fell from -70.8 ps to -220.2 ps: its incremental global route put the
-nets that it changed on M2 and M3 (`net23419`, 164 um, from M6), while its
-repair judged them on placement estimates. With `-resistance_aware` and
-`-critical_nets_percentage` on that route the same nets stayed on M6 and M7
-and the block read +61.4 ps setup and -48.7 ps hold on global-route
-parasitics (trial, `runs/third_pass.rst`). The ECO now takes that route and
-repairs hold a second time on global-route parasitics (commit 0e9ffdc); its
-trial on the same block read +61.2 ps setup, +4.9 ps hold and no slew miss
-on global-route parasitics, with 1,505 cells added. Routed on its kept
-guides (8,680 s, no marker), the flow's own extraction reads -57.9 ps setup
-(lane 2's weight registers), -1.2 ps hold and TNS -532.1 ps, against
--218.0 ps, -8.4 ps and -7,191.9 ps for the run of record's ECO, with no
-register clock pin over 60 ps at TT and 12 slew misses at SS (own
-prediction script). That block has not been signed off; the run of record
-stays the one above.
+The previous run of record (the first round alone, by the ECO of commit
+c22e203) read -220.2 ps setup, because its incremental global route put
+the nets that it changed on M2 and M3; the resistance-aware route of
+commit 0e9ffdc cured that (-57.9 ps). The setup misses left are lane 2's
+`weight_low[0]` and `weight_high[0]` registers, launched from `ox`
+registers in the west zone whose clock leaf is 61 ps later than the
+capturing one, and four AXI4-Lite read data registers (-18.5 to -9.0 ps).
+The second round's repair read its cone on the first round's SPEF after it
+had swapped pins on 47 cells: a net whose pins move keeps a parasitic
+network that no longer matches them (STA-1651 when the SPEF is read again),
+and the wire to a moved pin reads as nothing, so that round believed
+0.0 ps where the routed block read -51.3 ps. Only its skew buffers held.
+The ECO now repairs setup by sizing and threshold swaps only and estimates
+every net that it changes from placement under the SPEF (commit
+63eaba8); a third round so made on the record's block reads -7.0 ps on
+one endpoint before its route (`weight_low[0][5]`, whose hold slack stops
+more skew), with 65 cells added and 18 resized. That round was routing at
+the time of writing and is not signed off.
+
+The electrical misses are 11 pins over the 320 ps slew bar at SS
+(`place19126/A` 431.5 ps, behind a BUFx2 driving 40 fF of wire), 2 at TT
+and 3 at FF; the ECO's `repair_design` leaves them (cause not found).
 
 The routing stages now run OpenROAD with jemalloc (`ROUTE_MALLOC`): the
 router's memory goes back to the system between its batches of routing
@@ -88,7 +99,7 @@ finished layout yet; its [frozen] table lists its twelve new registers under
 
 The table gives the run of record (`runs/signoff.csv`, `runs/third_pass.rst`)
 unless a row names another run. The project's own checks ran on the same
-database.
+database, in the same checkout.
 
 | target | limit | measured | where from |
 |---|---|---|---|
@@ -99,23 +110,23 @@ database.
 | equivalence and RTL comparison | proved | `equiv` 6 of 6; `rtl` proves every register and output | sign-off `equiv`, `rtl` |
 | cells | about 104,000 planned at four lanes; 150,000 ceiling | 110,456 synthesized | sign-off `size`; the first estimate of 50,000 was corrected to the four-lane count (`runs/lane_count.rst`) |
 | die area | at most 62,500 um2 | 499.824 x 124.74 um (62,348 um2), fixed by the floorplan | sign-off `goals` (pass) |
-| setup at SS | no negative slack | -220.2 ps, 248 endpoints (worst `s_axi_araddr[3]` to `s_axi_rdata[5]_reg`); -32.9 ps at TT (10 endpoints); the block without the routed ECO had -70.8 ps on 90 | sign-off `slack`, func mode (open) |
-| hold | no negative slack | -8.4 ps at FF (4 endpoints, `u_ingest.drain_stat[505]/SI`), the same in shift mode; passes at TT and SS; without the routed ECO -38.7 ps on 464 | sign-off `slack` (open) |
-| clock slew and port skew | 60 ps at TT; within 47.15 ps (clk) and 94.3 ps (s_axi_aclk) of the mean | clock-pin slew 76.8 ps on 10 of 17,423 pins (`s_axi_bresp[0]_reg/CLK`; 211.5 ps on 61 without the routed ECO); port skew passes, 45.3 ps (clk) and 65.5 ps (s_axi_aclk) at SS | sign-off `clocks` (open) |
-| slew | 320 ps | 31 pins over at SS (worst `_172958_/A`, 532.6 ps), 12 at TT, 11 at FF | sign-off `electrical` (open) |
-| routing | no marker, no open or short | pass: 1,299,588 um of wire, no marker, open or short | sign-off `routing` |
+| setup at SS | no negative slack | -51.3 ps, 79 endpoints (worst `g_lane[2].ox[9]` to `g_lane[2].u_lane.weight_low[0][11]`); the block without the routed ECO had -70.8 ps on 90 | sign-off `slack`, func mode (open) |
+| hold | no negative slack | +3.7 ps at FF, in both modes; without the routed ECO -38.7 ps on 464 | sign-off `slack` (pass) |
+| clock slew and port skew | 60 ps at TT; within 47.15 ps (clk) and 94.3 ps (s_axi_aclk) of the mean | clock-pin slew 54.1 ps at TT (`u_ingest.fill_stat[968]/CLK`, 0 of 17,423 pins over; 211.5 ps on 61 without the routed ECO); port skew 39.7 ps (clk) and 59.8 ps (s_axi_aclk) at SS | sign-off `clocks` (pass) |
+| slew | 320 ps | 11 pins over at SS (worst `place19126/A`, 431.5 ps), 2 at TT, 3 at FF, in both modes | sign-off `electrical` (open) |
+| routing | no marker, no open or short | pass: 1,296,330 um of wire, 147,344 signal nets, no open, short or rule violation | sign-off `routing` |
 | DRC and LVS | the kit's decks | pass | sign-off `drc`, `lvs` |
 | parasitics and power | every net extracted; power on the workload | pass; 129.9 mW on the workload | sign-off `parasitics`, `power` |
 | static IR drop | 2% per rail with 4 mW an SRAM | VDD 1.29% (9.0 mV), VSS 1.37% (9.6 mV), at node SRAM 0 | sign-off `ir` |
-| clock skew within each clock | 60 ps | clk 126.6 ps at SS, 89.9 ps at FF; s_axi_aclk 89.8 ps at SS, 63.4 ps at FF (the routed ECO's split and skew buffers on its read data registers) | `make clock-skew` (open) |
-| exchange offset between the clocks | 30 ps | 9.5 ps at SS, 4.7 ps at FF | `make clock-skew` |
+| clock skew within each clock | 60 ps | clk 121.4 ps at SS, 83.6 ps at FF; s_axi_aclk 83.8 ps at SS, 57.5 ps at FF | `make clock-skew` (open) |
+| exchange offset between the clocks | 30 ps | 10.4 ps at SS, 5.5 ps at FF | `make clock-skew` |
 | starting utilization | 53% | 53.4% | `scripts/check_floorplan.py` |
 | floorplan and scan targets | every item | 19 of 20 on the final database: the 32 M5 supply pin shapes of this pass's grid fail "pin layers" (the pdn stage of commit 01e2207 removes them; CI checks that on its own build) | `make check-floorplan` (open on this database) |
-| SLVT share | at most 35% of cells | 12.7% of 144,632 cells | `make vt-share` |
-| final utilization | | 59% (36,643 um2 of cells at global route) | `6_1_grt` |
+| SLVT share | at most 35% of cells | 12.6% of 145,457 cells | `make vt-share` |
+| final utilization | | 59% (36,775 um2 of cells after the second ECO round) | `6_final` report |
 | scan chains | every chain shifts whole | 16 chains, 17,419 flops | `make scan-shift` on the final netlist |
 | four-state reset | no unknown control output after reset | none on the final netlist; fails on a netlist with `hint_valid`'s data input cut | `make four-state`, `make four-state-bad` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for the run of record; its LEF check fails on the 32 M5 supply pin shapes of that pass's grid, and the later view checks did not run; the first pass's views passed every check | `make views` (open) |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | not written for this run of record; those of the previous one failed their LEF check on the 32 M5 supply pin shapes of this pass's grid, and the first pass's views passed every check | `make views` (open) |
 
 ## Tools
 
