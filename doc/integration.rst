@@ -85,11 +85,16 @@ Some details of these views need care at the chip level:
 
 The views of the first full pass passed the project's checks (pins on the
 short edges, supplies on M7, one Liberty cell a corner, the GDS inside the
-LEF outline). The views of the run of record were written (GDS, LEF,
-Liberty at ss, tt and ff, both netlists, SPEF, SDC), but their LEF check
-failed: each supply pin has 39 shapes on M5 and M7, since that layout's
-grid still has the 32 M5 supply pin shapes that the power-grid stage now
-removes. The checks after the LEF's did not run on them.
+LEF outline). The views of the run of record were written (``make views`` in the
+record's checkout: GDS, LEF, Liberty at ss, tt and ff, each in an OpenROAD
+session of its own, both netlists, SPEF, SDC), but their LEF check fails:
+each supply pin has 39 shapes on M5 and M7, since that layout's grid still
+has the 32 M5 supply pin shapes that the power-grid stage now removes.
+``make views`` stops at that check; the Liberty and GDS checks of
+``scripts/check_views.py``, run by hand on the same views, pass (one cell a
+corner, the same 550 clock-to-output tables at every corner, the fast
+view's median clock-to-output 0.63 of the slow one's, the GDS inside the
+LEF outline).
 
 Pins
 ====

@@ -126,7 +126,7 @@ database, in the same checkout.
 | final utilization | | 59% (36,775 um2 of cells after the second ECO round) | `6_final` report |
 | scan chains | every chain shifts whole | 16 chains, 17,419 flops | `make scan-shift` on the final netlist |
 | four-state reset | no unknown control output after reset | none on the final netlist; fails on a netlist with `hint_valid`'s data input cut | `make four-state`, `make four-state-bad` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | not written for this run of record; those of the previous one failed their LEF check on the 32 M5 supply pin shapes of this pass's grid, and the first pass's views passed every check | `make views` (open) |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for the run of record, each corner's Liberty in a session of its own; the LEF check fails on the 32 M5 supply pin shapes of this pass's grid, and the Liberty and GDS checks, run by hand on the same views, pass | `make views` (open) |
 
 ## Tools
 
@@ -154,7 +154,7 @@ check (`make check-floorplan`).
 | `python3 model/make_cases.py` | writes the test cases and expected hints in `tests/cases/` |
 | `python3 scripts/capture_trace.py 357c1f7` | captures the reference hint trace of the first passing RTL |
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place` | synthesis to detailed placement, each stage redone when its inputs change |
-| `make cts`, `grt`, `route`, `eco`, `final` | clock trees, global and detailed routing, the routed timing ECO, fill and extraction |
+| `make cts`, `grt`, `route`, `eco`, `final` | clock trees, global and detailed routing, the routed timing ECO (`ECO_ROUNDS` rounds, each on the previous round's filled and extracted block), fill and extraction |
 | `make gds`, `picture` | the GDS stream and a picture of the routed layout |
 | `make views` | hand-off views: GDS, LEF, Liberty (ss, tt, ff, a session each), netlists, SPEF, SDC |
 | `make signoff` | everything above from the checkout, `signoff run --record`, the project's checks, and the same for the B stepping |
