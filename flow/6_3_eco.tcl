@@ -386,6 +386,120 @@ proc skew_capture_clocks {} {
   return $inserted
 }
 
+# Slew misses on the extracted parasitics. repair_design judges each net on
+# its own placement estimate, which for a routed wire can be far lighter
+# than the extraction (net19126 on the third pass: 39.4 fF from a BUFx2,
+# 431.5 ps at its load, left by repair_design). The drivers of the nets that
+# miss are sized up one drive strength at a time within their family and
+# threshold voltage, which keeps every connection and so the SPEF; a miss
+# that is left gets a buffer (ECO_SLEW_BUFFER): midway to a far load pin, or
+# beside a driver whose own output misses, taking all its loads.
+proc slew_violator_pins {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -digits 1
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc next_drive {master} {
+  if {![regexp {^(.*?)x(p?[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> family drive suffix]} {
+    return ""
+  }
+  set current [lindex [get_lib_cells */$master] 0]
+  set area [get_property $current area]
+  set best ""
+  set best_area 0
+  foreach cell [get_lib_cells */${family}x*_$suffix] {
+    set cell_area [get_property $cell area]
+    if {$cell_area <= $area || ![sta::equiv_cells $current $cell]
+        || [lsearch -exact $::env(DONT_USE) [get_name $cell]] >= 0} {
+      continue
+    }
+    if {$best eq "" || $cell_area < $best_area} {
+      set best [get_name $cell]
+      set best_area $cell_area
+    }
+  }
+  return $best
+}
+
+proc net_driver {pin} {
+  foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $other direction] eq "output"} {
+      return $other
+    }
+  }
+  return ""
+}
+
+proc repair_extracted_slew {} {
+  set block [ord::get_db_block]
+  set upsized [dict create]
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set changed 0
+    foreach name [slew_violator_pins] {
+      set driver [net_driver [get_pins $name]]
+      if {$driver eq ""} {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      set bigger [next_drive [[$inst getMaster] getName]]
+      if {$bigger eq ""} {
+        continue
+      }
+      replace_cell [$inst getName] $bigger
+      dict set upsized [$inst getName] $bigger
+      puts "ECO slew: $name, driver [$inst getName] now $bigger"
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  set buffered 0
+  foreach name [slew_violator_pins] {
+    set pin [get_pins $name]
+    set driver [net_driver $pin]
+    if {$driver eq ""} {
+      continue
+    }
+    set driver_term [sta::sta_to_db_pin $driver]
+    lassign [$driver_term getAvgXY] ok dx dy
+    if {[get_property $pin direction] eq "output"} {
+      set loads {}
+      foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+        if {[get_property $other direction] eq "input"} {
+          lappend loads $other
+        }
+      }
+      set x $dx
+      set y $dy
+    } else {
+      set loads [list $pin]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok lx ly
+      set x [expr {($dx + $lx) / 2}]
+      set y [expr {($dy + $ly) / 2}]
+    }
+    set buffer eco_slew_$buffered
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $loads \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $buffer -net_name ${buffer}_net
+    puts "ECO slew: $name, buffer $buffer with [llength $loads] loads"
+    incr buffered
+  }
+  puts "ECO slew: [dict size $upsized] drivers sized up, $buffered buffers,\
+    [sta::max_slew_violation_count] slew misses left"
+  return [list [dict size $upsized] $buffered]
+}
+
 # Rebuffering reads each net's global route, which on a routed database is
 # rebuilt from the stored guides and can miss pins (RSZ-0074), so setup is
 # repaired by sizing and threshold swaps only. Pin swaps, cloning and buffer
@@ -399,6 +513,7 @@ global_route -start_incremental
 set clock_split [split_clock_leaves]
 set clock_upsized [upsize_clock_drivers]
 repair_design -max_utilization $::env(MAX_UTILIZATION)
+lassign [repair_extracted_slew] slew_upsized slew_buffered
 repair_timing -setup {*}$setup_moves -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -max_utilization $::env(MAX_UTILIZATION)
 set clock_skewed [skew_capture_clocks]
@@ -546,6 +661,7 @@ report_summary "Repaired again on global-route parasitics"
 # router's memory (about 45 GB on this block) comes on top of this one's
 save_stage ${eco}_placed
 set report [open $timing a]
+puts $report "Slew repair on the extraction: $slew_upsized drivers sized up, $slew_buffered buffers"
 puts $report "Cells: $added added ($clock_split clock split buffers, $clock_skewed skew buffers), $resized resized ($clock_upsized clock drivers),\
   $moved moved, $removed removed"
 puts $report "Nets to route again: [llength $touched]"

@@ -139,6 +139,9 @@ export ECO_CLOCK_SLEW = 60
 # um from their driver gets a buffer of its own among them (flow/6_3_eco.tcl)
 export ECO_CLOCK_SPLIT_DISTANCE = 15
 export ECO_CLOCK_SPLIT_BUFFER = BUFx4f_ASAP7_75t_SL
+# Buffer for the slew misses that sizing the driver does not cure
+# (flow/6_3_eco.tcl, repair_extracted_slew)
+export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_SL
 # Useful skew for the setup misses left after sizing (flow/6_3_eco.tcl): at
 # most this many buffers before a register's clock pin, each taken only while
 # its launched paths keep ECO_SKEW_STEP + ECO_SKEW_MARGIN ps and its hold slack the margin
