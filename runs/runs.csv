@@ -65,3 +65,4 @@ eco,-51.3,-525.0,3.7,,0,36775,"second ECO round routed on the kept guides in 7,6
 eco,-7.4,-7.4,5.0,,,,"third ECO round trial (sizing and threshold swaps only, no pin swaps or cloning) on the second round's block: 33 resized, 18 skew buffers, 66 cells added; extracted parasitics for unchanged nets, not routed (third_pass.rst)"
 signoff,-51.3,-1084.0,3.7,,0,36775,"run of record: second ECO round's block, signoff run --record in a clean checkout of 08d5de6: SIGNOFF OPEN, 26 pass, slack and electrical (11 slew pins at SS) open; clocks pass (third_pass.rst)"
 eco,-7.0,-7.0,5.0,,,,"third ECO round (commit 63eaba8: sizing and threshold swaps only, placement estimates for changed nets under the SPEF) on the record's block: 18 resized, 65 added (17 skew buffers); extracted parasitics for unchanged nets, before its route (third_pass.rst)"
+eco,-7.0,-7.0,5.0,,,,"third ECO round with the slew repair on the extraction (commit 4051bfb) on the record's block: 11 slew misses to 0 (6 drivers sized up, 4 buffers), 70 added, 24 resized; before its route (third_pass.rst)"

@@ -740,3 +740,20 @@ with 33 resized and 66 added. The global-route parasitics read setup
 so only the extraction after the route can judge this round. The route
 on the kept guides started at 15:54 on 8 threads; its result is not part
 of this record.
+
+Slew misses on the extraction. ``repair_design`` in the ECO judges each
+net on its own placement estimate: on the record's block it found 14 slew
+misses and buffered 4 nets, and the 11 pins that the extraction puts over
+320 ps stayed as they were (``net19126``: 39.4 fF of wire from the BUFx2
+``place19127`` at (78, 79) um to ``place19126`` at (163, 86) um, 264.9 ps at
+the driver and 431.5 ps at the load). The ECO now sizes up the driver of
+each net that misses on the extraction, one drive strength at a time within
+its family and threshold voltage (a change that keeps every connection and
+so the SPEF), and buffers what is left: midway to a far load, or beside a
+driver whose own output misses (commit 4051bfb). As a third round on the
+record's block: 6 drivers sized up (``place19127`` from BUFx2 to BUFx10),
+4 buffers (``_162897_``, an AOI21x1 with no larger size, and the far loads
+``_162901_/A2``, ``_162921_/B`` and ``place15900/A``, whose driver is
+already a BUFx24), 0 slew misses left before the route; setup -7.0 ps as
+above, 70 cells added, 24 resized. Not routed: the route that started at
+15:54 is the third round without this repair.
