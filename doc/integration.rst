@@ -14,13 +14,13 @@ must keep is in the plan (Quilotoa-HMP hint mapper: the plan, section Block
 records).
 
 The design is not signed off yet. Layout figures here are from the run of
-record, the third pass with its routed ECO in two rounds (run record Third
-pass: fixed outline, node SRAM grid, routed ECO in sessions, section Run of
-record: the ECO in two rounds), unless another run is named. That layout
-misses setup by 51.3 ps at the slow corner (lane 2's weight registers and
-four AXI4-Lite read data registers) and has 11 pins over the slew limit at
-the slow corner; hold passes at every corner. Its views serve for
-floorplanning and first chip timing, not for the chip's sign-off.
+record, the third pass with its routed ECO in three rounds (run record Third
+pass: fixed outline, node SRAM grid, routed ECO in sessions), unless another
+run is named. That layout misses setup by 27.5 ps at the slow corner
+(AXI4-Lite read data registers, and a few core registers by up to 9.2 ps)
+and has 15 pins over the slew limit at the slow corner; hold passes at
+every corner. Its views serve for floorplanning and first chip timing, not
+for the chip's sign-off.
 
 The macro
 =========
@@ -85,8 +85,8 @@ Some details of these views need care at the chip level:
 
 The views of the first full pass passed the project's checks (pins on the
 short edges, supplies on M7, one Liberty cell a corner, the GDS inside the
-LEF outline). The views of the run of record were written (``make views`` in the
-record's checkout: GDS, LEF, Liberty at ss, tt and ff, each in an OpenROAD
+LEF outline). The views of the previous run of record (the ECO in two rounds) were
+written (``make views`` in that record's checkout: GDS, LEF, Liberty at ss, tt and ff, each in an OpenROAD
 session of its own, both netlists, SPEF, SDC), but their LEF check fails:
 each supply pin has 39 shapes on M5 and M7, since that layout's grid still
 has the 32 M5 supply pin shapes that the power-grid stage now removes.
@@ -178,12 +178,14 @@ close to that of ``clk``. The insertion delay that the chip must balance
 against is in the Liberty views, as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and
 ``s_axi_aclk`` at each corner, and the chip should take it from the views
-that it builds with. For reference, the run of record measured a mean clock
-arrival of 478.8 ps at the 17,172 ``clk`` registers at the slow corner and
-326.4 ps at the fast corner, and 475.6 ps and 321.8 ps at the 251
-``s_axi_aclk`` registers (the project's clock skew script). Within each
-clock the arrivals spread over 121.4 ps (``clk``) and 83.8 ps
-(``s_axi_aclk``) at the slow corner.
+that it builds with. For reference, the previous run of record (the ECO in two rounds) measured a
+mean clock arrival of 478.8 ps at the 17,172 ``clk`` registers at the slow
+corner and 326.4 ps at the fast corner, and 475.6 ps and 321.8 ps at the
+251 ``s_axi_aclk`` registers (the project's clock skew script). In the run
+of record the fast corner's means are 326.5 ps and 320.2 ps, and within each
+clock the arrivals spread over 135.7 ps (``clk``, widened by the third
+round's skew buffers on lane 2's registers) and 83.8 ps (``s_axi_aclk``) at
+the slow corner.
 
 The port budgets below count from the mean clock arrival at the block's
 registers, not from the clock port. The chip's registers that exchange data

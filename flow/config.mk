@@ -159,13 +159,13 @@ export ECO_SKEW_MARGIN = 10
 # guides at once (about two hours).
 export ECO_ROUTE_ATTEMPTS = 0
 export ECO_ROUTE_NET_PINS = 200
-# ECO rounds on the routed block. The first round's repair judges the nets
-# that it changes on estimates; on the third pass it left -57.9 ps of setup
-# after its route (lane 2's weight_low[0] registers) against +61.2 ps on
-# global-route parasitics. A second round starts from the first one's filled
-# and extracted block (6_4_eco_final), so it repairs against extracted
-# parasitics again (trial: 213 cells added, 42 resized).
-export ECO_ROUNDS = 2
+# ECO rounds on the routed block. Each round repairs against the previous
+# block's extraction and routes the block again on its kept guides, which
+# moves every net. On the third pass the first round read -57.9 ps setup
+# once routed, the second -51.3 ps (its pin swaps had left stale SPEF on the
+# nets that it changed), and the third, by sizing, threshold swaps and
+# skew buffers only, -27.5 ps (runs/third_pass.rst).
+export ECO_ROUNDS = 3
 # Stage names that flow/6_3_eco.tcl, 6_3_eco_route.tcl, 6_3_eco_full.tcl and
 # 6_final.tcl read and write; the Makefile sets them for each round
 export ECO_INPUT ?= 6_2_route

@@ -66,3 +66,5 @@ eco,-7.4,-7.4,5.0,,,,"third ECO round trial (sizing and threshold swaps only, no
 signoff,-51.3,-1084.0,3.7,,0,36775,"run of record: second ECO round's block, signoff run --record in a clean checkout of 08d5de6: SIGNOFF OPEN, 26 pass, slack and electrical (11 slew pins at SS) open; clocks pass (third_pass.rst)"
 eco,-7.0,-7.0,5.0,,,,"third ECO round (commit 63eaba8: sizing and threshold swaps only, placement estimates for changed nets under the SPEF) on the record's block: 18 resized, 65 added (17 skew buffers); extracted parasitics for unchanged nets, before its route (third_pass.rst)"
 eco,-7.0,-7.0,5.0,,,,"third ECO round with the slew repair on the extraction (commit 4051bfb) on the record's block: 11 slew misses to 0 (6 drivers sized up, 4 buffers), 70 added, 24 resized; before its route (third_pass.rst)"
+eco,-27.5,-105.0,4.5,,0,,"third ECO round (commit 63eaba8) routed on the kept guides in 6,731 s, no marker; the flow's extraction at fill; 15 slew pins at SS; lane 2 passes, AXI4-Lite read data registers left (third_pass.rst)"
+signoff,-29.6,-470.1,4.5,,0,,"run of record: third ECO round's block, signoff run --record in a clean checkout of a2a4f7b: SIGNOFF OPEN, 26 pass, slack and electrical (15 slew pins at SS) open; clocks pass (third_pass.rst)"

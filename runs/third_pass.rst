@@ -757,3 +757,59 @@ record's block: 6 drivers sized up (``place19127`` from BUFx2 to BUFx10),
 already a BUFx24), 0 slew misses left before the route; setup -7.0 ps as
 above, 70 cells added, 24 resized. Not routed: the route that started at
 15:54 is the third round without this repair.
+
+The third round routed. The third round of commit 63eaba8 (without the
+slew repair) was routed on its kept guides: 6,731 s on 8 threads, 13
+markers after the fifth iteration and none after the sixth. Fill and
+extraction (182 s), the flow's own report::
+
+    worst slack max  -27.5   (s_axi_rdata[4]_reg/D)
+    worst slack min   +4.5   (FF)
+    tns max         -105.0
+    max slew: place19126/A 443.7 ps
+
+Lane 2's weight registers pass now: the skew buffers held through the
+route, as in the second round. The misses left are AXI4-Lite read data
+registers (``s_axi_rdata[4]`` -27.5 ps, ``[6]`` -18.5, ``[17]`` -14.2,
+``[23]`` -6.7, ``[0]`` -6.3) and, in ``clk``, ``u_field_store.stat_window0[238]``
+-9.2 ps, ``[268]`` -5.0, ``g_lane[0].u_lane.skip[0]`` -4.5 and an address
+input of a column-0 SRAM -3.1 ps, endpoints that met before this route.
+The prediction script: no register clock pin over 60 ps at TT or FF, one
+at SS (60.1 ps, not a limit there); slew over 320 ps on 3 pins at TT, 15 at
+SS and 3 at FF; hold +18.4 ps at TT, +4.5 ps at FF.
+
+Run of record: the ECO in three rounds
+--------------------------------------
+
+The third round's routed block was signed off as the run of record, in the
+same way as the second's above: a clean checkout of commit a2a4f7b beside
+the project's checkout with that block's final database, GDS, netlist and
+SPEF and the third pass's synthesis netlist, ``signoff run -j 14
+signoff/hint_mapper.toml --record`` (about 1,950 s). Verdict **SIGNOFF
+OPEN**: 26 checks pass (clocks and hold among them); slack and electrical
+are open. The tool's lines::
+
+    OPEN  slack  44 of 45 items passed
+      fail setup/func/SS: -0.029563 ns (at least 0), s_axi_araddr[8] to
+        s_axi_rdata[4]_reg/D; 68 of 36675 endpoints miss, by 0.4701 ns in all
+    OPEN  electrical  7 of 13 items passed
+      fail slew/func/SS: 15 pins over; worst place19126/A 0.4437 ns (at most 0.32)
+      fail slew/func/TT: 3 pins over; worst place19126/A 0.3872 ns
+      (3 at FF; the same in shift mode)
+    PASS  clocks  slew/func/TT 57.402 ps (at most 60), u_ingest.fill_stat[968]/CLK;
+      port_skew/func/SS/clk 0.039875 ns; port_skew/func/SS/s_axi_aclk 0.059885 ns
+    PASS  ir  drop/VDD 1.2894 %, drop/VSS 1.3699 %
+    PASS  routing  0 of 147409 signal nets open, 0 shorts, 0 violations
+    figures: setup_slack_ns=-0.029563 hold_slack_ns=0.004473 power_mw=129.97
+      wire_length_um=1.2962e+06 cell_area_um2=18963
+
+Sign-off's worst setup path starts at the input port ``s_axi_araddr[8]``,
+2.1 ps worse than the flow's register-to-register report. The project's
+checks on the same database, in the same checkout: ``make vt-share`` pass
+(SLVT 12.6% of 145,522 cells), ``make scan-shift`` pass (16 chains, 17,419
+flops), ``make four-state`` pass, ``make clock-skew`` fails (clk 135.7 ps
+at SS and 84.0 ps at FF, s_axi_aclk 83.8 and 57.5 ps, exchange offset 8.1
+and 3.5 ps), ``make four-state-bad`` fails on the cut netlist as it must,
+and ``make check-floorplan`` with the final database passes 19 of 20 (the
+old grid's M5 supply pins fail "pin layers"). Views were not written for
+this block.

@@ -12,7 +12,7 @@ slow corner), with 14 SRAMs in a 4:1 strip.
 
 The picture is the routed and filled layout of the run of record: the third
 pass (flow of commit c7f3925, run at commit 1850655) with the routed ECO in
-two rounds (the second round by the scripts of commit 98022ea). It shows the west zone with the ingest, the twelve field SRAMs (grey) in six pairs on the
+three rounds (the third by the ECO of commit 63eaba8). It shows the west zone with the ingest, the twelve field SRAMs (grey) in six pairs on the
 south edge with the bank control in the band above them, and the east zone
 with the scheduler, lanes, aggregator, walker and the two node SRAMs. Cells
 are coloured by threshold voltage (blue RVT, orange LVT, red SLVT); green
@@ -26,17 +26,19 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 ## Status
 
 The design is **not signed off**. The run of record is the third pass with
-its routed ECO in two rounds: the flow of commit c7f3925 from the floorplan
-on the outline fixed at 499.824 x 124.74 um (in a clean checkout at commit
-1850655), the first ECO round by the scripts of commit 0e9ffdc
+its routed ECO in three rounds: the flow of commit c7f3925 from the
+floorplan on the outline fixed at 499.824 x 124.74 um (in a clean checkout
+at commit 1850655); the first ECO round by the scripts of commit 0e9ffdc
 (resistance-aware incremental global route, clock leaf splits, useful
-skew), and a second round of the same ECO on the first round's filled and
-extracted block by the scripts of commit 98022ea (`ECO_ROUNDS = 2`, commit
-d93fe4b), each routed again on its kept guides. Its sign-off (`signoff run
--j 14 signoff/hint_mapper.toml --record` in a clean checkout of commit
-08d5de6 beside the project's checkout, `runs/signoff.csv`) ended in
-**SIGNOFF OPEN**: 26 checks pass, clocks among them, and slack and
-electrical stay open (`runs/third_pass.rst`). Stage figures:
+skew); a second round of the same ECO on the first round's filled and
+extracted block by the scripts of commit 98022ea; and a third round on the
+second's by the ECO of commit 63eaba8 (sizing and threshold swaps only,
+placement estimates for the nets that it changes); each round routed again
+on its kept guides (`ECO_ROUNDS = 3`). Its sign-off (`signoff run -j 14
+signoff/hint_mapper.toml --record` in a clean checkout of commit a2a4f7b
+beside the project's checkout, `runs/signoff.csv`) ended in
+**SIGNOFF OPEN**: 26 checks pass, clocks and hold among them, and slack
+and electrical stay open (`runs/third_pass.rst`). Stage figures:
 
 | stage | setup WNS | hold WNS | overflow or violations | cell area |
 |---|---|---|---|---|
@@ -49,33 +51,38 @@ electrical stay open (`runs/third_pass.rst`). Stage figures:
 | first ECO round routed on the kept guides, extracted | -57.9 ps | -1.2 ps | none (8,680 s) | |
 | second ECO round, before its route | 0.0 ps (stale SPEF on swapped pins) | +5.0 ps | 213 cells added (3 skew buffers), 42 resized | |
 | second ECO round routed on the kept guides, extracted | -51.3 ps | +3.7 ps | none (7,627 s) | 36,775 um2 (59%) |
-| sign-off | -51.3 ps at SS (79 endpoints) | +3.7 ps at FF | | |
+| third ECO round, before its route | -7.0 ps (1 endpoint) | +5.0 ps | 65 cells added (17 skew buffers), 18 resized | |
+| third ECO round routed on the kept guides, extracted | -27.5 ps | +4.5 ps | none (6,731 s) | |
+| sign-off | -29.6 ps at SS (68 endpoints) | +4.5 ps at FF | | |
 
 Placement is timed at SS alone and the later stages at SS and FF, each
 figure being the worst of the corners timed.
 
-The previous run of record (the first round alone, by the ECO of commit
-c22e203) read -220.2 ps setup, because its incremental global route put
-the nets that it changed on M2 and M3; the resistance-aware route of
-commit 0e9ffdc cured that (-57.9 ps). The setup misses left are lane 2's
-`weight_low[0]` and `weight_high[0]` registers, launched from `ox`
-registers in the west zone whose clock leaf is 61 ps later than the
-capturing one, and four AXI4-Lite read data registers (-18.5 to -9.0 ps).
-The second round's repair read its cone on the first round's SPEF after it
-had swapped pins on 47 cells: a net whose pins move keeps a parasitic
-network that no longer matches them (STA-1651 when the SPEF is read again),
-and the wire to a moved pin reads as nothing, so that round believed
-0.0 ps where the routed block read -51.3 ps. Only its skew buffers held.
+The first round alone (ECO of commit c22e203) had read -220.2 ps setup,
+because its incremental global route put the nets that it changed on M2
+and M3; the resistance-aware route of commit 0e9ffdc cured that
+(-57.9 ps). The second round's repair read its cone on the first round's
+SPEF after it had swapped pins on 47 cells: a net whose pins move keeps a
+parasitic network that no longer matches them (STA-1651 when the SPEF is
+read again), and the wire to a moved pin reads as nothing, so that round
+believed 0.0 ps where its routed block read -51.3 ps (the previous run of
+record, SIGNOFF OPEN with 26 checks passing). Only its skew buffers held.
 The ECO now repairs setup by sizing and threshold swaps only and estimates
-every net that it changes from placement under the SPEF (commit
-63eaba8); a third round so made on the record's block reads -7.0 ps on
-one endpoint before its route (`weight_low[0][5]`, whose hold slack stops
-more skew), with 65 cells added and 18 resized. That round was routing at
-the time of writing and is not signed off.
+every net that it changes from placement under the SPEF (commit 63eaba8).
+The third round so made read -7.0 ps before its route and -27.5 ps after
+it: lane 2's weight registers, launched from `ox` registers in the west
+zone whose clock leaf is 61 ps late, now pass on 17 skew buffers, and the
+misses left are AXI4-Lite read data registers (`s_axi_rdata[4]` -27.5 ps)
+and a few `clk` endpoints near the limit (-9.2 ps and less), which the
+route on the kept guides moves, since it routes every net again.
 
-The electrical misses are 11 pins over the 320 ps slew bar at SS
-(`place19126/A` 431.5 ps, behind a BUFx2 driving 40 fF of wire), 2 at TT
-and 3 at FF; the ECO's `repair_design` leaves them (cause not found).
+The electrical misses are 15 pins over the 320 ps slew bar at SS
+(`place19126/A` 443.7 ps, behind a BUFx2 driving 40 fF of wire), 3 at TT and
+3 at FF: the ECO's `repair_design` judges each net on its own placement
+estimate and leaves them. The ECO now sizes up the drivers of the nets
+that miss on the extraction and buffers what is left (commit 4051bfb; as a
+trial round on the previous record's block, 11 misses to 0 before the
+route); that repair was not in the run of record.
 
 The routing stages now run OpenROAD with jemalloc (`ROUTE_MALLOC`): the
 router's memory goes back to the system between its batches of routing
@@ -90,11 +97,14 @@ The B stepping (one 4-bit near-threshold margin in `THRESH1[31:28]`, ID
 "HMPB") is a patch in `eco/`. Its bench, coverage and mutants pass on the
 patched copy (`make test-b`, `runs/b_stepping.rst`). Its layout ECO
 (`make eco-b`) copies the changed cones into the A database and routes with
-the A stepping's ECO route scripts. Its patch stage ran on the run of
-record's layout: 261 cells added (12 of them flops, 19 hold buffers), none
-resized or moved, 126 left without loads removed, hold +2.7 ps on the new
-paths. Its route, views and sign-off have not run, so the B stepping has no
-finished layout yet; its [frozen] table lists its twelve new registers under
+the A stepping's ECO route scripts. Its patch stage ran on the previous
+run of record's layout (the ECO in two rounds): 260 cells added (12 of them
+flops, 18 hold buffers), none resized or moved, 126 left without loads
+removed, hold +3.4 ps on the new paths; sign-off's `frozen` check passed on
+the same patch on the first round's layout once its `except` names ended in
+`*` (only `*` is a wildcard there). Its route, views and sign-off have not
+run, so the B stepping has no finished layout yet; its [frozen] table lists
+its twelve new registers under
 `except`. Release 1.0 is not declared.
 
 The table gives the run of record (`runs/signoff.csv`, `runs/third_pass.rst`)
@@ -110,23 +120,23 @@ database, in the same checkout.
 | equivalence and RTL comparison | proved | `equiv` 6 of 6; `rtl` proves every register and output | sign-off `equiv`, `rtl` |
 | cells | about 104,000 planned at four lanes; 150,000 ceiling | 110,456 synthesized | sign-off `size`; the first estimate of 50,000 was corrected to the four-lane count (`runs/lane_count.rst`) |
 | die area | at most 62,500 um2 | 499.824 x 124.74 um (62,348 um2), fixed by the floorplan | sign-off `goals` (pass) |
-| setup at SS | no negative slack | -51.3 ps, 79 endpoints (worst `g_lane[2].ox[9]` to `g_lane[2].u_lane.weight_low[0][11]`); the block without the routed ECO had -70.8 ps on 90 | sign-off `slack`, func mode (open) |
-| hold | no negative slack | +3.7 ps at FF, in both modes; without the routed ECO -38.7 ps on 464 | sign-off `slack` (pass) |
-| clock slew and port skew | 60 ps at TT; within 47.15 ps (clk) and 94.3 ps (s_axi_aclk) of the mean | clock-pin slew 54.1 ps at TT (`u_ingest.fill_stat[968]/CLK`, 0 of 17,423 pins over; 211.5 ps on 61 without the routed ECO); port skew 39.7 ps (clk) and 59.8 ps (s_axi_aclk) at SS | sign-off `clocks` (pass) |
-| slew | 320 ps | 11 pins over at SS (worst `place19126/A`, 431.5 ps), 2 at TT, 3 at FF, in both modes | sign-off `electrical` (open) |
-| routing | no marker, no open or short | pass: 1,296,330 um of wire, 147,344 signal nets, no open, short or rule violation | sign-off `routing` |
+| setup at SS | no negative slack | -29.6 ps, 68 endpoints (worst `s_axi_araddr[8]` to `s_axi_rdata[4]_reg`; lane 2's weight registers pass); the block without the routed ECO had -70.8 ps on 90 | sign-off `slack`, func mode (open) |
+| hold | no negative slack | +4.5 ps at FF, in both modes; without the routed ECO -38.7 ps on 464 | sign-off `slack` (pass) |
+| clock slew and port skew | 60 ps at TT; within 47.15 ps (clk) and 94.3 ps (s_axi_aclk) of the mean | clock-pin slew 57.4 ps at TT (`u_ingest.fill_stat[968]/CLK`, 0 of 17,423 pins over; 211.5 ps on 61 without the routed ECO); port skew 39.9 ps (clk) and 59.9 ps (s_axi_aclk) at SS | sign-off `clocks` (pass) |
+| slew | 320 ps | 15 pins over at SS (worst `place19126/A`, 443.7 ps), 3 at TT, 3 at FF, in both modes | sign-off `electrical` (open) |
+| routing | no marker, no open or short | pass: 1,296,160 um of wire, 147,409 signal nets, no open, short or rule violation | sign-off `routing` |
 | DRC and LVS | the kit's decks | pass | sign-off `drc`, `lvs` |
-| parasitics and power | every net extracted; power on the workload | pass; 129.9 mW on the workload | sign-off `parasitics`, `power` |
+| parasitics and power | every net extracted; power on the workload | pass; 130.0 mW on the workload | sign-off `parasitics`, `power` |
 | static IR drop | 2% per rail with 4 mW an SRAM | VDD 1.29% (9.0 mV), VSS 1.37% (9.6 mV), at node SRAM 0 | sign-off `ir` |
-| clock skew within each clock | 60 ps | clk 121.4 ps at SS, 83.6 ps at FF; s_axi_aclk 83.8 ps at SS, 57.5 ps at FF | `make clock-skew` (open) |
-| exchange offset between the clocks | 30 ps | 10.4 ps at SS, 5.5 ps at FF | `make clock-skew` |
+| clock skew within each clock | 60 ps | clk 135.7 ps at SS, 84.0 ps at FF; s_axi_aclk 83.8 ps at SS, 57.5 ps at FF (the third round's 17 skew buffers on lane 2 widen clk's spread on purpose) | `make clock-skew` (open) |
+| exchange offset between the clocks | 30 ps | 8.1 ps at SS, 3.5 ps at FF | `make clock-skew` |
 | starting utilization | 53% | 53.4% | `scripts/check_floorplan.py` |
 | floorplan and scan targets | every item | 19 of 20 on the final database: the 32 M5 supply pin shapes of this pass's grid fail "pin layers" (the pdn stage of commit 01e2207 removes them; CI checks that on its own build) | `make check-floorplan` (open on this database) |
-| SLVT share | at most 35% of cells | 12.6% of 145,457 cells | `make vt-share` |
-| final utilization | | 59% (36,775 um2 of cells after the second ECO round) | `6_final` report |
+| SLVT share | at most 35% of cells | 12.6% of 145,522 cells | `make vt-share` |
+| final utilization | | 59% (36,775 um2 of cells after the second ECO round) | `6_final` report of the second round |
 | scan chains | every chain shifts whole | 16 chains, 17,419 flops | `make scan-shift` on the final netlist |
 | four-state reset | no unknown control output after reset | none on the final netlist; fails on a netlist with `hint_valid`'s data input cut | `make four-state`, `make four-state-bad` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for the run of record, each corner's Liberty in a session of its own; the LEF check fails on the 32 M5 supply pin shapes of this pass's grid, and the Liberty and GDS checks, run by hand on the same views, pass | `make views` (open) |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for the previous run of record (two rounds), each corner's Liberty in a session of its own; the LEF check fails on the 32 M5 supply pin shapes of this pass's grid, and the Liberty and GDS checks, run by hand on the same views, pass; not written for this one | `make views` (open) |
 
 ## Tools
 
