@@ -33,7 +33,7 @@ GRT_VARS = $(CTS_VARS) GRT_ADJUSTMENTS GRT_ITERATIONS GRT_SLEW_MARGIN GRT_CAP_MA
 ROUTE_VARS = ROUTING_LAYERS CLOCK_ROUTING_LAYERS DRT_ITERATIONS ROUTE_THREADS
 ECO_VARS = CTS_CORNERS DONT_USE ECO_REPAIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_SIZES \
   ECO_CLOCK_SPLIT_DISTANCE ECO_CLOCK_SPLIT_BUFFER ECO_SLEW_BUFFER ECO_SKEW_STEPS ECO_SKEW_BUFFER ECO_SKEW_STEP ECO_SKEW_MARGIN ECO_CRITICAL_NETS \
-  ECO_ROUTE_ATTEMPTS ECO_ROUTE_NET_PINS MAX_UTILIZATION ROUTING_LAYERS \
+  ECO_ROUTE_ATTEMPTS ECO_ROUTE_NET_PINS ECO_ROUTE_FRESH_PINS MAX_UTILIZATION ROUTING_LAYERS \
   CLOCK_ROUTING_LAYERS DRT_ITERATIONS ROUTE_THREADS
 FINAL_VARS = FILL_CELLS CTS_CORNERS THREADS
 GDS_VARS = GDS_ALLOW_EMPTY
@@ -301,8 +301,28 @@ $(FLOW_DIR)/6_7_eco3.odb: $(FLOW_DIR)/6_7_eco3.stamp
 	$(call run_stage,6_7_eco3_full,third ECO route on the kept guides,ECO_NAME=6_7_eco3 \
 	  $(OPENROAD_ROUTE) flow/6_3_eco_full.tcl)
 
+# Fourth ECO round, on the third round's filled and extracted block
+$(FLOW_DIR)/6_8_eco3_final.stamp: $(FLOW_DIR)/6_7_eco3.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/6_final.tcl,$(FINAL_VARS))
+
+$(FLOW_DIR)/6_8_eco3_final.odb: $(FLOW_DIR)/6_8_eco3_final.stamp
+	$(call run_stage,6_8_eco3_final,fill and extraction of the third ECO round,\
+	  FINAL_INPUT=6_7_eco3 FINAL_NAME=6_8_eco3_final $(OPENROAD) flow/6_final.tcl)
+
+$(FLOW_DIR)/6_9_eco4.stamp: $(FLOW_DIR)/6_8_eco3_final.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/6_3_eco.tcl flow/6_3_eco_route.tcl flow/6_3_eco_full.tcl,$(ECO_VARS))
+
+$(FLOW_DIR)/6_9_eco4.odb: $(FLOW_DIR)/6_9_eco4.stamp
+	$(call require,$(ROUTE_MALLOC),install libjemalloc2 for the routing stages)
+	$(call run_stage,6_9_eco4,fourth routed timing ECO,ECO_INPUT=6_8_eco3_final ECO_NAME=6_9_eco4 \
+	  $(OPENROAD) flow/6_3_eco.tcl)
+	$(call run_stage,6_9_eco4_route,fourth ECO incremental route,ECO_NAME=6_9_eco4 \
+	  $(OPENROAD_ROUTE) flow/6_3_eco_route.tcl)
+	$(call run_stage,6_9_eco4_full,fourth ECO route on the kept guides,ECO_NAME=6_9_eco4 \
+	  $(OPENROAD_ROUTE) flow/6_3_eco_full.tcl)
+
 # Fill, extraction and final database, after the last ECO round
-ECO_LAST = $(or $(word $(ECO_ROUNDS),6_3_eco 6_5_eco2 6_7_eco3),$(error ECO_ROUNDS is $(ECO_ROUNDS), not 1, 2 or 3))
+ECO_LAST = $(or $(word $(ECO_ROUNDS),6_3_eco 6_5_eco2 6_7_eco3 6_9_eco4),$(error ECO_ROUNDS is $(ECO_ROUNDS), not 1 to 4))
 final: $(FLOW_DIR)/6_final.odb
 
 $(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/$(ECO_LAST).odb FORCE

@@ -294,7 +294,7 @@ proc split_clock_leaves {} {
 }
 
 # Useful skew for the setup misses left after sizing: a register whose
-# setup slack is still negative gets up to ECO_SKEW_STEPS buffers
+# setup slack is still below ECO_SKEW_MARGIN gets up to ECO_SKEW_STEPS buffers
 # (ECO_SKEW_BUFFER) in front of its own clock pin, one at a time while its
 # setup slack is below ECO_SKEW_MARGIN, while the paths that it launches
 # leave ECO_SKEW_STEP ps plus that margin and while its hold slack is above
@@ -303,6 +303,10 @@ proc split_clock_leaves {} {
 # registers (lane 2's ox) were clocked 66 ps later than they were
 # (484.3 against 418.6 ps at SS) and whose own paths had 335 ps to spare.
 # Clock-port registers of clk are left alone, as in split_clock_leaves.
+# Registers that meet by less than the margin are taken too: each route on
+# the kept guides moved endpoints near the limit by up to 30 ps (the third
+# round's s_axi_rdata registers: -7.0 ps estimated, -27.5 ps extracted), while
+# skew buffers held their delay through the route.
 proc skew_capture_clocks {} {
   global block
   set steps $::env(ECO_SKEW_STEPS)
@@ -314,7 +318,7 @@ proc skew_capture_clocks {} {
   set ports [port_registers]
   set candidates {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
-                      -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0] {
+                      -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin] {
     lappend candidates [get_full_name [$path_end pin]]
   }
   set inserted 0

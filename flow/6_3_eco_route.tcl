@@ -25,6 +25,26 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LA
 
 set drc_report $reports/${eco}_drc.rpt
 set rerouted_untouched 0
+# Pins that stopped an earlier incremental route with DRT-1231 while their
+# net kept its old wire (ECO_ROUTE_FRESH_PINS): their nets are routed afresh
+# from the first attempt on
+foreach pin [regexp -all -inline {\S+} $::env(ECO_ROUTE_FRESH_PINS)] {
+  # the database keeps hierarchical names with escaped brackets
+  set term [$block findITerm [string map {[ \\[ ] \\]} $pin]]
+  if {$term eq "NULL"} {
+    set term [$block findITerm $pin]
+  }
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    puts "ECO route: $pin not found, left"
+    continue
+  }
+  set net [$term getNet]
+  if {[$net getWire] ne "NULL" && [llength [$net getITerms]] <= $::env(ECO_ROUTE_NET_PINS)} {
+    puts "ECO route: net [$net getName] of $pin routed afresh"
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted_untouched
+  }
+}
 set routed 0
 set tried 0
 for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {

@@ -129,7 +129,10 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # past 20 GB within minutes on a trial, like the first route, so the stage
 # runs alone, after the route and ahead of sign-off.
 export ECO_REPAIR = 1
-export ECO_SETUP_MARGIN = 0
+# Setup margin of the ECO's sizing (ps); 0 through the third round, whose
+# route then took the AXI4-Lite read data registers from -7.0 ps estimated to
+# -27.5 ps extracted
+export ECO_SETUP_MARGIN = 15
 export ECO_HOLD_MARGIN = 5
 # Clock nets over this slew at the slow corner (ps) get a larger driver, in
 # the order of ECO_CLOCK_SIZES. The sign-off limit is 60 ps at the typical corner,
@@ -142,16 +145,19 @@ export ECO_CLOCK_SPLIT_BUFFER = BUFx4f_ASAP7_75t_SL
 # Buffer for the slew misses that sizing the driver does not cure
 # (flow/6_3_eco.tcl, repair_extracted_slew)
 export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_SL
-# Useful skew for the setup misses left after sizing (flow/6_3_eco.tcl): at
-# most this many buffers before a register's clock pin, each taken only while
-# its launched paths keep ECO_SKEW_STEP + ECO_SKEW_MARGIN ps and its hold slack the margin
 # Percent of the most critical nets that the ECO's resistance-aware
 # incremental global route takes first (flow/6_3_eco.tcl)
 export ECO_CRITICAL_NETS = 10
+# Useful skew for the setup misses left after sizing (flow/6_3_eco.tcl): at
+# most this many buffers before the clock pin of a register whose setup slack
+# is below ECO_SKEW_MARGIN, each taken only while its launched paths keep
+# ECO_SKEW_STEP + ECO_SKEW_MARGIN ps and its hold slack the margin. The
+# margin was 10 ps through the third round; each route on the kept guides
+# then moved endpoints near the limit by up to 30 ps (runs/third_pass.rst).
 export ECO_SKEW_STEPS = 4
 export ECO_SKEW_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_SKEW_STEP = 25
-export ECO_SKEW_MARGIN = 10
+export ECO_SKEW_MARGIN = 20
 # Incremental ECO routes before the block is routed again on its guides, and
 # the largest net whose wire is removed for a pin without access (DRT-1231).
 # On the third pass both incremental attempts stopped with DRT-1231 in their
@@ -159,6 +165,11 @@ export ECO_SKEW_MARGIN = 10
 # guides at once (about two hours).
 export ECO_ROUTE_ATTEMPTS = 0
 export ECO_ROUTE_NET_PINS = 200
+# Pins whose nets lose their wires before the first incremental attempt:
+# this one stopped the third pass's ECO route and the B stepping's first
+# attempt with DRT-1231 in the third iteration, and the B route passed once
+# its net was routed afresh (runs/third_pass.rst)
+export ECO_ROUTE_FRESH_PINS = u_regrid_sched.g_lane[1].u_lane.energy[0][34]/SE
 # ECO rounds on the routed block. Each round repairs against the previous
 # block's extraction and routes the block again on its kept guides, which
 # moves every net. On the third pass the first round read -57.9 ps setup
