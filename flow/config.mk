@@ -167,8 +167,9 @@ export ECO_ROUTE_ATTEMPTS = 0
 export ECO_ROUTE_NET_PINS = 200
 # Pins whose nets lose their wires before the first incremental attempt:
 # this one stopped the third pass's ECO route and the B stepping's first
-# attempt with DRT-1231 in the third iteration, and the B route passed once
-# its net was routed afresh (runs/third_pass.rst)
+# attempt with DRT-1231 in the third iteration; with its net routed afresh
+# the B stepping's second attempt went past that iteration (but stopped at
+# 982 router markers, runs/b_stepping.rst)
 export ECO_ROUTE_FRESH_PINS = u_regrid_sched.g_lane[1].u_lane.energy[0][34]/SE
 # ECO rounds on the routed block. Each round repairs against the previous
 # block's extraction and routes the block again on its kept guides, which
@@ -189,4 +190,5 @@ export ECO_CLOCK_SIZES = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t
 # B stepping's ECO: hold repair of its new paths without margin, so that
 # paths of A that meet hold are left alone, and a plain incremental route
 export ECO_B_HOLD_MARGIN = 0
+export ECO_B_SETUP_MARGIN = 0
 export ECO_B_ROUTE = plain

@@ -181,40 +181,120 @@ set is_new [dict create]
 foreach inst $new_cells {
   dict set is_new [$inst getName] 1
 }
-set estimate [dict create]
-for {set round 0} {$round < 30} {incr round} {
-  foreach inst $new_cells {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst || [$other isOutputSignal] == [$term isOutputSignal]} {
+proc place_estimate {} {
+  global new_cells is_new
+  set estimate [dict create]
+  for {set round 0} {$round < 30} {incr round} {
+    foreach inst $new_cells {
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
           continue
         }
-        set other_name [$neighbour getName]
-        if {[dict exists $is_new $other_name]} {
-          if {![dict exists $estimate $other_name]} {
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst || [$other isOutputSignal] == [$term isOutputSignal]} {
             continue
           }
-          lassign [dict get $estimate $other_name] x y
-        } else {
-          lassign [centre $neighbour] x y
+          set other_name [$neighbour getName]
+          if {[dict exists $is_new $other_name]} {
+            if {![dict exists $estimate $other_name]} {
+              continue
+            }
+            lassign [dict get $estimate $other_name] x y
+          } else {
+            lassign [centre $neighbour] x y
+          }
+          incr sum_x $x
+          incr sum_y $y
+          incr count
         }
-        incr sum_x $x
-        incr sum_y $y
-        incr count
+      }
+      if {$count > 0} {
+        dict set estimate [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
       }
     }
-    if {$count > 0} {
-      dict set estimate [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  return $estimate
+}
+set estimate [place_estimate]
+# Each input of a new cell on a net of the A layout is moved to the copy of
+# that signal behind the layout's non-inverting buffers that has a pin
+# nearest to the cell, and the places are worked out again. Joined at the
+# root, the patch hung 28 loads 230 um away on _174368_ (INVx1) and six on
+# u_core_ctrl.refused/QN, whose buffered copies run to the same region.
+proc buffer_copies {net} {
+  set copies [list $net]
+  set queue [list $net]
+  set seen [dict create [$net getName] 1]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach term [$current getITerms] {
+      set inst [$term getInst]
+      if {![$term isInputSignal] || ![regexp {^BUFx} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set next [[$inst findITerm Y] getNet]
+      if {$next eq "NULL" || [dict exists $seen [$next getName]]} {
+        continue
+      }
+      dict set seen [$next getName] 1
+      lappend copies $next
+      lappend queue $next
     }
   }
+  return $copies
+}
+proc nearest_pin_distance {net x y skip} {
+  set best 1e18
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {$inst eq $skip || [dict exists $::is_new [$inst getName]]} {
+      continue
+    }
+    lassign [centre $inst] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+set reattached 0
+foreach inst $new_cells {
+  if {![dict exists $estimate [$inst getName]]} {
+    continue
+  }
+  lassign [dict get $estimate [$inst getName]] x y
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+        || ![dict exists $pins_before [$net getName]]} {
+      continue
+    }
+    set best $net
+    set best_distance [nearest_pin_distance $net $x $y $inst]
+    foreach copy [lrange [buffer_copies $net] 1 end] {
+      set distance [nearest_pin_distance $copy $x $y $inst]
+      if {$distance < $best_distance} {
+        set best $copy
+        set best_distance $distance
+      }
+    }
+    if {$best ne $net} {
+      $term disconnect
+      $term connect $best
+      incr reattached
+    }
+  }
+}
+puts "ECO B: $reattached inputs of new cells moved to a nearer buffered copy of their signal"
+if {$reattached > 0} {
+  set estimate [place_estimate]
 }
 foreach inst $new_cells {
   if {![dict exists $estimate [$inst getName]]} {
@@ -387,15 +467,144 @@ foreach inst $locked {
 global_connect
 check_placement
 
-# Hold of the new paths. The base's extracted parasitics stand for the nets
-# that the patch left alone; new nets have none here. The A database meets
-# hold, so the repair answers the new paths (the AXI4-Lite write data of
-# bits 31:28 has no hold buffers in A, where those bits are unread). Its
-# buffers are then legalized with every other cell locked.
-set spef [file rootname $::env(ECO_B_BASE)].spef
-foreach corner $::env(CTS_CORNERS) {
-  read_spef -corner $corner $spef
+# Parasitics. read_spef drops the placement estimate of every net that the
+# SPEF does not hold (a net joined by the patch read 38.9 fF of wire
+# estimated and 0.0 fF once the base's SPEF was read), and the base's SPEF
+# holds the old network of each net whose pins the patch changed, without
+# the new pins. The setup repair of the patch therefore reads placement
+# estimates on every net. The hold repair reads the base's SPEF without the
+# nets that the patch changed (flow/spef_drop_nets.py), so that those nets
+# read as having no wire there, the early side for hold.
+set_dont_use $::env(DONT_USE)
+proc changed_nets {} {
+  global block pins_before
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      lappend changed $net
+    }
+  }
+  return $changed
 }
+proc read_patch_parasitics {} {
+  global flow_dir
+  set base_spef [file rootname $::env(ECO_B_BASE)].spef
+  set listing $flow_dir/eco_b/changed_nets.txt
+  set file [open $listing w]
+  foreach net [changed_nets] {
+    puts $file [$net getName]
+  }
+  close $file
+  set spef $flow_dir/eco_b/unchanged_nets.spef
+  puts [exec python3 flow/spef_drop_nets.py $base_spef $spef $listing]
+  foreach corner $::env(CTS_CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+estimate_parasitics -placement
+
+# Setup of the new logic. The patch copies the B netlist's cones unbuffered
+# and at the sizes that synthesis chose; on the three-round A layout the
+# patch without this repair (and joined at the roots of buffered signals)
+# read -1,198.6 ps setup at SS once routed (thr_lo[40]), 1,443 ps of slew at
+# eco_b_59/B and 89 fF on _174368_/Y. Only the new cells and the drivers of
+# the nets whose pins the patch changed may be sized or buffered: every
+# other cell is dont_touch for this repair, so that the A stepping's own
+# misses, read here on estimates, do not spend the 300-cell budget.
+set patched_drivers [dict create]
+foreach net [changed_nets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      dict set patched_drivers [[$term getInst] getName] 1
+    }
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $is_new $name] && ![dict exists $patched_drivers $name] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+# The worst setup slack through an output of a new cell, and the load pins
+# over the slew bar on the nets that new cells drive
+proc patch_setup_line {title} {
+  global new_cells
+  set worst 1e9
+  set slew_misses 0
+  foreach inst $new_cells {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach term [$inst getITerms] {
+      if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+        continue
+      }
+      set pin [sta::find_pin $name/[[$term getMTerm] getName]]
+      if {$pin eq ""} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+      foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+        set slew [get_property $load slew_max]
+        if {$slew ne "" && $slew > 320.0} {
+          incr slew_misses
+        }
+      }
+    }
+  }
+  return [format "%s: worst setup slack through the new cells %.1f ps at SS (placement estimates),\
+    %d load pins of their nets over 320 ps of slew" $title $worst $slew_misses]
+}
+set setup_before [patch_setup_line "Before the patch's repair"]
+puts "ECO B: $setup_before"
+# No repair_design: with every cell free it buffered 130 nets of the A
+# layout that miss only on estimates (394 cells added in all), and with the
+# A cells dont_touch it stops (RSZ-3006) at a net with a dont_touch load.
+# repair_timing can stop so too: it is then run again by sizing alone.
+set moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+if {[catch {repair_timing -setup {*}$moves -setup_margin $::env(ECO_B_SETUP_MARGIN) -repair_tns 100 \
+               -max_utilization $::env(MAX_UTILIZATION)} message]} {
+  puts "ECO B: setup repair with buffering stopped ($message); sizing only"
+  repair_timing -setup {*}$moves -skip_buffering -setup_margin $::env(ECO_B_SETUP_MARGIN) -repair_tns 100 \
+    -max_utilization $::env(MAX_UTILIZATION)
+}
+set setup_after [patch_setup_line "After it"]
+puts "ECO B: $setup_after"
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+      && [dict get $cells_before [$inst getName]] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement
+read_patch_parasitics
+
+# Hold of the new paths. The base's extracted parasitics stand for the nets
+# that the patch left alone; the nets that it changed or made read as
+# having no wire (see above). The A
+# database meets hold, so the repair answers the new paths (the AXI4-Lite
+# write data of bits 31:28 has no hold buffers in A, where those bits are
+# unread). Its buffers are then legalized with every other cell locked.
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
 set_false_path -from $scan_enable
@@ -528,6 +737,8 @@ if {$::env(ECO_B_ROUTE) eq "plain"} {
     puts $report "Chain $chain: $length flops"
   }
   puts $report "Nets routed again: [llength $touched]"
+  puts $report $setup_before
+  puts $report $setup_after
   puts $report $hold_line
   puts $report "Route: flow/6_3_eco_route.tcl (reports/6_3_eco_timing.rpt)"
   close $report
@@ -673,6 +884,8 @@ dict for {chain length} $chain_length {
   puts $report "Chain $chain: $length flops"
 }
 puts $report "Nets routed again: [llength $touched], and $rerouted_untouched for pin access"
+puts $report $setup_before
+puts $report $setup_after
 puts $report $hold_line
 puts $report "Router markers after the route: $markers"
 close $report
