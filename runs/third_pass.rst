@@ -813,3 +813,38 @@ and 3.5 ps), ``make four-state-bad`` fails on the cut netlist as it must,
 and ``make check-floorplan`` with the final database passes 19 of 20 (the
 old grid's M5 supply pins fail "pin layers"). Views were not written for
 this block.
+
+A fourth round, not routed
+--------------------------
+
+The ECO of commit e1622fb ran on the run of record's block (its final
+database and SPEF as the input of a round, given as ``FLOW_DIR`` by hand):
+the slew repair on the extraction (commit 4051bfb), sizing with a 15 ps
+setup margin (``ECO_SETUP_MARGIN``), and useful skew for every register
+that meets by less than 20 ps (``ECO_SKEW_MARGIN``), since each route on
+the kept guides has moved endpoints near the limit by up to 30 ps. Its
+report::
+
+    Routed, with the route stage's parasitics
+      ss   setup WNS   -27.5 TNS    -105.0  hold WNS    33.1
+      ff   setup WNS   165.4               hold WNS     4.5
+      slew misses 15
+    Repaired, before legalization (new nets estimated)
+      ss   setup WNS     7.4 TNS       0.0  hold WNS    33.1
+      ff   hold WNS     5.1
+      slew misses 0
+    Slew repair on the extraction: 5 drivers sized up, 5 buffers
+    Cells: 55 added (1 clock split buffers, 31 skew buffers), 114 resized
+
+Sizing took the AXI4-Lite read data registers from -27.5 ps to above the
+margin; the skew buffers went to 31 registers that met by 7 to 20 ps (lane
+2 and 3 registers, aggregator minima, thresholds). Lane 2's
+``weight_low[0][6]`` and ``[5]`` got none: their hold slack (14.3 and
+12.2 ps) was under the margin.
+
+Its incremental route (two attempts allowed, the net of lane 1's
+``energy[0][34]/SE`` routed afresh first, ``ECO_ROUTE_FRESH_PINS``) was
+stopped by hand in its first iteration once the B stepping's incremental
+route had ended with 982 router markers (``runs/b_stepping.rst``), to give
+the router to the B stepping. The fourth round has not been routed; its
+placed database is kept in the build cache only.
