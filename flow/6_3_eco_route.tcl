@@ -2,9 +2,9 @@
 # repair touched, in a session of its own. A pin can be left without an
 # access point in a routing window (DRT-1231), even on a net that the repair
 # did not touch; that net's wire is then removed and the route runs again, up
-# to ECO_ROUTE_ATTEMPTS times. If the route still stops, every signal wire is
-# removed, the guides are kept, and flow/6_3_eco_full.tcl routes the block
-# again in a fresh session.
+# to ECO_ROUTE_ATTEMPTS times. If the route still stops, or ends with router
+# markers, every signal wire is removed, the guides are kept, and
+# flow/6_3_eco_full.tcl routes the block again in a fresh session.
 source flow/common.tcl
 set_thread_count $::env(ROUTE_THREADS)
 set reports $flow_dir/reports
@@ -47,6 +47,7 @@ foreach pin [regexp -all -inline {\S+} $::env(ECO_ROUTE_FRESH_PINS)] {
 }
 set routed 0
 set tried 0
+set reason "stopped with DRT-1231"
 for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
   incr tried
   utl::teeStringBegin
@@ -55,6 +56,17 @@ for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
   } message]
   set route_log [utl::teeStringEnd]
   if {!$failed} {
+    # An incremental route can end with markers that no further iteration
+    # removes (982 on the B stepping's layout, from the fifth iteration to
+    # the 64th): the block is then routed again on its kept guides
+    set file [open $drc_report]
+    set left [regexp -all -line {^violation type} [read $file]]
+    close $file
+    if {$left > 0} {
+      puts "ECO route attempt $attempt: $left router markers left; the block is routed again on its guides"
+      set reason "ended with $left router markers"
+      break
+    }
     set routed 1
     break
   }
@@ -109,7 +121,7 @@ if {$routed} {
     puts $report "ECO route: no incremental attempt (ECO_ROUTE_ATTEMPTS = 0);\
       the wires of all $removed signal nets are removed for a route on the kept guides"
   } else {
-    puts $report "ECO route: the incremental route stopped with DRT-1231 after $tried attempts;\
+    puts $report "ECO route: the incremental route $reason after $tried attempts;\
       the wires of all $removed signal nets are removed for a route on the kept guides"
   }
 }

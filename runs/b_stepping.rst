@@ -157,3 +157,87 @@ buffers); 260 cells added, none resized or moved, 476 nets to route
 again; the sweep removed 126 cells. Its route, fill, extraction, GDS,
 sign-off, scan shift and views have not run: the machine's router was
 busy with the A stepping's third ECO round.
+
+On the run of record's layout (ECO in three rounds): routed
+------------------------------------------------------------
+
+The B stepping was taken through route, fill, extraction and GDS on the
+run of record's final database (the third pass with the routed ECO in
+three rounds), by the stages of ``make eco-b`` run one at a time by hand
+in that record's build folder, from the project's checkout.
+
+First patch: joined at the roots, no setup repair. With the patch stage
+of commit 5e2f652 (260 cells added, 18 of them hold buffers; 126 cells
+removed by the sweep), the incremental route was tried with three
+attempts allowed (``ECO_ROUTE_ATTEMPTS=3`` on make's command line). The
+first attempt stopped with DRT-1231 in its third iteration on
+``u_regrid_sched.g_lane[1].u_lane.energy[0][34]/SE``, the same pin that
+had stopped the third pass's ECO route; the script removed the wire of its
+net (net24318, 28 pins) and the second attempt went past the third
+iteration, but its marker count stood at 982 from the fifth iteration to
+the 64th (6,485 s for the stage), shorts and spacing against the supply
+rails and between signal nets, spread over the block. The route script
+then took that as routed, since it checked for unrouted nets and not for
+markers; it now routes the block again on the kept guides when an
+incremental route ends with markers (commit after 0231c46). Fill
+and extraction of that layout, the flow's own report::
+
+    worst slack max  -1198.6   (thr_lo[40]/D)
+    worst slack min     +4.2
+    tns max         -92306.3
+    max slew: eco_b_59/B 1443.0 ps;  max capacitance: _174368_/Y 89.2 fF (46.1)
+
+The paths (read in a session of their own on that database and its
+SPEF): the patch had joined its new loads at the root of each A signal,
+so that ``_174368_`` (INVx1, at x = 33 um) drove 28 new loads at x = 245
+to 280 um and ``u_core_ctrl.refused/QN`` six more there (its net read
+5.4 fF in A and 60.0 fF in the patched layout), while the A layout's
+buffered copies of both signals run to that region. The patch stage had
+repaired hold only. It had also read the base's SPEF: read_spef left
+every net that the SPEF does not hold without parasitics (the patched
+``_000243_`` read 38.9 fF of wire estimated, 0.00 fF once the SPEF was
+read), and a net whose pins the patch changed kept its old network.
+
+Second patch (commit 0231c46). The patch stage now moves each input of a
+new cell that sits on an A net to the copy of that signal behind the A
+layout's non-inverting buffers that has a pin nearest to the cell (126
+inputs moved), places the new cells again, and repairs their setup on
+placement estimates with every A cell dont_touch except the drivers of
+the nets that the patch changed (repair_design left out: with all cells
+free it buffered 130 A nets that miss only on estimates, 394 cells added
+in all, over the 300 allowed). The hold repair reads the base's SPEF
+without the changed nets (``flow/spef_drop_nets.py``). Its log::
+
+    ECO B: 126 inputs of new cells moved to a nearer buffered copy of their signal
+    ECO B: Before the patch's repair: worst setup slack through the new
+      cells -378.4 ps at SS (placement estimates), 34 load pins of their nets over 320 ps of slew
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net net18809
+    ECO B: setup repair with buffering stopped (RSZ-3006); sizing only
+    ECO B: After it: worst setup slack through the new cells -40.2 ps at SS
+      (placement estimates), 13 load pins of their nets over 320 ps of slew
+    ECO B: Hold before repair -30.6 ps on 12 endpoints, after 4.5 ps on 0
+    ECO B: 268 cells added, 21 resized, 0 moved, 0 removed, 520 nets to route again
+    ECO B: 123 cells left without loads removed
+
+289 of the 300 cells that the B stepping may touch (230 cone cells, 12
+flops, 26 hold buffers; 21 A drivers resized). Routed on the kept guides
+(``ECO_ROUTE_ATTEMPTS=0``): 5,566 s on 8 threads, markers 41,074, 5,771,
+3,839, 137, 29 and 0 after the first six iterations, peak 41.0 GB. Fill
+and extraction (171 s), the flow's own report::
+
+    worst slack max  -200.7   (thr_lo[40]/D; 73 endpoints)
+    worst slack min    -8.9
+    tns max         -4313.7
+    max slew: eco_b_104/B 663.6 ps
+
+The worst paths run from the new margin registers through the margin's
+subtraction (16 levels of new cells, ``u_core_ctrl.new_margin[0]`` to
+``thr_lo[40]``, -200.7 ps), from ``new_margin[3]`` to ``thr_lo[19]``
+(-153.7 ps), and from ``u_core_ctrl.new_lo[41]`` to
+``u_core_ctrl.refused`` (-143.6 ps), an A path whose start register's QN
+now drives 26.9 fF with 418 ps of slew; the slew misses are on the nets of
+``thr_lo`` QN outputs and new cells that joined them. The placement
+estimates of the patch stage read these paths some 160 ps better than the
+extraction. A routed repair of the B layout (sizing of the new cells
+against the extracted parasitics, which costs no cells of the budget, and
+the few buffers left) has not been written.
