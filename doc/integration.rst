@@ -85,16 +85,18 @@ Some details of these views need care at the chip level:
 
 The views of the first full pass passed the project's checks (pins on the
 short edges, supplies on M7, one Liberty cell a corner, the GDS inside the
-LEF outline). The views of the previous run of record (the ECO in two rounds) were
-written (``make views`` in that record's checkout: GDS, LEF, Liberty at ss, tt and ff, each in an OpenROAD
-session of its own, both netlists, SPEF, SDC), but their LEF check fails:
-each supply pin has 39 shapes on M5 and M7, since that layout's grid still
-has the 32 M5 supply pin shapes that the power-grid stage now removes.
-``make views`` stops at that check; the Liberty and GDS checks of
-``scripts/check_views.py``, run by hand on the same views, pass (one cell a
-corner, the same 550 clock-to-output tables at every corner, the fast
-view's median clock-to-output 0.63 of the slow one's, the GDS inside the
-LEF outline).
+LEF outline). The views of the run of record (the ECO in three rounds) and
+of the B stepping on it were written (``make views`` in a clean checkout of
+commit bcb3113, on ``build/flow`` and on ``build/flow_b``: GDS, LEF,
+Liberty at ss, tt and ff, each in an OpenROAD session of its own, both
+netlists, SPEF, SDC), but their LEF check fails: each supply pin has 39
+shapes on M5 and M7, since that layout's grid still has the 32 M5 supply
+pin shapes that the power-grid stage now removes. ``make views`` stops at
+that check; the Liberty and GDS checks of ``scripts/check_views.py``, run by
+hand on the same views, pass for both steppings (one cell a corner, the
+same 550 clock-to-output tables at every corner, the fast view's median
+clock-to-output 0.63 of the slow one's, the GDS inside the LEF outline).
+The two steppings' LEF views are identical, byte for byte.
 
 Pins
 ====
@@ -334,4 +336,10 @@ a write of that byte alone sets both. The B stepping's interface document,
 section Steppings, gives the rest.
 
 The B stepping's views are written in the same way and format from the B
-final database in ``build/flow_b/``. They have not been written yet.
+final database in ``build/flow_b/`` (``make views-b``). They were written
+for the B stepping on the run of record's layout, which is not signed off:
+its setup misses by 200.7 ps at SS in the margin's logic, and the four new
+margin registers miss the clock-pin slew limit (run record B stepping: the
+near-threshold split, section On the run of record's layout (ECO in three
+rounds): routed).
+Its LEF is the A stepping's, byte for byte.

@@ -179,7 +179,7 @@ the 64th (6,485 s for the stage), shorts and spacing against the supply
 rails and between signal nets, spread over the block. The route script
 then took that as routed, since it checked for unrouted nets and not for
 markers; it now routes the block again on the kept guides when an
-incremental route ends with markers (commit after 0231c46). Fill
+incremental route ends with markers (commit 23f3191). Fill
 and extraction of that layout, the flow's own report::
 
     worst slack max  -1198.6   (thr_lo[40]/D)
@@ -241,3 +241,60 @@ estimates of the patch stage read these paths some 160 ps better than the
 extraction. A routed repair of the B layout (sizing of the new cells
 against the extracted parasitics, which costs no cells of the budget, and
 the few buffers left) has not been written.
+
+Sign-off of that layout. A clean checkout of commit bcb3113 beside the
+project's checkout, its build folder holding the A run of record's final
+database, GDS, netlists and SPEF (``build/flow``), this B layout's
+(``build/flow_b``) and the patched copy (``build/b``); ``signoff run -j 8
+signoff/hint_mapper_b.toml --record`` (about 2,100 s, beside the A stepping's
+fourth-round route). Verdict **SIGNOFF FAIL**: 26 checks pass; slack,
+clocks and electrical fail, and that checkout's pending list had no row
+for them (the rows are in ``signoff/pending`` now). The tool's lines::
+
+    PASS  frozen       6 of 6 items passed
+            note: clock_tree: frozen.except allows 12 changes
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  goals        3 of 3 items passed   (eco_cells_touched 296, at most 300)
+    FAIL  slack        42 of 45 items passed
+      fail setup/func/SS: -0.20068 ns, u_core_ctrl.new_margin[0]/QN to thr_lo[40]/D;
+        123 of 36699 endpoints miss, by 4.618 ns in all
+      fail hold/func/FF: -0.00666 ns, s_axi_wdata[28] to u_axi_regs.write_data[28]/D;
+        3 of 36697 endpoints miss
+    FAIL  clocks       14 of 16 items passed
+      fail slew/func/TT: 93.019 ps (at most 60), stage_margin[3]/CLK; 4 of 17435 pins over
+    FAIL  electrical   0 of 13 items passed
+      fail slew/func/SS: 171 pins over; worst eco_b_104/B 0.6636 ns (at most 0.32)
+      fail capacitance/func/SS: 1 pins over; worst eco_b_197/Y 25.63 fF (at most 23.04)
+      (19 slew pins at TT, 3 at FF; the same in shift mode)
+    PASS  routing, drc, lvs, ir (1.29 % / 1.37 %), power (130.0 mW), parasitics, grid, macros
+    figures: setup_slack_ns=-0.20068 hold_slack_ns=-0.00666 eco_cells_touched=296
+      wire_length_um=1.3112e+06 cell_area_um2=18978 synth_cells=1.1054e+05
+
+The frozen check's figures: cells_added 268, cells_resized 21,
+cells_moved 7, cells_removed 123, nets_rerouted 66,034 (the route on the
+kept guides routes every net again). The cycle-exact workload trace holds
+on the B netlist (``gatesim`` 24 of 24, ``bench`` 16 of 16 with the A runs
+at margin zero). The project's scan shift simulation on the B netlist
+(``scripts/scan_shift_sim.py build/flow_b/6_final.v`` in the same
+checkout): PASS, 16 chains, 17,431 flops (the A stepping's 17,419 and the
+twelve new registers), 17,687 shift cycles.
+
+Left open, with their causes:
+
+- setup: the margin's subtraction runs combinationally from the committed
+  margin into the per-bank capture (``thr_lo``), 16 levels of the cells
+  that synthesis chose; the patch stage sized them on placement
+  estimates, which read about 160 ps better than the extraction. A routed
+  repair stage for the B layout (sizing of the new cells against the
+  extraction, which costs no cell of the budget, and the four cells left
+  for buffers) is the next step; it has not been written.
+- hold: three endpoints, the worst ``u_axi_regs.write_data[28]`` from
+  ``s_axi_wdata[28]``, miss by up to 6.7 ps at FF, after the patch stage's
+  hold repair had read +4.5 ps; the paths have not been read yet.
+- clocks: the four new ``stage_margin`` registers stand at the centre of
+  their logic, away from their clock leaf; the patch should place new
+  flops by their leaf, since the tree is frozen.
+- electrical: the ``thr_lo`` outputs and the new cells on their nets.

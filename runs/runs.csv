@@ -68,3 +68,8 @@ eco,-7.0,-7.0,5.0,,,,"third ECO round (commit 63eaba8: sizing and threshold swap
 eco,-7.0,-7.0,5.0,,,,"third ECO round with the slew repair on the extraction (commit 4051bfb) on the record's block: 11 slew misses to 0 (6 drivers sized up, 4 buffers), 70 added, 24 resized; before its route (third_pass.rst)"
 eco,-27.5,-105.0,4.5,,0,,"third ECO round (commit 63eaba8) routed on the kept guides in 6,731 s, no marker; the flow's extraction at fill; 15 slew pins at SS; lane 2 passes, AXI4-Lite read data registers left (third_pass.rst)"
 signoff,-29.6,-470.1,4.5,,0,,"run of record: third ECO round's block, signoff run --record in a clean checkout of a2a4f7b: SIGNOFF OPEN, 26 pass, slack and electrical (15 slew pins at SS) open; clocks pass (third_pass.rst)"
+eco,7.4,0.0,5.1,,,,"fourth ECO round (commit e1622fb) on the run of record's block: 15 ps setup margin, skew for registers within 20 ps (31 buffers), slew repair; 55 added, 114 resized; before its route (third_pass.rst)"
+eco_b,-1198.6,-92306.3,4.2,,982,,"B patch of commit 5e2f652 on the run of record's layout, incremental route in two attempts (6,485 s) ending at 982 markers; the flow's extraction (b_stepping.rst)"
+eco_b,-40.2,,4.5,,,,"B patch of commit 0231c46: new inputs on the nearest buffered copy, setup sizing on placement estimates with A cells held; worst slack through the new cells before its route; 268 added, 21 resized (b_stepping.rst)"
+eco_b,-200.7,-4313.7,-8.9,,0,,"B patch of commit 0231c46 routed on the kept guides in 5,566 s, no marker; the flow's extraction at fill (b_stepping.rst)"
+signoff_b,-200.7,-4618.0,-6.7,,0,,"B stepping on the run of record's layout, signoff run --record in a clean checkout of bcb3113: SIGNOFF FAIL, 26 pass, slack, clocks (93.0 ps on 4 pins) and electrical (171 slew pins at SS) fail; eco_cells_touched 296 (b_stepping.rst)"

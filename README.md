@@ -96,16 +96,33 @@ RTL change now needs a reason from a report, a review or a failing test.
 The B stepping (one 4-bit near-threshold margin in `THRESH1[31:28]`, ID
 "HMPB") is a patch in `eco/`. Its bench, coverage and mutants pass on the
 patched copy (`make test-b`, `runs/b_stepping.rst`). Its layout ECO
-(`make eco-b`) copies the changed cones into the A database and routes with
-the A stepping's ECO route scripts. Its patch stage ran on the previous
-run of record's layout (the ECO in two rounds): 260 cells added (12 of them
-flops, 18 hold buffers), none resized or moved, 126 left without loads
-removed, hold +3.4 ps on the new paths; sign-off's `frozen` check passed on
-the same patch on the first round's layout once its `except` names ended in
-`*` (only `*` is a wildcard there). Its route, views and sign-off have not
-run, so the B stepping has no finished layout yet; its [frozen] table lists
-its twelve new registers under
-`except`. Release 1.0 is not declared.
+(`make eco-b`) copies the changed cones into the A database, joins each new
+input to the nearest buffered copy of its signal, sizes the new cells for
+setup on placement estimates with the A cells held, repairs hold, and
+routes with the A stepping's ECO route scripts (patch stage of commit
+0231c46). On the run of record's layout it added 268 cells and resized 21
+(296 touched by sign-off's count, of 300), removed 123, and routed on the
+kept guides in 5,566 s with no marker. Its sign-off (`signoff run -j 8
+signoff/hint_mapper_b.toml --record` in a clean checkout of commit bcb3113
+beside the project's checkout, `runs/signoff.csv`) ended in **SIGNOFF
+FAIL**: 26 checks pass, frozen, equiv, rtl, gatesim, bench, goals, routing,
+drc and lvs among them, and slack (setup -200.7 ps at SS on 123 endpoints,
+through the margin's subtraction into `thr_lo`; hold -6.7 ps at FF on 3),
+clocks (93.0 ps at TT on the four new `stage_margin` registers) and
+electrical (171 slew pins at SS) fail; that checkout's pending list had no
+row for them, and `signoff/pending` has them now. The scan shift
+simulation passes on the B netlist (16 chains, 17,431 flops). A routed
+repair of the B layout has not been written (`runs/b_stepping.rst`).
+
+A fourth A round (ECO of commit e1622fb: sizing with a 15 ps margin, useful
+skew for registers within 20 ps, the slew repair on the extraction) read
++7.4 ps setup before its route, with 55 cells added (31 skew buffers) and
+114 resized; its route on the kept guides had not finished when this was
+written, and it is not part of any figure here (`runs/third_pass.rst`).
+
+Release 1.0 is not declared: neither stepping is signed off, and
+`signoff run --release` fails while any item is open. What is open is
+listed in `signoff/pending`.
 
 The table gives the run of record (`runs/signoff.csv`, `runs/third_pass.rst`)
 unless a row names another run. The project's own checks ran on the same
@@ -136,7 +153,24 @@ database, in the same checkout.
 | final utilization | | 59% (36,775 um2 of cells after the second ECO round) | `6_final` report of the second round |
 | scan chains | every chain shifts whole | 16 chains, 17,419 flops | `make scan-shift` on the final netlist |
 | four-state reset | no unknown control output after reset | none on the final netlist; fails on a netlist with `hint_valid`'s data input cut | `make four-state`, `make four-state-bad` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for the previous run of record (two rounds), each corner's Liberty in a session of its own; the LEF check fails on the 32 M5 supply pin shapes of this pass's grid, and the Liberty and GDS checks, run by hand on the same views, pass; not written for this one | `make views` (open) |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for the run of record and for the B stepping (`make views`, each corner's Liberty in a session of its own); on both the LEF check fails on the 32 M5 supply pin shapes of this pass's grid (39 shapes a supply pin), and the Liberty and GDS checks, run by hand on the same views, pass | `make views`, `make views-b` (open) |
+
+The B stepping, on the same layout (`signoff run -j 8
+signoff/hint_mapper_b.toml --record` in a clean checkout of commit bcb3113,
+patch stage of commit 0231c46, `runs/b_stepping.rst`; picture
+`runs/6_final_b.png`):
+
+| target | limit | measured | where from |
+|---|---|---|---|
+| cells touched by the ECO | at most 300 added, moved or resized | 296 (268 added, 21 resized, 7 moved; 123 removed) | sign-off `goals`, `frozen` (pass) |
+| frozen ports, pins, pin order, outline, clock tree | no change but the twelve new registers | 0 changes; 12 new clock sinks under `except` | sign-off `frozen` (pass) |
+| equivalence, RTL comparison, gate-level bench | proved; every run | `equiv` 6 of 6 against the B RTL; `rtl` 6 of 6; `gatesim` 24 of 24 with the workload trace cycle-exact | sign-off `equiv`, `rtl`, `gatesim` (pass) |
+| setup at SS | no negative slack | -200.7 ps, 123 endpoints (`u_core_ctrl.new_margin[0]` to `thr_lo[40]`) | sign-off `slack` (open) |
+| hold | no negative slack | -6.7 ps at FF on 3 endpoints (`s_axi_wdata[28]` to `u_axi_regs.write_data[28]`) | sign-off `slack` (open) |
+| clock-pin slew | 60 ps at TT | 93.0 ps on the 4 new `stage_margin` registers | sign-off `clocks` (open) |
+| slew and load | 320 ps; Liberty's limits | 171 pins over at SS (worst `eco_b_104/B`, 663.6 ps), 19 at TT, 3 at FF; `eco_b_197/Y` 25.6 fF (23.0) | sign-off `electrical` (open) |
+| routing, DRC, LVS, IR, power | as for A | pass; 1,311,206 um of wire, IR 1.29% / 1.37%, 130.0 mW | sign-off |
+| scan chains | every chain shifts whole | 16 chains, 17,431 flops | `scripts/scan_shift_sim.py` on the B netlist |
 
 ## Tools
 
@@ -155,7 +189,8 @@ and branch coverage. `.ci/run` also runs the model's self-test
 (`python3 model/test_model.py`), the same checks on the B stepping's patched
 copy (`make test-b`), the flow through global placement (`make gpl`), the
 early sign-off run on the placed database (`make early`) and the floorplan
-check (`make check-floorplan`).
+check (`make check-floorplan`), and the self-test of the SPEF filter that
+the B stepping's ECO uses (`tests/cases/spef_drop/check.sh`).
 
 ## Build
 
