@@ -33,7 +33,7 @@ GRT_VARS = $(CTS_VARS) GRT_ADJUSTMENTS GRT_ITERATIONS GRT_SLEW_MARGIN GRT_CAP_MA
 ROUTE_VARS = ROUTING_LAYERS CLOCK_ROUTING_LAYERS DRT_ITERATIONS ROUTE_THREADS
 ECO_VARS = CTS_CORNERS DONT_USE ECO_REPAIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_SIZES \
   ECO_CLOCK_SPLIT_DISTANCE ECO_CLOCK_SPLIT_BUFFER ECO_SLEW_BUFFER ECO_SKEW_STEPS ECO_SKEW_BUFFER ECO_SKEW_STEP ECO_SKEW_MARGIN ECO_CRITICAL_NETS \
-  ECO_ROUTE_ATTEMPTS ECO_ROUTE_NET_PINS ECO_ROUTE_FRESH_PINS MAX_UTILIZATION ROUTING_LAYERS \
+  ECO_ROUTE_ATTEMPTS ECO_ROUTE_NET_PINS ECO_ROUTE_FRESH_PINS ECO_ONLY_CELLS MAX_UTILIZATION ROUTING_LAYERS \
   CLOCK_ROUTING_LAYERS DRT_ITERATIONS ROUTE_THREADS
 FINAL_VARS = FILL_CELLS CTS_CORNERS THREADS
 GDS_VARS = GDS_ALLOW_EMPTY
@@ -251,7 +251,7 @@ $(FLOW_DIR)/6_2_route.odb: $(FLOW_DIR)/6_2_route.stamp
 eco: $(FLOW_DIR)/6_3_eco.odb
 
 $(FLOW_DIR)/6_3_eco.stamp: $(FLOW_DIR)/6_2_route.odb FORCE
-	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/6_3_eco.tcl flow/6_3_eco_route.tcl flow/6_3_eco_full.tcl,$(ECO_VARS))
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/resize_procs.tcl flow/6_3_eco.tcl flow/6_3_eco_route.tcl flow/6_3_eco_full.tcl,$(ECO_VARS))
 
 $(FLOW_DIR)/6_3_eco.odb: $(FLOW_DIR)/6_3_eco.stamp
 	$(call require,$(ROUTE_MALLOC),install libjemalloc2 for the routing stages)
@@ -269,7 +269,7 @@ $(FLOW_DIR)/6_4_eco_final.odb: $(FLOW_DIR)/6_4_eco_final.stamp
 	  FINAL_INPUT=6_3_eco FINAL_NAME=6_4_eco_final $(OPENROAD) flow/6_final.tcl)
 
 $(FLOW_DIR)/6_5_eco2.stamp: $(FLOW_DIR)/6_4_eco_final.odb FORCE
-	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/6_3_eco.tcl flow/6_3_eco_route.tcl flow/6_3_eco_full.tcl,$(ECO_VARS))
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/resize_procs.tcl flow/6_3_eco.tcl flow/6_3_eco_route.tcl flow/6_3_eco_full.tcl,$(ECO_VARS))
 
 $(FLOW_DIR)/6_5_eco2.odb: $(FLOW_DIR)/6_5_eco2.stamp
 	$(call require,$(ROUTE_MALLOC),install libjemalloc2 for the routing stages)
@@ -290,7 +290,7 @@ $(FLOW_DIR)/6_6_eco2_final.odb: $(FLOW_DIR)/6_6_eco2_final.stamp
 	  FINAL_INPUT=6_5_eco2 FINAL_NAME=6_6_eco2_final $(OPENROAD) flow/6_final.tcl)
 
 $(FLOW_DIR)/6_7_eco3.stamp: $(FLOW_DIR)/6_6_eco2_final.odb FORCE
-	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/6_3_eco.tcl flow/6_3_eco_route.tcl flow/6_3_eco_full.tcl,$(ECO_VARS))
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/resize_procs.tcl flow/6_3_eco.tcl flow/6_3_eco_route.tcl flow/6_3_eco_full.tcl,$(ECO_VARS))
 
 $(FLOW_DIR)/6_7_eco3.odb: $(FLOW_DIR)/6_7_eco3.stamp
 	$(call require,$(ROUTE_MALLOC),install libjemalloc2 for the routing stages)
@@ -310,7 +310,7 @@ $(FLOW_DIR)/6_8_eco3_final.odb: $(FLOW_DIR)/6_8_eco3_final.stamp
 	  FINAL_INPUT=6_7_eco3 FINAL_NAME=6_8_eco3_final $(OPENROAD) flow/6_final.tcl)
 
 $(FLOW_DIR)/6_9_eco4.stamp: $(FLOW_DIR)/6_8_eco3_final.odb FORCE
-	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/6_3_eco.tcl flow/6_3_eco_route.tcl flow/6_3_eco_full.tcl,$(ECO_VARS))
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/resize_procs.tcl flow/6_3_eco.tcl flow/6_3_eco_route.tcl flow/6_3_eco_full.tcl,$(ECO_VARS))
 
 $(FLOW_DIR)/6_9_eco4.odb: $(FLOW_DIR)/6_9_eco4.stamp
 	$(call require,$(ROUTE_MALLOC),install libjemalloc2 for the routing stages)

@@ -3,6 +3,7 @@
 source flow/common.tcl
 set_thread_count $::env(ROUTE_THREADS)
 source $platform/liberty_suppressions.tcl
+source flow/resize_procs.tcl
 set reports $flow_dir/reports
 file mkdir $reports
 
@@ -398,77 +399,11 @@ proc skew_capture_clocks {} {
 # threshold voltage, which keeps every connection and so the SPEF; a miss
 # that is left gets a buffer (ECO_SLEW_BUFFER): midway to a far load pin, or
 # beside a driver whose own output misses, taking all its loads.
-proc slew_violator_pins {} {
-  utl::teeStringBegin
-  report_check_types -max_slew -violators -digits 1
-  set text [utl::teeStringEnd]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return [lsort -unique $pins]
-}
-
-proc next_drive {master} {
-  if {![regexp {^(.*?)x(p?[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> family drive suffix]} {
-    return ""
-  }
-  set current [lindex [get_lib_cells */$master] 0]
-  set area [get_property $current area]
-  set best ""
-  set best_area 0
-  foreach cell [get_lib_cells */${family}x*_$suffix] {
-    set cell_area [get_property $cell area]
-    if {$cell_area <= $area || ![sta::equiv_cells $current $cell]
-        || [lsearch -exact $::env(DONT_USE) [get_name $cell]] >= 0} {
-      continue
-    }
-    if {$best eq "" || $cell_area < $best_area} {
-      set best [get_name $cell]
-      set best_area $cell_area
-    }
-  }
-  return $best
-}
-
-proc net_driver {pin} {
-  foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
-    if {[get_property $other direction] eq "output"} {
-      return $other
-    }
-  }
-  return ""
-}
+# slew_violator_pins, next_drive and net_driver: flow/resize_procs.tcl
 
 proc repair_extracted_slew {} {
   set block [ord::get_db_block]
-  set upsized [dict create]
-  for {set pass 0} {$pass < 8} {incr pass} {
-    set changed 0
-    foreach name [slew_violator_pins] {
-      set driver [net_driver [get_pins $name]]
-      if {$driver eq ""} {
-        continue
-      }
-      set inst [[sta::sta_to_db_pin $driver] getInst]
-      if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential]} {
-        continue
-      }
-      set bigger [next_drive [[$inst getMaster] getName]]
-      if {$bigger eq ""} {
-        continue
-      }
-      replace_cell [$inst getName] $bigger
-      dict set upsized [$inst getName] $bigger
-      puts "ECO slew: $name, driver [$inst getName] now $bigger"
-      incr changed
-    }
-    if {$changed == 0} {
-      break
-    }
-  }
+  set upsized [upsize_slew_drivers "ECO slew"]
   set buffered 0
   foreach name [slew_violator_pins] {
     set pin [get_pins $name]
@@ -514,16 +449,58 @@ proc repair_extracted_slew {} {
 # (runs/third_pass.rst).
 set setup_moves {-skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 global_route -start_incremental
-set clock_split [split_clock_leaves]
-set clock_upsized [upsize_clock_drivers]
-repair_design -max_utilization $::env(MAX_UTILIZATION)
-lassign [repair_extracted_slew] slew_upsized slew_buffered
-repair_timing -setup {*}$setup_moves -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-  -max_utilization $::env(MAX_UTILIZATION)
-set clock_skewed [skew_capture_clocks]
-if {$clock_skewed} {
+
+# ECO_ONLY_CELLS names a file of cells that alone may change: the B
+# stepping's routed repair, whose ECO may touch at most 300 cells of the A
+# layout, lists the cells that its patch added or resized
+# (flow/eco_b_changed_cells.py). Every other cell is dont_touch for the
+# repair, and the steps that change cells of their own choosing (clock
+# splits, clock drivers, repair_design, slew buffers, useful skew) are left
+# out; sizing, the slew sizing and hold repair stay.
+set only_cells [expr {[info exists ::env(ECO_ONLY_CELLS)] ? $::env(ECO_ONLY_CELLS) : ""}]
+set held_cells {}
+if {$only_cells ne ""} {
+  set file [open $only_cells]
+  set allowed [dict create]
+  foreach name [split [read $file] "\n"] {
+    if {$name ne ""} {
+      dict set allowed $name 1
+    }
+  }
+  close $file
+  if {[dict size $allowed] == 0} {
+    utl::error FLW 76 "ECO_ONLY_CELLS $only_cells names no cell"
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $allowed [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
+  }
+  puts "ECO: [dict size $allowed] cells may change, [llength $held_cells] held"
+  set clock_split 0
+  set clock_upsized 0
+  set slew_buffered 0
+  set clock_skewed 0
+  # sizing first: replace_cell before any repair stopped with EST-0104
+  # (inconsistent parasitics state) on the B layout
   repair_timing -setup {*}$setup_moves -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
     -max_utilization $::env(MAX_UTILIZATION)
+  set slew_upsized [dict size [upsize_slew_drivers "ECO slew"]]
+  repair_timing -setup {*}$setup_moves -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -max_utilization $::env(MAX_UTILIZATION)
+} else {
+  set clock_split [split_clock_leaves]
+  set clock_upsized [upsize_clock_drivers]
+  repair_design -max_utilization $::env(MAX_UTILIZATION)
+  lassign [repair_extracted_slew] slew_upsized slew_buffered
+  repair_timing -setup {*}$setup_moves -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -max_utilization $::env(MAX_UTILIZATION)
+  set clock_skewed [skew_capture_clocks]
+  if {$clock_skewed} {
+    repair_timing -setup {*}$setup_moves -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+      -max_utilization $::env(MAX_UTILIZATION)
+  }
 }
 
 # Shift paths into the scan inputs get hold repair too, but not scan_en's
@@ -534,7 +511,16 @@ proc repair_hold_rounds {} {
   set_false_path -from $scan_enable
   for {set round 0} {$round < 3} {incr round} {
     set worst [sta::worst_slack_cmd min]
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+    # with cells held (ECO_ONLY_CELLS), a hold buffer before a held load
+    # stops the repair (RSZ-3006); what it repaired by then stays
+    if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+                  -max_utilization $::env(MAX_UTILIZATION)} message]} {
+      if {$::only_cells eq ""} {
+        error $message
+      }
+      puts "ECO: hold repair stopped ($message)"
+      break
+    }
     if {[sta::worst_slack_cmd min] >= 0.0 || [sta::worst_slack_cmd min] <= $worst} {
       break
     }
@@ -663,6 +649,9 @@ report_summary "Repaired again on global-route parasitics"
 
 # The route runs in a fresh session (flow/6_3_eco_route.tcl), since the
 # router's memory (about 45 GB on this block) comes on top of this one's
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
 save_stage ${eco}_placed
 set report [open $timing a]
 puts $report "Slew repair on the extraction: $slew_upsized drivers sized up, $slew_buffered buffers"

@@ -390,6 +390,29 @@ foreach flop $eco_flops {
   }
   set leaf [[$best findITerm CLK] getNet]
   [$inst findITerm CLK] connect $leaf
+  # The register moves four fifths of the way to the centre of its leaf's
+  # other sinks: placed by its logic alone, the four stage_margin registers
+  # stood away from their leaf and read 93.0 ps of clock-pin slew at TT in
+  # sign-off, where the limit is 60 ps and the tree is frozen
+  set leaf_x 0
+  set leaf_y 0
+  set sinks 0
+  foreach term [$leaf getITerms] {
+    set other [$term getInst]
+    if {$other eq $inst || [dict exists $is_new [$other getName]] || ![$term isInputSignal]} {
+      continue
+    }
+    lassign [centre $other] other_x other_y
+    incr leaf_x $other_x
+    incr leaf_y $other_y
+    incr sinks
+  }
+  if {$sinks > 0} {
+    set master [$inst getMaster]
+    set new_x [expr {($x + 4 * ($leaf_x / $sinks)) / 5}]
+    set new_y [expr {($y + 4 * ($leaf_y / $sinks)) / 5}]
+    $inst setLocation [expr {$new_x - [$master getWidth] / 2}] [expr {$new_y - [$master getHeight] / 2}]
+  }
 
   set neighbour ""
   foreach term [$leaf getITerms] {

@@ -298,3 +298,31 @@ Left open, with their causes:
   their logic, away from their clock leaf; the patch should place new
   flops by their leaf, since the tree is frozen.
 - electrical: the ``thr_lo`` outputs and the new cells on their nets.
+
+Trials after that sign-off (not routed):
+
+- A routed repair of the B layout by the A stepping's ECO script with
+  ``ECO_ONLY_CELLS`` (commit after ff1bd97): the cells that the patch added
+  or resized (``flow/eco_b_changed_cells.py`` on the two final netlists:
+  268 added, 21 resized, 123 removed, as sign-off counted) may change and
+  every other cell is dont_touch; sizing on the B layout's extraction, the
+  slew sizing of their drivers, and hold repair. Its report: setup -200.7
+  to -144.0 ps at SS before the route (74 to 42 endpoints), hold -8.9 to
+  +4.4 ps at FF with 4 buffers, 55 cells resized (all among the 289), 163
+  slew misses left (the ``thr_lo`` registers' outputs, which the slew
+  sizing leaves since they are registers). That would bring the cells
+  touched to 300, the limit. Sizing alone does not close the margin's
+  logic: its subtraction is 16 levels deep between the committed margin and
+  the per-bank capture, so the next step is in the B RTL (the bank's
+  lowered threshold computed when the margin is committed, a cycle ahead of
+  its capture), which needs the change review of the B stepping again.
+  The first attempt of this repair stopped with EST-0104 (inconsistent
+  parasitics state) at the first ``replace_cell`` before any repair; it now
+  sizes by ``repair_timing`` first.
+- The patch stage now moves each new register four fifths of the way to the
+  centre of its clock leaf's other sinks once its leaf is chosen (commit
+  after ff1bd97). On the same A layout the four ``stage_margin`` registers
+  then stand 23.5 to 24.4 um from their leaf's driver, where they stood 103
+  to 105 um from it in the signed-off patch; ``u_axi_regs.write_data[28]``
+  went from 16.2 to 28.2 um. 269 cells added (one more hold buffer), 21
+  resized. Its clock-pin slew has not been measured on a route.
