@@ -302,7 +302,7 @@ Left open, with their causes:
 Trials after that sign-off (not routed):
 
 - A routed repair of the B layout by the A stepping's ECO script with
-  ``ECO_ONLY_CELLS`` (commit after ff1bd97): the cells that the patch added
+  ``ECO_ONLY_CELLS`` (commit 1e01e47): the cells that the patch added
   or resized (``flow/eco_b_changed_cells.py`` on the two final netlists:
   268 added, 21 resized, 123 removed, as sign-off counted) may change and
   every other cell is dont_touch; sizing on the B layout's extraction, the
