@@ -111,8 +111,12 @@ through the margin's subtraction into `thr_lo`; hold -6.7 ps at FF on 3),
 clocks (93.0 ps at TT on the four new `stage_margin` registers) and
 electrical (171 slew pins at SS) fail; that checkout's pending list had no
 row for them, and `signoff/pending` has them now. The scan shift
-simulation passes on the B netlist (16 chains, 17,431 flops). A routed
-repair of the B layout has not been written (`runs/b_stepping.rst`).
+simulation passes on the B netlist (16 chains, 17,431 flops). Two trials
+since, not routed (commit 1e01e47): sizing the patch's cells on the B
+layout's extraction with every other cell held (`ECO_ONLY_CELLS`) reads
+-144.0 ps, so the margin's 16-level subtraction needs a change in the B
+RTL; and the patch stage now moves new registers toward their clock leaf
+(`runs/b_stepping.rst`).
 
 A fourth A round (ECO of commit e1622fb: sizing with a 15 ps margin, useful
 skew for registers within 20 ps, the slew repair on the extraction) read
