@@ -13,14 +13,18 @@ pins. The ports and registers are specified in the interface document
 must keep is in the plan (Quilotoa-HMP hint mapper: the plan, section Block
 records).
 
-The design is not signed off yet. Layout figures here are from the run of
-record, the third pass with its routed ECO in three rounds (run record Third
-pass: fixed outline, node SRAM grid, routed ECO in sessions), unless another
-run is named. That layout misses setup by 27.5 ps at the slow corner
-(AXI4-Lite read data registers, and a few core registers by up to 9.2 ps)
-and has 15 pins over the slew limit at the slow corner; hold passes at
-every corner. Its views serve for floorplanning and first chip timing, not
-for the chip's sign-off.
+The design is not signed off yet. Layout figures here are from the third
+pass with its routed ECO in three rounds (run record Third pass: fixed
+outline, node SRAM grid, routed ECO in sessions), the run of record until a
+fourth round replaced it, unless another run is named. That layout misses
+setup by 27.5 ps at the slow corner (AXI4-Lite read data registers, and a
+few core registers by up to 9.2 ps) and has 15 pins over the slew limit at
+the slow corner; hold passes at every corner. Its views, and the B
+stepping's, serve for floorplanning and first chip timing, not for the
+chip's sign-off. The run of record is now the same block after a fourth
+round: setup -7.7 ps at the slow corner on four AXI4-Lite read data
+registers, 2 slew pins at the slow corner and 1 at the typical, hold +4.6
+ps, 130.0 mW; its views have not been written.
 
 The macro
 =========

@@ -176,8 +176,10 @@ export ECO_ROUTE_FRESH_PINS = u_regrid_sched.g_lane[1].u_lane.energy[0][34]/SE
 # moves every net. On the third pass the first round read -57.9 ps setup
 # once routed, the second -51.3 ps (its pin swaps had left stale SPEF on the
 # nets that it changed), and the third, by sizing, threshold swaps and
-# skew buffers only, -27.5 ps (runs/third_pass.rst).
-export ECO_ROUNDS = 3
+# skew buffers only, -27.5 ps; the fourth, with a 15 ps sizing margin, skew
+# for registers within 20 ps and the slew repair on the extraction, -6.2 ps
+# (runs/third_pass.rst).
+export ECO_ROUNDS = 4
 # Stage names that flow/6_3_eco.tcl, 6_3_eco_route.tcl, 6_3_eco_full.tcl and
 # 6_final.tcl read and write; the Makefile sets them for each round
 export ECO_INPUT ?= 6_2_route

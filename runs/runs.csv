@@ -73,3 +73,5 @@ eco_b,-1198.6,-92306.3,4.2,,982,,"B patch of commit 5e2f652 on the run of record
 eco_b,-40.2,,4.5,,,,"B patch of commit 0231c46: new inputs on the nearest buffered copy, setup sizing on placement estimates with A cells held; worst slack through the new cells before its route; 268 added, 21 resized (b_stepping.rst)"
 eco_b,-200.7,-4313.7,-8.9,,0,,"B patch of commit 0231c46 routed on the kept guides in 5,566 s, no marker; the flow's extraction at fill (b_stepping.rst)"
 signoff_b,-200.7,-4618.0,-6.7,,0,,"B stepping on the run of record's layout, signoff run --record in a clean checkout of bcb3113: SIGNOFF FAIL, 26 pass, slack, clocks (93.0 ps on 4 pins) and electrical (171 slew pins at SS) fail; eco_cells_touched 296 (b_stepping.rst)"
+eco,-6.2,-10.0,4.6,,0,,"fourth ECO round (commit e1622fb) routed on the kept guides in 6,234 s, no marker; the flow's extraction at fill; every clk endpoint meets, three s_axi_rdata registers miss (third_pass.rst)"
+signoff,-7.7,-14.9,4.6,,0,,"run of record: fourth ECO round's block, signoff run --record in a clean checkout of 603d786: SIGNOFF OPEN, 26 pass, slack (4 endpoints) and electrical (2 slew pins at SS, 1 at TT) open (third_pass.rst)"

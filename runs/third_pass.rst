@@ -814,8 +814,8 @@ and ``make check-floorplan`` with the final database passes 19 of 20 (the
 old grid's M5 supply pins fail "pin layers"). Views were not written for
 this block.
 
-A fourth round, not routed
---------------------------
+A fourth round
+--------------
 
 The ECO of commit e1622fb ran on the run of record's block (its final
 database and SPEF as the input of a round, given as ``FLOW_DIR`` by hand):
@@ -846,5 +846,53 @@ Its incremental route (two attempts allowed, the net of lane 1's
 ``energy[0][34]/SE`` routed afresh first, ``ECO_ROUTE_FRESH_PINS``) was
 stopped by hand in its first iteration once the B stepping's incremental
 route had ended with 982 router markers (``runs/b_stepping.rst``), to give
-the router to the B stepping. The fourth round has not been routed; its
-placed database is kept in the build cache only.
+the router to the B stepping. It was then routed on its kept guides
+(``ECO_ROUTE_ATTEMPTS=0``, scripts of commit bcb3113 for the route and fill,
+beside the B stepping's sign-off for its first hour): 6,234 s on 8 threads,
+no marker after the last iteration, peak 39.9 GB. Fill and extraction, the
+flow's own report::
+
+    worst slack max   -6.2   (s_axi_rdata[24]_reg/D; [4] -3.3, [8] -0.4)
+    worst slack min   +4.6
+    tns max          -10.0
+    max slew: place18663/A 373.7 ps
+    clk: worst u_regrid_sched.g_lane[2].u_lane.weight_low[0][6]/D +0.9 ps
+
+Every ``clk`` endpoint meets; the misses left are three AXI4-Lite read data
+registers, by 6.2 ps at most (-27.5 ps after the third round).
+
+Run of record: the ECO in four rounds
+-------------------------------------
+
+The fourth round's routed block was signed off as the run of record in a
+clean checkout of commit 603d786 beside the project's checkout, its build
+folder holding that block's final database, GDS, netlists and SPEF and
+the third pass's synthesis netlist and floorplan: ``signoff run -j 14
+signoff/hint_mapper.toml --record`` (about 1,950 s). Verdict **SIGNOFF
+OPEN**: 26 checks pass (clocks and hold among them); slack and electrical
+are open. The tool's lines::
+
+    OPEN  slack  44 of 45 items passed
+      fail setup/func/SS: -0.00773 ns (at least 0), s_axi_araddr[9] to
+        s_axi_rdata[24]_reg/D; 4 of 36675 endpoints miss, by 0.01494 ns in all
+    OPEN  electrical  9 of 13 items passed
+      fail slew/func/SS: 2 pins over; worst place18663/A 0.3737 ns (at most 0.32),
+        place23102/A 0.324 ns
+      fail slew/func/TT: 1 pins over; worst place18663/A 0.3248 ns
+      (FF passes; the same in shift mode)
+    PASS  clocks  slew/func/TT 52.448 ps (at most 60), u_axi_regs.write_data[15]/CLK;
+      port_skew/func/SS/clk 0.038986 ns; port_skew/func/SS/s_axi_aclk 0.059276 ns
+    PASS  ir  drop/VDD 1.2894 %, drop/VSS 1.3697 %
+    PASS  routing  0 of 147464 signal nets open, 0 shorts, 0 violations
+    figures: setup_slack_ns=-0.00773 hold_slack_ns=0.004607 power_mw=129.99
+      wire_length_um=1.2956e+06 cell_area_um2=18970
+
+The project's checks on the same database, in the same checkout: ``make
+scan-shift`` pass (16 chains, 17,419 flops), ``make four-state`` pass,
+``make four-state-bad`` fails on the cut netlist as it must, ``make
+vt-share`` pass (SLVT 12.7% of 145,577 cells), ``make clock-skew`` fails
+(clk 111.5 ps at SS and 69.3 ps at FF, s_axi_aclk 82.0 and 56.4 ps,
+exchange offset 9.8 and 4.9 ps), and ``make check-floorplan`` with the final
+database passes 19 of 20 (the old grid's M5 supply pins fail "pin
+layers"). Views were not written for this block, and the B stepping has
+not been applied to it.

@@ -12,7 +12,7 @@ slow corner), with 14 SRAMs in a 4:1 strip.
 
 The picture is the routed and filled layout of the run of record: the third
 pass (flow of commit c7f3925, run at commit 1850655) with the routed ECO in
-three rounds (the third by the ECO of commit 63eaba8). It shows the west zone with the ingest, the twelve field SRAMs (grey) in six pairs on the
+four rounds (the fourth by the ECO of commit e1622fb). It shows the west zone with the ingest, the twelve field SRAMs (grey) in six pairs on the
 south edge with the bank control in the band above them, and the east zone
 with the scheduler, lanes, aggregator, walker and the two node SRAMs. Cells
 are coloured by threshold voltage (blue RVT, orange LVT, red SLVT); green
@@ -26,19 +26,26 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 ## Status
 
 The design is **not signed off**. The run of record is the third pass with
-its routed ECO in three rounds: the flow of commit c7f3925 from the
+its routed ECO in four rounds: the flow of commit c7f3925 from the
 floorplan on the outline fixed at 499.824 x 124.74 um (in a clean checkout
 at commit 1850655); the first ECO round by the scripts of commit 0e9ffdc
 (resistance-aware incremental global route, clock leaf splits, useful
 skew); a second round of the same ECO on the first round's filled and
 extracted block by the scripts of commit 98022ea; and a third round on the
 second's by the ECO of commit 63eaba8 (sizing and threshold swaps only,
-placement estimates for the nets that it changes); each round routed again
-on its kept guides (`ECO_ROUNDS = 3`). Its sign-off (`signoff run -j 14
-signoff/hint_mapper.toml --record` in a clean checkout of commit a2a4f7b
-beside the project's checkout, `runs/signoff.csv`) ended in
-**SIGNOFF OPEN**: 26 checks pass, clocks and hold among them, and slack
-and electrical stay open (`runs/third_pass.rst`). Stage figures:
+placement estimates for the nets that it changes); and a fourth on the
+third's by the ECO of commit e1622fb (a 15 ps sizing margin, useful skew
+for registers within 20 ps of the limit, the slew repair on the
+extraction); each round routed again on its kept guides (`ECO_ROUNDS = 4`).
+Its sign-off (`signoff run -j 14 signoff/hint_mapper.toml --record` in a
+clean checkout of commit 603d786 beside the project's checkout,
+`runs/signoff.csv`) ended in **SIGNOFF OPEN**: 26 checks pass, clocks and
+hold among them, and slack (setup -7.7 ps at SS on 4 endpoints, AXI4-Lite
+read data registers) and electrical (2 slew pins at SS, 1 at TT) stay open
+(`runs/third_pass.rst`). The previous run of record, the same block after
+three rounds (sign-off in a clean checkout of commit a2a4f7b), had the same
+26 checks passing, and slack -29.6 ps and 15 slew pins at SS open. Stage
+figures:
 
 | stage | setup WNS | hold WNS | overflow or violations | cell area |
 |---|---|---|---|---|
@@ -53,7 +60,10 @@ and electrical stay open (`runs/third_pass.rst`). Stage figures:
 | second ECO round routed on the kept guides, extracted | -51.3 ps | +3.7 ps | none (7,627 s) | 36,775 um2 (59%) |
 | third ECO round, before its route | -7.0 ps (1 endpoint) | +5.0 ps | 65 cells added (17 skew buffers), 18 resized | |
 | third ECO round routed on the kept guides, extracted | -27.5 ps | +4.5 ps | none (6,731 s) | |
-| sign-off | -29.6 ps at SS (68 endpoints) | +4.5 ps at FF | | |
+| sign-off of the third round (previous run of record) | -29.6 ps at SS (68 endpoints) | +4.5 ps at FF | | |
+| fourth ECO round, before its route | +7.4 ps | +5.1 ps | 55 cells added (31 skew buffers, 5 slew buffers), 114 resized | |
+| fourth ECO round routed on the kept guides, extracted | -6.2 ps | +4.6 ps | none (6,234 s) | |
+| sign-off (run of record) | -7.7 ps at SS (4 endpoints) | +4.6 ps at FF | | |
 
 Placement is timed at SS alone and the later stages at SS and FF, each
 figure being the worst of the corners timed.
@@ -74,15 +84,21 @@ it: lane 2's weight registers, launched from `ox` registers in the west
 zone whose clock leaf is 61 ps late, now pass on 17 skew buffers, and the
 misses left are AXI4-Lite read data registers (`s_axi_rdata[4]` -27.5 ps)
 and a few `clk` endpoints near the limit (-9.2 ps and less), which the
-route on the kept guides moves, since it routes every net again.
+route on the kept guides moves, since it routes every net again. The
+fourth round therefore sized with a 15 ps margin and gave a skew buffer to
+every register that met by less than 20 ps (31 of them): it read +7.4 ps
+before its route and -6.2 ps after it (sign-off -7.7 ps), with every `clk`
+endpoint meeting and three AXI4-Lite read data registers (`s_axi_rdata[24]`,
+`[4]`, `[8]`) missing.
 
-The electrical misses are 15 pins over the 320 ps slew bar at SS
-(`place19126/A` 443.7 ps, behind a BUFx2 driving 40 fF of wire), 3 at TT and
-3 at FF: the ECO's `repair_design` judges each net on its own placement
-estimate and leaves them. The ECO now sizes up the drivers of the nets
-that miss on the extraction and buffers what is left (commit 4051bfb; as a
-trial round on the previous record's block, 11 misses to 0 before the
-route); that repair was not in the run of record.
+The electrical misses after three rounds were 15 pins over the 320 ps slew
+bar at SS (`place19126/A` 443.7 ps, behind a BUFx2 driving 40 fF of wire):
+the ECO's `repair_design` judges each net on its own placement estimate and
+left them. The fourth round sized up the drivers of the nets that miss on
+the extraction and buffered what was left (commit 4051bfb: 5 drivers, 5
+buffers, no miss before its route); after its route 2 pins miss at SS
+(`place18663/A` 373.7 ps, `place23102/A` 324.0 ps) and 1 at TT, on nets
+that the route changed.
 
 The routing stages now run OpenROAD with jemalloc (`ROUTE_MALLOC`): the
 router's memory goes back to the system between its batches of routing
@@ -100,7 +116,7 @@ patched copy (`make test-b`, `runs/b_stepping.rst`). Its layout ECO
 input to the nearest buffered copy of its signal, sizes the new cells for
 setup on placement estimates with the A cells held, repairs hold, and
 routes with the A stepping's ECO route scripts (patch stage of commit
-0231c46). On the run of record's layout it added 268 cells and resized 21
+0231c46). On the previous run of record's layout (three rounds) it added 268 cells and resized 21
 (296 touched by sign-off's count, of 300), removed 123, and routed on the
 kept guides in 5,566 s with no marker. Its sign-off (`signoff run -j 8
 signoff/hint_mapper_b.toml --record` in a clean checkout of commit bcb3113
@@ -118,11 +134,7 @@ layout's extraction with every other cell held (`ECO_ONLY_CELLS`) reads
 RTL; and the patch stage now moves new registers toward their clock leaf
 (`runs/b_stepping.rst`).
 
-A fourth A round (ECO of commit e1622fb: sizing with a 15 ps margin, useful
-skew for registers within 20 ps, the slew repair on the extraction) read
-+7.4 ps setup before its route, with 55 cells added (31 skew buffers) and
-114 resized; its route on the kept guides had not finished when this was
-written, and it is not part of any figure here (`runs/third_pass.rst`).
+The B stepping has not been applied to the four-round run of record.
 
 Release 1.0 is not declared: neither stepping is signed off, and
 `signoff run --release` fails while any item is open. What is open is
@@ -141,25 +153,26 @@ database, in the same checkout.
 | equivalence and RTL comparison | proved | `equiv` 6 of 6; `rtl` proves every register and output | sign-off `equiv`, `rtl` |
 | cells | about 104,000 planned at four lanes; 150,000 ceiling | 110,456 synthesized | sign-off `size`; the first estimate of 50,000 was corrected to the four-lane count (`runs/lane_count.rst`) |
 | die area | at most 62,500 um2 | 499.824 x 124.74 um (62,348 um2), fixed by the floorplan | sign-off `goals` (pass) |
-| setup at SS | no negative slack | -29.6 ps, 68 endpoints (worst `s_axi_araddr[8]` to `s_axi_rdata[4]_reg`; lane 2's weight registers pass); the block without the routed ECO had -70.8 ps on 90 | sign-off `slack`, func mode (open) |
-| hold | no negative slack | +4.5 ps at FF, in both modes; without the routed ECO -38.7 ps on 464 | sign-off `slack` (pass) |
-| clock slew and port skew | 60 ps at TT; within 47.15 ps (clk) and 94.3 ps (s_axi_aclk) of the mean | clock-pin slew 57.4 ps at TT (`u_ingest.fill_stat[968]/CLK`, 0 of 17,423 pins over; 211.5 ps on 61 without the routed ECO); port skew 39.9 ps (clk) and 59.9 ps (s_axi_aclk) at SS | sign-off `clocks` (pass) |
-| slew | 320 ps | 15 pins over at SS (worst `place19126/A`, 443.7 ps), 3 at TT, 3 at FF, in both modes | sign-off `electrical` (open) |
-| routing | no marker, no open or short | pass: 1,296,160 um of wire, 147,409 signal nets, no open, short or rule violation | sign-off `routing` |
+| setup at SS | no negative slack | -7.7 ps, 4 endpoints (worst `s_axi_araddr[9]` to `s_axi_rdata[24]_reg`; every `clk` endpoint meets); -29.6 ps on 68 after three rounds, -70.8 ps on 90 without the routed ECO | sign-off `slack`, func mode (open) |
+| hold | no negative slack | +4.6 ps at FF, in both modes; without the routed ECO -38.7 ps on 464 | sign-off `slack` (pass) |
+| clock slew and port skew | 60 ps at TT; within 47.15 ps (clk) and 94.3 ps (s_axi_aclk) of the mean | clock-pin slew 52.4 ps at TT (`u_axi_regs.write_data[15]/CLK`, 0 of 17,423 pins over; 211.5 ps on 61 without the routed ECO); port skew 39.0 ps (clk) and 59.3 ps (s_axi_aclk) at SS | sign-off `clocks` (pass) |
+| slew | 320 ps | 2 pins over at SS (`place18663/A` 373.7 ps, `place23102/A` 324.0 ps), 1 at TT, none at FF, in both modes; 15 at SS after three rounds | sign-off `electrical` (open) |
+| routing | no marker, no open or short | pass: 1,295,593 um of wire, 147,464 signal nets, no open, short or rule violation | sign-off `routing` |
 | DRC and LVS | the kit's decks | pass | sign-off `drc`, `lvs` |
 | parasitics and power | every net extracted; power on the workload | pass; 130.0 mW on the workload | sign-off `parasitics`, `power` |
 | static IR drop | 2% per rail with 4 mW an SRAM | VDD 1.29% (9.0 mV), VSS 1.37% (9.6 mV), at node SRAM 0 | sign-off `ir` |
-| clock skew within each clock | 60 ps | clk 135.7 ps at SS, 84.0 ps at FF; s_axi_aclk 83.8 ps at SS, 57.5 ps at FF (the third round's 17 skew buffers on lane 2 widen clk's spread on purpose) | `make clock-skew` (open) |
-| exchange offset between the clocks | 30 ps | 8.1 ps at SS, 3.5 ps at FF | `make clock-skew` |
+| clock skew within each clock | 60 ps | clk 111.5 ps at SS, 69.3 ps at FF; s_axi_aclk 82.0 ps at SS, 56.4 ps at FF (the ECO rounds' skew buffers widen clk's spread on purpose; 135.7 ps at SS after three rounds) | `make clock-skew` (open) |
+| exchange offset between the clocks | 30 ps | 9.8 ps at SS, 4.9 ps at FF | `make clock-skew` |
 | starting utilization | 53% | 53.4% | `scripts/check_floorplan.py` |
 | floorplan and scan targets | every item | 19 of 20 on the final database: the 32 M5 supply pin shapes of this pass's grid fail "pin layers" (the pdn stage of commit 01e2207 removes them; CI checks that on its own build) | `make check-floorplan` (open on this database) |
-| SLVT share | at most 35% of cells | 12.6% of 145,522 cells | `make vt-share` |
+| SLVT share | at most 35% of cells | 12.7% of 145,577 cells | `make vt-share` |
 | final utilization | | 59% (36,775 um2 of cells after the second ECO round) | `6_final` report of the second round |
 | scan chains | every chain shifts whole | 16 chains, 17,419 flops | `make scan-shift` on the final netlist |
 | four-state reset | no unknown control output after reset | none on the final netlist; fails on a netlist with `hint_valid`'s data input cut | `make four-state`, `make four-state-bad` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for the run of record and for the B stepping (`make views`, each corner's Liberty in a session of its own); on both the LEF check fails on the 32 M5 supply pin shapes of this pass's grid (39 shapes a supply pin), and the Liberty and GDS checks, run by hand on the same views, pass | `make views`, `make views-b` (open) |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for the previous run of record (three rounds) and for the B stepping on it, not for the fourth round (`make views`, each corner's Liberty in a session of its own); on both the LEF check fails on the 32 M5 supply pin shapes of this pass's grid (39 shapes a supply pin), and the Liberty and GDS checks, run by hand on the same views, pass | `make views`, `make views-b` (open) |
 
-The B stepping, on the same layout (`signoff run -j 8
+The B stepping, on the previous run of record's layout (the ECO in three
+rounds; `signoff run -j 8
 signoff/hint_mapper_b.toml --record` in a clean checkout of commit bcb3113,
 patch stage of commit 0231c46, `runs/b_stepping.rst`; picture
 `runs/6_final_b.png`):
