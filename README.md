@@ -103,8 +103,8 @@ that the route changed.
 The routing stages now run OpenROAD with jemalloc (`ROUTE_MALLOC`): the
 router's memory goes back to the system between its batches of routing
 windows (5 to 40 GB, peak 41.3 GB, on the routed ECO), where glibc's
-allocator held a steady 41 to 46 GB. The peaks still leave no room for a
-sign-off run beside a route.
+allocator held a steady 41 to 46 GB. The B stepping's sign-off ran beside
+the fourth round's route, with up to 9 GB of swap in use; both finished.
 
 The RTL is frozen at commit 4bb342b (see the plan's RTL freeze section). An
 RTL change now needs a reason from a report, a review or a failing test.
@@ -137,7 +137,7 @@ RTL; and the patch stage now moves new registers toward their clock leaf
 The B stepping has not been applied to the four-round run of record.
 
 Release 1.0 is not declared: neither stepping is signed off, and
-`signoff run --release` fails while any item is open. What is open is
+`signoff run --release`, which allows no open item, was not run. What is open is
 listed in `signoff/pending`.
 
 The table gives the run of record (`runs/signoff.csv`, `runs/third_pass.rst`)
