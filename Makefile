@@ -35,6 +35,7 @@ ECO_VARS = CTS_CORNERS DONT_USE ECO_REPAIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_
   ECO_CLOCK_SPLIT_DISTANCE ECO_CLOCK_SPLIT_BUFFER ECO_SLEW_BUFFER ECO_SKEW_STEPS ECO_SKEW_BUFFER ECO_SKEW_STEP ECO_SKEW_MARGIN ECO_CRITICAL_NETS \
   ECO_ROUTE_ATTEMPTS ECO_ROUTE_NET_PINS ECO_ROUTE_FRESH_PINS ECO_ONLY_CELLS MAX_UTILIZATION ROUTING_LAYERS \
   CLOCK_ROUTING_LAYERS DRT_ITERATIONS ROUTE_THREADS
+VT_VARS = CTS_CORNERS DONT_USE THREADS VT_SETUP_MARGIN VT_HOLD_GUARD VT_SLEW_MARGIN VT_SLEW_LIMIT VT_PASSES VT_REGISTERS
 FINAL_VARS = FILL_CELLS CTS_CORNERS THREADS
 GDS_VARS = GDS_ALLOW_EMPTY
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -321,15 +322,36 @@ $(FLOW_DIR)/6_9_eco4.odb: $(FLOW_DIR)/6_9_eco4.stamp
 	$(call run_stage,6_9_eco4_full,fourth ECO route on the kept guides,ECO_NAME=6_9_eco4 \
 	  $(OPENROAD_ROUTE) flow/6_3_eco_full.tcl)
 
-# Fill, extraction and final database, after the last ECO round
+# Threshold swap after the last ECO round (VT_SWAP = 1): the last round's
+# block is filled and extracted (6_10_last_final), and cells go to their
+# SLVT twins, which have the same outline and pins, so no wire changes
+# (flow/6_11_vt_swap.tcl)
 ECO_LAST = $(or $(word $(ECO_ROUNDS),6_3_eco 6_5_eco2 6_7_eco3 6_9_eco4),$(error ECO_ROUNDS is $(ECO_ROUNDS), not 1 to 4))
-final: $(FLOW_DIR)/6_final.odb
+FINAL_SOURCE = $(if $(filter 1,$(VT_SWAP)),6_11_vt,$(ECO_LAST))
 
-$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/$(ECO_LAST).odb FORCE
+$(FLOW_DIR)/6_10_last_final.stamp: $(FLOW_DIR)/$(ECO_LAST).odb FORCE
 	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/6_final.tcl,$(FINAL_VARS) ECO_ROUNDS)
 
+$(FLOW_DIR)/6_10_last_final.odb: $(FLOW_DIR)/6_10_last_final.stamp
+	$(call run_stage,6_10_last_final,fill and extraction of the last ECO round,\
+	  FINAL_INPUT=$(ECO_LAST) FINAL_NAME=6_10_last_final $(OPENROAD) flow/6_final.tcl)
+
+$(FLOW_DIR)/6_11_vt.stamp: $(FLOW_DIR)/6_10_last_final.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/resize_procs.tcl flow/6_11_vt_swap.tcl,$(VT_VARS))
+
+$(FLOW_DIR)/6_11_vt.odb: $(FLOW_DIR)/6_11_vt.stamp
+	$(call run_stage,6_11_vt,threshold swap on the extracted block,\
+	  VT_INPUT=6_10_last_final VT_NAME=6_11_vt $(OPENROAD) flow/6_11_vt_swap.tcl)
+
+# Fill, extraction and final database, after the last ECO round or the
+# threshold swap
+final: $(FLOW_DIR)/6_final.odb
+
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/$(FINAL_SOURCE).odb FORCE
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/6_final.tcl,$(FINAL_VARS) ECO_ROUNDS VT_SWAP)
+
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
-	$(call run_stage,6_final,fill and extraction,FINAL_INPUT=$(ECO_LAST) FINAL_NAME=6_final $(OPENROAD) flow/6_final.tcl)
+	$(call run_stage,6_final,fill and extraction,FINAL_INPUT=$(FINAL_SOURCE) FINAL_NAME=6_final $(OPENROAD) flow/6_final.tcl)
 
 # Picture of the routed layout
 picture: $(FLOW_DIR)/6_final.png

@@ -180,6 +180,22 @@ export ECO_ROUTE_FRESH_PINS = u_regrid_sched.g_lane[1].u_lane.energy[0][34]/SE
 # for registers within 20 ps and the slew repair on the extraction, -6.2 ps
 # (runs/third_pass.rst).
 export ECO_ROUNDS = 4
+
+# Threshold swap on the last round's extracted block (flow/6_11_vt_swap.tcl):
+# data path cells of endpoints within VT_SETUP_MARGIN ps of a setup miss go
+# to SLVT while their hold slack stays above VT_HOLD_GUARD ps, and the
+# drivers of nets whose loads come within VT_SLEW_MARGIN ps of the slew limit
+# (VT_SLEW_LIMIT, the kit's Liberty limit in ps). With VT_REGISTERS = 1 the
+# launching and capturing flip-flops are taken too. The margins cover the
+# sign-off's own extraction and timing, which read the four-round block's
+# worst setup endpoint 1.5 ps worse than the flow's.
+export VT_SWAP = 1
+export VT_SETUP_MARGIN = 12
+export VT_HOLD_GUARD = 10
+export VT_SLEW_MARGIN = 25
+export VT_SLEW_LIMIT = 320
+export VT_PASSES = 4
+export VT_REGISTERS = 1
 # Stage names that flow/6_3_eco.tcl, 6_3_eco_route.tcl, 6_3_eco_full.tcl and
 # 6_final.tcl read and write; the Makefile sets them for each round
 export ECO_INPUT ?= 6_2_route
