@@ -44,7 +44,7 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: all synth floorplan pdn gpl place sram-trial check-floorplan early test clean \
-  cts grt route eco final picture gds views signoff scan-shift four-state four-state-bad vt-share clock-skew b-tree test-b eco-b eco-b-gds signoff-b views-b FORCE
+  cts grt route eco final picture gds views signoff scan-shift four-state four-state-bad vt-share clock-skew b-tree test-b proof-b eco-b eco-b-gds signoff-b views-b FORCE
 all: place
 
 # A stamp holds the hash of a stage's inputs and settings. It is rewritten
@@ -152,6 +152,10 @@ $(B_TREE)/design.json: $(B_TREE)/.stamp
 test-b: $(B_TREE)/design.json
 	signoff run $(B_SIGNOFF_CONFIG) --only design,bench,mutants,coverage
 
+# Proof of the B stepping's two-cycle path into thr_lo (its constraints)
+proof-b: $(B_TREE)/design.json
+	tests/cases/b_two_cycle/check.sh $(B_TREE)/rtl
+
 
 # B stepping: the functional ECO on the A stepping's final database
 ECO_B_RTL ?= $(B_TREE)/rtl
@@ -177,6 +181,8 @@ $(ECO_B_DIR)/1_synth.v: $(ECO_B_DIR)/1_synth.stamp
 	cp design.json $(ECO_B_DIR)/source/ && cp -r $(ECO_B_RTL) $(ECO_B_DIR)/source/rtl
 	$(call run_stage,1_synth,yosys on the B sources,cd $(ECO_B_DIR)/source && \
 	  FLOW_DIR=$(ECO_B_ABS) yosys -c $(abspath $(SYNTH_SCRIPT)))
+	@if grep -q -e 'copy_loaded' -e '\$$check' $@; then \
+	  echo "$@: the assertion of core_ctrl reached the netlist" >&2; exit 1; fi
 
 $(ECO_B_DIR)/eco_b/changes.txt: $(ECO_A_NETLIST) $(ECO_B_DIR)/1_synth.v flow/eco_b_compare.tcl
 	$(call run_stage,eco_b_compare,register comparison of A and B,ECO_A_NETLIST=$(ECO_A_NETLIST) \
@@ -195,21 +201,26 @@ $(ECO_B_DIR)/eco_b/patch.tcl: $(ECO_B_DIR)/eco_b/changes.txt $(ECO_B_DIR)/layout
 	python3 flow/eco_b_cones.py $(ECO_B_DIR)/eco_b/netlists.json $< $(ECO_B_LAYOUT) $(ECO_B_DIR)/lib \
 	  $(ECO_B_DIR)/layout_check/changes.txt $@
 
-$(ECO_B_DIR)/6_final.odb: $(ECO_B_BASE) $(ECO_B_DIR)/eco_b/patch.tcl flow/eco_b.tcl flow/eco_b_sweep.tcl flow/6_3_eco_route.tcl \
-  flow/6_3_eco_full.tcl flow/extraction.tcl flow/6_final.tcl $(FUNC_SDC)
+# The B stepping's functional constraints: the A stepping's and the
+# two-cycle path of its lowered threshold
+ECO_B_SDC = $(FUNC_SDC) constraints/func_b.sdc
+
+$(ECO_B_DIR)/6_final.odb: $(ECO_B_BASE) $(ECO_B_DIR)/eco_b/patch.tcl flow/eco_b.tcl flow/resize_procs.tcl flow/eco_b_sweep.tcl flow/6_3_eco_route.tcl \
+  flow/6_3_eco_full.tcl flow/extraction.tcl flow/6_final.tcl $(ECO_B_SDC)
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call require,$(ROUTE_MALLOC),install libjemalloc2 for the routing stages)
-	$(call run_stage,eco_b,B patch and route,FLOW_DIR=$(ECO_B_DIR) ECO_B_BASE=$(ECO_B_BASE) \
+	$(call run_stage,eco_b,B patch and route,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" ECO_B_BASE=$(ECO_B_BASE) \
 	  ECO_B_PATCH=$(ECO_B_DIR)/eco_b/patch.tcl $(OPENROAD) flow/eco_b.tcl)
-	$(call run_stage,eco_b_sweep,B cells left without loads,FLOW_DIR=$(ECO_B_DIR) $(OPENROAD) flow/eco_b_sweep.tcl)
-	$(call run_stage,eco_b_route,B incremental route,FLOW_DIR=$(ECO_B_DIR) ECO_NAME=6_3_eco $(OPENROAD_ROUTE) flow/6_3_eco_route.tcl)
-	$(call run_stage,eco_b_full,B route on the kept guides,FLOW_DIR=$(ECO_B_DIR) ECO_NAME=6_3_eco $(OPENROAD_ROUTE) flow/6_3_eco_full.tcl)
-	$(call run_stage,eco_b_final,fill and extraction of B,FLOW_DIR=$(ECO_B_DIR) FINAL_INPUT=6_3_eco FINAL_NAME=6_final $(OPENROAD) flow/6_final.tcl)
+	$(call run_stage,eco_b_sweep,B cells left without loads,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" $(OPENROAD) flow/eco_b_sweep.tcl)
+	$(call run_stage,eco_b_route,B incremental route,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" ECO_NAME=6_3_eco $(OPENROAD_ROUTE) flow/6_3_eco_route.tcl)
+	$(call run_stage,eco_b_full,B route on the kept guides,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" ECO_NAME=6_3_eco $(OPENROAD_ROUTE) flow/6_3_eco_full.tcl)
+	$(call run_stage,eco_b_final,fill and extraction of B,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" FINAL_INPUT=6_3_eco FINAL_NAME=6_final $(OPENROAD) flow/6_final.tcl)
 
 # Sign-off of the B stepping and the project's checks on its layout
 signoff-b: eco-b-gds
 	@failed=""; \
 	signoff run -j $(SIGNOFF_CORES) $(B_SIGNOFF_CONFIG) --record || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory proof-b || failed="$$failed proof-b"; \
 	$(MAKE) --no-print-directory scan-shift FLOW_DIR=$(ECO_B_DIR) -o $(ECO_B_DIR)/6_final.odb || failed="$$failed scan-shift"; \
 	if [ -n "$$failed" ]; then echo "make signoff-b: failed:$$failed" >&2; exit 1; fi; \
 	echo "make signoff-b: every check passed"

@@ -142,3 +142,40 @@ E4   The model read margins in the A stepping too, so it      low      The model
      0x840000C8``, where the A stepping reads ``0x040000C8``
      and prunes.
 ==== ======================================================== ======== ============================================== ============================================ ========
+
+Two-cycle path of the lowered threshold
+=======================================
+
+Routed into the A layout, the subtraction of the margin missed setup by
+200.7 ps at the slow corner, and the B stepping's constraints now time the
+path from the copy (``new_lo``, ``new_margin``) to ``thr_lo`` over two
+periods. That change, with its assertion in ``core_ctrl``, was reviewed in the
+same way from the requirements, the plan and the change alone. The reviewer
+worked commits from ``IDLE``, behind a clear and with a node read, a commit
+with an empty target, resets in ``CHECK_START``, ``CHECK`` and ``DECIDE``,
+command edges in back-to-back cycles and while busy, ``FINISH`` and the
+unused state codes, and power-up before reset. The claim held in each case,
+with capture four or more edges after the load, and the reviewer repeated the
+induction proof.
+
+==== ======================================================== ======== ============================================== ============================================ ========
+id   failing case                                             severity fix                                            covered by                                   status
+==== ======================================================== ======== ============================================== ============================================ ========
+E5   The assertion and its helper register ``copy_loaded``    medium   Synthesis reads the RTL without assertions     B synthesis (no ``copy_loaded`` in the       closed
+     reach the netlist: a thirteenth flop without reset or             (``read_slang --ignore-assertions``), so the   netlist; the A netlist is unchanged),
+     scan, and a ``$check`` cell that placement cannot read.           helper register has no load and is removed.    sign-off ``equiv`` and ``rtl`` on B
+E6   ``if (rst_n && accept)`` is silent while ``accept`` is   low      The assertion reads                            two-cycle proof (fails on the early-accept   closed
+     unknown after reset.                                              ``!(accept && copy_loaded)`` whenever the      copy), B bench
+                                                                       reset is released.
+E7   A second command could be lost if ``axi_regs`` sent it   medium   No fault: ``axi_regs`` holds a CTRL write and  bench ``registers`` (commands)               no fault
+     on ``core_busy`` alone before the core had raised it.             its response until ``core_busy`` has been
+                                                                       seen to rise and fall, so no command edge
+                                                                       meets a running command.
+E8   A register that the constraint's patterns miss would be  low      Accepted. A missed register fails safe, and    sign-off ``slack`` on B                      accepted
+     timed in one cycle.                                               the sign-off records what each exception
+                                                                       covers.
+E9   The plan said the margin is copied into active           low      The plan gives the lowered ``lo`` in the       document                                     closed
+     registers, gave three edges where an accepted commit              active thresholds, four or more edges (five
+     takes four or more, and claimed every run of the                  behind a clear), every RTL run, and the
+     bench for the assertion.                                          ECO's placement of the subtraction.
+==== ======================================================== ======== ============================================== ============================================ ========

@@ -42,7 +42,10 @@ proc read_kit_liberty {corners} {
 # OpenSTA only warns about those, so its messages are caught and counted.
 proc read_constraints {sdc} {
   utl::teeStringBegin
-  read_sdc $sdc
+  # one file or a list (the B stepping adds its own to the functional one)
+  foreach file $sdc {
+    read_sdc $file
+  }
   set messages [utl::teeStringEnd]
   set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\].*(not found|matched nothing|no .* matched)} $messages]
   if {$unmatched > 0} {

@@ -208,5 +208,14 @@ export ECO_CLOCK_SIZES = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t
 # B stepping's ECO: hold repair of its new paths without margin, so that
 # paths of A that meet hold are left alone, and a plain incremental route
 export ECO_B_HOLD_MARGIN = 0
+# Registers that launch the B stepping's two-cycle path (its constraints):
+# new cells fed only by them are placed beside them (flow/eco_b.tcl)
+export ECO_B_SOURCE_REGISTERS = u_core_ctrl.new_lo* u_core_ctrl.new_margin*
+# Registers at the end of that path: new cells that drive them are placed beside them
+export ECO_B_SINK_REGISTERS = thr_lo*
+# Buffer that takes the new loads of each of those registers of the layout
+export ECO_B_ISOLATION_BUFFER = BUFx4f_ASAP7_75t_SL
 export ECO_B_SETUP_MARGIN = 0
+# Slew margin of the patch's sizing on placement estimates, below VT_SLEW_LIMIT
+export ECO_B_SLEW_MARGIN = 30
 export ECO_B_ROUTE = plain

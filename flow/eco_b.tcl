@@ -2,6 +2,7 @@
 source flow/common.tcl
 set_thread_count $::env(ROUTE_THREADS)
 source $platform/liberty_suppressions.tcl
+source flow/resize_procs.tcl
 set reports $flow_dir/reports
 file mkdir $reports
 
@@ -10,7 +11,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 remove_fillers
 set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
+# The A stepping's constraints first; the B stepping's own (FUNC_SDC after
+# its first file) name registers of the patch and are read once it is in
+read_constraints [lindex $::env(FUNC_SDC) 0]
 set_derates
 set_propagated_clock [all_clocks]
 set_wire_parasitics
@@ -170,6 +173,10 @@ foreach target $eco_targets {
   connect_signal $term $signal
 }
 
+if {[llength $::env(FUNC_SDC)] > 1} {
+  read_constraints [lrange $::env(FUNC_SDC) 1 end]
+}
+
 # Places: each new cell at the centre of the pins that it joins (the driver
 # of each input and the loads of each output), repeated until the cells that
 # join only new cells settle
@@ -181,17 +188,135 @@ set is_new [dict create]
 foreach inst $new_cells {
   dict set is_new [$inst getName] 1
 }
+# Cells on the input side of a multicycle path (ECO_B_SOURCE_REGISTERS, the
+# registers that launch the B stepping's two-cycle path into thr_lo): new
+# cells whose every input comes from those registers or from other such
+# cells. They are placed by their inputs alone, beside the registers, and
+# their loads are placed without them, so that the long wire is the one on
+# the two-cycle side. Placed at the
+# centre of both sides, the subtraction of the lowered threshold hung
+# 26.9 fF on u_core_ctrl.new_lo[41]/QN, whose single-cycle path into
+# refused then missed setup by 143.6 ps at SS.
+
+# Whether a net's driver is a source register, a new cell already on the
+# input side, or an inverter or buffer of the layout behind one of those
+proc from_source_side {net side patterns depth} {
+  foreach other [$net getITerms] {
+    if {![$other isOutputSignal]} {
+      continue
+    }
+    set inst [$other getInst]
+    set master [$inst getMaster]
+    if {[dict exists $side [$inst getName]]} {
+      return 1
+    }
+    if {[$master isSequential]} {
+      set name [string map {\\ {}} [$inst getName]]
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          return 1
+        }
+      }
+      return 0
+    }
+    if {$depth > 0 && [regexp {^(INV|BUF)x} [$master getName]]} {
+      set input [[$inst findITerm A] getNet]
+      if {$input ne "NULL"} {
+        return [from_source_side $input $side $patterns [expr {$depth - 1}]]
+      }
+    }
+    return 0
+  }
+  return 0
+}
+proc source_side_cells {} {
+  global new_cells
+  set patterns [regexp -all -inline {\S+} $::env(ECO_B_SOURCE_REGISTERS)]
+  set side [dict create]
+  if {[llength $patterns] == 0} {
+    return $side
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst $new_cells {
+      set name [$inst getName]
+      if {[dict exists $side $name] || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      set inputs 0
+      set from_side 1
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        incr inputs
+        if {![from_source_side $net $side $patterns 3]} {
+          set from_side 0
+          break
+        }
+      }
+      if {$inputs > 0 && $from_side} {
+        dict set side $name 1
+        set changed 1
+      }
+    }
+  }
+  return $side
+}
+set source_side [source_side_cells]
+
+# Cells that drive the data pin of a register at the two-cycle path's end
+# (ECO_B_SINK_REGISTERS) go beside that register, placed by their output
+# alone: their other inputs (accept and the register's own output) are
+# single-cycle and reach them through the nearest buffered copies.
+proc sink_side_cells {} {
+  global new_cells
+  set patterns [regexp -all -inline {\S+} $::env(ECO_B_SINK_REGISTERS)]
+  set side [dict create]
+  foreach inst $new_cells {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {![$term isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set register [$load getInst]
+        if {![[$register getMaster] isSequential] || [[$load getMTerm] getName] ne "D"} {
+          continue
+        }
+        set plain [string map {\\ {}} [$register getName]]
+        foreach pattern $patterns {
+          if {[string match $pattern $plain]} {
+            dict set side [$inst getName] 1
+          }
+        }
+      }
+    }
+  }
+  return $side
+}
+set sink_side [sink_side_cells]
+puts "ECO B: [dict size $sink_side] new cells drive the two-cycle path's end registers, placed beside them"
+puts "ECO B: [dict size $source_side] new cells on the input side of the multicycle path, placed by their inputs"
+
 proc place_estimate {} {
-  global new_cells is_new
+  global new_cells is_new source_side sink_side
   set estimate [dict create]
   for {set round 0} {$round < 30} {incr round} {
     foreach inst $new_cells {
       set sum_x 0
       set sum_y 0
       set count 0
+      set inputs_only [dict exists $source_side [$inst getName]]
+      set outputs_only [dict exists $sink_side [$inst getName]]
       foreach term [$inst getITerms] {
         set net [$term getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        if {($inputs_only && ![$term isInputSignal]) || ($outputs_only && [$term isInputSignal])} {
           continue
         }
         foreach other [$net getITerms] {
@@ -200,6 +325,10 @@ proc place_estimate {} {
             continue
           }
           set other_name [$neighbour getName]
+          # the wires from the input side run on the two-cycle path
+          if {!$inputs_only && [$term isInputSignal] && [dict exists $source_side $other_name]} {
+            continue
+          }
           if {[dict exists $is_new $other_name]} {
             if {![dict exists $estimate $other_name]} {
               continue
@@ -264,38 +393,65 @@ proc nearest_pin_distance {net x y skip} {
   }
   return $best
 }
-set reattached 0
-foreach inst $new_cells {
-  if {![dict exists $estimate [$inst getName]]} {
-    continue
-  }
-  lassign [dict get $estimate [$inst getName]] x y
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
-        || ![dict exists $pins_before [$net getName]]} {
-      continue
-    }
-    set best $net
-    set best_distance [nearest_pin_distance $net $x $y $inst]
-    foreach copy [lrange [buffer_copies $net] 1 end] {
-      set distance [nearest_pin_distance $copy $x $y $inst]
-      if {$distance < $best_distance} {
-        set best $copy
-        set best_distance $distance
+# The root of a signal behind the layout's non-inverting buffers
+proc copy_root {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
       }
     }
-    if {$best ne $net} {
-      $term disconnect
-      $term connect $best
-      incr reattached
+    if {$driver eq "" || ![regexp {^BUFx} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return $net
+    }
+    set net $input
+  }
+  return $net
+}
+# Reattachment and places are worked out three times, since each move of an
+# input moves the cell
+set reattached 0
+for {set round 0} {$round < 3} {incr round} {
+  set moved_inputs 0
+  foreach inst $new_cells {
+    if {![dict exists $estimate [$inst getName]]} {
+      continue
+    }
+    lassign [dict get $estimate [$inst getName]] x y
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+          || ![dict exists $pins_before [$net getName]]} {
+        continue
+      }
+      set best $net
+      set best_distance [nearest_pin_distance $net $x $y $inst]
+      foreach copy [buffer_copies [copy_root $net]] {
+        set distance [nearest_pin_distance $copy $x $y $inst]
+        if {$distance < $best_distance} {
+          set best $copy
+          set best_distance $distance
+        }
+      }
+      if {$best ne $net} {
+        $term disconnect
+        $term connect $best
+        incr moved_inputs
+      }
     }
   }
-}
-puts "ECO B: $reattached inputs of new cells moved to a nearer buffered copy of their signal"
-if {$reattached > 0} {
+  incr reattached $moved_inputs
+  if {$moved_inputs == 0} {
+    break
+  }
   set estimate [place_estimate]
 }
+puts "ECO B: $reattached inputs of new cells moved to a nearer buffered copy of their signal"
 foreach inst $new_cells {
   if {![dict exists $estimate [$inst getName]]} {
     utl::error FLW 73 "eco_b: [$inst getName] joins no placed cell"
@@ -305,6 +461,60 @@ foreach inst $new_cells {
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
+
+# Isolation buffers. Where a source register of the layout drives new cells,
+# one buffer beside it takes all of them, so that its own single-cycle loads
+# keep a short net and the long wire to the new cells hangs on the buffer,
+# on the two-cycle side.
+set patterns [regexp -all -inline {\S+} $::env(ECO_B_SOURCE_REGISTERS)]
+set isolation_master [$db findMaster $::env(ECO_B_ISOLATION_BUFFER)]
+set isolated 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $is_new $name] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set plain [string map {\\ {}} $name]
+  set matched 0
+  foreach pattern $patterns {
+    if {[string match $pattern $plain]} {
+      set matched 1
+    }
+  }
+  if {!$matched} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {![$term isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set new_loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [dict exists $is_new [[$load getInst] getName]]} {
+        lappend new_loads $load
+      }
+    }
+    if {[llength $new_loads] == 0} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $isolation_master eco_b_isolation_$isolated]
+    set buffered [odb::dbNet_create $block eco_b_isolation_${isolated}_net]
+    foreach load $new_loads {
+      $load disconnect
+      $load connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set location [$inst getLocation]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    lappend new_cells $buffer
+    dict set is_new [$buffer getName] 1
+    incr isolated
+  }
+}
+puts "ECO B: $isolated isolation buffers at source registers"
 
 # Scan chains in shift order, from each scan input port
 proc next_scan_input {net} {
@@ -601,6 +811,16 @@ if {[catch {repair_timing -setup {*}$moves -setup_margin $::env(ECO_B_SETUP_MARG
   repair_timing -setup {*}$moves -skip_buffering -setup_margin $::env(ECO_B_SETUP_MARGIN) -repair_tns 100 \
     -max_utilization $::env(MAX_UTILIZATION)
 }
+
+# Slew of the nets that the new cells and patched drivers drive, by sizing
+# their drivers up on placement estimates with ECO_B_SLEW_MARGIN ps in hand.
+# The first patch on the three-round A layout, repaired for setup alone,
+# left 171 load pins over 320 ps at SS once routed (eco_b_104/B 663.6 ps).
+# The tighter limit is set in this session only.
+set_max_transition [expr {$::env(VT_SLEW_LIMIT) - $::env(ECO_B_SLEW_MARGIN)}] [current_design]
+set slew_sized [dict size [upsize_slew_drivers "ECO B slew"]]
+set_max_transition 1e6 [current_design]
+puts "ECO B: $slew_sized drivers sized up for slew"
 set setup_after [patch_setup_line "After it"]
 puts "ECO B: $setup_after"
 foreach inst $held {

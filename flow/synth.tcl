@@ -40,7 +40,8 @@ foreach lib [concat $vt_libs $macro_libs] {
 }
 
 # RTL
-read_slang -D SYNTHESIS --top hint_mapper {*}$sources
+# Assertions (the B stepping has one in core_ctrl) are for simulation and proof only
+read_slang -D SYNTHESIS --ignore-assertions --top hint_mapper {*}$sources
 hierarchy -check -top hint_mapper
 
 # Generic synthesis, flat

@@ -14,3 +14,11 @@ gds = "build/flow/6_final.gds"
 what = "unread_input"
 names = ["s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "no register has a writable bit above 27; bits 31:28 of the threshold registers are reserved"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]

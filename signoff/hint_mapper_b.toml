@@ -24,3 +24,13 @@ reason = "the B stepping is a functional ECO on the A stepping's routed layout; 
 figure = "eco_cells_touched"
 value = "cells_added + cells_moved + cells_resized"
 max = 300
+
+# The B stepping's functional constraints add the two-cycle path of the
+# lowered threshold to the A stepping's
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/func_b.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
