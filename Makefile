@@ -206,7 +206,7 @@ $(ECO_B_DIR)/eco_b/patch.tcl: $(ECO_B_DIR)/eco_b/changes.txt $(ECO_B_DIR)/layout
 ECO_B_SDC = $(FUNC_SDC) constraints/func_b.sdc
 
 $(ECO_B_DIR)/6_final.odb: $(ECO_B_BASE) $(ECO_B_DIR)/eco_b/patch.tcl flow/eco_b.tcl flow/resize_procs.tcl flow/eco_b_sweep.tcl flow/6_3_eco_route.tcl \
-  flow/6_3_eco_full.tcl flow/extraction.tcl flow/6_final.tcl $(ECO_B_SDC)
+  flow/6_3_eco_full.tcl flow/extraction.tcl flow/6_final.tcl flow/6_11_vt_swap.tcl flow/eco_b_changed_cells.py $(ECO_B_SDC)
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call require,$(ROUTE_MALLOC),install libjemalloc2 for the routing stages)
 	$(call run_stage,eco_b,B patch and route,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" ECO_B_BASE=$(ECO_B_BASE) \
@@ -214,7 +214,15 @@ $(ECO_B_DIR)/6_final.odb: $(ECO_B_BASE) $(ECO_B_DIR)/eco_b/patch.tcl flow/eco_b.
 	$(call run_stage,eco_b_sweep,B cells left without loads,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" $(OPENROAD) flow/eco_b_sweep.tcl)
 	$(call run_stage,eco_b_route,B incremental route,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" ECO_NAME=6_3_eco $(OPENROAD_ROUTE) flow/6_3_eco_route.tcl)
 	$(call run_stage,eco_b_full,B route on the kept guides,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" ECO_NAME=6_3_eco $(OPENROAD_ROUTE) flow/6_3_eco_full.tcl)
-	$(call run_stage,eco_b_final,fill and extraction of B,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" FINAL_INPUT=6_3_eco FINAL_NAME=6_final $(OPENROAD) flow/6_final.tcl)
+	$(call run_stage,eco_b_final,fill and extraction of B,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" FINAL_INPUT=6_3_eco \
+	  FINAL_NAME=$(if $(filter 1,$(VT_SWAP)),6_10_last_final,6_final) $(OPENROAD) flow/6_final.tcl)
+ifeq ($(VT_SWAP),1)
+	python3 flow/eco_b_changed_cells.py $(ECO_B_LAYOUT) $(ECO_B_DIR)/6_10_last_final.v $(ECO_B_DIR)/eco_b/changed_cells.txt
+	$(call run_stage,eco_b_vt,threshold swap of the patch's cells,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" \
+	  VT_INPUT=6_10_last_final VT_NAME=6_11_vt VT_ONLY_CELLS=$(ECO_B_DIR)/eco_b/changed_cells.txt $(OPENROAD) flow/6_11_vt_swap.tcl)
+	$(call run_stage,eco_b_vt_final,fill and extraction of B after the swap,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" \
+	  FINAL_INPUT=6_11_vt FINAL_NAME=6_final $(OPENROAD) flow/6_final.tcl)
+endif
 
 # Sign-off of the B stepping and the project's checks on its layout
 signoff-b: eco-b-gds

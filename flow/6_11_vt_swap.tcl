@@ -83,9 +83,40 @@ proc slvt_twin {master} {
 # An instance that a swap may take: a placed standard cell, not a macro, not
 # dont_touch and not driving or gating a clock net. Registers (the flip-flops,
 # not clock gates or latches) only with VT_REGISTERS = 1.
+# VT_ONLY_CELLS names a file of cells that alone may be swapped: the B
+# stepping's cells added or resized by its patch, whose count the ECO's
+# budget already holds (flow/eco_b_changed_cells.py)
+set only_cells [dict create]
+if {[info exists ::env(VT_ONLY_CELLS)] && $::env(VT_ONLY_CELLS) ne ""} {
+  set file [open $::env(VT_ONLY_CELLS)]
+  foreach line [split [read $file] "\n"] {
+    if {$line ne ""} {
+      dict set only_cells $line 1
+    }
+  }
+  close $file
+  if {[dict size $only_cells] == 0} {
+    utl::error FLW 77 "VT_ONLY_CELLS $::env(VT_ONLY_CELLS) names no cell"
+  }
+}
+
+# VT_EXTRA_CELLS more cells outside that list may be swapped, for the paths
+# that the listed cells alone cannot mend
+set extra_budget [expr {[info exists ::env(VT_EXTRA_CELLS)] ? $::env(VT_EXTRA_CELLS) : 0}]
+set extra_used 0
+proc listed {inst} {
+  global only_cells
+  return [expr {[dict size $only_cells] == 0 || [dict exists $only_cells [$inst getName]]
+                || [dict exists $only_cells [string map {\\ {}} [$inst getName]]]}]
+}
+
 proc swappable {inst} {
+  global extra_budget extra_used
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst isDoNotTouch]} {
+    return 0
+  }
+  if {![listed $inst] && $extra_used >= $extra_budget} {
     return 0
   }
   if {[$master isSequential]} {
@@ -126,6 +157,9 @@ proc swap {inst why} {
   set twin [slvt_twin $from]
   if {$twin eq "" || ![swappable $inst]} {
     return 0
+  }
+  if {![listed $inst]} {
+    incr ::extra_used
   }
   replace_cell [$inst getName] $twin
   dict set swapped [$inst getName] [list $from $twin $why]
@@ -198,12 +232,15 @@ foreach item $todo {
     lassign [dict get $swapped [$inst getName]] from twin why
     replace_cell [$inst getName] $from
     dict unset swapped [$inst getName]
+    if {![listed $inst]} {
+      incr extra_used -1
+    }
     puts $report "  undone [$inst getName] $twin -> $from (hold at $endpoint)"
     incr undone
   }
 }
 puts $report "  $undone swaps undone"
-puts $report "Cells swapped: [dict size $swapped]"
+puts $report "Cells swapped: [dict size $swapped] ($extra_used outside VT_ONLY_CELLS)"
 summary "Result"
 close $report
 report_check_types -max_slew -max_capacitance -violators -digits 1 >> $timing
