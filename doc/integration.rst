@@ -13,18 +13,14 @@ pins. The ports and registers are specified in the interface document
 must keep is in the plan (Quilotoa-HMP hint mapper: the plan, section Block
 records).
 
-The design is not signed off yet. Layout figures here are from the third
-pass with its routed ECO in three rounds (run record Third pass: fixed
-outline, node SRAM grid, routed ECO in sessions), the run of record until a
-fourth round replaced it, unless another run is named. That layout misses
-setup by 27.5 ps at the slow corner (AXI4-Lite read data registers, and a
-few core registers by up to 9.2 ps) and has 15 pins over the slew limit at
-the slow corner; hold passes at every corner. Its views, and the B
-stepping's, serve for floorplanning and first chip timing, not for the
-chip's sign-off. The run of record is now the same block after a fourth
-round: setup -7.7 ps at the slow corner on four AXI4-Lite read data
-registers, 2 slew pins at the slow corner and 1 at the typical, hold +4.6
-ps, 130.0 mW; its views have not been written.
+The design is not signed off yet. Layout figures here are from the run of
+record, the third pass with its routed ECO in four rounds and a threshold
+swap (run record Third pass: fixed outline, node SRAM grid, routed ECO in
+sessions, section Run of record: the threshold swap), unless another run is
+named. That layout meets setup (+7.2 ps at the slow corner) and hold
+(+4.6 ps at the fast corner), and one pin misses the slew limit at the slow
+corner (``place18663/A``, 351.9 ps against 320 ps). Its views serve for
+floorplanning and chip timing; the one slew miss is inside the block.
 
 The macro
 =========
@@ -89,18 +85,16 @@ Some details of these views need care at the chip level:
 
 The views of the first full pass passed the project's checks (pins on the
 short edges, supplies on M7, one Liberty cell a corner, the GDS inside the
-LEF outline). The views of the run of record (the ECO in three rounds) and
-of the B stepping on it were written (``make views`` in a clean checkout of
-commit bcb3113, on ``build/flow`` and on ``build/flow_b``: GDS, LEF,
-Liberty at ss, tt and ff, each in an OpenROAD session of its own, both
-netlists, SPEF, SDC), but their LEF check fails: each supply pin has 39
-shapes on M5 and M7, since that layout's grid still has the 32 M5 supply
-pin shapes that the power-grid stage now removes. ``make views`` stops at
-that check; the Liberty and GDS checks of ``scripts/check_views.py``, run by
-hand on the same views, pass for both steppings (one cell a corner, the
-same 550 clock-to-output tables at every corner, the fast view's median
-clock-to-output 0.63 of the slow one's, the GDS inside the LEF outline).
-The two steppings' LEF views are identical, byte for byte.
+LEF outline). The views of the run of record were written (``make views``
+in a clean checkout of commit ae1e9f8 on ``build/flow``: GDS, LEF, Liberty
+at ss, tt and ff, each in an OpenROAD session of its own, both netlists,
+SPEF, SDC), but their LEF check fails: each supply pin has 39 shapes on M5
+and M7, since that layout's grid still has the 32 M5 supply pin shapes that
+the power-grid stage now removes. ``make views`` stops at that check; the
+Liberty and GDS checks of ``scripts/check_views.py``, run by hand on the
+same views, pass (one cell a corner, the same 550 clock-to-output tables at
+every corner, the fast view's median clock-to-output 0.63 of the slow
+one's, the GDS inside the LEF outline). The two steppings' LEF views are identical, byte for byte.
 
 Pins
 ====

@@ -11,8 +11,8 @@ hint_mapper,exceptions,8
 hint_mapper,hold_slack_ns,0.004607
 hint_mapper,max_delays_ns,1.886
 hint_mapper,period_ns,0.943
-hint_mapper,power_mw,129.993
-hint_mapper,setup_slack_ns,-0.00773
+hint_mapper,power_mw,130.002
+hint_mapper,setup_slack_ns,0.007173
 hint_mapper,synth_cells,110456
 hint_mapper,timed_endpoints,73906
 hint_mapper,wire_length_um,1.29559e+06

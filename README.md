@@ -12,7 +12,8 @@ slow corner), with 14 SRAMs in a 4:1 strip.
 
 The picture is the routed and filled layout of the run of record: the third
 pass (flow of commit c7f3925, run at commit 1850655) with the routed ECO in
-four rounds (the fourth by the ECO of commit e1622fb). It shows the west zone with the ingest, the twelve field SRAMs (grey) in six pairs on the
+four rounds (the fourth by the ECO of commit e1622fb) and the threshold swap
+of commit 2f187c0. It shows the west zone with the ingest, the twelve field SRAMs (grey) in six pairs on the
 south edge with the bank control in the band above them, and the east zone
 with the scheduler, lanes, aggregator, walker and the two node SRAMs. Cells
 are coloured by threshold voltage (blue RVT, orange LVT, red SLVT); green
@@ -26,25 +27,28 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 ## Status
 
 The design is **not signed off**. The run of record is the third pass with
-its routed ECO in four rounds: the flow of commit c7f3925 from the
-floorplan on the outline fixed at 499.824 x 124.74 um (in a clean checkout
-at commit 1850655); the first ECO round by the scripts of commit 0e9ffdc
-(resistance-aware incremental global route, clock leaf splits, useful
-skew); a second round of the same ECO on the first round's filled and
-extracted block by the scripts of commit 98022ea; and a third round on the
-second's by the ECO of commit 63eaba8 (sizing and threshold swaps only,
-placement estimates for the nets that it changes); and a fourth on the
+its routed ECO in four rounds and a threshold swap: the flow of commit
+c7f3925 from the floorplan on the outline fixed at 499.824 x 124.74 um (in a
+clean checkout at commit 1850655); the first ECO round by the scripts of
+commit 0e9ffdc (resistance-aware incremental global route, clock leaf
+splits, useful skew); a second round of the same ECO on the first round's
+filled and extracted block by the scripts of commit 98022ea; a third round
+on the second's by the ECO of commit 63eaba8 (sizing and threshold swaps
+only, placement estimates for the nets that it changes); a fourth on the
 third's by the ECO of commit e1622fb (a 15 ps sizing margin, useful skew
 for registers within 20 ps of the limit, the slew repair on the
-extraction); each round routed again on its kept guides (`ECO_ROUNDS = 4`).
-Its sign-off (`signoff run -j 14 signoff/hint_mapper.toml --record` in a
-clean checkout of commit 603d786 beside the project's checkout,
-`runs/signoff.csv`) ended in **SIGNOFF OPEN**: 26 checks pass, clocks and
-hold among them, and slack (setup -7.7 ps at SS on 4 endpoints, AXI4-Lite
-read data registers) and electrical (2 slew pins at SS, 1 at TT) stay open
-(`runs/third_pass.rst`). The previous run of record, the same block after
-three rounds (sign-off in a clean checkout of commit a2a4f7b), had the same
-26 checks passing, and slack -29.6 ps and 15 slew pins at SS open. Stage
+extraction), each round routed again on its kept guides (`ECO_ROUNDS = 4`);
+and on the fourth round's extracted block the threshold swap of commit
+2f187c0, which moves 143 cells to their SLVT twins, whose outline and pins
+are the same, so that no wire changes (`VT_SWAP = 1`). Its sign-off
+(`signoff run -j 4 signoff/hint_mapper.toml --record` in a clean checkout
+of commit ae1e9f8 beside the project's checkout, `runs/signoff.csv`) ended
+in **SIGNOFF OPEN**: 27 checks pass, slack (setup +7.2 ps at SS, hold
++4.6 ps at FF), clocks, IR and power among them, and electrical stays open
+on one pin (`place18663/A`, 351.9 ps of slew at SS against 320 ps, in both
+modes; `runs/third_pass.rst`). The same block before the swap (sign-off in
+a clean checkout of commit 603d786) had setup -7.7 ps on 4 endpoints and 2
+slew pins at SS and 1 at TT open. Stage
 figures:
 
 | stage | setup WNS | hold WNS | overflow or violations | cell area |
@@ -63,7 +67,9 @@ figures:
 | sign-off of the third round (previous run of record) | -29.6 ps at SS (68 endpoints) | +4.5 ps at FF | | |
 | fourth ECO round, before its route | +7.4 ps | +5.1 ps | 55 cells added (31 skew buffers, 5 slew buffers), 114 resized | |
 | fourth ECO round routed on the kept guides, extracted | -6.2 ps | +4.6 ps | none (6,234 s) | |
-| sign-off (run of record) | -7.7 ps at SS (4 endpoints) | +4.6 ps at FF | | |
+| sign-off of the fourth round | -7.7 ps at SS (4 endpoints) | +4.6 ps at FF | | |
+| threshold swap on the extraction (143 cells to SLVT, no wire changed) | +8.8 ps | +4.6 ps | 1 slew pin | |
+| sign-off (run of record) | +7.2 ps at SS | +4.6 ps at FF | 1 slew pin at SS | 18,970 um2 of standard cells |
 
 Placement is timed at SS alone and the later stages at SS and FF, each
 figure being the worst of the corners timed.
@@ -89,7 +95,11 @@ fourth round therefore sized with a 15 ps margin and gave a skew buffer to
 every register that met by less than 20 ps (31 of them): it read +7.4 ps
 before its route and -6.2 ps after it (sign-off -7.7 ps), with every `clk`
 endpoint meeting and three AXI4-Lite read data registers (`s_axi_rdata[24]`,
-`[4]`, `[8]`) missing.
+`[4]`, `[8]`) missing. The threshold swap that followed changes no wire:
+the data path cells and flip-flops of the 16 endpoints within 12 ps of the
+limit, and the drivers of nets within 25 ps of the slew limit, went to
+SLVT while their hold slack stayed above 10 ps (+8.8 ps in the flow,
++7.2 ps in sign-off).
 
 The electrical misses after three rounds were 15 pins over the 320 ps slew
 bar at SS (`place19126/A` 443.7 ps, behind a BUFx2 driving 40 fF of wire):
@@ -98,7 +108,12 @@ left them. The fourth round sized up the drivers of the nets that miss on
 the extraction and buffered what was left (commit 4051bfb: 5 drivers, 5
 buffers, no miss before its route); after its route 2 pins miss at SS
 (`place18663/A` 373.7 ps, `place23102/A` 324.0 ps) and 1 at TT, on nets
-that the route changed.
+that the route changed. The threshold swap of the drivers leaves one:
+`place18663/A` at 351.9 ps, behind a BUFx3 that drives a 206 um wire from
+the west zone's edge. A larger driver needs a route of the block; a trial
+with an incremental route was stopped after 20 minutes (it worked through
+the whole die and reported DRT-1231 on a pin it had not touched), so that
+the router could serve the B stepping.
 
 The routing stages now run OpenROAD with jemalloc (`ROUTE_MALLOC`): the
 router's memory goes back to the system between its batches of routing
@@ -153,19 +168,19 @@ database, in the same checkout.
 | equivalence and RTL comparison | proved | `equiv` 6 of 6; `rtl` proves every register and output | sign-off `equiv`, `rtl` |
 | cells | about 104,000 planned at four lanes; 150,000 ceiling | 110,456 synthesized | sign-off `size`; the first estimate of 50,000 was corrected to the four-lane count (`runs/lane_count.rst`) |
 | die area | at most 62,500 um2 | 499.824 x 124.74 um (62,348 um2), fixed by the floorplan | sign-off `goals` (pass) |
-| setup at SS | no negative slack | -7.7 ps, 4 endpoints (worst `s_axi_araddr[9]` to `s_axi_rdata[24]_reg`; every `clk` endpoint meets); -29.6 ps on 68 after three rounds, -70.8 ps on 90 without the routed ECO | sign-off `slack`, func mode (open) |
+| setup at SS | no negative slack | +7.2 ps; -7.7 ps on 4 endpoints before the threshold swap, -29.6 ps on 68 after three rounds, -70.8 ps on 90 without the routed ECO | sign-off `slack` (pass) |
 | hold | no negative slack | +4.6 ps at FF, in both modes; without the routed ECO -38.7 ps on 464 | sign-off `slack` (pass) |
-| clock slew and port skew | 60 ps at TT; within 47.15 ps (clk) and 94.3 ps (s_axi_aclk) of the mean | clock-pin slew 52.4 ps at TT (`u_axi_regs.write_data[15]/CLK`, 0 of 17,423 pins over; 211.5 ps on 61 without the routed ECO); port skew 39.0 ps (clk) and 59.3 ps (s_axi_aclk) at SS | sign-off `clocks` (pass) |
-| slew | 320 ps | 2 pins over at SS (`place18663/A` 373.7 ps, `place23102/A` 324.0 ps), 1 at TT, none at FF, in both modes; 15 at SS after three rounds | sign-off `electrical` (open) |
+| clock slew and port skew | 60 ps at TT; within 47.15 ps (clk) and 94.3 ps (s_axi_aclk) of the mean | clock-pin slew 52.4 ps at TT (`u_axi_regs.write_data[15]/CLK`, 0 of 17,423 pins over; 211.5 ps on 61 without the routed ECO); port skew 39.0 ps (clk) and 59.5 ps (s_axi_aclk) at SS | sign-off `clocks` (pass) |
+| slew | 320 ps | 1 pin over at SS (`place18663/A` 351.9 ps), none at TT or FF, in both modes; 2 at SS and 1 at TT before the threshold swap, 15 at SS after three rounds | sign-off `electrical` (open) |
 | routing | no marker, no open or short | pass: 1,295,593 um of wire, 147,464 signal nets, no open, short or rule violation | sign-off `routing` |
 | DRC and LVS | the kit's decks | pass | sign-off `drc`, `lvs` |
 | parasitics and power | every net extracted; power on the workload | pass; 130.0 mW on the workload | sign-off `parasitics`, `power` |
 | static IR drop | 2% per rail with 4 mW an SRAM | VDD 1.29% (9.0 mV), VSS 1.37% (9.6 mV), at node SRAM 0 | sign-off `ir` |
-| clock skew within each clock | 60 ps | clk 111.5 ps at SS, 69.3 ps at FF; s_axi_aclk 82.0 ps at SS, 56.4 ps at FF (the ECO rounds' skew buffers widen clk's spread on purpose; 135.7 ps at SS after three rounds) | `make clock-skew` (open) |
+| clock skew within each clock | 60 ps | clk 111.5 ps at SS, 69.3 ps at FF; s_axi_aclk 82.3 ps at SS, 56.5 ps at FF (the ECO rounds' skew buffers widen clk's spread on purpose; 135.7 ps at SS after three rounds) | `make clock-skew` (open) |
 | exchange offset between the clocks | 30 ps | 9.8 ps at SS, 4.9 ps at FF | `make clock-skew` |
 | starting utilization | 53% | 53.4% | `scripts/check_floorplan.py` |
 | floorplan and scan targets | every item | 19 of 20 on the final database: the 32 M5 supply pin shapes of this pass's grid fail "pin layers" (the pdn stage of commit 01e2207 removes them; CI checks that on its own build) | `make check-floorplan` (open on this database) |
-| SLVT share | at most 35% of cells | 12.7% of 145,577 cells | `make vt-share` |
+| SLVT share | at most 35% of cells | 12.8% of 145,577 cells (12.7% before the threshold swap) | `make vt-share` |
 | final utilization | | 59% (36,775 um2 of cells after the second ECO round) | `6_final` report of the second round |
 | scan chains | every chain shifts whole | 16 chains, 17,419 flops | `make scan-shift` on the final netlist |
 | four-state reset | no unknown control output after reset | none on the final netlist; fails on a netlist with `hint_valid`'s data input cut | `make four-state`, `make four-state-bad` |
