@@ -326,3 +326,85 @@ Trials after that sign-off (not routed):
   to 105 um from it in the signed-off patch; ``u_axi_regs.write_data[28]``
   went from 16.2 to 28.2 um. 269 cells added (one more hold buffer), 21
   resized. Its clock-pin slew has not been measured on a route.
+
+On the run of record's layout (threshold swap): two-cycle path
+--------------------------------------------------------------
+
+The signed-off B patch missed setup by 200.7 ps through the margin's
+subtraction, which sits between the copy of the staged setting
+(``new_lo``, ``new_margin``) and the active ``thr_lo``. That path is in
+fact a two-cycle path: the copy loads only when a command starts, in
+``IDLE``, and ``thr_lo`` takes the lowered value only with ``accept``, in
+``DECIDE``, four or more ``clk`` edges later. The B stepping's functional
+constraints now say so (``constraints/func_b.sdc``, read after
+``func.sdc`` by the B sign-off and the B flow), an assertion in the B
+``core_ctrl`` states the condition in every RTL run, and
+``tests/cases/b_two_cycle`` proves it by k-induction on ``core_ctrl`` from
+reset (``make proof-b``, in CI; the same proof fails on a copy whose commit
+goes from ``IDLE`` straight to ``DECIDE``). The change was reviewed as the
+plan was (the design review, section Two-cycle path of the lowered
+threshold). Synthesis reads the RTL without assertions, so the helper
+register of the assertion has no load and is removed: the A netlist is
+byte for byte the same, and the B netlist has no ``copy_loaded``.
+
+The patch stage changed in four ways (commit ae1e9f8), each from the
+paths of the signed-off patch and of trial patches read on placement
+estimates:
+
+- the subtraction's cells, whose inputs all come from ``new_lo`` and
+  ``new_margin`` (65 cells), are placed by their inputs alone, beside the
+  copy, and their loads are placed without them, so that the long wire is
+  the one on the two-cycle side;
+- each copy register of the A layout that drives new cells gets one buffer
+  beside it that takes all of them (23 buffers), so that its single-cycle
+  loads keep a short net. The signed-off patch had hung 26.9 fF on
+  ``u_core_ctrl.new_lo[41]/QN``, whose path into ``refused`` then missed by
+  143.6 ps;
+- the 28 cells that drive a ``thr_lo`` data pin are placed beside that
+  register, by their output, and every input moves to the nearest buffered
+  copy of its signal, in three rounds;
+- the drivers of the nets that the new cells drive are sized up for slew
+  on placement estimates, with 30 ps in hand.
+
+On estimates (the placed patch alone, every net estimated, the A layout's
+own paths reading about 70 ps worse than extracted) the path into
+``refused`` went from -35.3 to +32.8 ps and the worst new ``thr_lo`` path
+from ``accept`` from -89.7 to -70.6 ps, the A layout's own level on
+estimates. The patch on the run of record's block: 254 cells added, 25
+resized, 482 nets to route again, hold +2.9 ps after its repair on the
+base's SPEF. It was routed on the kept guides (8 threads).
+
+Route on the kept guides: 5,893 s on 8 threads, no marker after the last
+iteration. Fill and extraction, the flow's own report, and the threshold
+swap of the patch's cells that follows (``VT_SWAP = 1``: the 282 cells that
+``flow/eco_b_changed_cells.py`` lists, 259 added and 23 resized, and 12
+cells of the A layout, ``VT_EXTRA_CELLS``, for 294 of the 300)::
+
+    routed, extracted   ss setup WNS -129.2  TNS -1723.1  46 endpoints
+                        ff hold  WNS  -12.5  4 endpoints; slew misses 61
+    threshold swap      32 cells (12 of the A layout), 0 undone
+                        ss setup WNS -129.2  TNS  -256.4  13 endpoints
+                        ff hold  WNS  -12.5; slew misses 40
+
+The two-cycle path is gone from the misses, and the path into ``refused``
+with it; the worst paths now are of three kinds:
+
+- ``s_axi_rdata[0]`` (-129.2 ps) and ``[1]``, whose read multiplexer the new
+  ``ID`` changes. The patch's last two cells of that multiplexer,
+  ``eco_b_2`` (OA21x2) and ``eco_b_0`` (AO21x2), replace the A layout's
+  buffered wire from the register read-out in the east (OR4 cells at 313 to
+  339 um) to the read data register at the west edge (x = 1.5 um), and
+  drive about 140 um each unbuffered (41.9 fF, 192.7 ps of slew at
+  ``eco_b_2/Y``). The patch's setup repair may not buffer (RSZ-3006 at the
+  A layout's dont_touch loads), so it only sized them.
+- ``thr_lo`` from ``accept`` (-79.4 ps at ``thr_lo[32]``): a shared node of
+  the new multiplexer (``eco_b_111``, 7 loads, 22.7 fF) between the accept
+  buffer tree and the registers.
+- ``refused`` from ``new_lo[27]`` (-78.0 ps): the A layout's inverter of
+  that copy register (``_195545_``, INVx2) drives 33.3 fF once the new cells
+  join it; only the registers' own outputs got isolation buffers.
+
+Hold misses at FF on ``u_axi_regs.write_data[28]`` to ``[31]`` (-12.5 ps),
+from ``s_axi_wdata[28]`` to ``[31]``, which have no hold buffers in the A
+layout, where those bits are unread: the patch's hold repair read +2.9 ps
+on the base's SPEF without the changed nets.
