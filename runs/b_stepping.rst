@@ -408,3 +408,58 @@ Hold misses at FF on ``u_axi_regs.write_data[28]`` to ``[31]`` (-12.5 ps),
 from ``s_axi_wdata[28]`` to ``[31]``, which have no hold buffers in the A
 layout, where those bits are unread: the patch's hold repair read +2.9 ps
 on the base's SPEF without the changed nets.
+
+Sign-off in a clean checkout of commit ff49e27 beside the project's
+checkout, its build folder holding the A record's final database and the B
+block (``signoff run -j 12 signoff/hint_mapper_b.toml --record``). A first
+run in a checkout of commit 2261fd5 gave the same figures and ended in
+SIGNOFF FAIL only because the pending row for clocks had nothing left to
+cover. The tool's lines::
+
+    OPEN  slack  42 of 45 items passed
+      fail setup/func/SS: -0.13119 ns, s_axi_araddr[9] to s_axi_rdata[0]_reg/D;
+        14 of 36699 endpoints miss
+      fail hold/func/FF: -0.010991 ns, s_axi_wdata[31] to u_axi_regs.write_data[31]/D;
+        4 of 36697 endpoints miss (the same in shift mode)
+    OPEN  electrical  6 of 13 items passed
+      fail slew/func/SS: 40 pins over; worst eco_b_178/B 0.501 ns
+      fail slew/func/TT: 4 pins over; worst eco_b_154/B 0.3782 ns
+      fail slew/func/FF: 3 pins over
+      fail port_buffers: 4 ports meet logic with no buffer or pad between:
+        s_axi_wdata[28], s_axi_wdata[29], s_axi_wdata[30], s_axi_wdata[31]
+    PASS  clocks  16 of 16 items passed
+    PASS  exceptions  (the multicycle paths at constraints/func_b.sdc:10 and :12
+      need the project's proof or assertion)
+    PASS  frozen, equiv, rtl, gatesim 24 of 24, goals (eco_cells_touched 299),
+      routing, drc, lvs, ir, power
+    figures: setup_slack_ns=-0.13119 hold_slack_ns=-0.010991 eco_cells_touched=299
+      wire_length_um=1.3054e+06 power_mw=130.03 multicycles=3
+
+The scan shift simulation on the B netlist passes (16 chains, 17,431
+flops, 17,687 shift cycles), and ``make proof-b`` passes in the same
+checkout.
+
+=================================== ===================== =====================
+figure                              three-round layout    threshold-swap layout
+                                    (commit 0231c46)      (commit ae1e9f8)
+=================================== ===================== =====================
+setup WNS at SS                     -200.7 ps (123)       -131.2 ps (14)
+hold WNS at FF                      -6.7 ps (3)           -11.0 ps (4)
+clock-pin slew at TT                93.0 ps (fail)        pass
+slew pins over 320 ps at SS         171                   40
+cells touched                       296                   299
+=================================== ===================== =====================
+
+A trial patch after it, not routed, buffered the inverters of the copy
+registers as well (38 isolation buffers) and placed the cells that drive
+the read data registers beside them. On placement estimates the path into
+``refused`` went from -35.3 to +101.7 ps, but ``s_axi_rdata[0]`` stayed at
+-145.5 ps, the read data cells' inputs then read up to 642 ps of slew, and
+the patch came to 298 cells before any swap or hold buffer, so it was not
+kept. What is left needs cells that the 300-cell budget barely holds: the
+read multiplexer of ``s_axi_rdata[0]`` and ``[1]`` wants repeaters on its
+two long new nets, the four new write data bits want hold buffers at their
+ports, and the ``thr_lo`` outputs drive the new multiplexer's feedback
+inputs across the aggregator. A patch that reused the A layout's buffered
+read-out wire for the ``ID`` bits, rather than replacing its last cells,
+would spend fewer cells; the cone copy does not do that yet.

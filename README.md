@@ -126,34 +126,39 @@ RTL change now needs a reason from a report, a review or a failing test.
 
 The B stepping (one 4-bit near-threshold margin in `THRESH1[31:28]`, ID
 "HMPB") is a patch in `eco/`. Its bench, coverage and mutants pass on the
-patched copy (`make test-b`, `runs/b_stepping.rst`). Its layout ECO
-(`make eco-b`) copies the changed cones into the A database, joins each new
-input to the nearest buffered copy of its signal, sizes the new cells for
-setup on placement estimates with the A cells held, repairs hold, and
-routes with the A stepping's ECO route scripts (patch stage of commit
-0231c46). On the previous run of record's layout (three rounds) it added 268 cells and resized 21
-(296 touched by sign-off's count, of 300), removed 123, and routed on the
-kept guides in 5,566 s with no marker. Its sign-off (`signoff run -j 8
-signoff/hint_mapper_b.toml --record` in a clean checkout of commit bcb3113
-beside the project's checkout, `runs/signoff.csv`) ended in **SIGNOFF
-FAIL**: 26 checks pass, frozen, equiv, rtl, gatesim, bench, goals, routing,
-drc and lvs among them, and slack (setup -200.7 ps at SS on 123 endpoints,
-through the margin's subtraction into `thr_lo`; hold -6.7 ps at FF on 3),
-clocks (93.0 ps at TT on the four new `stage_margin` registers) and
-electrical (171 slew pins at SS) fail; that checkout's pending list had no
-row for them, and `signoff/pending` has them now. The scan shift
-simulation passes on the B netlist (16 chains, 17,431 flops). Two trials
-since, not routed (commit 1e01e47): sizing the patch's cells on the B
-layout's extraction with every other cell held (`ECO_ONLY_CELLS`) reads
--144.0 ps, so the margin's 16-level subtraction needs a change in the B
-RTL; and the patch stage now moves new registers toward their clock leaf
-(`runs/b_stepping.rst`).
-
-The B stepping has not been applied to the four-round run of record.
+patched copy (`make test-b`, `runs/b_stepping.rst`). The margin's
+subtraction lies between the copy of the staged setting and the active
+thresholds, a path that the B stepping's constraints now time over two
+periods (`constraints/func_b.sdc`): the copy loads only when a command
+starts and the active thresholds take the lowered value only four or more
+`clk` edges later, which an assertion in the B `core_ctrl` states and
+`make proof-b` proves by k-induction (in CI; the proof fails on a commit
+that skips the check states). The change was reviewed (the design review,
+section Two-cycle path of the lowered threshold). The layout ECO (`make
+eco-b`) copies the changed cones into the A database, places the
+subtraction beside the copy registers, gives each copy register that also
+drives new cells a buffer for them, places the cells that drive the active
+thresholds beside those registers, joins each new input to the nearest
+buffered copy of its signal, sizes the new cells for setup and slew on
+placement estimates with the A cells held, repairs hold, routes on the
+kept guides, and swaps the patch's cells to SLVT on the extraction
+(patch stage of commit ae1e9f8, swap of commit 1569167). On the run of
+record's layout it touched 299 cells by sign-off's count, of 300, and
+routed in 5,893 s with no marker. Its sign-off (`signoff run -j 12
+signoff/hint_mapper_b.toml --record` in a clean checkout of commit ff49e27
+beside the project's checkout) ended in **SIGNOFF OPEN**: 27 checks pass,
+frozen, equiv, rtl, gatesim (workload trace cycle-exact), clocks, goals,
+routing, drc and lvs among them, and slack (setup -131.2 ps at SS on 14
+endpoints, on the read multiplexer that the new `ID` changes; hold -11.0 ps
+at FF on the four write data bits that A leaves unread) and electrical (40
+slew pins at SS; no buffer at `s_axi_wdata[28]` to `[31]`) stay open. The
+previous B patch, on the three-round layout, had setup -200.7 ps through the
+subtraction and failed clocks as well. The scan shift simulation passes on
+the B netlist (16 chains, 17,431 flops).
 
 Release 1.0 is not declared: neither stepping is signed off, and
-`signoff run --release`, which allows no open item, was not run. What is open is
-listed in `signoff/pending`.
+`signoff run --release`, which allows no open item, was not run. What is
+open is listed in `signoff/pending` and in the release section below.
 
 The table gives the run of record (`runs/signoff.csv`, `runs/third_pass.rst`)
 unless a row names another run. The project's own checks ran on the same
@@ -184,31 +189,47 @@ database, in the same checkout.
 | final utilization | | 59% (36,775 um2 of cells after the second ECO round) | `6_final` report of the second round |
 | scan chains | every chain shifts whole | 16 chains, 17,419 flops | `make scan-shift` on the final netlist |
 | four-state reset | no unknown control output after reset | none on the final netlist; fails on a netlist with `hint_valid`'s data input cut | `make four-state`, `make four-state-bad` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for the previous run of record (three rounds) and for the B stepping on it, not for the fourth round (`make views`, each corner's Liberty in a session of its own); on both the LEF check fails on the 32 M5 supply pin shapes of this pass's grid (39 shapes a supply pin), and the Liberty and GDS checks, run by hand on the same views, pass | `make views`, `make views-b` (open) |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for the run of record and for the B stepping on it (`make views`, each corner's Liberty in a session of its own, in clean checkouts of commits ae1e9f8 and ff49e27); on both the LEF check fails on the 32 M5 supply pin shapes of this pass's grid (39 shapes a supply pin), and the Liberty and GDS checks, run by hand on the same views, pass; the two LEF views are identical | `make views`, `make views-b` (open) |
 
-The B stepping, on the previous run of record's layout (the ECO in three
-rounds; `signoff run -j 8
-signoff/hint_mapper_b.toml --record` in a clean checkout of commit bcb3113,
-patch stage of commit 0231c46, `runs/b_stepping.rst`; picture
+The B stepping, on the run of record's layout (`signoff run -j 12
+signoff/hint_mapper_b.toml --record` in a clean checkout of commit ff49e27,
+patch stage of commit ae1e9f8, `runs/b_stepping.rst`; picture
 `runs/6_final_b.png`):
 
 | target | limit | measured | where from |
 |---|---|---|---|
-| cells touched by the ECO | at most 300 added, moved or resized | 296 (268 added, 21 resized, 7 moved; 123 removed) | sign-off `goals`, `frozen` (pass) |
+| cells touched by the ECO | at most 300 added, moved or resized | 299 | sign-off `goals`, `frozen` (pass) |
 | frozen ports, pins, pin order, outline, clock tree | no change but the twelve new registers | 0 changes; 12 new clock sinks under `except` | sign-off `frozen` (pass) |
 | equivalence, RTL comparison, gate-level bench | proved; every run | `equiv` 6 of 6 against the B RTL; `rtl` 6 of 6; `gatesim` 24 of 24 with the workload trace cycle-exact | sign-off `equiv`, `rtl`, `gatesim` (pass) |
-| setup at SS | no negative slack | -200.7 ps, 123 endpoints (`u_core_ctrl.new_margin[0]` to `thr_lo[40]`) | sign-off `slack` (open) |
-| hold | no negative slack | -6.7 ps at FF on 3 endpoints (`s_axi_wdata[28]` to `u_axi_regs.write_data[28]`) | sign-off `slack` (open) |
-| clock-pin slew | 60 ps at TT | 93.0 ps on the 4 new `stage_margin` registers | sign-off `clocks` (open) |
-| slew and load | 320 ps; Liberty's limits | 171 pins over at SS (worst `eco_b_104/B`, 663.6 ps), 19 at TT, 3 at FF; `eco_b_197/Y` 25.6 fF (23.0) | sign-off `electrical` (open) |
-| routing, DRC, LVS, IR, power | as for A | pass; 1,311,206 um of wire, IR 1.29% / 1.37%, 130.0 mW | sign-off |
+| two-cycle path of the lowered threshold | proved | k-induction on `core_ctrl` passes, and fails on the early-accept copy | `make proof-b` |
+| setup at SS | no negative slack | -131.2 ps, 14 endpoints (`s_axi_araddr[9]` to `s_axi_rdata[0]_reg`); -200.7 ps on 123 on the three-round layout without the two-cycle path | sign-off `slack` (open) |
+| hold | no negative slack | -11.0 ps at FF on 4 endpoints (`s_axi_wdata[31]` to `u_axi_regs.write_data[31]`) | sign-off `slack` (open) |
+| clock-pin slew | 60 ps at TT | pass (93.0 ps on the new registers on the three-round layout) | sign-off `clocks` (pass) |
+| slew and port buffers | 320 ps; a buffer at each switching port | 40 pins over at SS (worst `eco_b_178/B`, 501.0 ps), 4 at TT, 3 at FF; `s_axi_wdata[28]` to `[31]` unbuffered | sign-off `electrical` (open) |
+| routing, DRC, LVS, IR, power | as for A | pass; 1,305,400 um of wire, 130.0 mW | sign-off |
 | scan chains | every chain shifts whole | 16 chains, 17,431 flops | `scripts/scan_shift_sim.py` on the B netlist |
+
+## Release
+
+Release 1.0 is not declared. It needs both steppings signed off and
+`signoff run --release` passing on each, which allows no open item. Open
+at commit ff49e27:
+
+- A stepping: one slew pin at SS (`place18663/A`, 351.9 ps), which needs a
+  repeater or a larger driver and so a route of the block; the project's
+  clock skew target (clk 111.5 ps at SS against 60 ps, widened on purpose by
+  the ECO's useful skew); the old grid's M5 supply pins, which fail the LEF
+  view check and the floorplan check's pin layers until a pass from the
+  current floorplan.
+- B stepping: setup -131.2 ps and hold -11.0 ps, 40 slew pins and four
+  unbuffered ports, all in the patch's new logic (`runs/b_stepping.rst`).
 
 ## Tools
 
 The project needs the machine's installed tools: `signoff` (the sign-off
-command), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
-KLayout and Python 3, and the ASAP7 kit with its fakeram macros under
+command), Yosys with `read_slang`, SymbiYosys (`sby`) with Yices 2 for
+the B stepping's proof, OpenROAD, Verilator, Icarus Verilog, KLayout and
+Python 3, and the ASAP7 kit with its fakeram macros under
 `$FLOW_HOME/platforms/asap7`.
 
 ## Test
@@ -219,7 +240,8 @@ runs `signoff run signoff/hint_mapper.toml --only lock,design,bench,mutants,cove
 the testbench on the RTL against the reference model, with mutants and line
 and branch coverage. `.ci/run` also runs the model's self-test
 (`python3 model/test_model.py`), the same checks on the B stepping's patched
-copy (`make test-b`), the flow through global placement (`make gpl`), the
+copy (`make test-b`), the proof of the B stepping's two-cycle path
+(`make proof-b`), the flow through global placement (`make gpl`), the
 early sign-off run on the placed database (`make early`) and the floorplan
 check (`make check-floorplan`), and the self-test of the SPEF filter that
 the B stepping's ECO uses (`tests/cases/spef_drop/check.sh`).
@@ -231,11 +253,11 @@ the B stepping's ECO uses (`tests/cases/spef_drop/check.sh`).
 | `python3 model/make_cases.py` | writes the test cases and expected hints in `tests/cases/` |
 | `python3 scripts/capture_trace.py 357c1f7` | captures the reference hint trace of the first passing RTL |
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place` | synthesis to detailed placement, each stage redone when its inputs change |
-| `make cts`, `grt`, `route`, `eco`, `final` | clock trees, global and detailed routing, the routed timing ECO (`ECO_ROUNDS` rounds, each on the previous round's filled and extracted block), fill and extraction |
+| `make cts`, `grt`, `route`, `eco`, `final` | clock trees, global and detailed routing, the routed timing ECO (`ECO_ROUNDS` rounds, each on the previous round's filled and extracted block), the threshold swap on the last round's extraction (`VT_SWAP`), fill and extraction |
 | `make gds`, `picture` | the GDS stream and a picture of the routed layout |
 | `make views` | hand-off views: GDS, LEF, Liberty (ss, tt, ff, a session each), netlists, SPEF, SDC |
 | `make signoff` | everything above from the checkout, `signoff run --record`, the project's checks, and the same for the B stepping |
-| `make b-tree`, `test-b` | the B stepping's patched copy in `build/b`, and its bench, coverage and mutants |
+| `make b-tree`, `test-b`, `proof-b` | the B stepping's patched copy in `build/b`, its bench, coverage and mutants, and the proof of its two-cycle path |
 | `make eco-b`, `eco-b-gds`, `views-b`, `signoff-b` | the B stepping's layout ECO on the A database, its GDS and picture, views, and sign-off |
 | `make scan-shift`, `four-state`, `four-state-bad`, `vt-share`, `clock-skew`, `check-floorplan` | the project's own checks, on the final layout and netlist |
 | `make sram-trial` | the pin-access trial on field SRAMs |
