@@ -206,7 +206,7 @@ patch stage of commit ae1e9f8, `runs/b_stepping.rst`; picture
 | hold | no negative slack | -11.0 ps at FF on 4 endpoints (`s_axi_wdata[31]` to `u_axi_regs.write_data[31]`) | sign-off `slack` (open) |
 | clock-pin slew | 60 ps at TT | pass (93.0 ps on the new registers on the three-round layout) | sign-off `clocks` (pass) |
 | slew and port buffers | 320 ps; a buffer at each switching port | 40 pins over at SS (worst `eco_b_178/B`, 501.0 ps), 4 at TT, 3 at FF; `s_axi_wdata[28]` to `[31]` unbuffered | sign-off `electrical` (open) |
-| routing, DRC, LVS, IR, power | as for A | pass; 1,305,400 um of wire, 130.0 mW | sign-off |
+| routing, DRC, LVS, IR, power | as for A | pass; 1,305,430 um of wire, 130.0 mW | sign-off |
 | scan chains | every chain shifts whole | 16 chains, 17,431 flops | `scripts/scan_shift_sim.py` on the B netlist |
 
 ## Release
