@@ -346,7 +346,7 @@ $(FLOW_DIR)/6_9_eco4.odb: $(FLOW_DIR)/6_9_eco4.stamp
 # SLVT twins, which have the same outline and pins, so no wire changes
 # (flow/6_11_vt_swap.tcl)
 ECO_LAST = $(or $(word $(ECO_ROUNDS),6_3_eco 6_5_eco2 6_7_eco3 6_9_eco4),$(error ECO_ROUNDS is $(ECO_ROUNDS), not 1 to 4))
-FINAL_SOURCE = $(if $(filter 1,$(VT_SWAP)),6_11_vt,$(ECO_LAST))
+FINAL_SOURCE = $(if $(filter 1,$(SLEW_ROUND)),6_15_vt,$(if $(filter 1,$(VT_SWAP)),6_11_vt,$(ECO_LAST)))
 
 $(FLOW_DIR)/6_10_last_final.stamp: $(FLOW_DIR)/$(ECO_LAST).odb FORCE
 	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/6_final.tcl,$(FINAL_VARS) ECO_ROUNDS)
@@ -362,12 +362,51 @@ $(FLOW_DIR)/6_11_vt.odb: $(FLOW_DIR)/6_11_vt.stamp
 	$(call run_stage,6_11_vt,threshold swap on the extracted block,\
 	  VT_INPUT=6_10_last_final VT_NAME=6_11_vt $(OPENROAD) flow/6_11_vt_swap.tcl)
 
-# Fill, extraction and final database, after the last ECO round or the
-# threshold swap
+# Slew round after the threshold swap (SLEW_ROUND = 1): the swapped block is
+# filled and extracted (6_12_vt_final); only the drivers of the nets that
+# still miss the slew limit may be sized or buffered (flow/6_3_eco.tcl with
+# ECO_ONLY_SLEW_DRIVERS = 1); the block is routed again on its kept guides,
+# filled and extracted (6_14_slew_final), and swapped again (6_15_vt), since
+# the route moves every net
+$(FLOW_DIR)/6_12_vt_final.stamp: $(FLOW_DIR)/6_11_vt.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/6_final.tcl,$(FINAL_VARS))
+
+$(FLOW_DIR)/6_12_vt_final.odb: $(FLOW_DIR)/6_12_vt_final.stamp
+	$(call run_stage,6_12_vt_final,fill and extraction of the swapped block,\
+	  FINAL_INPUT=6_11_vt FINAL_NAME=6_12_vt_final $(OPENROAD) flow/6_final.tcl)
+
+$(FLOW_DIR)/6_13_slew.stamp: $(FLOW_DIR)/6_12_vt_final.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/resize_procs.tcl flow/6_3_eco.tcl flow/6_3_eco_route.tcl flow/6_3_eco_full.tcl,$(ECO_VARS) SLEW_HOLD_MARGIN ECO_SLEW_ROUND_LIMIT)
+
+$(FLOW_DIR)/6_13_slew.odb: $(FLOW_DIR)/6_13_slew.stamp
+	$(call require,$(ROUTE_MALLOC),install libjemalloc2 for the routing stages)
+	$(call run_stage,6_13_slew,slew round on the swapped block,ECO_INPUT=6_12_vt_final ECO_NAME=6_13_slew \
+	  ECO_ONLY_SLEW_DRIVERS=1 ECO_HOLD_MARGIN=$(SLEW_HOLD_MARGIN) $(OPENROAD) flow/6_3_eco.tcl)
+	$(call run_stage,6_13_slew_route,slew round incremental route,ECO_NAME=6_13_slew \
+	  $(OPENROAD_ROUTE) flow/6_3_eco_route.tcl)
+	$(call run_stage,6_13_slew_full,slew round route on the kept guides,ECO_NAME=6_13_slew \
+	  $(OPENROAD_ROUTE) flow/6_3_eco_full.tcl)
+
+$(FLOW_DIR)/6_14_slew_final.stamp: $(FLOW_DIR)/6_13_slew.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/6_final.tcl,$(FINAL_VARS))
+
+$(FLOW_DIR)/6_14_slew_final.odb: $(FLOW_DIR)/6_14_slew_final.stamp
+	$(call run_stage,6_14_slew_final,fill and extraction of the slew round,\
+	  FINAL_INPUT=6_13_slew FINAL_NAME=6_14_slew_final $(OPENROAD) flow/6_final.tcl)
+
+$(FLOW_DIR)/6_15_vt.stamp: $(FLOW_DIR)/6_14_slew_final.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/resize_procs.tcl flow/6_11_vt_swap.tcl,$(VT_VARS))
+
+$(FLOW_DIR)/6_15_vt.odb: $(FLOW_DIR)/6_15_vt.stamp
+	$(call run_stage,6_15_vt,threshold swap after the slew round,\
+	  VT_INPUT=6_14_slew_final VT_NAME=6_15_vt $(OPENROAD) flow/6_11_vt_swap.tcl)
+
+# Fill, extraction and final database, after the last ECO round, the
+# threshold swap or the slew round
 final: $(FLOW_DIR)/6_final.odb
 
 $(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/$(FINAL_SOURCE).odb FORCE
-	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/6_final.tcl,$(FINAL_VARS) ECO_ROUNDS VT_SWAP)
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/6_final.tcl,$(FINAL_VARS) ECO_ROUNDS VT_SWAP SLEW_ROUND)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
 	$(call run_stage,6_final,fill and extraction,FINAL_INPUT=$(FINAL_SOURCE) FINAL_NAME=6_final $(OPENROAD) flow/6_final.tcl)

@@ -458,6 +458,28 @@ global_route -start_incremental
 # splits, clock drivers, repair_design, slew buffers, useful skew) are left
 # out; sizing, the slew sizing and hold repair stay.
 set only_cells [expr {[info exists ::env(ECO_ONLY_CELLS)] ? $::env(ECO_ONLY_CELLS) : ""}]
+# With ECO_ONLY_SLEW_DRIVERS = 1 the cells that may change are the drivers of
+# the nets whose loads miss the slew limit on the input's extraction: the
+# slew round after the threshold swap, whose misses no swap mends
+# The round works to a tighter limit, ECO_SLEW_ROUND_LIMIT, since its route
+# moves neighbouring nets: on the four-round block a net at 319.1 ps went to
+# 327.6 ps after the route that mended the one miss (runs/third_pass.rst)
+set slew_round [expr {[info exists ::env(ECO_ONLY_SLEW_DRIVERS)] && $::env(ECO_ONLY_SLEW_DRIVERS)}]
+if {$slew_round} {
+  set_max_transition $::env(ECO_SLEW_ROUND_LIMIT) [current_design]
+  set only_cells $flow_dir/${eco}_slew_drivers.txt
+  set file [open $only_cells w]
+  set drivers 0
+  foreach name [slew_violator_pins] {
+    set driver [net_driver [get_pins $name]]
+    if {$driver ne "" && ![$driver is_top_level_port]} {
+      puts $file [[[sta::sta_to_db_pin $driver] getInst] getName]
+      incr drivers
+    }
+  }
+  close $file
+  puts "ECO: $drivers drivers of nets over $::env(ECO_SLEW_ROUND_LIMIT) ps may change"
+}
 set held_cells {}
 if {$only_cells ne ""} {
   set file [open $only_cells]
@@ -487,6 +509,10 @@ if {$only_cells ne ""} {
   repair_timing -setup {*}$setup_moves -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
     -max_utilization $::env(MAX_UTILIZATION)
   set slew_upsized [dict size [upsize_slew_drivers "ECO slew"]]
+  if {$slew_round} {
+    puts "ECO: [sta::max_slew_violation_count] pins left over $::env(ECO_SLEW_ROUND_LIMIT) ps"
+    set_max_transition 1e6 [current_design]
+  }
   repair_timing -setup {*}$setup_moves -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
     -max_utilization $::env(MAX_UTILIZATION)
 } else {

@@ -196,6 +196,19 @@ export VT_SLEW_MARGIN = 25
 export VT_SLEW_LIMIT = 320
 export VT_PASSES = 4
 export VT_REGISTERS = 1
+
+# Slew round after the threshold swap (Makefile): the drivers of the nets
+# that still miss the slew limit are sized or buffered and the block is
+# routed again. The four-round block kept one miss after the swap
+# (place18663/A 351.9 ps: a BUFx3 driving a 206 um wire), which the round
+# took to BUFx6f. Its hold repair runs without margin, since only those
+# drivers may change.
+export SLEW_ROUND = 1
+export SLEW_HOLD_MARGIN = 0
+# The drivers chosen are those of nets over this slew (ps) at SS, and they are
+# sized to it, 20 ps under the limit: a route on the kept guides moved a net
+# by 8.5 ps (runs/third_pass.rst)
+export ECO_SLEW_ROUND_LIMIT = 300
 # Stage names that flow/6_3_eco.tcl, 6_3_eco_route.tcl, 6_3_eco_full.tcl and
 # 6_final.tcl read and write; the Makefile sets them for each round
 export ECO_INPUT ?= 6_2_route
