@@ -232,3 +232,14 @@ export ECO_B_SETUP_MARGIN = 0
 # Slew margin of the patch's sizing on placement estimates, below VT_SLEW_LIMIT
 export ECO_B_SLEW_MARGIN = 30
 export ECO_B_ROUTE = plain
+# New cells at the weighted median of the pins that they join, each pin
+# weighted by the inverse of its net's drive strength (1), or at the plain
+# centre (0)
+export ECO_B_PLACE_WEIGHTED = 0
+# Buffered wires of the A layout that the patch leaves without loads carry
+# the new net of the same cone (1)
+export ECO_B_REUSE_WIRES = 0
+# Buffer at an input port that the A layout left unread and the patch reads
+# (BUFx2_ASAP7_75t_R in the trial of runs/b_stepping.rst; empty: the patch
+# joins the port's net, as the B record's patch did)
+export ECO_B_PORT_BUFFER =

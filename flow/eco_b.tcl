@@ -105,10 +105,45 @@ proc signal_net {signal} {
           return [[[$term getInst] findITerm Y] getNet]
         }
       }
-      return $net
+      # An input that the A layout leaves unread has no port buffer: the
+      # patch gives it one (ECO_B_PORT_BUFFER) at the port's pin, as the
+      # flow gives every read input. Joined directly, s_axi_wdata[28] to
+      # [31] failed sign-off's port_buffers item and missed hold by 11.0 ps
+      # at FF into their new write data registers.
+      if {$::env(ECO_B_PORT_BUFFER) eq ""} {
+        return $net
+      }
+      return [port_buffer $name $net]
     }
   }
   utl::error FLW 71 "eco_b: signal $signal has no net"
+}
+
+set port_buffers {}
+proc port_buffer {name net} {
+  global block db new_cells port_buffers
+  set index [llength $port_buffers]
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_B_PORT_BUFFER)] eco_b_input_$index]
+  set buffered [odb::dbNet_create $block eco_b_input_${index}_net]
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      $term disconnect
+      $term connect $buffered
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set bterm [$block findBTerm $name]
+  lassign [$bterm getFirstPinLocation] ok x y
+  set master [$buffer getMaster]
+  set die [$block getDieArea]
+  set x [expr {min(max($x, [$die xMin]), [$die xMax] - [$master getWidth])}]
+  set y [expr {min(max($y - [$master getHeight] / 2, [$die yMin]), [$die yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  lappend port_buffers $buffer
+  return $buffered
 }
 
 # Constants get one tie cell for each pin, as the floorplan gives them
@@ -177,13 +212,256 @@ if {[llength $::env(FUNC_SDC)] > 1} {
   read_constraints [lrange $::env(FUNC_SDC) 1 end]
 }
 
-# Places: each new cell at the centre of the pins that it joins (the driver
-# of each input and the loads of each output), repeated until the cells that
-# join only new cells settle
+# The centre of a cell
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# The root of a signal behind the layout's non-inverting buffers
+proc copy_root {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUFx} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return $net
+    }
+    set net $input
+  }
+  return $net
+}
+# Buffered wires of the A layout that the patch leaves without loads are
+# used again (ECO_B_REUSE_WIRES = 1). Where a chain of the layout's buffers
+# led from logic that the patch replaces to logic that it replaces, toward
+# a target of the patch, the new net of that target's cone whose driver
+# reads a signal that the chain's old source read is joined through the
+# chain: its driver drives the chain's first buffer and its loads hang on
+# the last one. Unbuffered, the patch's last two cells of the s_axi_rdata[0]
+# read multiplexer drove about 140 um each where the A layout had a chain
+# of four buffers, and the read path missed setup by 131.2 ps at SS.
+# A cell of the layout is dead once no live pin reads any of its outputs
+set dead [dict create]
+proc live_loads {net} {
+  global dead
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && ![dict exists $dead [[$term getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc output_nets {inst} {
+  set nets {}
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      lappend nets [$term getNet]
+    }
+  }
+  return $nets
+}
+proc net_driver_inst {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return NULL
+}
+proc find_dead {start_nets} {
+  global dead is_new_cell
+  set queue $start_nets
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set inst [net_driver_inst $net]
+    if {$inst eq "NULL" || [dict exists $dead [$inst getName]] || [dict exists $is_new_cell [$inst getName]]
+        || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    set alive 0
+    foreach out [output_nets $inst] {
+      if {[live_loads $out]} {
+        set alive 1
+      }
+    }
+    if {$alive} {
+      continue
+    }
+    dict set dead [$inst getName] 1
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND CLOCK}} {
+        lappend queue [$term getNet]
+      }
+    }
+  }
+}
+set reused_wires 0
+set reused_buffers 0
+if {$::env(ECO_B_REUSE_WIRES) == 1} {
+  set is_new_cell [dict create]
+  foreach inst $new_cells {
+    dict set is_new_cell [$inst getName] 1
+  }
+  find_dead $old_nets
+  # the target that each old net fed, by the nets' pins before the patch
+  set target_of [dict create]
+  foreach target $eco_targets {
+    lassign $target place signal
+    lassign $place kind name pin
+    if {$kind ne "pin" || [lindex $signal 0] ne "net"} {
+      continue
+    }
+    set term [[find_inst $name] findITerm $pin]
+    dict set target_of [[$term getInst] getName]/$pin [list $term [lindex $signal 1]]
+  }
+  proc fed_target {net depth} {
+    global pins_before target_of dead
+    if {[dict exists $pins_before [$net getName]]} {
+      foreach pin [dict get $pins_before [$net getName]] {
+        if {[dict exists $target_of $pin]} {
+          return [dict get $target_of $pin]
+        }
+      }
+    }
+    if {$depth == 0} {
+      return ""
+    }
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && [dict exists $dead [[$term getInst] getName]]} {
+        foreach out [output_nets [$term getInst]] {
+          set found [fed_target $out [expr {$depth - 1}]]
+          if {$found ne ""} {
+            return $found
+          }
+        }
+      }
+    }
+    return ""
+  }
+  # the signal roots (behind non-inverting buffers) that a cell reads
+  proc input_roots {inst} {
+    set roots {}
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {[$term isInputSignal] && $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        lappend roots [[copy_root $net] getName]
+      }
+    }
+    return $roots
+  }
+  # new cells of a target's cone, nearest to the target first
+  proc target_cone {signal} {
+    global new_nets is_new_cell
+    set cone {}
+    set queue [list [dict get $new_nets $signal]]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      set inst [net_driver_inst $net]
+      if {$inst eq "NULL" || ![dict exists $is_new_cell [$inst getName]] || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      lappend cone $inst
+      foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+          lappend queue [$term getNet]
+        }
+      }
+    }
+    return $cone
+  }
+  foreach name [dict keys $dead] {
+    set head [$block findInst $name]
+    if {![regexp {^BUFx} [[$head getMaster] getName]]} {
+      continue
+    }
+    set head_input [[$head findITerm A] getNet]
+    set source [net_driver_inst $head_input]
+    if {$source eq "NULL" || [regexp {^BUFx} [[$source getMaster] getName]]
+        || ![dict exists $dead [$source getName]]} {
+      continue
+    }
+    # follow the chain while each buffer feeds only the next
+    set chain [list $head]
+    set tail $head
+    while {1} {
+      set out [[$tail findITerm Y] getNet]
+      set loads {}
+      foreach term [$out getITerms] {
+        if {[$term isInputSignal]} {
+          lappend loads $term
+        }
+      }
+      if {[llength $loads] == 1 && [regexp {^BUFx} [[[[lindex $loads 0] getInst] getMaster] getName]]
+          && [dict exists $dead [[[lindex $loads 0] getInst] getName]]} {
+        set tail [[lindex $loads 0] getInst]
+        lappend chain $tail
+      } else {
+        break
+      }
+    }
+    lassign [centre $head] hx hy
+    lassign [centre $tail] tx ty
+    set span [expr {abs($hx - $tx) + abs($hy - $ty)}]
+    set tail_net [[$tail findITerm Y] getNet]
+    set found [fed_target $tail_net 3]
+    if {$span < 50000 || $found eq ""} {
+      continue
+    }
+    lassign $found target_term signal
+    set roots [input_roots $source]
+    set chosen ""
+    foreach inst [target_cone $signal] {
+      foreach root [input_roots $inst] {
+        if {[lsearch -exact $roots $root] >= 0} {
+          set chosen $inst
+          break
+        }
+      }
+      if {$chosen ne ""} {
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      continue
+    }
+    set new_net [lindex [output_nets $chosen] 0]
+    # the new net's loads move to the chain's last buffer; the new driver
+    # drives the first
+    foreach term [$new_net getITerms] {
+      if {[$term isInputSignal]} {
+        $term disconnect
+        $term connect $tail_net
+      }
+    }
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect $new_net
+    lappend old_nets $head_input
+    foreach buffer $chain {
+      dict unset dead [$buffer getName]
+    }
+    puts "ECO B: [$new_net getName] of [$chosen getName] reuses [llength $chain] buffers      [[lindex $chain 0] getName] to [$tail getName] ([expr {$span / 1000}] um) toward      [[$target_term getInst] getName]/[[$target_term getMTerm] getName]"
+    incr reused_wires
+    incr reused_buffers [llength $chain]
+  }
+  puts "ECO B: $reused_wires buffered wires of the layout reused, $reused_buffers buffers"
+}
+
+# Places: each new cell at the centre of the pins that it joins (the driver
+# of each input and the loads of each output), repeated until the cells that
+# join only new cells settle
 set is_new [dict create]
 foreach inst $new_cells {
   dict set is_new [$inst getName] 1
@@ -301,14 +579,54 @@ set sink_side [sink_side_cells]
 puts "ECO B: [dict size $sink_side] new cells drive the two-cycle path's end registers, placed beside them"
 puts "ECO B: [dict size $source_side] new cells on the input side of the multicycle path, placed by their inputs"
 
+# Each pin that a cell joins pulls on it by the inverse of the drive strength
+# of that pin's net (the driver's for an input, the cell's own for an
+# output), and the cell goes to the weighted median of the pulls, in x and
+# in y: the length of wire that a weak driver sees counts more. At the plain
+# centre, the cells of thr_lo's hold path stood 110 um from the register
+# (SDFHx1) whose output they read, for 480 to 500 ps of slew at SS on the B
+# stepping's first route on the threshold-swap layout.
+proc drive_strength {inst} {
+  set master [$inst getMaster]
+  if {[$master isSequential]} {
+    return 0.5
+  }
+  if {[regexp {x(p?)([0-9]+)} [$master getName] -> fraction digits]} {
+    set value [expr {$fraction eq "p" ? "0.$digits" : $digits}]
+    return [expr {max(0.25, double($value))}]
+  }
+  return 1.0
+}
+proc weighted_median {pulls} {
+  set total 0.0
+  foreach pull $pulls {
+    set total [expr {$total + [lindex $pull 1]}]
+  }
+  set sum 0.0
+  foreach pull [lsort -real -index 0 $pulls] {
+    set sum [expr {$sum + [lindex $pull 1]}]
+    if {$sum >= $total / 2} {
+      return [expr {int([lindex $pull 0])}]
+    }
+  }
+  return [expr {int([lindex [lindex $pulls end] 0])}]
+}
 proc place_estimate {} {
   global new_cells is_new source_side sink_side
   set estimate [dict create]
+  set weighted [expr {$::env(ECO_B_PLACE_WEIGHTED) == 1}]
   for {set round 0} {$round < 30} {incr round} {
     foreach inst $new_cells {
+      if {[lsearch -exact $::port_buffers $inst] >= 0} {
+        dict set estimate [$inst getName] [centre $inst]
+        continue
+      }
       set sum_x 0
       set sum_y 0
       set count 0
+      set pulls_x {}
+      set pulls_y {}
+      set own_weight [expr {1.0 / [drive_strength $inst]}]
       set inputs_only [dict exists $source_side [$inst getName]]
       set outputs_only [dict exists $sink_side [$inst getName]]
       foreach term [$inst getITerms] {
@@ -340,9 +658,14 @@ proc place_estimate {} {
           incr sum_x $x
           incr sum_y $y
           incr count
+          set weight [expr {[$term isInputSignal] ? 1.0 / [drive_strength $neighbour] : $own_weight}]
+          lappend pulls_x [list $x $weight]
+          lappend pulls_y [list $y $weight]
         }
       }
-      if {$count > 0} {
+      if {$count > 0 && $weighted} {
+        dict set estimate [$inst getName] [list [weighted_median $pulls_x] [weighted_median $pulls_y]]
+      } elseif {$count > 0} {
         dict set estimate [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
       }
     }
@@ -392,26 +715,6 @@ proc nearest_pin_distance {net x y skip} {
     }
   }
   return $best
-}
-# The root of a signal behind the layout's non-inverting buffers
-proc copy_root {net} {
-  for {set depth 0} {$depth < 20} {incr depth} {
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^BUFx} [[$driver getMaster] getName]]} {
-      return $net
-    }
-    set input [[$driver findITerm A] getNet]
-    if {$input eq "NULL"} {
-      return $net
-    }
-    set net $input
-  }
-  return $net
 }
 # Reattachment and places are worked out three times, since each move of an
 # input moves the cell

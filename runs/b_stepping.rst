@@ -463,3 +463,55 @@ ports, and the ``thr_lo`` outputs drive the new multiplexer's feedback
 inputs across the aggregator. A patch that reused the A layout's buffered
 read-out wire for the ``ID`` bits, rather than replacing its last cells,
 would spend fewer cells; the cone copy does not do that yet.
+
+Patch stage trial: weighted places, reused wires, port buffers
+--------------------------------------------------------------
+
+Three changes to the patch stage were written from the B record's paths
+(``flow/eco_b.tcl``, each behind its own setting, all off by default so that
+the B record's patch is made again as it was; with them off the stage's
+report on the threshold-swap layout repeats the record's lines: 143 inputs
+moved, 23 isolation buffers, -425.5 ps before and -164.6 ps after the
+repair, 259 cells added, 23 resized, 488 nets):
+
+- ``ECO_B_PLACE_WEIGHTED = 1``: each new cell at the weighted median of
+  the pins that it joins, each pin weighted by the inverse of its net's
+  drive strength, since the new cells of the ``thr_lo`` hold path
+  (``eco_b_178``, ``eco_b_146``, ``eco_b_76``, AO21x2) stood at x = 268 to
+  272 um, by the A cells that feed them, while the register whose output
+  they read (``thr_lo[41]`` and others, SDFHx1) stands at 377 to 386 um:
+  480 to 501 ps of slew at SS on those ``QN`` nets in sign-off.
+- ``ECO_B_REUSE_WIRES = 1``: chains of the A layout's buffers that the patch
+  leaves without loads, from replaced logic toward a target of the patch,
+  carry the new net of that target's cone whose driver reads a signal that
+  the chain's old source read. The A layout's read path of
+  ``s_axi_rdata[0]`` runs through four buffers from the OR4 at x = 339 um
+  to the AO32 at the register (x = 2 um); the patch had swept them and
+  driven about 140 um twice unbuffered.
+- ``ECO_B_PORT_BUFFER``: a buffer at an input port that the A layout left
+  unread (``s_axi_wdata[28]`` to ``[31]``), at the port's pin.
+
+All three on, on the threshold-swap record's layout (not the slew round's),
+scratch folder, not routed::
+
+    ECO B: eco_b_net_1 of eco_b_2 reuses 4 buffers place15548 to place15546 (271 um)
+      toward s_axi_rdata\[0\]_reg/D
+    ECO B: eco_b_net_4 of eco_b_4 reuses 4 buffers place15880 to place15878 (206 um)
+      toward s_axi_rdata\[1\]_reg/D
+    (and s_axi_rdata[28] to [31]: 2, 4, 5 and 4 buffers)
+    ECO B: 6 buffered wires of the layout reused, 23 buffers
+    ECO B: 25 isolation buffers at source registers
+    ECO B: Before the patch's repair: worst setup slack through the new cells
+      -823.9 ps at SS (placement estimates), 57 load pins of their nets over 320 ps of slew
+    ECO B: After it: worst setup slack through the new cells -258.6 ps at SS
+      (placement estimates), 16 load pins of their nets over 320 ps of slew
+    ECO B: Hold before repair -48.3 ps on 6 endpoints, after 0.7 ps on 0
+    ECO B: 287 cells added, 23 resized, 0 moved, 0 removed, 531 nets to route again
+    [ERROR FLW-0075] eco_b: 310 cells added, resized or moved, over 300
+
+The stage stopped at its budget check, and setup through the new cells read
+worse than the record's patch on the same estimates (-258.6 against
+-164.6 ps). The paths of that trial were not read before this was written,
+nor were the three changes tried one at a time; which of them costs the
+setup and the 28 further cells (4 port buffers, 2 isolation buffers, the
+rest from the repair) is open. Not kept: the settings stay off.
