@@ -13,14 +13,14 @@ pins. The ports and registers are specified in the interface document
 must keep is in the plan (Quilotoa-HMP hint mapper: the plan, section Block
 records).
 
-The design is not signed off yet. Layout figures here are from the run of
-record, the third pass with its routed ECO in four rounds and a threshold
-swap (run record Third pass: fixed outline, node SRAM grid, routed ECO in
-sessions, section Run of record: the threshold swap), unless another run is
-named. That layout meets setup (+7.2 ps at the slow corner) and hold
-(+4.6 ps at the fast corner), and one pin misses the slew limit at the slow
-corner (``place18663/A``, 351.9 ps against 320 ps). Its views serve for
-floorplanning and chip timing; the one slew miss is inside the block.
+The A stepping's layout is signed off; the B stepping's is not yet. Layout
+figures here are from the run of record, the third pass with its routed
+ECO in four rounds, a threshold swap and a slew round (run record Third
+pass: fixed outline, node SRAM grid, routed ECO in sessions, section Slew
+round after the threshold swap), unless another run is named. That layout
+meets setup (+5.0 ps at the slow corner), hold (+3.7 ps at the fast
+corner) and the slew limit (worst pin 298.9 ps at the slow corner against
+320 ps). Its views serve for floorplanning and chip timing.
 
 The macro
 =========
@@ -86,7 +86,7 @@ Some details of these views need care at the chip level:
 The views of the first full pass passed the project's checks (pins on the
 short edges, supplies on M7, one Liberty cell a corner, the GDS inside the
 LEF outline). The views of the run of record were written (``make views``
-in a clean checkout of commit ae1e9f8 on ``build/flow``: GDS, LEF, Liberty
+in a clean checkout of commit bb0db0d on ``build/flow``: GDS, LEF, Liberty
 at ss, tt and ff, each in an OpenROAD session of its own, both netlists,
 SPEF, SDC), but their LEF check fails: each supply pin has 39 shapes on M5
 and M7, since that layout's grid still has the 32 M5 supply pin shapes that
@@ -94,7 +94,9 @@ the power-grid stage now removes. ``make views`` stops at that check; the
 Liberty and GDS checks of ``scripts/check_views.py``, run by hand on the
 same views, pass (one cell a corner, the same 550 clock-to-output tables at
 every corner, the fast view's median clock-to-output 0.63 of the slow
-one's, the GDS inside the LEF outline). The two steppings' LEF views are identical, byte for byte.
+one's, the GDS inside the LEF outline). The LEF view of the run of record
+is identical, byte for byte, to that of the threshold swap's layout (commit
+ae1e9f8) and to the B stepping's on that layout.
 
 Pins
 ====

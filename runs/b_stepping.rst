@@ -511,7 +511,22 @@ scratch folder, not routed::
 
 The stage stopped at its budget check, and setup through the new cells read
 worse than the record's patch on the same estimates (-258.6 against
--164.6 ps). The paths of that trial were not read before this was written,
-nor were the three changes tried one at a time; which of them costs the
-setup and the 28 further cells (4 port buffers, 2 isolation buffers, the
-rest from the repair) is open. Not kept: the settings stay off.
+-164.6 ps). Each change alone, on the same layout (scratch folders, not
+routed; worst setup through the new cells before and after the patch's
+repair, on placement estimates; hold after its repair; cells):
+
+=========================== ============ ============ ========= ===============
+setting alone               before       after        hold      added, resized
+=========================== ============ ============ ========= ===============
+none (the record's patch)   -425.5 ps    -164.6 ps    +2.9 ps   259, 23
+ECO_B_REUSE_WIRES = 1       -385.8 ps    -251.9 ps    +4.6 ps   257, 24
+ECO_B_PLACE_WEIGHTED = 1    -823.9 ps    -168.3 ps    +0.1 ps   281, 23
+ECO_B_PORT_BUFFER           -425.5 ps    -164.7 ps    +2.9 ps   267, 23
+=========================== ============ ============ ========= ===============
+
+The reused chains take the read path off the long unbuffered nets but leave
+a worse path through the new cells after the repair, and the weighted
+places cost 22 cells of repair; the paths behind those two figures were not
+read before this was written. The port buffers alone cost 8 cells more
+than the record's patch, 4 of them the buffers themselves (the other 4
+were not read). Not kept: the settings stay off.

@@ -75,3 +75,9 @@ eco_b,-200.7,-4313.7,-8.9,,0,,"B patch of commit 0231c46 routed on the kept guid
 signoff_b,-200.7,-4618.0,-6.7,,0,,"B stepping on the run of record's layout, signoff run --record in a clean checkout of bcb3113: SIGNOFF FAIL, 26 pass, slack, clocks (93.0 ps on 4 pins) and electrical (171 slew pins at SS) fail; eco_cells_touched 296 (b_stepping.rst)"
 eco,-6.2,-10.0,4.6,,0,,"fourth ECO round (commit e1622fb) routed on the kept guides in 6,234 s, no marker; the flow's extraction at fill; every clk endpoint meets, three s_axi_rdata registers miss (third_pass.rst)"
 signoff,-7.7,-14.9,4.6,,0,,"run of record: fourth ECO round's block, signoff run --record in a clean checkout of 603d786: SIGNOFF OPEN, 26 pass, slack (4 endpoints) and electrical (2 slew pins at SS, 1 at TT) open (third_pass.rst)"
+vt_swap,8.8,0.0,4.6,,0,,"threshold swap of commit 2f187c0 on the fourth round's extraction: 143 cells to SLVT, no wire changed; the flow's report after fill and extraction; 1 slew pin (third_pass.rst)"
+signoff,7.2,0.0,4.6,,0,,"threshold swap's block, signoff run --record in a clean checkout of ae1e9f8: SIGNOFF OPEN, 27 pass, electrical open on one slew pin (place18663/A 351.9 ps at SS) (third_pass.rst)"
+eco_b,-129.2,-1723.1,-12.5,,0,,"B patch of commit ae1e9f8 (two-cycle path of the lowered threshold) on the threshold swap's layout, routed on the kept guides in 5,893 s, no marker; the flow's extraction before the B threshold swap (b_stepping.rst)"
+signoff_b,-131.2,,-11.0,,0,,"B stepping after its threshold swap (32 cells), signoff run --record in a clean checkout of ff49e27: SIGNOFF OPEN, 27 pass, slack and electrical (40 slew pins at SS) open; eco_cells_touched 299 (b_stepping.rst)"
+slew_round,12.4,0.0,3.7,,0,,"slew round of commit bb0db0d on the threshold swap's block: 6 drivers sized, routed on the kept guides in 5,591 s, no marker, swapped again (31 cells); the flow's report after fill and extraction; no slew miss (third_pass.rst)"
+signoff,5.0,0.0,3.7,,0,,"run of record: slew round's block, signoff run --record in a clean checkout of 2640353: SIGNOFF PASS, 28 pass; no slew pin over (298.9 ps at SS) (third_pass.rst)"
