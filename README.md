@@ -168,7 +168,7 @@ previous B patch, on the three-round layout, had setup -200.7 ps through the
 subtraction and failed clocks as well. The scan shift simulation passes on
 the B netlist (16 chains, 17,431 flops).
 
-Release 1.0 is not declared: neither stepping is signed off, and
+Release 1.0 is not declared: the B stepping is not signed off, and
 `signoff run --release`, which allows no open item, was not run. What is
 open is listed in `signoff/pending` and in the release section below.
 
