@@ -526,7 +526,16 @@ ECO_B_PORT_BUFFER           -425.5 ps    -164.7 ps    +2.9 ps   267, 23
 
 The reused chains take the read path off the long unbuffered nets but leave
 a worse path through the new cells after the repair, and the weighted
-places cost 22 cells of repair; the paths behind those two figures were not
-read before this was written. The port buffers alone cost 8 cells more
+places cost 22 cells of repair. The reuse trial's worst path, read after
+the patch stage on placement estimates (``report_checks`` on its placed
+database), is ``s_axi_araddr[7]`` to ``s_axi_rdata[0]_reg`` at -252.0 ps:
+``eco_b_2`` (OA21x2) now stands in the east by its OR inputs, and its third
+input, the late address decode of the ``ID`` register (``_173033_``,
+AND3x4 at x = 103 um, through ``rebuffer52769``), crosses the block
+eastward to it before the reused chain brings the result back west. The
+cone copy keeps the B netlist's gates, so the decode and the OR terms meet
+in one cell; reusing the chain needs the OR terms combined in the east and
+the decode joined at the register, which the copy does not do. The weighted
+places' 22 cells were not read. The port buffers alone cost 8 cells more
 than the record's patch, 4 of them the buffers themselves (the other 4
 were not read). Not kept: the settings stay off.
