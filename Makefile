@@ -238,7 +238,8 @@ ifeq ($(VT_SWAP)$(B_SLEW_ROUND),11)
 	  ECO_NAME=6_13_slew ECO_ONLY_SLEW_DRIVERS=1 ECO_SLEW_ROUND_BUFFERS=1 ECO_SLEW_ROUND_LIMIT=$(ECO_B_SLEW_ROUND_LIMIT) \
 	  ECO_HOLD_MARGIN=$(SLEW_HOLD_MARGIN) $(OPENROAD) flow/6_3_eco.tcl)
 	$(call run_stage,eco_b_slew_route,B slew round incremental route,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" \
-	  ECO_NAME=6_13_slew $(OPENROAD_ROUTE) flow/6_3_eco_route.tcl)
+	  ECO_NAME=6_13_slew ECO_ROUTE_ATTEMPTS=$(ECO_B_SLEW_ROUTE_ATTEMPTS) ECO_ROUTE_ITERATIONS=$(ECO_B_SLEW_ROUTE_ITERATIONS) \
+	  $(OPENROAD_ROUTE) flow/6_3_eco_route.tcl)
 	$(call run_stage,eco_b_slew_full,B slew round route on the kept guides,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" \
 	  ECO_NAME=6_13_slew $(OPENROAD_ROUTE) flow/6_3_eco_full.tcl)
 	$(call run_stage,eco_b_slew_final,fill and extraction of the B slew round,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" \

@@ -45,6 +45,13 @@ foreach pin [regexp -all -inline {\S+} $::env(ECO_ROUTE_FRESH_PINS)] {
     incr rerouted_untouched
   }
 }
+# An incremental attempt may stop after fewer iterations
+# (ECO_ROUTE_ITERATIONS), so that a route that keeps its markers falls back
+# to the route on the kept guides early
+set iterations $::env(DRT_ITERATIONS)
+if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
+  set iterations $::env(ECO_ROUTE_ITERATIONS)
+}
 set routed 0
 set tried 0
 set reason "stopped with DRT-1231"
@@ -52,7 +59,7 @@ for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
   incr tried
   utl::teeStringBegin
   set failed [catch {
-    detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1
+    detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
   } message]
   set route_log [utl::teeStringEnd]
   if {!$failed} {

@@ -217,6 +217,12 @@ export ECO_B_SLEW_ROUND_LIMIT = 320
 # round's 6 buffers take sign-off's count of touched cells to 307 (the record
 # reads 301, runs/b_stepping.rst)
 export B_SLEW_ROUND = 0
+# The B slew round first tries an incremental route of the nets that it
+# changed (this many attempts, each of at most so many router iterations),
+# which leaves the other wires as routed, and routes the block again on its
+# kept guides only if that fails
+export ECO_B_SLEW_ROUTE_ATTEMPTS = 2
+export ECO_B_SLEW_ROUTE_ITERATIONS = 20
 # Stage names that flow/6_3_eco.tcl, 6_3_eco_route.tcl, 6_3_eco_full.tcl and
 # 6_final.tcl read and write; the Makefile sets them for each round
 export ECO_INPUT ?= 6_2_route
@@ -280,6 +286,11 @@ export ECO_B_MERGED_PARASITICS = 1
 # New cells on this many worst paths through the patch placed again between
 # their neighbours on the path, then a second setup repair (0: none)
 export ECO_B_PATH_PLACE = 20
+# The patch's slew step runs again after the placement by paths (1), or once
+export ECO_B_SLEW_AFTER_PATHS = 1
+# Cells of A that the patch resizes keep their place, at the largest size of
+# their family that fits there (1), or are legalized with the new cells (0)
+export ECO_B_RESIZE_IN_PLACE = 1
 # The late load signal of the threshold registers' cones in the B patch, as
 # the patch names it (flow/eco_b_late.py); empty: the cones as synthesized
 export ECO_B_LATE_SIGNAL = pin _174368_ Y

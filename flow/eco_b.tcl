@@ -1190,82 +1190,93 @@ if {[catch {repair_timing -setup {*}$moves -setup_margin $::env(ECO_B_SETUP_MARG
 # their drivers up on placement estimates with ECO_B_SLEW_MARGIN ps in hand.
 # The first patch on the three-round A layout, repaired for setup alone,
 # left 171 load pins over 320 ps at SS once routed (eco_b_104/B 663.6 ps).
-# The tighter limit is set in this session only.
-set_max_transition [expr {$::env(VT_SLEW_LIMIT) - $::env(ECO_B_SLEW_MARGIN)}] [current_design]
-set slew_sized [dict size [upsize_slew_drivers "ECO B slew"]]
-puts "ECO B: $slew_sized drivers sized up for slew"
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
+# The tighter limit is set in this session only. The held A cells stay
+# dont_touch for the sizing.
 # Nets still over the bar after sizing (a register's output, or a driver at
 # its largest size, across a long wire) get a buffer of ECO_B_SLEW_BUFFER
 # halfway between the driver and the centre of its loads, when that is set.
 # Only nets with a new cell or a patched driver on them are buffered.
 set slew_buffers 0
-if {$::env(ECO_B_SLEW_BUFFER) ne ""} {
-  # The nets first: a driver's own pin is listed too, and once its net has
-  # a buffer that pin stands on the buffer's input net
-  set slew_nets [dict create]
-  foreach name [slew_violator_pins] {
-    set pin [get_pins $name]
-    if {[get_property $pin direction] ne "input"} {
-      continue
-    }
-    set net [get_nets -of_objects $pin]
-    dict set slew_nets [get_full_name $net] [list $net $pin]
+proc patch_slew_step {tag {also_held {}}} {
+  global held is_new patched_drivers new_cells block slew_buffers
+  foreach inst [concat $held $also_held] {
+    $inst setDoNotTouch 1
   }
-  dict for {net_name item} $slew_nets {
-    lassign $item net pin
-    set driver [net_driver $pin]
-    if {$driver eq ""} {
-      continue
-    }
-    set driver_inst [[sta::sta_to_db_pin $driver] getInst]
-    set ours [expr {[dict exists $is_new [$driver_inst getName]] || [dict exists $patched_drivers [$driver_inst getName]]}]
-    set db_net [sta::sta_to_db_net $net]
-    set load_x 0
-    set load_y 0
-    set loads 0
-    foreach term [$db_net getITerms] {
-      if {![$term isInputSignal]} {
+  set_max_transition [expr {$::env(VT_SLEW_LIMIT) - $::env(ECO_B_SLEW_MARGIN)}] [current_design]
+  set slew_sized [dict size [upsize_slew_drivers "ECO B slew"]]
+  puts "ECO B: $slew_sized drivers sized up for slew ($tag)"
+  # Held cells may drive a slew buffer
+  foreach inst [concat $held $also_held] {
+    $inst setDoNotTouch 0
+  }
+  set added 0
+  if {$::env(ECO_B_SLEW_BUFFER) ne ""} {
+    # The nets first: a driver's own pin is listed too, and once its net has
+    # a buffer that pin stands on the buffer's input net
+    set slew_nets [dict create]
+    foreach name [slew_violator_pins] {
+      set pin [get_pins $name]
+      if {[get_property $pin direction] ne "input"} {
         continue
       }
-      if {[dict exists $is_new [[$term getInst] getName]]} {
-        set ours 1
+      set net [get_nets -of_objects $pin]
+      dict set slew_nets [get_full_name $net] [list $net $pin]
+    }
+    dict for {net_name item} $slew_nets {
+      lassign $item net pin
+      set driver [net_driver $pin]
+      if {$driver eq ""} {
+        continue
       }
-      lassign [centre [$term getInst]] x y
-      incr load_x $x
-      incr load_y $y
-      incr loads
-    }
-    if {!$ours || $loads == 0} {
-      continue
-    }
-    lassign [centre $driver_inst] x y
-    set dbu [$block getDbUnitsPerMicron]
-    set bx [expr {($x + $load_x / $loads) / 2.0 / $dbu}]
-    set by [expr {($y + $load_y / $loads) / 2.0 / $dbu}]
-    # insert_buffer adds a number to the names it is given; the buffer then
-    # drives the net's loads on the net of that name
-    insert_buffer -buffer_cell $::env(ECO_B_SLEW_BUFFER) -net $net_name -location [list $bx $by] \
-      -buffer_name eco_b_slew_$slew_buffers -net_name eco_b_slew_${slew_buffers}_net
-    set inst "NULL"
-    foreach term [$db_net getITerms] {
-      if {[$term isOutputSignal] && [string match eco_b_slew_* [[$term getInst] getName]]} {
-        set inst [$term getInst]
+      set driver_inst [[sta::sta_to_db_pin $driver] getInst]
+      set ours [expr {[dict exists $is_new [$driver_inst getName]] || [dict exists $patched_drivers [$driver_inst getName]]}]
+      set db_net [sta::sta_to_db_net $net]
+      set load_x 0
+      set load_y 0
+      set loads 0
+      foreach term [$db_net getITerms] {
+        if {![$term isInputSignal]} {
+          continue
+        }
+        if {[dict exists $is_new [[$term getInst] getName]]} {
+          set ours 1
+        }
+        lassign [centre [$term getInst]] x y
+        incr load_x $x
+        incr load_y $y
+        incr loads
       }
+      if {!$ours || $loads == 0} {
+        continue
+      }
+      lassign [centre $driver_inst] x y
+      set dbu [$block getDbUnitsPerMicron]
+      set bx [expr {($x + $load_x / $loads) / 2.0 / $dbu}]
+      set by [expr {($y + $load_y / $loads) / 2.0 / $dbu}]
+      # insert_buffer adds a number to the names it is given; the buffer then
+      # drives the net's loads on the net of that name
+      insert_buffer -buffer_cell $::env(ECO_B_SLEW_BUFFER) -net $net_name -location [list $bx $by] \
+        -buffer_name eco_b_slew_$slew_buffers -net_name eco_b_slew_${slew_buffers}_net
+      set inst "NULL"
+      foreach term [$db_net getITerms] {
+        if {[$term isOutputSignal] && [string match eco_b_slew_* [[$term getInst] getName]]} {
+          set inst [$term getInst]
+        }
+      }
+      if {$inst eq "NULL"} {
+        utl::error FLW 79 "eco_b: no buffer inserted on $net_name"
+      }
+      lappend new_cells $inst
+      dict set is_new [$inst getName] 1
+      puts [format "ECO B slew buffer: %s on %s at (%.1f, %.1f) um, %d loads" [$inst getName] $net_name $bx $by $loads]
+      incr slew_buffers
+      incr added
     }
-    if {$inst eq "NULL"} {
-      utl::error FLW 79 "eco_b: no buffer inserted on $net_name"
-    }
-    lappend new_cells $inst
-    dict set is_new [$inst getName] 1
-    puts [format "ECO B slew buffer: %s on %s at (%.1f, %.1f) um, %d loads" [$inst getName] $net_name $bx $by $loads]
-    incr slew_buffers
   }
+  set_max_transition 1e6 [current_design]
+  puts "ECO B: $added slew buffers ($tag)"
 }
-set_max_transition 1e6 [current_design]
-puts "ECO B: $slew_buffers slew buffers"
+patch_slew_step "after the first repair"
 
 # Placement by the worst paths (ECO_B_PATH_PLACE paths; 0: none). A new cell
 # is placed by the median of all its pins, and on the A layout a cell whose
@@ -1354,12 +1365,173 @@ if {$::env(ECO_B_PATH_PLACE) > 0} {
     }
   }
 }
+# The slew step runs again once the placement by paths has moved cells
+# (ECO_B_SLEW_AFTER_PATHS = 1): on the slew round's layout the move of
+# eco_b_2 stretched the net from the A layout's OR4x2 _173556_ that drives
+# its early input to about 120 um, which the first step had not seen, and
+# sign-off read 657.1 ps at eco_b_2/A1
+if {$::env(ECO_B_SLEW_AFTER_PATHS) && $path_moved > 0} {
+  patch_slew_step "after the placement by paths"
+  if {$::env(ECO_B_MERGED_PARASITICS)} {
+    read_patch_parasitics
+  } else {
+    estimate_parasitics -placement
+  }
+}
 set setup_after [patch_setup_line "After it"]
 puts "ECO B: $setup_after"
+proc read_patch_parasitics_or_estimates {} {
+  if {$::env(ECO_B_MERGED_PARASITICS)} {
+    read_patch_parasitics
+  } else {
+    estimate_parasitics -placement
+  }
+}
+# Resized cells of A stay where they are (ECO_B_RESIZE_IN_PLACE = 1). A cell
+# that the repairs made wider than the room to its right (up to the next
+# cell of A, a macro, a blockage or the end of its row) takes the largest
+# cell of its family, at the repair's threshold voltage, that fits there, or
+# its old cell. Legalized freely, 8 of the 25 cells of A that the patch on
+# the slew round's layout resized moved too (by a row or a few sites), and
+# the goal on touched cells counted each of them as resized and as moved
+# (301 of 300). All cells of A are then held in place by the legalization.
+proc fit_resized_in_place {} {
+  global block cells_before db
+  set row_height [[lindex [$block getRows] 0] getSite]
+  set row_height [$row_height getHeight]
+  set starts [dict create]
+  set tall {}
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box getDY] <= $row_height} {
+      dict lappend starts [$box yMin] [$box xMin]
+    } else {
+      lappend tall [list [$box xMin] [$box yMin] [$box yMax]]
+    }
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend tall [list [$box xMin] [$box yMin] [$box yMax]]
+    }
+  }
+  set kept 0
+  set fitted {}
+  foreach inst $resized {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box yMax]] x y0 y1
+    # The room to the right
+    set limit ""
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] == $y0 && [$row_box xMin] <= $x && $x < [$row_box xMax]} {
+        set limit [$row_box xMax]
+      }
+    }
+    if {$limit eq ""} {
+      utl::error FLW 80 "eco_b: no row under $name"
+    }
+    foreach start [dict get $starts $y0] {
+      if {$start > $x && $start < $limit} {
+        set limit $start
+      }
+    }
+    foreach item $tall {
+      lassign $item tx ty0 ty1
+      if {$tx > $x && $tx < $limit && $ty0 < $y1 && $ty1 > $y0} {
+        set limit $tx
+      }
+    }
+    set master [$inst getMaster]
+    if {$x + [$master getWidth] <= $limit} {
+      incr kept
+      continue
+    }
+    set old [lindex [dict get $cells_before $name] 0]
+    regexp {^(.*?)x(p?[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> family drive suffix
+    set current [lindex [get_lib_cells */[$master getName]] 0]
+    set best $old
+    set best_area -1
+    foreach cell [get_lib_cells */${family}x*_$suffix] {
+      set cell_name [get_name $cell]
+      set cell_master [$db findMaster $cell_name]
+      if {$cell_master eq "NULL" || ![sta::equiv_cells $current $cell]
+          || [lsearch -exact $::env(DONT_USE) $cell_name] >= 0 || $x + [$cell_master getWidth] > $limit} {
+        continue
+      }
+      set area [get_property $cell area]
+      if {$area > $best_area} {
+        set best $cell_name
+        set best_area $area
+      }
+    }
+    puts [format "ECO B in place: %s %s -> %s (%s had no room, %.3f um to the right)" $name $old $best \
+      [$master getName] [expr {double($limit - $x) / [$block getDbUnitsPerMicron]}]]
+    replace_cell $name $best
+    lappend fitted $inst
+  }
+  puts "ECO B: [llength $resized] cells of A resized, $kept fit in place, [llength $fitted] given a cell that fits"
+  return $fitted
+}
+# The cells so fitted are then held, and the setup repair and the slew step
+# run again on the rest, up to three times. The fit alone took the patch on
+# the slew round's layout from +9.9 to -4.4 ps through the new cells.
+if {$::env(ECO_B_RESIZE_IN_PLACE)} {
+  set fitted_all {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set fitted [fit_resized_in_place]
+    if {[llength $fitted] == 0} {
+      break
+    }
+    lappend fitted_all {*}$fitted
+    if {$::env(ECO_B_MERGED_PARASITICS)} {
+      read_patch_parasitics
+    } else {
+      estimate_parasitics -placement
+    }
+    puts "ECO B: [patch_setup_line "After the fit in place ($round)"]"
+    foreach inst [concat $held $fitted_all] {
+      $inst setDoNotTouch 1
+    }
+    if {[catch {repair_timing -setup {*}$moves -setup_margin $::env(ECO_B_SETUP_MARGIN) -repair_tns 100 \
+                   -max_utilization $::env(MAX_UTILIZATION)} message]} {
+      puts "ECO B: setup repair after the fit with buffering stopped ($message); sizing only"
+      repair_timing -setup {*}$moves -skip_buffering -setup_margin $::env(ECO_B_SETUP_MARGIN) -repair_tns 100 \
+        -max_utilization $::env(MAX_UTILIZATION)
+    }
+    foreach inst [concat $held $fitted_all] {
+      $inst setDoNotTouch 0
+    }
+    patch_slew_step "after the fit in place ($round)" $fitted_all
+    if {$::env(ECO_B_MERGED_PARASITICS)} {
+      read_patch_parasitics
+    } else {
+      estimate_parasitics -placement
+    }
+  }
+  # Cells that the last round's repairs made too wide are fitted without a
+  # further repair
+  set late_fits [llength [fit_resized_in_place]]
+  if {$late_fits > 0} {
+    read_patch_parasitics_or_estimates
+  }
+  set setup_after [patch_setup_line "After the fit in place and its repairs"]
+  puts "ECO B: $setup_after"
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
-      && [dict get $cells_before [$inst getName]] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      && ($::env(ECO_B_RESIZE_IN_PLACE)
+          || [dict get $cells_before [$inst getName]] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]])} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
