@@ -727,3 +727,42 @@ the record's route had left at +2.1 ps and this route moved again), hold
 +1.3 ps at FF; ``eco_cells_touched`` 307. It mends the slew pins and loses
 setup on an A path by 0.26 ps and the budget by 7 cells, so the record stays
 the block without the round.
+
+Patch stage: slew step after the placement by paths, resized cells in place
+--------------------------------------------------------------------------
+
+Two changes to ``flow/eco_b.tcl`` (commit 5633177) answer the record's
+electrical miss at ``eco_b_2/A1`` and the double count of the goal:
+
+- ``ECO_B_SLEW_AFTER_PATHS = 1``: the slew step (sizing of the patch's
+  drivers, then a buffer on a net that sizing leaves) runs again after the
+  placement by paths and its repair. On the slew round's layout it found
+  the net from ``_173556_`` to the moved ``eco_b_2`` and buffered it
+  (``eco_b_slew_13``), then sized that buffer to BUFx6f.
+- ``ECO_B_RESIZE_IN_PLACE = 1``: a cell of A that the repairs resize keeps
+  its place. Where the new cell is wider than the room to its right (up to
+  the next cell of A, a macro, a blockage or the end of the row), it takes
+  the largest cell of its family at the repair's threshold voltage that
+  fits, or its old cell; those cells are then held, and the setup repair
+  and the slew step run again (up to three rounds). All cells of A are
+  locked in the legalization. In the trial, the 8 cells that the record's
+  legalization had moved had no room at all (each abutted its right
+  neighbour): 4 went back to their old cell (``place16287`` BUFx3 among
+  them, which the slew step had taken to BUFx12f), 4 to a same-width
+  cell at SLVT or one size up. The fit alone lost 14.3 ps on estimates
+  (worst of all +9.9 to -4.4 ps); the repair after it (2 buffers, sizing)
+  and the slew step (1 buffer) brought it back to +9.9 ps.
+
+Trial on the slew round's layout (scratch folder, patch stage alone, not
+routed; the same patch as the record's):
+
+=========================================== ========== ========== ======== ================
+patch stage                                 new cells  all paths  hold     added, resized,
+                                                                           moved
+=========================================== ========== ========== ======== ================
+record (commit f06d26d)                     +15.3 ps   +11.6 ps   +3.7 ps  269, 25, 0 (1)
+slew step again, cells of A in place        +15.4 ps   +9.9 ps    +3.7 ps  273, 21, 0
+=========================================== ========== ========== ======== ================
+
+(1) The patch stage's own count; sign-off's ``frozen`` check counted 8 of
+the 25 as moved too, after the stage's legalization.

@@ -86,3 +86,5 @@ eco_b_trial,11.6,,3.7,,,,"B patch stage with merged parasitics, placement by pat
 eco_b,4.5,0.0,4.0,,0,,"B patch of f06d26d on the slew round's layout, routed on the kept guides in 5,657 s, no marker; the flow's extraction after the B threshold swap (1 cell); 1 slew pin (eco_b_2/A1 657.1 ps) (b_stepping.rst)"
 signoff_b,2.1,,4.0,,0,,"B stepping on the slew round's layout, signoff run --record in a clean checkout of 12eee9d: SIGNOFF FAIL, 26 pass; slack passes every item; electrical open (5 slew pins at SS); eco_cells_touched 301 (8 resized cells also moved) (b_stepping.rst)"
 slew_round_b,-0.3,,1.3,,0,,"B slew round of 0dc6455 on a copy of the B record's block (6 buffers at 320 ps), routed on the kept guides in 5,852 s, no marker; signoff --only frozen,goals,slack,electrical in the checkout of 12eee9d: electrical passes, setup -0.26 ps at SS on 1 endpoint, eco_cells_touched 307; not the record (b_stepping.rst)"
+eco_b_trial,9.9,,3.7,,,,"B patch stage of 5633177 (slew step after the placement by paths, resized cells of A in place) on the slew round's layout, merged parasitics, not routed; 273 added, 21 resized, 0 moved (b_stepping.rst)"
+release_a,5.0,,3.7,,0,,"A run of record (slew round's block): signoff run --release in a clean checkout of 5633177: SIGNOFF PASS, 29 pass, record 19 of 19 (release_a.txt)"
