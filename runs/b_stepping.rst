@@ -766,3 +766,44 @@ slew step again, cells of A in place        +15.4 ps   +9.9 ps    +3.7 ps  273, 
 
 (1) The patch stage's own count; sign-off's ``frozen`` check counted 8 of
 the 25 as moved too, after the stage's legalization.
+
+Route and sign-off with the slew step after the paths and cells in place
+------------------------------------------------------------------------
+
+``make .../flow_b3/6_final.odb`` with the scripts of commit 5633177 (the A
+stages given as done with ``-o``, the same cone copy as the record's), in
+a scratch build folder whose ``flow`` holds copies of the slew round's A
+database:
+
+- patch stage: +15.4 ps through the new cells and +9.9 ps on all paths at
+  SS before the route (merged parasitics), hold +3.7 ps; 273 cells added,
+  21 resized, 0 moved; the sweep removed 100 cells of A left without loads;
+- route on the kept guides, 8 threads: 5,916 s, no marker, peak 40.1 GB;
+- fill and extraction: setup +0.3 ps, hold +4.6 ps; slew: one net of A,
+  ``_010095_`` (``_156713_/A`` 341.7 ps at SS);
+- threshold swap of the patch's cells (10 cells to SLVT), fill and
+  extraction again: setup +0.5 ps, hold +4.6 ps, the same slew net.
+
+``signoff run -j 8 signoff/hint_mapper_b.toml --record`` in a clean
+checkout of commit a08c1a3 beside the project's checkout (build folder
+linked to those databases and the patched copy): **SIGNOFF FAIL**, 27
+checks passing. Its only failure is the stale pending row of the goal,
+which is removed: ``eco_cells_touched`` is 293 (272 added, 21 resized,
+0 moved; 100 removed, not counted). Passing: frozen (6 of 6), equiv, rtl,
+gatesim (24 of 24, workload trace cycle-exact), slack (setup +0.024 ps at
+SS, ``s_axi_araddr[11]`` to ``s_axi_rdata[17]_reg``, the A path that each
+route on the kept guides moves; hold +4.6 ps at FF), clocks (port skew
+38.1 ps ``clk`` and 63.4 ps ``s_axi_aclk`` at SS, clock-pin slew 50.2 ps),
+routing (1,304,512 um, no marker), drc, lvs, power (130.0 mW), ir
+(1.37 %). Open (pending row): electrical, 3 pins of one net of A at SS in
+both modes, ``_010095_``: ``u_field_store.stat_window1[221]/QN`` (SDFHx1)
+drives ``stat_window1[169]/SI`` and ``_156713_/A``, 67 um away; the A
+block read under 280 ps there (a probe on its extraction at a 280 ps bar),
+and both B routes on the kept guides took it to 338 to 342 ps. TT and FF
+pass. ``eco_b_2/A1``, the record's worst pin, is mended by the slew step
+after the placement by paths (its buffer, sized to BUFx6f and swapped to
+SLVT). The scan shift simulation passes on this B netlist (16 chains,
+17,431 flops, ``make scan-shift`` in the same checkout).
+
+This run replaces the earlier B record (``runs/signoff.csv``; the patch
+stage of commit f06d26d, 301 touched cells and 5 slew pins).

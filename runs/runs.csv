@@ -88,3 +88,5 @@ signoff_b,2.1,,4.0,,0,,"B stepping on the slew round's layout, signoff run --rec
 slew_round_b,-0.3,,1.3,,0,,"B slew round of 0dc6455 on a copy of the B record's block (6 buffers at 320 ps), routed on the kept guides in 5,852 s, no marker; signoff --only frozen,goals,slack,electrical in the checkout of 12eee9d: electrical passes, setup -0.26 ps at SS on 1 endpoint, eco_cells_touched 307; not the record (b_stepping.rst)"
 eco_b_trial,9.9,,3.7,,,,"B patch stage of 5633177 (slew step after the placement by paths, resized cells of A in place) on the slew round's layout, merged parasitics, not routed; 273 added, 21 resized, 0 moved (b_stepping.rst)"
 release_a,5.0,,3.7,,0,,"A run of record (slew round's block): signoff run --release in a clean checkout of 5633177: SIGNOFF PASS, 29 pass, record 19 of 19 (release_a.txt)"
+eco_b,0.5,0.0,4.6,,0,,"B patch of 5633177 on the slew round's layout, routed on the kept guides in 5,916 s, no marker; the flow's extraction after the B threshold swap (10 cells); 1 slew net (_156713_/A 341.7 ps) (b_stepping.rst)"
+signoff_b,0.024,,4.6,,0,,"B stepping, patch of 5633177, signoff run --record in a clean checkout of a08c1a3: SIGNOFF FAIL on the stale goal pending row only, 27 pass; eco_cells_touched 293; electrical open (1 A net, 3 pins at SS) (b_stepping.rst)"

@@ -26,8 +26,11 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-The A stepping is signed off: **SIGNOFF PASS**. The B stepping is not (SIGNOFF
-FAIL: slew and the 300-cell goal open), and neither is release 1.0 (below). The run of record is the third pass with
+The A stepping is signed off: **SIGNOFF PASS**. `signoff run --release` passes on it
+(`runs/release_a.txt`). The B stepping is not signed off: one net of A over
+the slew limit at SS is open (its last run failed only on a stale pending
+row of the 300-cell goal, which it now meets with 293); release 1.0 is not
+declared (below). The run of record is the third pass with
 its routed ECO in four rounds, a threshold swap and a slew round: the flow
 of commit c7f3925 from the floorplan on the outline fixed at 499.824 x
 124.74 um (in a clean checkout at commit 1850655); the first ECO round by
@@ -154,32 +157,30 @@ worst paths between their neighbours on the path, joins each new input to
 the nearest buffered copy of its signal, buffers the input ports that A
 left unread, repairs setup by sizing and buffering and slew by sizing and
 buffers on the A block's extraction with the placement estimates of the
-changed nets merged in (`flow/spef_merge_nets.py`), keeps 12 ps of hold at
-the new registers, routes on the kept guides, and swaps the patch's cells
-on the extraction (settings of commit f06d26d, `runs/b_stepping.rst`). On
-the run of record's layout (the slew round's) it routed in 5,657 s with no
-marker. Its sign-off (`signoff run -j 6 signoff/hint_mapper_b.toml
---record` in a clean checkout of commit 12eee9d beside the project's
-checkout) ended in **SIGNOFF FAIL**, 26 checks passing: frozen, equiv,
-rtl, gatesim (workload trace cycle-exact), clocks, routing, drc, lvs, ir,
-power, and slack in every item (setup +2.1 ps at SS, hold +4.0 ps at FF;
-its only failure was the stale pending row of the old layout, now
-removed). Open: electrical (5 pins over the slew limit at SS, worst
-`eco_b_2/A1` 657.1 ps, a net that the placement by paths stretched after
-the slew check; 1 at TT and FF) and goals (`eco_cells_touched` 301 of 300:
-268 added, 25 resized and 8 moved, the 8 being cells of A that the patch
-resized and then moved, counted twice; 293 distinct cells). A slew round on
-the B block (`B_SLEW_ROUND`, 6 buffers, routed again) passes electrical
-in a partial sign-off (`--only frozen,goals,slack,electrical`), but setup
-then misses by 0.26 ps on the A path `s_axi_araddr[9]` to
-`s_axi_rdata[17]_reg`, which its route moved, and the count is 307; it is
-off and not the record. The
-previous B record, on the threshold swap's layout, had setup -131.2 ps,
-hold -11.0 ps and 40 slew pins. The scan shift simulation passes on the B
-netlist (16 chains, 17,431 flops on the earlier layout; see the B table).
+changed nets merged in (`flow/spef_merge_nets.py`), runs the slew step
+again after the placement by paths, keeps every resized cell of A in its
+place at the largest size that fits there, keeps 12 ps of hold at the new
+registers, routes on the kept guides, and swaps the patch's cells on the
+extraction (settings of commit 5633177, `runs/b_stepping.rst`). On the run
+of record's layout (the slew round's) it routed in 5,916 s with no marker.
+Its sign-off (`signoff run -j 8 signoff/hint_mapper_b.toml --record` in a
+clean checkout of commit a08c1a3 beside the project's checkout) ended in
+**SIGNOFF FAIL**, 27 checks passing, its only failure the stale pending
+row of the 300-cell goal, now removed: frozen, equiv, rtl, gatesim
+(workload trace cycle-exact), goals (`eco_cells_touched` 293: 272 added,
+21 resized, 0 moved), slack (setup +0.024 ps at SS on the A path
+`s_axi_araddr[11]` to `s_axi_rdata[17]_reg`, hold +4.6 ps at FF), clocks,
+routing, drc, lvs, ir, power. Open: electrical, one net of A
+(`_010095_`, a scan flop's QN driving 67 um) at 338 to 342 ps at SS in
+both modes, which read under 280 ps in A and which the route on the kept
+guides moved. The previous B record (patch stage of commit f06d26d) had
+5 slew pins and 301 touched cells (8 resized cells moved by legalization,
+counted twice). The scan shift simulation passes on the B netlist
+(16 chains, 17,431 flops).
 
-Release 1.0 is not declared: the B stepping is not signed off, and
-`signoff run --release`, which allows no open item, was not run. What is
+Release 1.0 is not declared: the B stepping is not signed off.
+`signoff run --release`, which allows no open item, passes on the A
+stepping (`runs/release_a.txt`) and was not run on B. What is
 open is listed in `signoff/pending` and in the release section below.
 
 The table gives the run of record (`runs/signoff.csv`, `runs/third_pass.rst`)
@@ -213,41 +214,42 @@ database, in a clean checkout of commit bb0db0d.
 | four-state reset | no unknown control output after reset | none on the final netlist; fails on a netlist with `hint_valid`'s data input cut | `make four-state`, `make four-state-bad` |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for the run of record (`make views` in a clean checkout of commit bb0db0d, each corner's Liberty in a session of its own) and for the B stepping on the run of record's layout (`make views FLOW_DIR=build/flow_b` in a clean checkout of commit 12eee9d); the LEF check fails on the 32 M5 supply pin shapes of this pass's grid (39 shapes a supply pin), and the Liberty and GDS checks, run by hand on the same views, pass on both; the B stepping's LEF view is identical to the run of record's | `make views`, `make views-b` (open) |
 
-The B stepping, on the run of record's layout (`signoff run -j 6
-signoff/hint_mapper_b.toml --record` in a clean checkout of commit 12eee9d,
-patch stage of commit f06d26d, `runs/b_stepping.rst`; picture
+The B stepping, on the run of record's layout (`signoff run -j 8
+signoff/hint_mapper_b.toml --record` in a clean checkout of commit a08c1a3,
+patch stage of commit 5633177, `runs/b_stepping.rst`; picture
 `runs/6_final_b.png`):
 
 | target | limit | measured | where from |
 |---|---|---|---|
-| cells touched by the ECO | at most 300 added, moved or resized | 301 by sign-off's sum (268 added, 25 resized, 8 moved; the 8 are resized cells that legalization moved, counted twice), 293 distinct cells | sign-off `goals` (fail, pending row) |
+| cells touched by the ECO | at most 300 added, moved or resized | 293 (272 added, 21 resized, 0 moved); 301 in the previous B record | sign-off `goals` (pass) |
 | frozen ports, pins, pin order, outline, clock tree | no change but the twelve new registers | 0 changes; 12 new clock sinks under `except` | sign-off `frozen` (pass) |
 | equivalence, RTL comparison, gate-level bench | proved; every run | `equiv` 6 of 6 against the B RTL (with the late-signal rewrite); `rtl` 6 of 6; `gatesim` 24 of 24 with the workload trace cycle-exact | sign-off `equiv`, `rtl`, `gatesim` (pass) |
 | two-cycle path of the lowered threshold | proved | k-induction on `core_ctrl` passes, and fails on the early-accept copy | `make proof-b` |
-| setup at SS | no negative slack | +2.1 ps (`s_axi_araddr[9]` to `s_axi_rdata[17]_reg`); -131.2 ps on the threshold swap's layout | sign-off `slack` (every item passes) |
-| hold | no negative slack | +4.0 ps at FF; -11.0 ps on the threshold swap's layout | sign-off `slack` (every item passes) |
-| clock-pin slew and port skew | 60 ps at TT; 47.15 ps (clk), 94.3 ps (s_axi_aclk) | pass; port skew 38.9 ps (clk) and 62.8 ps (s_axi_aclk) at SS | sign-off `clocks` (pass) |
-| slew and port buffers | 320 ps; a buffer at each switching port | 5 pins over at SS (worst `eco_b_2/A1` 657.1 ps), 1 at TT, 1 at FF; port buffers pass | sign-off `electrical` (open, pending row) |
-| routing, DRC, LVS, IR, power | as for A | pass; 1,304,550 um of wire, IR 1.29 % / 1.37 %, 130.0 mW | sign-off |
-| scan chains | every chain shifts whole | 16 chains, 17,431 flops | `scripts/scan_shift_sim.py` on the B netlist (clean checkout of commit 12eee9d) |
+| setup at SS | no negative slack | +0.024 ps (`s_axi_araddr[11]` to `s_axi_rdata[17]_reg`, an A path); +2.1 ps in the previous B record, -131.2 ps on the threshold swap's layout | sign-off `slack` (pass) |
+| hold | no negative slack | +4.6 ps at FF; -11.0 ps on the threshold swap's layout | sign-off `slack` (pass) |
+| clock-pin slew and port skew | 60 ps at TT; 47.15 ps (clk), 94.3 ps (s_axi_aclk) | pass; port skew 38.1 ps (clk) and 63.4 ps (s_axi_aclk) at SS | sign-off `clocks` (pass) |
+| slew and port buffers | 320 ps; a buffer at each switching port | 3 pins of one net of A over at SS in both modes (`_156713_/A` 341.7 ps); TT and FF pass; port buffers pass | sign-off `electrical` (open, pending row) |
+| routing, DRC, LVS, IR, power | as for A | pass; 1,304,512 um of wire, IR 1.37 %, 130.0 mW | sign-off |
+| scan chains | every chain shifts whole | 16 chains, 17,431 flops | `make scan-shift` on the B netlist (clean checkout of commit a08c1a3) |
 
 ## Release
 
 Release 1.0 is not declared. It needs both steppings signed off and
-`signoff run --release` passing on each, which allows no open item; it was
-not run. Open at commit 12eee9d (the B sign-off's checkout; later commits
-change records, the B slew round's stages, off by default, and views):
+`signoff run --release` passing on each, which allows no open item. On the
+A stepping's run of record it passes (`signoff run -j 5
+signoff/hint_mapper.toml --release` in a clean checkout of commit 5633177,
+SIGNOFF PASS, `runs/release_a.txt`); on B it was not run. Open at commit
+a08c1a3 (the B sign-off's checkout; later commits change records):
 
-- A stepping: signed off (SIGNOFF PASS); the project's clock skew target
-  (clk 111.4 ps at SS against 60 ps, widened on purpose by the ECO's useful
-  skew) and the old grid's M5 supply pins, which fail the LEF view check and
-  the floorplan check's pin layers until a pass from the current floorplan.
-- B stepping, on the run of record's layout: slack passes; electrical (5
-  slew pins at SS, worst `eco_b_2/A1` 657.1 ps) and the 300-cell goal (301
-  by sign-off's sum, 293 distinct cells) are open (`signoff/pending`,
-  `runs/b_stepping.rst`). The B slew round passes electrical in a partial
-  sign-off but misses setup by 0.26 ps on an A path that its route moved,
-  and adds 6 buffers (307 by sign-off's sum).
+- A stepping: signed off (SIGNOFF PASS, and with `--release`); the
+  project's clock skew target (clk 111.4 ps at SS against 60 ps, widened on
+  purpose by the ECO's useful skew) and the old grid's M5 supply pins, which
+  fail the LEF view check and the floorplan check's pin layers until a pass
+  from the current floorplan.
+- B stepping, on the run of record's layout: every check passes but
+  electrical, one net of A at SS (`_010095_`, 3 pins, worst `_156713_/A`
+  341.7 ps) that the B route moved (`signoff/pending`,
+  `runs/b_stepping.rst`); the 300-cell goal passes (293).
 
 ## Tools
 
