@@ -217,11 +217,14 @@ export ECO_B_SLEW_ROUND_LIMIT = 320
 # round's 6 buffers take sign-off's count of touched cells to 307 (the record
 # reads 301, runs/b_stepping.rst)
 export B_SLEW_ROUND = 0
-# The B slew round first tries an incremental route of the nets that it
+# The B slew round may first try an incremental route of the nets that it
 # changed (this many attempts, each of at most so many router iterations),
 # which leaves the other wires as routed, and routes the block again on its
-# kept guides only if that fails
-export ECO_B_SLEW_ROUTE_ATTEMPTS = 2
+# kept guides only if that fails. Off: on the B block with 3 slew buffers
+# the incremental route swept the whole die, 19.7 min for its first pass
+# with 426 markers and 18 min for the next iteration with 401, and was
+# stopped (runs/b_stepping.rst)
+export ECO_B_SLEW_ROUTE_ATTEMPTS = 0
 export ECO_B_SLEW_ROUTE_ITERATIONS = 20
 # Stage names that flow/6_3_eco.tcl, 6_3_eco_route.tcl, 6_3_eco_full.tcl and
 # 6_final.tcl read and write; the Makefile sets them for each round

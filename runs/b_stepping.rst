@@ -807,3 +807,30 @@ SLVT). The scan shift simulation passes on this B netlist (16 chains,
 
 This run replaces the earlier B record (``runs/signoff.csv``; the patch
 stage of commit f06d26d, 301 touched cells and 5 slew pins).
+
+B views were written for this block (``make views FLOW_DIR=build/flow_b``
+in the same checkout, each corner's Liberty in a session of its own): the
+LEF check fails on the old grid's M5 supply pins as A's does, and its LEF is
+identical to the previous B record's; the Liberty and GDS checks
+(``scripts/check_views.py``, run by hand on the same views, since the stage
+stops at the first failing check) pass.
+
+Slew round with an incremental route (stopped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The open net is a register's ``QN``, which sizing cannot mend. The slew
+round (``flow/6_3_eco.tcl`` at 320 ps, the Makefile's B slew stages run by
+hand on a copy of this block, scripts of commit 5633177) added 3 buffers
+(one before each of the net's three pins over the bar), resized and moved
+nothing: 296 cells touched in all. A route on the kept guides routes every
+net again, and each such route has moved the A path
+``s_axi_araddr`` to ``s_axi_rdata[17]_reg`` by a few ps (+2.1, -0.26 and
++0.024 ps in the three B routes so far), so the round tried an incremental
+route of its 4 changed nets first (``ECO_ROUTE_ATTEMPTS = 2``,
+``ECO_ROUTE_ITERATIONS = 20``, new in commit 5633177). The router worked
+over the whole die: its first pass took 19.7 minutes (peak 41.0 GB) and
+left 426 markers, the first optimisation iteration 18 minutes and left 401.
+At that rate the 20 iterations would take about six hours, so the run was
+stopped; the markers were not read. The incremental attempt is now off by
+default (``ECO_B_SLEW_ROUTE_ATTEMPTS = 0``), and the round with its route on
+the kept guides was not run on this block in this session.

@@ -90,3 +90,4 @@ eco_b_trial,9.9,,3.7,,,,"B patch stage of 5633177 (slew step after the placement
 release_a,5.0,,3.7,,0,,"A run of record (slew round's block): signoff run --release in a clean checkout of 5633177: SIGNOFF PASS, 29 pass, record 19 of 19 (release_a.txt)"
 eco_b,0.5,0.0,4.6,,0,,"B patch of 5633177 on the slew round's layout, routed on the kept guides in 5,916 s, no marker; the flow's extraction after the B threshold swap (10 cells); 1 slew net (_156713_/A 341.7 ps) (b_stepping.rst)"
 signoff_b,0.024,,4.6,,0,,"B stepping, patch of 5633177, signoff run --record in a clean checkout of a08c1a3: SIGNOFF FAIL on the stale goal pending row only, 27 pass; eco_cells_touched 293; electrical open (1 A net, 3 pins at SS) (b_stepping.rst)"
+slew_round_b_incremental,,,,,426,,"B slew round on a copy of the B record (3 buffers, 296 cells); incremental route of 4 nets: first pass 19.7 min with 426 markers, 401 after the first optimisation iteration (18 min); stopped (b_stepping.rst)"

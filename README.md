@@ -212,7 +212,7 @@ database, in a clean checkout of commit bb0db0d.
 | final utilization | | 59% (36,775 um2 of cells after the second ECO round) | `6_final` report of the second round |
 | scan chains | every chain shifts whole | 16 chains, 17,419 flops | `make scan-shift` on the final netlist |
 | four-state reset | no unknown control output after reset | none on the final netlist; fails on a netlist with `hint_valid`'s data input cut | `make four-state`, `make four-state-bad` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for the run of record (`make views` in a clean checkout of commit bb0db0d, each corner's Liberty in a session of its own) and for the B stepping on the run of record's layout (`make views FLOW_DIR=build/flow_b` in a clean checkout of commit 12eee9d); the LEF check fails on the 32 M5 supply pin shapes of this pass's grid (39 shapes a supply pin), and the Liberty and GDS checks, run by hand on the same views, pass on both; the B stepping's LEF view is identical to the run of record's | `make views`, `make views-b` (open) |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for the run of record (`make views` in a clean checkout of commit bb0db0d, each corner's Liberty in a session of its own) and for the B stepping on the run of record's layout (`make views FLOW_DIR=build/flow_b` in a clean checkout of commit a08c1a3, on the B record's block); the LEF check fails on the 32 M5 supply pin shapes of this pass's grid (39 shapes a supply pin), and the Liberty and GDS checks, run by hand on the same views, pass on both; the B stepping's LEF view is identical to the run of record's | `make views`, `make views-b` (open) |
 
 The B stepping, on the run of record's layout (`signoff run -j 8
 signoff/hint_mapper_b.toml --record` in a clean checkout of commit a08c1a3,
@@ -249,7 +249,11 @@ a08c1a3 (the B sign-off's checkout; later commits change records):
 - B stepping, on the run of record's layout: every check passes but
   electrical, one net of A at SS (`_010095_`, 3 pins, worst `_156713_/A`
   341.7 ps) that the B route moved (`signoff/pending`,
-  `runs/b_stepping.rst`); the 300-cell goal passes (293).
+  `runs/b_stepping.rst`); the 300-cell goal passes (293). A slew round on
+  a copy of that block (3 buffers, 296 cells) was tried with an incremental
+  route, which swept the whole die (426 markers after 20 minutes, 401
+  after one more iteration of 18) and was stopped; the round's route on the
+  kept guides moves the A path that meets by 0.024 ps, and was not run.
 
 ## Tools
 
