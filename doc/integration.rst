@@ -338,12 +338,11 @@ section Steppings, gives the rest.
 The B stepping's views are written in the same way and format from the B
 final database in ``build/flow_b/`` (``make views-b``). They were written
 for the B stepping on the run of record's layout (in a clean checkout of
-commit 12eee9d), which is not signed off: setup (+2.1 ps at SS) and hold
-(+4.0 ps at FF) meet, but five pins miss the slew limit at SS (worst
-``eco_b_2/A1``, 657.1 ps, inside the block) and sign-off's count of the
-ECO's touched cells is 301 against 300 (run record B stepping: the
-near-threshold split, section Route and sign-off on the slew round's
-layout). Inside the B stepping, the path from the copy of
+commit a08c1a3), which is not signed off: setup (+0.024 ps at SS) and hold
+(+4.6 ps at FF) meet and the ECO touches 293 cells, but one net inside the
+block misses the slew limit at SS (``_156713_/A``, 341.7 ps, on a scan
+flop's output) (run record B stepping: the near-threshold split, section
+Route and sign-off with the slew step after the paths and cells in place). Inside the B stepping, the path from the copy of
 the staged thresholds to the active thresholds is a two-cycle path, which
 its functional constraints hold and a proof covers; it is internal and
 changes no view.
