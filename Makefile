@@ -36,7 +36,7 @@ ECO_VARS = CTS_CORNERS DONT_USE ECO_REPAIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_
   ECO_ROUTE_ATTEMPTS ECO_ROUTE_NET_PINS ECO_ROUTE_FRESH_PINS ECO_ONLY_CELLS MAX_UTILIZATION ROUTING_LAYERS \
   CLOCK_ROUTING_LAYERS DRT_ITERATIONS ROUTE_THREADS
 VT_VARS = CTS_CORNERS DONT_USE THREADS VT_SETUP_MARGIN VT_HOLD_GUARD VT_SLEW_MARGIN VT_SLEW_LIMIT VT_PASSES VT_REGISTERS
-FINAL_VARS = FILL_CELLS CTS_CORNERS THREADS
+FINAL_VARS = FILL_CELLS CTS_CORNERS SUPPLY_PIN_LAYER THREADS
 GDS_VARS = GDS_ALLOW_EMPTY
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -92,7 +92,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.stamp
 pdn: $(FLOW_DIR)/3_pdn.odb
 
 $(FLOW_DIR)/3_pdn.stamp: $(FLOW_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/common.tcl flow/3_pdn.tcl,$(PDN_VARS))
+	$(call stamp,$< flow/common.tcl flow/supply_pins.tcl flow/3_pdn.tcl,$(PDN_VARS))
 
 $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/3_pdn.stamp
 	$(call run_stage,3_pdn,power grid,$(OPENROAD) flow/3_pdn.tcl)
@@ -211,7 +211,7 @@ $(ECO_B_DIR)/eco_b/patch.tcl: $(ECO_B_DIR)/eco_b/changes.txt $(ECO_B_DIR)/layout
 ECO_B_SDC = $(FUNC_SDC) constraints/func_b.sdc
 
 $(ECO_B_DIR)/6_final.odb: $(ECO_B_BASE) $(ECO_B_DIR)/eco_b/patch.tcl flow/eco_b.tcl flow/resize_procs.tcl flow/eco_b_sweep.tcl flow/6_3_eco.tcl flow/6_3_eco_route.tcl \
-  flow/6_3_eco_full.tcl flow/extraction.tcl flow/6_final.tcl flow/6_11_vt_swap.tcl flow/eco_b_changed_cells.py $(ECO_B_SDC)
+  flow/6_3_eco_full.tcl flow/extraction.tcl flow/supply_pins.tcl flow/6_final.tcl flow/6_11_vt_swap.tcl flow/eco_b_changed_cells.py $(ECO_B_SDC)
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call require,$(ROUTE_MALLOC),install libjemalloc2 for the routing stages)
 	$(call run_stage,eco_b,B patch and route,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" ECO_B_BASE=$(ECO_B_BASE) \
@@ -310,7 +310,7 @@ $(FLOW_DIR)/6_3_eco.odb: $(FLOW_DIR)/6_3_eco.stamp
 # Second ECO round: the first round's routed block is filled and extracted
 # (6_4_eco_final), and the same ECO repairs it against those parasitics
 $(FLOW_DIR)/6_4_eco_final.stamp: $(FLOW_DIR)/6_3_eco.odb FORCE
-	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/6_final.tcl,$(FINAL_VARS))
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/supply_pins.tcl flow/6_final.tcl,$(FINAL_VARS))
 
 $(FLOW_DIR)/6_4_eco_final.odb: $(FLOW_DIR)/6_4_eco_final.stamp
 	$(call run_stage,6_4_eco_final,fill and extraction of the first ECO round,\
@@ -331,7 +331,7 @@ $(FLOW_DIR)/6_5_eco2.odb: $(FLOW_DIR)/6_5_eco2.stamp
 # Third ECO round, the same again on the second round's filled and
 # extracted block
 $(FLOW_DIR)/6_6_eco2_final.stamp: $(FLOW_DIR)/6_5_eco2.odb FORCE
-	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/6_final.tcl,$(FINAL_VARS))
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/supply_pins.tcl flow/6_final.tcl,$(FINAL_VARS))
 
 $(FLOW_DIR)/6_6_eco2_final.odb: $(FLOW_DIR)/6_6_eco2_final.stamp
 	$(call run_stage,6_6_eco2_final,fill and extraction of the second ECO round,\
@@ -351,7 +351,7 @@ $(FLOW_DIR)/6_7_eco3.odb: $(FLOW_DIR)/6_7_eco3.stamp
 
 # Fourth ECO round, on the third round's filled and extracted block
 $(FLOW_DIR)/6_8_eco3_final.stamp: $(FLOW_DIR)/6_7_eco3.odb FORCE
-	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/6_final.tcl,$(FINAL_VARS))
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/supply_pins.tcl flow/6_final.tcl,$(FINAL_VARS))
 
 $(FLOW_DIR)/6_8_eco3_final.odb: $(FLOW_DIR)/6_8_eco3_final.stamp
 	$(call run_stage,6_8_eco3_final,fill and extraction of the third ECO round,\
@@ -377,7 +377,7 @@ ECO_LAST = $(or $(word $(ECO_ROUNDS),6_3_eco 6_5_eco2 6_7_eco3 6_9_eco4),$(error
 FINAL_SOURCE = $(if $(filter 1,$(SLEW_ROUND)),6_15_vt,$(if $(filter 1,$(VT_SWAP)),6_11_vt,$(ECO_LAST)))
 
 $(FLOW_DIR)/6_10_last_final.stamp: $(FLOW_DIR)/$(ECO_LAST).odb FORCE
-	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/6_final.tcl,$(FINAL_VARS) ECO_ROUNDS)
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/supply_pins.tcl flow/6_final.tcl,$(FINAL_VARS) ECO_ROUNDS)
 
 $(FLOW_DIR)/6_10_last_final.odb: $(FLOW_DIR)/6_10_last_final.stamp
 	$(call run_stage,6_10_last_final,fill and extraction of the last ECO round,\
@@ -397,7 +397,7 @@ $(FLOW_DIR)/6_11_vt.odb: $(FLOW_DIR)/6_11_vt.stamp
 # filled and extracted (6_14_slew_final), and swapped again (6_15_vt), since
 # the route moves every net
 $(FLOW_DIR)/6_12_vt_final.stamp: $(FLOW_DIR)/6_11_vt.odb FORCE
-	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/6_final.tcl,$(FINAL_VARS))
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/supply_pins.tcl flow/6_final.tcl,$(FINAL_VARS))
 
 $(FLOW_DIR)/6_12_vt_final.odb: $(FLOW_DIR)/6_12_vt_final.stamp
 	$(call run_stage,6_12_vt_final,fill and extraction of the swapped block,\
@@ -416,7 +416,7 @@ $(FLOW_DIR)/6_13_slew.odb: $(FLOW_DIR)/6_13_slew.stamp
 	  $(OPENROAD_ROUTE) flow/6_3_eco_full.tcl)
 
 $(FLOW_DIR)/6_14_slew_final.stamp: $(FLOW_DIR)/6_13_slew.odb FORCE
-	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/6_final.tcl,$(FINAL_VARS))
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/supply_pins.tcl flow/6_final.tcl,$(FINAL_VARS))
 
 $(FLOW_DIR)/6_14_slew_final.odb: $(FLOW_DIR)/6_14_slew_final.stamp
 	$(call run_stage,6_14_slew_final,fill and extraction of the slew round,\
@@ -434,7 +434,7 @@ $(FLOW_DIR)/6_15_vt.odb: $(FLOW_DIR)/6_15_vt.stamp
 final: $(FLOW_DIR)/6_final.odb
 
 $(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/$(FINAL_SOURCE).odb FORCE
-	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/6_final.tcl,$(FINAL_VARS) ECO_ROUNDS VT_SWAP SLEW_ROUND)
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/supply_pins.tcl flow/6_final.tcl,$(FINAL_VARS) ECO_ROUNDS VT_SWAP SLEW_ROUND)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
 	$(call run_stage,6_final,fill and extraction,FINAL_INPUT=$(FINAL_SOURCE) FINAL_NAME=6_final $(OPENROAD) flow/6_final.tcl)

@@ -64,38 +64,9 @@ add_pdn_connect -grid node_srams -layers {M5 M6}
 
 pdngen
 
-# The node SRAMs' own M5 straps end on the south edge, where pdngen makes
-# them supply pin shapes (32 of 0.12 x 0.024 um in the third pass). The
-# block's supply pins are its M7 straps alone, so each supply pin is made
-# again from its M7 shapes.
-set extra_shapes 0
-foreach net_name {VDD VSS} {
-  foreach term [[[ord::get_db_block] findNet $net_name] getBTerms] {
-    foreach pin [$term getBPins] {
-      set kept {}
-      foreach box [$pin getBoxes] {
-        if {[[$box getTechLayer] getName] eq $::env(SUPPLY_PIN_LAYER)} {
-          lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        } else {
-          incr extra_shapes
-        }
-      }
-      if {[llength $kept] == [llength [$pin getBoxes]]} {
-        continue
-      }
-      set status [$pin getPlacementStatus]
-      odb::dbBPin_destroy $pin
-      if {$kept ne ""} {
-        set pin [odb::dbBPin_create $term]
-        foreach shape $kept {
-          odb::dbBox_create $pin {*}$shape
-        }
-        $pin setPlacementStatus $status
-      }
-    }
-  }
-}
-puts "Supply pin shapes removed off $::env(SUPPLY_PIN_LAYER): $extra_shapes"
+# Supply pins from the M7 straps alone (flow/supply_pins.tcl)
+source flow/supply_pins.tcl
+supply_pins_on_layer $::env(SUPPLY_PIN_LAYER)
 
 # Supply vias of each SRAM: none on either net leaves the macro dead
 set srams [concat [field_srams] [node_srams]]

@@ -101,8 +101,11 @@ if {[info exists ::env(VT_ONLY_CELLS)] && $::env(VT_ONLY_CELLS) ne ""} {
 }
 
 # VT_EXTRA_CELLS more cells outside that list may be swapped, for the paths
-# that the listed cells alone cannot mend
+# that the listed cells alone cannot mend, and VT_SLEW_EXTRA_CELLS more for
+# the drivers of nets near the slew limit (the B stepping's route on the kept
+# guides moves nets of A, runs/b_stepping.rst)
 set extra_budget [expr {[info exists ::env(VT_EXTRA_CELLS)] ? $::env(VT_EXTRA_CELLS) : 0}]
+set slew_extra_budget [expr {[info exists ::env(VT_SLEW_EXTRA_CELLS)] ? $::env(VT_SLEW_EXTRA_CELLS) : 0}]
 set extra_used 0
 proc listed {inst} {
   global only_cells
@@ -200,6 +203,7 @@ summary "After the setup swaps"
 # Slew: drivers of nets whose loads come within the margin of their limit.
 # The tighter limit is set in this session only, to find them.
 puts $report "Slew swaps (margin $slew_margin ps)"
+set extra_budget [expr {$extra_used + $slew_extra_budget}]
 set limit [expr {$::env(VT_SLEW_LIMIT) - $slew_margin}]
 set_max_transition $limit [current_design]
 set changed 0

@@ -16,6 +16,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Supply pins from the M7 straps alone (flow/supply_pins.tcl)
+source flow/supply_pins.tcl
+supply_pins_on_layer $::env(SUPPLY_PIN_LAYER)
+
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
 save_stage $name
