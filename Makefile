@@ -224,7 +224,8 @@ $(ECO_B_DIR)/6_final.odb: $(ECO_B_BASE) $(ECO_B_DIR)/eco_b/patch.tcl flow/eco_b.
 ifeq ($(VT_SWAP),1)
 	python3 flow/eco_b_changed_cells.py $(ECO_B_LAYOUT) $(ECO_B_DIR)/6_10_last_final.v $(ECO_B_DIR)/eco_b/changed_cells.txt
 	$(call run_stage,eco_b_vt,threshold swap of the patch's cells,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" \
-	  VT_INPUT=6_10_last_final VT_NAME=6_11_vt VT_ONLY_CELLS=$(ECO_B_DIR)/eco_b/changed_cells.txt $(OPENROAD) flow/6_11_vt_swap.tcl)
+	  VT_INPUT=6_10_last_final VT_NAME=6_11_vt VT_ONLY_CELLS=$(ECO_B_DIR)/eco_b/changed_cells.txt \
+	  VT_SLEW_EXTRA_CELLS=$(ECO_B_VT_SLEW_EXTRA_CELLS) $(OPENROAD) flow/6_11_vt_swap.tcl)
 	$(call run_stage,eco_b_vt_final,fill and extraction of B after the swap,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" \
 	  FINAL_INPUT=6_11_vt FINAL_NAME=$(if $(filter 1,$(B_SLEW_ROUND)),6_12_vt_final,6_final) $(OPENROAD) flow/6_final.tcl)
 endif
@@ -247,7 +248,7 @@ ifeq ($(VT_SWAP)$(B_SLEW_ROUND),11)
 	python3 flow/eco_b_changed_cells.py $(ECO_B_LAYOUT) $(ECO_B_DIR)/6_14_slew_final.v $(ECO_B_DIR)/eco_b/changed_cells.txt
 	$(call run_stage,eco_b_slew_vt,threshold swap of the patch's cells after the slew round,FLOW_DIR=$(ECO_B_DIR) \
 	  FUNC_SDC="$(ECO_B_SDC)" VT_INPUT=6_14_slew_final VT_NAME=6_15_vt VT_ONLY_CELLS=$(ECO_B_DIR)/eco_b/changed_cells.txt \
-	  $(OPENROAD) flow/6_11_vt_swap.tcl)
+	  VT_SLEW_EXTRA_CELLS=$(ECO_B_VT_SLEW_EXTRA_CELLS) $(OPENROAD) flow/6_11_vt_swap.tcl)
 	$(call run_stage,eco_b_slew_vt_final,fill and extraction of B after the second swap,FLOW_DIR=$(ECO_B_DIR) \
 	  FUNC_SDC="$(ECO_B_SDC)" FINAL_INPUT=6_15_vt FINAL_NAME=6_final $(OPENROAD) flow/6_final.tcl)
 endif

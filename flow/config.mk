@@ -213,6 +213,13 @@ export ECO_SLEW_ROUND_LIMIT = 300
 # sized 6 cells of A and added 10 buffers, which with the patch's 293 cells
 # goes over the 300-cell budget; with 320 ps it adds 6 buffers (299)
 export ECO_B_SLEW_ROUND_LIMIT = 320
+# The B stepping's threshold swap takes the patch's cells, and this many more
+# of the A layout as drivers of nets near the slew limit. Each route on the
+# kept guides moves nets of A; the patch of 5633177 left one at 338 to 342 ps
+# at SS, driven by an RVT SDFHx1 whose SLVT twin (same outline and pins)
+# reads 237 to 243 ps there with hold +53 ps (runs/b_stepping.rst). A swap
+# is a resized cell and counts against the ECO's 300.
+export ECO_B_VT_SLEW_EXTRA_CELLS = 2
 # Off: the B record is the patch, its route and swap without the round; the
 # round's 6 buffers take sign-off's count of touched cells to 307 (the record
 # reads 301, runs/b_stepping.rst)
