@@ -729,7 +729,7 @@ setup on an A path by 0.26 ps and the budget by 7 cells, so the record stays
 the block without the round.
 
 Patch stage: slew step after the placement by paths, resized cells in place
---------------------------------------------------------------------------
+---------------------------------------------------------------------------
 
 Two changes to ``flow/eco_b.tcl`` (commit 5633177) answer the record's
 electrical miss at ``eco_b_2/A1`` and the double count of the goal:

@@ -23,14 +23,14 @@ hint_mapper_b,cell_area_um2,18990.3
 hint_mapper_b,core_area_um2,61944
 hint_mapper_b,ctu_cycles_over_rate,-8.9
 hint_mapper_b,die_area_um2,62348
-hint_mapper_b,eco_cells_touched,293
+hint_mapper_b,eco_cells_touched,295
 hint_mapper_b,excepted_endpoints,96
 hint_mapper_b,exceptions,10
 hint_mapper_b,hold_slack_ns,0.004553
 hint_mapper_b,max_delays_ns,1.886
 hint_mapper_b,multicycles,3
 hint_mapper_b,period_ns,0.943
-hint_mapper_b,power_mw,130.022
+hint_mapper_b,power_mw,130.023
 hint_mapper_b,setup_slack_ns,2.4e-05
 hint_mapper_b,synth_cells,111116
 hint_mapper_b,timed_endpoints,73954
