@@ -13,14 +13,16 @@ pins. The ports and registers are specified in the interface document
 must keep is in the plan (Quilotoa-HMP hint mapper: the plan, section Block
 records).
 
-The A stepping's layout is signed off; the B stepping's is not yet. Layout
+Both steppings' layouts are signed off, and release 1.0 is declared (Quilotoa-HMP hint
+mapper, section Release). Layout
 figures here are from the run of record, the third pass with its routed
 ECO in four rounds, a threshold swap and a slew round (run record Third
 pass: fixed outline, node SRAM grid, routed ECO in sessions, section Slew
 round after the threshold swap), unless another run is named. That layout
 meets setup (+5.0 ps at the slow corner), hold (+3.7 ps at the fast
 corner) and the slew limit (worst pin 298.9 ps at the slow corner against
-320 ps). Its views serve for floorplanning and chip timing.
+320 ps). Its supply pins are its M7 straps alone (section Supply pins on
+M7 of the run of record, in the same run record). Its views serve for floorplanning and chip timing.
 
 The macro
 =========
@@ -85,18 +87,14 @@ Some details of these views need care at the chip level:
 
 The views of the first full pass passed the project's checks (pins on the
 short edges, supplies on M7, one Liberty cell a corner, the GDS inside the
-LEF outline). The views of the run of record were written (``make views``
-in a clean checkout of commit bb0db0d on ``build/flow``: GDS, LEF, Liberty
-at ss, tt and ff, each in an OpenROAD session of its own, both netlists,
-SPEF, SDC), but their LEF check fails: each supply pin has 39 shapes on M5
-and M7, since that layout's grid still has the 32 M5 supply pin shapes that
-the power-grid stage now removes. ``make views`` stops at that check; the
-Liberty and GDS checks of ``scripts/check_views.py``, run by hand on the
-same views, pass (one cell a corner, the same 550 clock-to-output tables at
-every corner, the fast view's median clock-to-output 0.63 of the slow
-one's, the GDS inside the LEF outline). The LEF view of the run of record
-is identical, byte for byte, to that of the threshold swap's layout (commit
-ae1e9f8) and to the B stepping's on that layout.
+LEF outline). The views of the run of record were written again after its
+final stage made the supply pins from the M7 straps alone (``make views``
+on the A final database in a clean checkout of commit 3e4a8b4: GDS, LEF,
+Liberty at ss, tt and ff, each in an OpenROAD session of its own, both
+netlists, SPEF, SDC), and every check of ``scripts/check_views.py`` passes
+on them: each supply pin has 23 shapes, all on M7, and the 538 signal pins
+match the netlist's ports. Before that the LEF check failed on 39 shapes a
+supply pin, 32 of them on M5, left by the layout's older power grid.
 
 Pins
 ====
@@ -337,13 +335,12 @@ section Steppings, gives the rest.
 
 The B stepping's views are written in the same way and format from the B
 final database in ``build/flow_b/`` (``make views-b``). They were written
-for the B stepping on the run of record's layout (in a clean checkout of
-commit a08c1a3), which is not signed off: setup (+0.024 ps at SS) and hold
-(+4.6 ps at FF) meet and the ECO touches 293 cells, but one net inside the
-block misses the slew limit at SS (``_156713_/A``, 341.7 ps, on a scan
-flop's output) (run record B stepping: the near-threshold split, section
-Route and sign-off with the slew step after the paths and cells in place). Inside the B stepping, the path from the copy of
+for the signed-off B stepping (in a clean checkout of commit 3e4a8b4) and
+pass every check; its LEF view is identical, byte for byte, to the A
+stepping's. The B stepping meets setup (+0.024 ps at SS), hold (+4.6 ps
+at FF) and the slew limit, and its ECO touches 295 cells (run record B
+stepping: the near-threshold split, section Threshold swap of the open
+net's driver). Inside the B stepping, the path from the copy of
 the staged thresholds to the active thresholds is a two-cycle path, which
 its functional constraints hold and a proof covers; it is internal and
 changes no view.
-Its LEF is the A stepping's, byte for byte.

@@ -91,3 +91,9 @@ release_a,5.0,,3.7,,0,,"A run of record (slew round's block): signoff run --rele
 eco_b,0.5,0.0,4.6,,0,,"B patch of 5633177 on the slew round's layout, routed on the kept guides in 5,916 s, no marker; the flow's extraction after the B threshold swap (10 cells); 1 slew net (_156713_/A 341.7 ps) (b_stepping.rst)"
 signoff_b,0.024,,4.6,,0,,"B stepping, patch of 5633177, signoff run --record in a clean checkout of a08c1a3: SIGNOFF FAIL on the stale goal pending row only, 27 pass; eco_cells_touched 293; electrical open (1 A net, 3 pins at SS) (b_stepping.rst)"
 slew_round_b_incremental,,,,,426,,"B slew round on a copy of the B record (3 buffers, 296 cells); incremental route of 4 nets: first pass 19.7 min with 426 markers, 401 after the first optimisation iteration (18 min); stopped (b_stepping.rst)"
+final_pins_a,12.4,,3.7,,0,,"A run of record: final stage of 19c7368 (supply pins from the M7 straps alone, 32 M5 shapes removed) on the slew round's 6_15_vt; netlist and SPEF unchanged; views of 3e4a8b4 pass every check (third_pass.rst)"
+signoff_a,5.0,,3.7,,0,,"A run of record with M7 supply pins: signoff run --record in a clean checkout of 9e145ba: SIGNOFF PASS, 28 pass, figures as before; check-floorplan 20 of 20, clock-skew fails (111.4 ps) (third_pass.rst)"
+eco_b_vt,0.5,0.0,4.6,,0,,"B threshold swap of 3e4a8b4 on the B record's routed block (10 patch cells and 2 of A as slew drivers: stat_window1[221] SDFHx1 and place18248 BUFx3), fill and extraction: no slew miss, worst 317.0 ps (b_stepping.rst)"
+signoff_b,0.024,,4.6,,0,,"B stepping: signoff run --record in a clean checkout of 9e145ba: SIGNOFF PASS, 29 pass; eco_cells_touched 295; electrical passes (b_stepping.rst)"
+release_a,5.0,,3.7,,0,,"A run of record with M7 supply pins: signoff run --release in a clean checkout of 3d8871f: SIGNOFF PASS, 29 pass, record 19 of 19 (release_a.txt)"
+release_b,0.024,,4.6,,0,,"B run of record: signoff run --release in a clean checkout of 3d8871f: SIGNOFF PASS, 30 pass, record 21 of 21 (release_b.txt)"

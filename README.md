@@ -26,11 +26,10 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-The A stepping is signed off: **SIGNOFF PASS**. `signoff run --release` passes on it
-(`runs/release_a.txt`). The B stepping is not signed off: one net of A over
-the slew limit at SS is open (its last run failed only on a stale pending
-row of the 300-cell goal, which it now meets with 293); release 1.0 is not
-declared (below). The run of record is the third pass with
+Both steppings are signed off: **SIGNOFF PASS** on A and on B, and
+`signoff run --release` passes on each (`runs/release_a.txt`,
+`runs/release_b.txt`). Release 1.0 is declared at commit 3d8871f (section
+Release), with the project's own clock skew target still missed. The run of record is the third pass with
 its routed ECO in four rounds, a threshold swap and a slew round: the flow
 of commit c7f3925 from the floorplan on the outline fixed at 499.824 x
 124.74 um (in a clean checkout at commit 1850655); the first ECO round by
@@ -55,10 +54,15 @@ over the limit (worst 298.9 ps at SS), clocks, IR and power passing
 (`runs/third_pass.rst`). A first sign-off of the same block in a clean
 checkout of commit bb0db0d passed every check but electrical, whose only
 failing item was the pending row for the slew pin that the round had
-mended; that row is gone. The project's own clock skew target (60 ps within
-each clock) is still missed (clk 111.4 ps at SS) and the floorplan check
-fails one item on the old grid's M5 supply pins, so not every project check
-passes (see Release). Stage figures:
+mended; that row is gone. The block's supply pins are now its M7 straps
+alone: the final stage of commit 19c7368 (`flow/supply_pins.tcl`) removed
+the 32 M5 pin shapes that the layout's older power grid had left, and
+changed nothing else (same netlist, same SPEF). That block was signed off
+again (`signoff run -j 6 signoff/hint_mapper.toml --record` in a clean
+checkout of commit 9e145ba): **SIGNOFF PASS**, 28 checks, every figure as
+before (section Supply pins on M7 of the run of record). The project's own
+clock skew target (60 ps within each clock) is still missed (clk 111.4 ps
+at SS), so not every project check passes (see Release). Stage figures:
 
 | stage | setup WNS | hold WNS | overflow or violations | cell area |
 |---|---|---|---|---|
@@ -162,30 +166,29 @@ again after the placement by paths, keeps every resized cell of A in its
 place at the largest size that fits there, keeps 12 ps of hold at the new
 registers, routes on the kept guides, and swaps the patch's cells on the
 extraction (settings of commit 5633177, `runs/b_stepping.rst`). On the run
-of record's layout (the slew round's) it routed in 5,916 s with no marker.
-Its sign-off (`signoff run -j 8 signoff/hint_mapper_b.toml --record` in a
-clean checkout of commit a08c1a3 beside the project's checkout) ended in
-**SIGNOFF FAIL**, 27 checks passing, its only failure the stale pending
-row of the 300-cell goal, now removed: frozen, equiv, rtl, gatesim
-(workload trace cycle-exact), goals (`eco_cells_touched` 293: 272 added,
-21 resized, 0 moved), slack (setup +0.024 ps at SS on the A path
-`s_axi_araddr[11]` to `s_axi_rdata[17]_reg`, hold +4.6 ps at FF), clocks,
-routing, drc, lvs, ir, power. Open: electrical, one net of A
-(`_010095_`, a scan flop's QN driving 67 um) at 338 to 342 ps at SS in
-both modes, which read under 280 ps in A and which the route on the kept
-guides moved. The previous B record (patch stage of commit f06d26d) had
-5 slew pins and 301 touched cells (8 resized cells moved by legalization,
-counted twice). The scan shift simulation passes on the B netlist
-(16 chains, 17,431 flops).
+of record's layout it routed in 5,916 s with no marker. The threshold swap
+that follows may also take up to two cells of A as drivers of nets near
+the slew limit (`ECO_B_VT_SLEW_EXTRA_CELLS`, commit 3e4a8b4): the route had
+moved one net of A, a scan flop's QN, to 342 ps at SS, and that flop's
+SLVT twin (same outline and pins, no wire change) reads 243 ps. Its
+sign-off (`signoff run -j 6 signoff/hint_mapper_b.toml --record` in a
+clean checkout of commit 9e145ba beside the project's checkout, against
+the A block above) ended in **SIGNOFF PASS**, 29 checks: frozen, equiv,
+rtl, gatesim (workload trace cycle-exact), goals (`eco_cells_touched` 295:
+272 added, 23 resized, 0 moved), slack (setup +0.024 ps at SS on the A
+path `s_axi_araddr[9]` to `s_axi_rdata[27]_reg`, hold +4.6 ps at FF),
+electrical, clocks, routing, drc, lvs, ir, power. The scan shift
+simulation passes on the B netlist (16 chains, 17,431 flops).
 
-Release 1.0 is not declared: the B stepping is not signed off.
-`signoff run --release`, which allows no open item, passes on the A
-stepping (`runs/release_a.txt`) and was not run on B. What is
-open is listed in `signoff/pending` and in the release section below.
+Release 1.0 is declared (section Release): `signoff run --release`,
+which allows no open item, passes on both steppings. What the project
+still misses of its own targets is listed in `signoff/pending` and in the
+release section below.
 
-The table gives the run of record (`runs/signoff.csv`, `runs/third_pass.rst`)
-unless a row names another run. The project's own checks ran on the same
-database, in a clean checkout of commit bb0db0d.
+The table gives the run of record (`runs/signoff.csv`, `runs/third_pass.rst`;
+sign-off in a clean checkout of commit 9e145ba) unless a row names another
+run. The project's own checks ran on the same database, in the same
+checkout.
 
 | target | limit | measured | where from |
 |---|---|---|---|
@@ -207,53 +210,63 @@ database, in a clean checkout of commit bb0db0d.
 | clock skew within each clock | 60 ps | clk 111.4 ps at SS, 69.7 ps at FF; s_axi_aclk 83.2 ps at SS, 56.6 ps at FF (the ECO rounds' skew buffers widen clk's spread on purpose; 135.7 ps at SS after three rounds) | `make clock-skew` (open) |
 | exchange offset between the clocks | 30 ps | 10.2 ps at SS, 5.1 ps at FF | `make clock-skew` |
 | starting utilization | 53% | 53.4% | `scripts/check_floorplan.py` |
-| floorplan and scan targets | every item | 19 of 20 on the final database: the 32 M5 supply pin shapes of this pass's grid fail "pin layers" (the pdn stage of commit 01e2207 removes them; CI checks that on its own build) | `make check-floorplan` (open on this database) |
+| floorplan and scan targets | every item | 20 of 20 on the final database (supply pins on M7 alone since the final stage of commit 19c7368; 19 of 20 before, on 32 M5 shapes) | `make check-floorplan` (pass) |
 | SLVT share | at most 35% of cells | 12.8% of 145,577 cells | `make vt-share` |
 | final utilization | | 59% (36,775 um2 of cells after the second ECO round) | `6_final` report of the second round |
 | scan chains | every chain shifts whole | 16 chains, 17,419 flops | `make scan-shift` on the final netlist |
 | four-state reset | no unknown control output after reset | none on the final netlist; fails on a netlist with `hint_valid`'s data input cut | `make four-state`, `make four-state-bad` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for the run of record (`make views` in a clean checkout of commit bb0db0d, each corner's Liberty in a session of its own) and for the B stepping on the run of record's layout (`make views FLOW_DIR=build/flow_b` in a clean checkout of commit a08c1a3, on the B record's block); the LEF check fails on the 32 M5 supply pin shapes of this pass's grid (39 shapes a supply pin), and the Liberty and GDS checks, run by hand on the same views, pass on both; the B stepping's LEF view is identical to the run of record's | `make views`, `make views-b` (open) |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for both steppings (`make views` on each final database in a clean checkout of commit 3e4a8b4, each corner's Liberty in a session of its own); every check of `scripts/check_views.py` passes on both (each supply pin 23 shapes on M7); the B stepping's LEF view is identical to A's | `make views`, `make views-b` (pass) |
 
-The B stepping, on the run of record's layout (`signoff run -j 8
-signoff/hint_mapper_b.toml --record` in a clean checkout of commit a08c1a3,
-patch stage of commit 5633177, `runs/b_stepping.rst`; picture
-`runs/6_final_b.png`):
+The B stepping, on the run of record's layout (`signoff run -j 6
+signoff/hint_mapper_b.toml --record` in a clean checkout of commit 9e145ba,
+patch stage of commit 5633177, threshold swap of commit 3e4a8b4,
+`runs/b_stepping.rst`; picture `runs/6_final_b.png`):
 
 | target | limit | measured | where from |
 |---|---|---|---|
-| cells touched by the ECO | at most 300 added, moved or resized | 293 (272 added, 21 resized, 0 moved); 301 in the previous B record | sign-off `goals` (pass) |
+| cells touched by the ECO | at most 300 added, moved or resized | 295 (272 added, 23 resized, 0 moved); 293 in the previous B record | sign-off `goals` (pass) |
 | frozen ports, pins, pin order, outline, clock tree | no change but the twelve new registers | 0 changes; 12 new clock sinks under `except` | sign-off `frozen` (pass) |
 | equivalence, RTL comparison, gate-level bench | proved; every run | `equiv` 6 of 6 against the B RTL (with the late-signal rewrite); `rtl` 6 of 6; `gatesim` 24 of 24 with the workload trace cycle-exact | sign-off `equiv`, `rtl`, `gatesim` (pass) |
 | two-cycle path of the lowered threshold | proved | k-induction on `core_ctrl` passes, and fails on the early-accept copy | `make proof-b` |
-| setup at SS | no negative slack | +0.024 ps (`s_axi_araddr[11]` to `s_axi_rdata[17]_reg`, an A path); +2.1 ps in the previous B record, -131.2 ps on the threshold swap's layout | sign-off `slack` (pass) |
+| setup at SS | no negative slack | +0.024 ps (`s_axi_araddr[9]` to `s_axi_rdata[27]_reg`, an A path; the same in the previous B record, whose notes had named `s_axi_rdata[17]_reg`, which meets by 8.4 ps); -131.2 ps on the threshold swap's layout | sign-off `slack` (pass) |
 | hold | no negative slack | +4.6 ps at FF; -11.0 ps on the threshold swap's layout | sign-off `slack` (pass) |
 | clock-pin slew and port skew | 60 ps at TT; 47.15 ps (clk), 94.3 ps (s_axi_aclk) | pass; port skew 38.1 ps (clk) and 63.4 ps (s_axi_aclk) at SS | sign-off `clocks` (pass) |
-| slew and port buffers | 320 ps; a buffer at each switching port | 3 pins of one net of A over at SS in both modes (`_156713_/A` 341.7 ps); TT and FF pass; port buffers pass | sign-off `electrical` (open, pending row) |
-| routing, DRC, LVS, IR, power | as for A | pass; 1,304,512 um of wire, IR 1.37 %, 130.0 mW | sign-off |
-| scan chains | every chain shifts whole | 16 chains, 17,431 flops | `make scan-shift` on the B netlist (clean checkout of commit a08c1a3) |
+| slew and port buffers | 320 ps; a buffer at each switching port | none over in either mode (`_156713_/A` 341.7 ps at SS in the previous B record, mended by the swap of its driver to SLVT: 242.8 ps in a probe); port buffers pass | sign-off `electrical` (pass) |
+| routing, DRC, LVS, IR, power | as for A | pass; 1,304,512 um of wire, IR 1.37 %, 130.0 mW | sign-off (pass) |
+| scan chains | every chain shifts whole | 16 chains, 17,431 flops | `make scan-shift` on the B netlist (clean checkout of commit 9e145ba) |
 
 ## Release
 
-Release 1.0 is not declared. It needs both steppings signed off and
-`signoff run --release` passing on each, which allows no open item. On the
-A stepping's run of record it passes (`signoff run -j 5
-signoff/hint_mapper.toml --release` in a clean checkout of commit 5633177,
-SIGNOFF PASS, `runs/release_a.txt`); on B it was not run. Open at commit
-a08c1a3 (the B sign-off's checkout; later commits change records):
+**Release 1.0** is declared at commit 3d8871f: both steppings signed off
+and `signoff run --release`, which allows no open item, passing on each in
+a clean checkout of that commit beside the project's checkout, its build
+folder linked to the two runs of record (later commits change only
+records, documents and the pending list):
 
-- A stepping: signed off (SIGNOFF PASS, and with `--release`); the
-  project's clock skew target (clk 111.4 ps at SS against 60 ps, widened on
-  purpose by the ECO's useful skew) and the old grid's M5 supply pins, which
-  fail the LEF view check and the floorplan check's pin layers until a pass
-  from the current floorplan.
-- B stepping, on the run of record's layout: every check passes but
-  electrical, one net of A at SS (`_010095_`, 3 pins, worst `_156713_/A`
-  341.7 ps) that the B route moved (`signoff/pending`,
-  `runs/b_stepping.rst`); the 300-cell goal passes (293). A slew round on
-  a copy of that block (3 buffers, 296 cells) was tried with an incremental
-  route, which swept the whole die (426 markers after 20 minutes, 401
-  after one more iteration of 18) and was stopped; the round's route on the
-  kept guides moves the A path that meets by 0.024 ps, and was not run.
+- A stepping: `signoff run -j 7 signoff/hint_mapper.toml --release`,
+  SIGNOFF PASS (`runs/release_a.txt`); the layout of the third pass with
+  its routed ECO in four rounds, the threshold swap and the slew round,
+  supply pins from the final stage of commit 19c7368.
+- B stepping: `signoff run -j 7 signoff/hint_mapper_b.toml --release`,
+  SIGNOFF PASS (`runs/release_b.txt`); the A layout with the ECO of the
+  patch stage of commit 5633177 and the threshold swap of commit 3e4a8b4
+  (295 cells touched).
+
+Open in the release, outside the sign-off command's checks:
+
+- The project's clock skew target: 60 ps within each clock, against
+  clk 111.4 ps at SS (69.7 ps at FF) and s_axi_aclk 83.2 ps at SS on A
+  and clk 111.3 ps, s_axi_aclk 86.2 ps at SS on B (`make clock-skew`,
+  `signoff/pending`). The tree as built spread 114 ps after branch
+  balancing (151.4 ps before it), and the ECO rounds' useful skew buffers
+  widen it on purpose; meeting it needs a new clock tree and a new pass
+  from the floorplan. Port skew at the interface registers, which
+  sign-off judges, passes on both steppings.
+- Both steppings' worst setup is +0.024 ps at SS (B, an A path into
+  `s_axi_rdata[27]_reg`) and +5.0 ps (A): a pass with almost no margin on
+  B, on a path that each route on the kept guides has moved by a few ps.
+- The SRAMs are the kit's abstract models (no layout, typical timing only),
+  so every figure through them is an estimate (`doc/integration.rst`).
 
 ## Tools
 
