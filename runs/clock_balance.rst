@@ -91,3 +91,73 @@ on the restitched netlist (16 chains, 17,147 flops, 17,403 shift cycles).
 
 The second full pass carries these settings through routing and sign-off;
 its figures are in the README and in ``runs/runs.csv``.
+
+Skew on the run of record, by branch
+------------------------------------
+
+``make clock-skew`` reads 111.4 ps within ``clk`` at SS on the A run of
+record (supply pins on M7, clean checkout of commit 9e145ba), against the
+project's 60 ps. To find where the spread comes from, a probe (an OpenROAD
+session on the same database and SPEF at SS, with the functional SDC and
+the derates; not in the repository) took each register's arrival as the
+skew script does (midway between early and late at its clock pin) and
+walked its clock net's drivers back to the port, so that each register is
+known to sit behind a clock gate (``ICG``), behind one of the ECO rounds'
+useful skew buffers (``eco_skew_*``) or behind an ECO clock split
+(``eco_clock_split_*``). Arrivals at SS, flip-flops only (the SRAMs are left
+out, as in the skew script):
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers of ``clk``
+     - count
+     - earliest
+     - latest
+     - spread
+   * - all
+     - 17,172
+     - 442.6 ps
+     - 553.9 ps
+     - 111.3 ps
+   * - without the 40 behind skew buffers
+     - 17,132
+     - 442.6 ps
+     - 539.2 ps
+     - 96.6 ps
+   * - without those and the 50 behind ECO clock splits
+     - 17,082
+     - 442.6 ps
+     - 531.6 ps
+     - 89.0 ps
+   * - of those, ungated
+     - 9,130
+     - 442.6 ps
+     - 488.8 ps
+     - 46.2 ps
+   * - of those, behind a clock gate
+     - 7,952
+     - 445.6 ps
+     - 531.6 ps
+     - 86.0 ps
+
+The ungated tree meets the target by itself. The spread has two causes:
+
+- Gated branches arrive up to 43 ps after the latest ungated register.
+  Most registers after 510 ps sit behind the ingest's drain-row gates
+  (``u_ingest.gen_drain_row[0..7].u_gate``, 1,645 registers) and its output
+  gate (``gen_band[0].u_out_gate``, 140). The branch balance of the tree
+  stage delays early branches; it does not speed up late ones.
+- The useful skew buffers of the ECO rounds put 40 registers later on
+  purpose, up to 553.9 ps (lane 2's ``weight_low`` registers behind four
+  BUFx2, the aggregator's ``source_min`` and ``root_min``, ``thr_hi``).
+  Those registers met setup only with that delay.
+
+Within ``s_axi_aclk`` (83.2 ps) the same holds: 56.4 ps without its two
+registers behind skew buffers (``s_axi_rdata[11]_reg`` at 534.7 ps).
+
+So the target needs both a tree whose gated branches are balanced against
+the ungated ones from the top (not only by delaying the early branches)
+and setup closure of those 40 registers without useful skew. Both change
+the clock tree, which the B stepping's sign-off keeps frozen against A; the
+figures above are from the probe alone, and nothing was changed.

@@ -257,10 +257,12 @@ Open in the release, outside the sign-off command's checks:
 - The project's clock skew target: 60 ps within each clock, against
   clk 111.4 ps at SS (69.7 ps at FF) and s_axi_aclk 83.2 ps at SS on A
   and clk 111.3 ps, s_axi_aclk 86.2 ps at SS on B (`make clock-skew`,
-  `signoff/pending`). The tree as built spread 114 ps after branch
-  balancing (151.4 ps before it), and the ECO rounds' useful skew buffers
-  widen it on purpose; meeting it needs a new clock tree and a new pass
-  from the floorplan. Port skew at the interface registers, which
+  `signoff/pending`). On A the ungated registers spread 46.2 ps; the
+  gated branches arrive up to 42.8 ps after them, and the ECO rounds'
+  useful skew buffers put 40 registers later on purpose, up to 553.9 ps
+  (`runs/clock_balance.rst`, section Skew on the run of record, by
+  branch). Meeting it needs a tree balanced from the top and setup closure
+  of those registers without useful skew: a new pass from the floorplan. Port skew at the interface registers, which
   sign-off judges, passes on both steppings.
 - Both steppings' worst setup is +0.024 ps at SS (B, an A path into
   `s_axi_rdata[27]_reg`) and +5.0 ps (A): a pass with almost no margin on
