@@ -269,6 +269,12 @@ Open in the release, outside the sign-off command's checks:
   B, on a path that each route on the kept guides has moved by a few ps.
 - The SRAMs are the kit's abstract models (no layout, typical timing only),
   so every figure through them is an estimate (`doc/integration.rst`).
+- `make signoff` has not been run end to end from a clean checkout. The
+  two runs of record were built stage by stage, over several sessions, by
+  the committed scripts of the commits named above, in build folders of
+  their own, and signed off in clean checkouts linked to those folders.
+  The routes on the kept guides alone took 34,863 s on A (four ECO rounds
+  and the slew round) and 5,916 s on B, by the run records.
 
 ## Tools
 
