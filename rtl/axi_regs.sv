@@ -84,15 +84,19 @@ module axi_regs
   // Core state on this clock
   // core_rst_n falls asynchronously, so it is sampled once before any decision
   // uses it. core_busy is sampled in the same edge to keep the two in step.
+  // core_running follows the core reset alone: a bus reset must not make a
+  // running core look held, or the first read after it would be refused.
   logic core_running;
   logic core_busy_sampled;
 
   always_ff @(posedge s_axi_aclk) begin
+    core_running <= core_rst_n;
+  end
+
+  always_ff @(posedge s_axi_aclk) begin
     if (!axi_rst_n) begin
-      core_running <= 1'b0;
       core_busy_sampled <= 1'b0;
     end else begin
-      core_running <= core_rst_n;
       core_busy_sampled <= core_busy;
     end
   end

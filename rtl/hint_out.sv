@@ -101,7 +101,9 @@ module hint_out
     spare <= record;
   end
 
-  assign hint_valid = head_valid;
+  // The core reset is asserted asynchronously and head_valid clears only on
+  // the next edge, so the port is also gated with the reset.
+  assign hint_valid = head_valid & rst_n;
   assign hint_data = {{(HINT_W - RECORD_W){1'b0}}, head};
   assign idle = ~head_valid;
 
