@@ -41,7 +41,8 @@ Streams
 Both streams follow the usual valid/ready rules: a transfer happens on a rising
 ``clk`` edge where valid and ready are both high, and a source holds its data
 and valid until the transfer. ``rec_ready`` may depend on ``rec_valid``'s
-record (a picture start is held). ``hint_valid`` never depends on
+record (records back up behind a ``sop`` record that waits for its picture to
+start). ``hint_valid`` never depends on
 ``hint_ready``. While ``rst_n`` or its synchronizer holds the core in reset,
 ``rec_ready`` and ``hint_valid`` are low, and a hint that was offered is lost.
 
@@ -122,23 +123,36 @@ offset   name               kind    reset        fields
                                                  thresholds, modulo 2^32
 ======== ================== ======= ============ =========================================
 
+``STATUS.GEOMETRY_PENDING`` falls when a ``sop`` record is taken while a
+geometry is pending. A commit accepted in the same cycle as that ``sop``
+handshake stays pending for the next picture.
+
 Commands
 --------
 
 A write to ``CTRL`` with bit 0 (COMMIT) runs the commit check on the staging
 registers. An accepted setting clears ``ERROR.COMMIT_REFUSED``, makes the
 thresholds active for every CTU that takes its thresholds after the command,
-and sets ``STATUS.GEOMETRY_PENDING`` until the next picture start takes the
-geometry. A refused one sets ``ERROR.COMMIT_REFUSED`` and changes nothing else.
+and sets ``STATUS.GEOMETRY_PENDING``, with the geometry pending for the next
+picture. A refused one sets ``ERROR.COMMIT_REFUSED`` and changes nothing else.
 Bit 1 (CLEAR) clears ``ERROR`` and the three counters. Bit 2 (NODE_READ) reads
 the node word that ``NODE_SEL`` names into ``NODE_DATA_LO`` and ``_HI`` and
 sets ``STATUS.NODE_VALID``. Bits set together act in the order CLEAR, COMMIT,
 NODE_READ. The B response of the write follows the last of them.
 ``STATUS.NODE_VALID`` clears when a NODE_READ starts, and CLEAR leaves it.
 A counter event or an error in the same cycle as CLEAR is kept (the counter
-reads 1 afterwards). A commit accepted in the same cycle as a picture start
-leaves that picture on the older pending geometry, and the new geometry stays
-pending for the next picture.
+reads 1 afterwards).
+
+Each picture gets the geometry that is pending when its ``sop`` record is
+taken at the port (``rec_valid`` and ``rec_ready`` high on one edge), and
+keeps the geometry of the picture before it when none is pending. A ``sop``
+record that waits behind another (for instance after a one-record picture)
+likewise gets the geometry that is pending when it is taken. The ingest takes
+a ``sop`` record while the previous picture may still be in the scheduler,
+and the picture and its geometry start only when the previous picture's
+buffers are written and the scheduler has finished every target CTU of the
+previous picture (the plan, section Pictures). The host can commit the next
+picture's geometry without waiting for ``GEOMETRY_PENDING`` to fall.
 
 ``STATUS.IDLE`` is high when no record is held, both combining buffers are
 written, and every target CTU of the picture has left as a hint.

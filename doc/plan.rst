@@ -187,17 +187,29 @@ old word.
 Pictures
 --------
 
-A record with ``sop`` starts a picture. The ingest first closes its current
-buffer, then holds the record until both buffers are written and the
-scheduler has finished every target CTU of the previous picture. It then
-starts the picture: a committed geometry that is pending becomes active in
-the ingest, the field store and the scheduler in the same cycle, the ring and
-both pointers start again, and the record is taken in the next cycle. This
-is what keeps the last CTUs of a picture safe from the next picture's
-geometry.
+A record with ``sop`` starts a picture. The picture gets the geometry that is
+pending when its ``sop`` record is taken at the port (``rec_valid`` and
+``rec_ready`` high on one edge), or keeps the geometry of the picture before
+it when none is pending. ``STATUS.GEOMETRY_PENDING`` falls when a ``sop``
+record is taken while a geometry is pending, and a commit accepted in the
+same cycle as that handshake stays pending for the next picture. The ingest
+takes records into its input register, so a ``sop`` record can be taken
+while the previous picture is still in the scheduler. A ``sop`` record
+that waits behind another (for instance after a one-record picture) likewise
+gets the geometry that is pending when it is taken.
 
-If the previous picture is incomplete when a ``sop`` record arrives (its
-completion pointer has not reached its last source CTU), the ingest sets
+The ingest first closes its current buffer. The ``sop`` record then waits in
+the ingest until the previous picture's buffers are written and the
+scheduler has finished every target CTU of the previous picture. The picture
+then starts: the geometry bound to it becomes active in the ingest, the field
+store and the scheduler in the same cycle, and the ring and both pointers
+start again. This is what keeps the last CTUs of a picture safe from the next
+picture's geometry. The host can therefore commit the next picture's geometry
+without waiting for ``GEOMETRY_PENDING`` to fall.
+
+If the previous picture is incomplete when its buffers have been written
+behind a ``sop`` record (its completion pointer has not reached its last
+source CTU), the ingest sets
 ``ERROR.SHORT_PICTURE`` and marks the previous picture complete, so that the
 scheduler finishes its CTUs from what the ring holds. After ``rst_n`` no
 picture is open: records that arrive before the first ``sop`` are dropped and
@@ -377,7 +389,7 @@ The host writes staging registers on ``s_axi_aclk`` and then a commit. The
 core checks the whole staged setting. An accepted setting copies the
 thresholds into the active registers at once, so that they apply from the
 next CTU that reaches the aggregator, and holds the geometry pending until the
-next picture start. A refused setting changes nothing and sets
+next ``sop`` record is taken (see Pictures). A refused setting changes nothing and sets
 ``ERROR.COMMIT_REFUSED``. The staged setting is refused unless all of these
 hold:
 
@@ -500,7 +512,7 @@ Ingest to scheduler and core
 signal            dir   meaning
 ================= ===== ====================================================
 ``pic_start``     out   one-cycle pulse: a picture starts; ``cfg`` takes the
-                        pending geometry on this edge
+                        geometry bound to the picture on this edge
 ``done_valid``    out   the completion pointer is valid in this picture
 ``done_row``      out   source CTU row of the completion pointer (9 bits)
 ``done_col``      out   source CTU column (9 bits)
