@@ -123,6 +123,10 @@ offset   name               kind    reset        fields
                                                  thresholds, modulo 2^32
 ======== ================== ======= ============ =========================================
 
+The slave decodes address bits 11:2 and ignores bits 1:0. A read returns a
+core register as it stands at the ``s_axi_aclk`` edge that accepts its AR. A
+counter shows an event from the third ``clk`` edge after it at the latest.
+
 ``STATUS.GEOMETRY_PENDING`` falls when a ``sop`` record is taken while a
 geometry is pending. A commit accepted in the same cycle as that ``sop``
 handshake stays pending for the next picture.
@@ -140,8 +144,12 @@ the node word that ``NODE_SEL`` names into ``NODE_DATA_LO`` and ``_HI`` and
 sets ``STATUS.NODE_VALID``. Bits set together act in the order CLEAR, COMMIT,
 NODE_READ. The B response of the write follows the last of them.
 ``STATUS.NODE_VALID`` clears when a NODE_READ starts, and CLEAR leaves it.
+Node numbers 85 to 127 read an undefined word.
 A counter event or an error in the same cycle as CLEAR is kept (the counter
-reads 1 afterwards).
+reads 1 afterwards). ``ERROR.RECORD`` is set when the ingest decodes the
+record, which can be any number of cycles after its handshake while the
+ingest waits, and ``SHORT_PICTURE`` when the short picture's last buffer has
+been written.
 
 Each picture gets the geometry that is pending when its ``sop`` record is
 taken at the port (``rec_valid`` and ``rec_ready`` high on one edge), and
