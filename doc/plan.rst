@@ -138,8 +138,8 @@ other is written out. A buffer that starts a new region starts from zero, so
 that units that no record covers are written as zero. Each record sets every
 unit that it covers inside its region and the picture. Where records overlap,
 the later one wins. A record whose origin lies outside the picture, or which
-reaches past its region other than over the picture edge, sets ``ERROR.RECORD``
-and only its units inside both are kept.
+covers a unit that lies inside the picture but outside its region, sets
+``ERROR.RECORD`` and only its units inside both are kept.
 
 A buffer is closed and queued for writing when
 
@@ -148,6 +148,9 @@ A buffer is closed and queued for writing when
   its region or of the picture, that is ``((x >> c) + 1) << c`` is a multiple
   of 8 or at least ``W``, where ``c`` is log2 of the CTU size in units;
 * a record with ``sop`` arrives (see Pictures below).
+
+A record whose origin lies outside the picture is dropped and closes no
+buffer, although a ``sop`` record still starts its picture.
 
 A closed buffer writes the words of its region rows below ``H``: two
 statistics words and one mode word per row. Rows at or beyond ``H`` are never
@@ -315,7 +318,8 @@ The aggregator keeps the running sums of the open nodes in flops and writes a
 node's word once, when the node closes. The scores of a CTU, together with
 the thresholds that are active when its first leaf group reaches the
 aggregator, fill one of two score banks. The node SRAM bank and the score bank
-alternate by CTU: the ``k``-th target CTU since ``rst_n`` uses bank ``k mod 2``.
+alternate by CTU: the ``k``-th target CTU since ``rst_n`` uses bank ``k mod 2``,
+counting from 0, so the first target CTU after ``rst_n`` uses bank 0.
 The 85 single-port writes bound a CTU at about 85 cycles with four to six
 lanes.
 
