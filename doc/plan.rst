@@ -423,7 +423,9 @@ source width CTU size   accepted
 ============ ========== ==================================================
 up to 2048   16 to 64   every scale and phase
 up to 2048   128        every scale and phase
-3840         64         every scale; phases limited near 2:1
+3840         64         up to about 1.13:1, and 1.25:1, 1.33:1, 1.5:1 and
+                        2:1, at phase 0 (2160 lines); other scales only
+                        where every span fits 17 rows
 4096         64         1:1 and 2:1 at phase 0, and scales where every span
                         fits 16 rows (1.5:1 at phase 0 passes, 1.95:1 fails)
 4096         128        1:1 and 2:1 at phase 0 only
