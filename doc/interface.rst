@@ -178,6 +178,12 @@ case                            outcome
 ``s_axi_aresetn`` alone         staging registers and bus logic cleared; the
                                 core keeps running on its active setting, and
                                 hints of the running picture are unchanged
+``s_axi_aresetn`` while a       the command still runs to its end in the core,
+command is carried out          on the setting that was staged when its
+                                ``CTRL`` write landed, although the staging
+                                registers now read their reset values. Its B
+                                is lost, and a ``CTRL`` write after the reset
+                                is held until the command has finished.
 both together                   everything cleared
 record offered in the first     held until the core's synchronizer releases
 cycle after ``rst_n`` rises     (two ``clk`` edges), then taken on the fourth

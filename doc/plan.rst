@@ -390,12 +390,15 @@ Configuration and the commit check
 ==================================
 
 The host writes staging registers on ``s_axi_aclk`` and then a commit. The
-core checks the whole staged setting. An accepted setting copies the
-thresholds into the active registers at once, so that they apply from the
-next CTU that reaches the aggregator, and holds the geometry pending until the
-next ``sop`` record is taken (see Pictures). A refused setting changes nothing and sets
-``ERROR.COMMIT_REFUSED``. The staged setting is refused unless all of these
-hold:
+core copies the whole staged setting when the command starts and checks the
+copy. An accepted setting copies the thresholds into the active registers at
+once, so that they apply from the next CTU that reaches the aggregator, and
+holds the geometry pending until the next ``sop`` record is taken (see
+Pictures). A refused setting changes nothing and sets
+``ERROR.COMMIT_REFUSED``. Because the check and the update use the copy, a
+bus reset during the check does not reach them (the interface document,
+section Resets and first accesses). The staged setting is refused unless all
+of these hold:
 
 1. ``1 <= W <= 512`` and ``1 <= H <= 1023``;
 2. ``256 <= step <= 512``;
