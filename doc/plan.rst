@@ -138,8 +138,8 @@ other is written out. A buffer that starts a new region starts from zero, so
 that units that no record covers are written as zero. Each record sets every
 unit that it covers inside its region and the picture. Where records overlap,
 the later one wins. A record whose origin lies outside the picture, or which
-reaches past its region other than over the picture edge, sets ``ERROR.RECORD``
-and only its units inside both are kept.
+covers a unit that lies inside the picture but outside its region, sets
+``ERROR.RECORD`` and only its units inside both are kept.
 
 A buffer is closed and queued for writing when
 
@@ -148,6 +148,9 @@ A buffer is closed and queued for writing when
   its region or of the picture, that is ``((x >> c) + 1) << c`` is a multiple
   of 8 or at least ``W``, where ``c`` is log2 of the CTU size in units;
 * a record with ``sop`` arrives (see Pictures below).
+
+A record whose origin lies outside the picture is dropped and closes no
+buffer, although a ``sop`` record still starts its picture.
 
 A closed buffer writes the words of its region rows below ``H``: two
 statistics words and one mode word per row. Rows at or beyond ``H`` are never
@@ -187,17 +190,29 @@ old word.
 Pictures
 --------
 
-A record with ``sop`` starts a picture. The ingest first closes its current
-buffer, then holds the record until both buffers are written and the
-scheduler has finished every target CTU of the previous picture. It then
-starts the picture: a committed geometry that is pending becomes active in
-the ingest, the field store and the scheduler in the same cycle, the ring and
-both pointers start again, and the record is taken in the next cycle. This
-is what keeps the last CTUs of a picture safe from the next picture's
-geometry.
+A record with ``sop`` starts a picture. The picture gets the geometry that is
+pending when its ``sop`` record is taken at the port (``rec_valid`` and
+``rec_ready`` high on one edge), or keeps the geometry of the picture before
+it when none is pending. ``STATUS.GEOMETRY_PENDING`` falls when a ``sop``
+record is taken while a geometry is pending, and a commit accepted in the
+same cycle as that handshake stays pending for the next picture. The ingest
+takes records into its input register, so a ``sop`` record can be taken
+while the previous picture is still in the scheduler. A ``sop`` record
+that waits behind another (for instance after a one-record picture) likewise
+gets the geometry that is pending when it is taken.
 
-If the previous picture is incomplete when a ``sop`` record arrives (its
-completion pointer has not reached its last source CTU), the ingest sets
+The ingest first closes its current buffer. The ``sop`` record then waits in
+the ingest until the previous picture's buffers are written and the
+scheduler has finished every target CTU of the previous picture. The picture
+then starts: the geometry bound to it becomes active in the ingest, the field
+store and the scheduler in the same cycle, and the ring and both pointers
+start again. This is what keeps the last CTUs of a picture safe from the next
+picture's geometry. The host can therefore commit the next picture's geometry
+without waiting for ``GEOMETRY_PENDING`` to fall.
+
+If the previous picture is incomplete when its buffers have been written
+behind a ``sop`` record (its completion pointer has not reached its last
+source CTU), the ingest sets
 ``ERROR.SHORT_PICTURE`` and marks the previous picture complete, so that the
 scheduler finishes its CTUs from what the ring holds. After ``rst_n`` no
 picture is open: records that arrive before the first ``sop`` are dropped and
@@ -303,7 +318,8 @@ The aggregator keeps the running sums of the open nodes in flops and writes a
 node's word once, when the node closes. The scores of a CTU, together with
 the thresholds that are active when its first leaf group reaches the
 aggregator, fill one of two score banks. The node SRAM bank and the score bank
-alternate by CTU: the ``k``-th target CTU since ``rst_n`` uses bank ``k mod 2``.
+alternate by CTU: the ``k``-th target CTU since ``rst_n`` uses bank ``k mod 2``,
+counting from 0, so the first target CTU after ``rst_n`` uses bank 0.
 The 85 single-port writes bound a CTU at about 85 cycles with four to six
 lanes.
 
@@ -374,12 +390,15 @@ Configuration and the commit check
 ==================================
 
 The host writes staging registers on ``s_axi_aclk`` and then a commit. The
-core checks the whole staged setting. An accepted setting copies the
-thresholds into the active registers at once, so that they apply from the
-next CTU that reaches the aggregator, and holds the geometry pending until the
-next picture start. A refused setting changes nothing and sets
-``ERROR.COMMIT_REFUSED``. The staged setting is refused unless all of these
-hold:
+core copies the whole staged setting when the command starts and checks the
+copy. An accepted setting copies the thresholds into the active registers at
+once, so that they apply from the next CTU that reaches the aggregator, and
+holds the geometry pending until the next ``sop`` record is taken (see
+Pictures). A refused setting changes nothing and sets
+``ERROR.COMMIT_REFUSED``. Because the check and the update use the copy, a
+bus reset during the check does not reach them (the interface document,
+section Resets and first accesses). The staged setting is refused unless all
+of these hold:
 
 1. ``1 <= W <= 512`` and ``1 <= H <= 1023``;
 2. ``256 <= step <= 512``;
@@ -407,7 +426,9 @@ source width CTU size   accepted
 ============ ========== ==================================================
 up to 2048   16 to 64   every scale and phase
 up to 2048   128        every scale and phase
-3840         64         every scale; phases limited near 2:1
+3840         64         up to about 1.13:1, and 1.25:1, 1.33:1, 1.5:1 and
+                        2:1, at phase 0 (2160 lines); other scales only
+                        where every span fits 17 rows
 4096         64         1:1 and 2:1 at phase 0, and scales where every span
                         fits 16 rows (1.5:1 at phase 0 passes, 1.95:1 fails)
 4096         128        1:1 and 2:1 at phase 0 only
@@ -500,7 +521,7 @@ Ingest to scheduler and core
 signal            dir   meaning
 ================= ===== ====================================================
 ``pic_start``     out   one-cycle pulse: a picture starts; ``cfg`` takes the
-                        pending geometry on this edge
+                        geometry bound to the picture on this edge
 ``done_valid``    out   the completion pointer is valid in this picture
 ``done_row``      out   source CTU row of the completion pointer (9 bits)
 ``done_col``      out   source CTU column (9 bits)
