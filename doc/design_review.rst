@@ -67,7 +67,7 @@ Second review
 ==== ======================================================== ======== ============================================== ============================================ ========
 id   failing case                                             severity fix                                            covered by                                   status
 ==== ======================================================== ======== ============================================== ============================================ ========
-S1   A geometry change at a picture start corrupts the last   high     A picture-start record is held until every     bench ``geometry`` (4096 at 2:1, then 2048)  closed
+S1   A geometry change at a picture start corrupts the last   high     A sop record waits in the ingest until every   bench ``geometry`` (4096 at 2:1, then 2048)  closed
      CTUs of the previous picture: the ring pitch changes              target CTU of the previous picture has
      under CTUs still waiting.                                         finished. Ingest, field store and scheduler
                                                                        switch in one cycle.
