@@ -161,3 +161,55 @@ the ungated ones from the top (not only by delaying the early branches)
 and setup closure of those 40 registers without useful skew. Both change
 the clock tree, which the B stepping's sign-off keeps frozen against A; the
 figures above are from the probe alone, and nothing was changed.
+
+Balance by threshold swaps on the routed block (trial)
+------------------------------------------------------
+
+A second attempt left the tree's cells and wires in place and changed
+only the threshold flavour of clock buffers, whose SLVT, LVT and RVT twins
+have the same outline and pins, so that the extraction stays valid. An
+OpenROAD stage run after fill and extraction of the A run of record took
+each register's arrival at SS (late arrival over the OCV derate, about
+1.5% above the skew script's midway figure), gave the buffers above late
+registers their faster twin, nearest first, and gave the buffers above
+early registers their slower twin, leaf first and then up to three or four
+levels above. A swap was refused when any register below it would pass
+the latest arrival, when setup or hold at the registers it moves fell
+below 3 ps (or below their slack before, if less), or when a register's
+clock-pin slew at SS would pass the largest before the stage (57.2 ps).
+For scale, a BUFx8 with about 23 fF of load takes 35.6 ps as SLVT,
+42.4 ps as LVT and 53.6 ps as RVT at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - swaps
+     - ``clk`` at SS
+     - ``s_axi_aclk`` at SS
+     - flow setup SS / hold FF
+   * - before (run of record)
+     - 0
+     - 113.8 ps (stage's measure)
+     - 85.5 ps
+     - +12.4 / +3.7 ps
+   * - three levels, latest register fixed
+     - 420
+     - 80.4 ps (77.8 ps midway, 448.9 to 526.7 ps)
+     - 67.1 ps (65.5 ps midway)
+     - +4.2 / +8.3 ps
+   * - four levels, top raised to the latest left
+     - 780
+     - 78.3 ps (459.1 to 537.4 ps)
+     - 60.0 ps
+     - not read
+
+It missed 60 ps by about 18 ps within ``clk``. The earliest registers left
+were lane 2 and lane 3 registers on one leaf whose RVT twin broke the slew
+bound, and the aggregator's ``bank_may`` and ``bank_must`` on a leaf whose
+parent was already slowed. The latest were the ingest's ``fill_stat``
+behind an ECO clock split and ``s_axi_rdata[11]_reg`` behind a skew
+buffer, neither with a faster twin. The stage's script was not committed,
+the trials ran outside the project's make flow, and the sign-off clock
+checks and ``make clock-skew`` were not run on either trial's block, so
+these figures come from the stage's own report and one probe.
