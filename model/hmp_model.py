@@ -126,6 +126,32 @@ def commit_check(setting):
     return all(s.row_span(row) <= s.ring_rows for row in range(s.tgt_h))
 
 
+# Geometry of each picture
+
+def bound_geometry(events):
+    """(setting of each picture, GEOMETRY_PENDING at the end) from [(cycle, kind, setting)].
+
+    kind is "commit" for an accepted commit, whose setting is given, or "sop" for a sop record
+    taken at the port (setting None). A picture takes the geometry that is pending when its sop
+    record is taken, else the one that the picture before it took. A commit accepted in the cycle
+    of a sop handshake stays pending for the next picture, so within a cycle the sop comes first.
+    Thresholds are not bound here: they act from the commit on.
+    """
+    latest = Setting.from_regs(RESET_REGS)
+    pending = False
+    bound = []
+    for _, kind, setting in sorted(events, key=lambda event: (event[0], event[1] != "sop")):
+        if kind == "sop":
+            bound.append(latest)
+            pending = False
+        elif kind == "commit":
+            latest = setting
+            pending = True
+        else:
+            raise ValueError(f"no event named {kind}")
+    return bound, pending
+
+
 # Records
 
 @dataclass

@@ -219,5 +219,38 @@ class Ingest(unittest.TestCase):
         self.assertEqual(ingest.buffers_written, 1)
 
 
+class Binding(unittest.TestCase):
+    a = setting(width=160, height=16, tgt_w=20, tgt_h=2)
+    b = setting(width=64, height=8, step=512, tgt_w=4)
+    c = setting(width=40, height=24, ctu_code=3, step=384, phase_x=100, phase_y=200, tgt_w=4, tgt_h=2)
+
+    def test_each_picture_on_the_geometry_committed_before_its_sop(self):
+        events = [(0, "commit", self.a), (5, "sop", None), (9, "commit", self.b), (60, "sop", None),
+                  (70, "commit", self.c), (3000, "sop", None)]
+        self.assertEqual(m.bound_geometry(events), ([self.a, self.b, self.c], False))
+
+    def test_commit_after_a_sop_stays_pending(self):
+        events = [(0, "commit", self.a), (5, "sop", None), (6, "commit", self.b)]
+        self.assertEqual(m.bound_geometry(events), ([self.a], True))
+
+    def test_commit_in_the_cycle_of_a_sop_is_for_the_next_picture(self):
+        events = [(0, "commit", self.a), (7, "commit", self.b), (7, "sop", None), (20, "sop", None)]
+        self.assertEqual(m.bound_geometry(events), ([self.a, self.b], False))
+        events[1] = (6, "commit", self.b)
+        self.assertEqual(m.bound_geometry(events), ([self.b, self.b], False))
+
+    def test_second_waiting_sop_and_no_commit(self):
+        # Two sops taken back to back while the scheduler is behind: the second gets the commit
+        # between them, and a sop with nothing pending keeps the geometry before it
+        events = [(0, "commit", self.a), (5, "sop", None), (6, "commit", self.b), (8, "sop", None),
+                  (9, "sop", None)]
+        self.assertEqual(m.bound_geometry(events), ([self.a, self.b, self.b], False))
+
+    def test_reset_setting_without_a_commit(self):
+        bound, pending = m.bound_geometry([(3, "sop", None)])
+        self.assertEqual(bound, [m.Setting(240, 135, 2, 512, 0, 0, 15, 9)])
+        self.assertFalse(pending)
+
+
 if __name__ == "__main__":
     unittest.main()
