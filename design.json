@@ -58,16 +58,13 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls",
-      "+test=scales",
-      "+test=edges",
+      "+test=scales,edges,superblocks,race",
       "+test=avc",
-      "+test=superblocks",
       "+test=registers",
       "+test=thresholds",
       "+test=resets",
       "+test=reset_phases",
-      "+test=geometry",
-      "+test=race"
+      "+test=geometry"
     ]
   },
   "spec": "doc/plan.rst",

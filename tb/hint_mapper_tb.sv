@@ -135,13 +135,14 @@ module hint_mapper_tb;
 
   // Failures
   string test = "workload";
+  string run_name = "workload";
   int errors = 0;
 
   task automatic finish_bench();
     if (errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL: %0d checks failed in run %s", errors, test);
+      $display("BENCH FAIL: %0d checks failed in run %s", errors, run_name);
     $finish;
   endtask
 
@@ -1480,28 +1481,32 @@ module hint_mapper_tb;
     run_pictures(5, 5);
   endtask
 
-  // Run selection
+  // Run selection. A run may name several tests with commas between them, and each test after
+  // the first starts from both resets.
   int pictures;
   int limit_cycles;
+  string tests [$];
 
-  initial begin
-    string name;
-    void'($value$plusargs("test=%s", test));
-    trace_print = $test$plusargs("trace");
-    wait (clocks_set);
-    name = test == "reset_phases" ? "resets" : test;
-    load_case(name);
+  function automatic string case_name(string name);
+    if (name == "reset_phases")
+      return "resets";
+    return name;
+  endfunction
+
+  function automatic int cycles_allowed(string name);
+    case (name)
+      "stalls": return 50000;
+      default: return 40000;
+    endcase
+  endfunction
+
+  task automatic load_test(string name);
+    test = name;
+    load_case(case_name(name));
     pictures = int'(pic_mem[0]);
-    limit_cycles = test == "stalls" ? 50000 : 40000;
+  endtask
 
-    // Both resets from the start, released together
-    repeat (8) @(posedge s_axi_aclk);
-    #(RESET_NS);
-    rst_n = 1'b1;
-    s_axi_aresetn = 1'b1;
-    started = 1'b1;
-    settle();
-
+  task automatic run_test();
     case (test)
       "workload": run_workload();
       "stalls": run_stalls();
@@ -1520,6 +1525,47 @@ module hint_mapper_tb;
     repeat (20) @(posedge clk);
     if (hint_next != hint_end && hint_mode != HINTS_IGNORED)
       fail($sformatf("%0d hints expected, %0d arrived", hint_end, hint_next));
+  endtask
+
+  initial begin
+    string list;
+    int from;
+    list = test;
+    void'($value$plusargs("test=%s", list));
+    run_name = list;
+    from = 0;
+    for (int n = 0; n <= list.len(); n++) begin
+      if (n == list.len() || list[n] == ",") begin
+        tests.push_back(list.substr(from, n - 1));
+        from = n + 1;
+      end
+    end
+    trace_print = $test$plusargs("trace");
+    wait (clocks_set);
+    load_test(tests[0]);
+    limit_cycles = 0;
+    foreach (tests[n])
+      limit_cycles += cycles_allowed(tests[n]);
+
+    // Both resets from the start, released together
+    repeat (8) @(posedge s_axi_aclk);
+    #(RESET_NS);
+    rst_n = 1'b1;
+    s_axi_aresetn = 1'b1;
+    started = 1'b1;
+    settle();
+    run_test();
+
+    for (int n = 1; n < tests.size(); n++) begin
+      load_test(tests[n]);
+      hint_mode = HINTS_NONE;
+      hint_next = 0;
+      hint_end = 0;
+      ready_mode = 0;
+      test_mode = 1'b0;
+      both_reset();
+      run_test();
+    end
     finish_bench();
   end
 
