@@ -64,7 +64,8 @@
       "+test=thresholds",
       "+test=resets",
       "+test=reset_phases",
-      "+test=geometry"
+      "+test=geometry",
+      "+test=sop_geometry,sop_stalls,sop_commit"
     ]
   },
   "spec": "doc/plan.rst",

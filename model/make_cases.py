@@ -398,8 +398,62 @@ def case_registers():
     return case
 
 
+# Pictures whose commits meet their sop handshakes
+
+SOP_A = m.Setting(160, 16, 2, 256, 0, 0, 20, 2)
+SOP_B = m.Setting(64, 8, 2, 512, 0, 0, 4, 1)
+SOP_C = m.Setting(40, 24, 3, 384, 100, 200, 4, 2)
+
+
+def committed_in_turn(case, settings, style="whole"):
+    """Pictures whose commits each follow the sop handshake of the picture before."""
+    events = []
+    for n, s in enumerate(settings):
+        events += [(2 * n, "commit", s), (2 * n + 1, "sop", None)]
+    bound, pending = m.bound_geometry(events)
+    assert bound == settings and not pending, case.name
+    for s in bound:
+        records = source_records(case.rng, s, style)
+        case.add(s, records, gaps_none(records))
+
+
+def case_sop_geometry():
+    # 64x64 CTUs sent whole, one record each, and 128x128 superblocks in quadrants
+    case = Case("sop_geometry", 12)
+    committed_in_turn(case, [SOP_A, SOP_B, SOP_C])
+    return case
+
+
+def case_sop_stalls():
+    # Two pictures of one record each between b and c, so that sops follow each other closely
+    case = Case("sop_stalls", 13)
+    single = m.Setting(8, 8, 2, 384, 500, 700, 1, 1)
+    other = m.Setting(8, 8, 2, 256, 0, 0, 1, 1)
+    committed_in_turn(case, [SOP_A, SOP_B, single, other, SOP_C])
+    assert [len(records) for _, records, _ in case.pictures[2:4]] == [1, 1]
+    return case
+
+
+def case_sop_commit():
+    # One picture twice: on the geometry pending before the commit, and on the committed one.
+    # A commit in the cycle of the sop handshake leaves the first, one a cycle earlier gives the second.
+    case = Case("sop_commit", 14)
+    old = m.Setting(16, 8, 2, 256, 0, 0, 2, 1)
+    new = m.Setting(16, 8, 2, 512, 300, 100, 1, 1)
+    records = source_records(case.rng, old, "whole")
+    same_cycle, _ = m.bound_geometry([(0, "commit", old), (5, "commit", new), (5, "sop", None), (9, "sop", None)])
+    earlier, _ = m.bound_geometry([(0, "commit", old), (4, "commit", new), (5, "sop", None), (9, "sop", None)])
+    assert same_cycle == [old, new] and earlier == [new, new]
+    for s in (old, new):
+        case.add(s, records, gaps_none(records))
+    hints = case.hints()
+    assert len(hints[0]) != len(hints[1])
+    return case
+
+
 CASES = [case_workload, case_stalls, case_scales, case_edges, case_avc, case_superblocks, case_race,
-         case_geometry, case_thresholds, case_resets, case_registers]
+         case_geometry, case_thresholds, case_resets, case_registers, case_sop_geometry, case_sop_stalls,
+         case_sop_commit]
 
 
 def main():

@@ -384,7 +384,7 @@ module hint_mapper_tb;
     end
   endtask
 
-  // hint_ready patterns: 0 always high, 1 low one cycle in eight, 2 long stalls
+  // hint_ready patterns: 0 always high, 1 low one cycle in eight, 2 long stalls, 3 left to the run
   int ready_mode = 0;
   int stall_left = 0;
 
@@ -395,6 +395,7 @@ module hint_mapper_tb;
       case (ready_mode)
         0: hint_ready = 1'b1;
         1: hint_ready = random_below(8) != 0;
+        3: ;
         default: begin
           if (stall_left > 0) begin
             stall_left--;
@@ -424,6 +425,40 @@ module hint_mapper_tb;
       rec_held++;
     if (hint_valid === 1'b1 && !hint_ready)
       hint_stalled++;
+  end
+
+  // sop handshakes, and the hints that had left by then
+  int sops_taken = 0;
+  longint sop_cycle [0:MAX_PICTURES-1];
+  realtime sop_time [0:MAX_PICTURES-1];
+  int sop_hints_out [0:MAX_PICTURES-1];
+  longint last_record_cycle;
+
+  always @(posedge clk) begin
+    if (started && rst_n && core_quiet == 0 && rec_valid && rec_ready === 1'b1) begin
+      last_record_cycle = cycle;
+      if (rec_data[0]) begin
+        if (sops_taken < MAX_PICTURES) begin
+          sop_cycle[sops_taken] = cycle;
+          sop_time[sops_taken] = $realtime;
+          sop_hints_out[sops_taken] = hint_next;
+        end
+        sops_taken++;
+      end
+    end
+  end
+
+  // Every hint taken, for runs that choose between expected sequences
+  localparam int SEEN_HINTS = 16;
+  logic [255:0] seen_hints [0:SEEN_HINTS-1];
+  int seen_count = 0;
+
+  always @(posedge clk) begin
+    if (started && rst_n && core_quiet == 0 && hint_valid === 1'b1 && hint_ready) begin
+      if (seen_count < SEEN_HINTS)
+        seen_hints[seen_count] = hint_data;
+      seen_count++;
+    end
   end
 
   task automatic offer_record(logic [127:0] record);
@@ -937,6 +972,251 @@ module hint_mapper_tb;
     $display("geometry: %0d CTUs of the 4096-wide picture still in flight at the 2048-wide picture start", in_flight[1]);
     if (in_flight[1] == 0)
       fail("no CTU of the first picture was in flight when the second picture's setting was committed");
+  endtask
+
+  // Pictures committed at their sops. Each picture's setting is committed right after the sop of
+  // the picture before it is taken, while that picture is still in flight, and its own sop is
+  // offered only after the commit has been carried out.
+  localparam int STALL_START = 2000;
+  int sop_commits = 0;
+
+  task automatic run_sop_pictures(bit stalled);
+    logic [31:0] status;
+    int behind;
+    sops_taken = 0;
+    sop_commits = 0;
+    start_hints(0);
+    for (int p = 0; p < pictures; p++)
+      hint_end += pic_int(p, PIC_HINT_COUNT);
+    ready_mode = stalled ? 3 : 0;
+    if (stalled)
+      hint_ready = 1'b0;
+    fork
+      for (int p = 0; p < pictures; p++) begin
+        wait (sop_commits > p);
+        send_records(pic_int(p, PIC_REC_START), pic_int(p, PIC_REC_COUNT));
+      end
+      begin
+        commit_picture(0);
+        sop_commits = 1;
+        for (int p = 1; p < pictures; p++) begin
+          stage_picture(p);
+          wait (sops_taken >= p);
+          reg_read(REG_STATUS, status);
+          if (status[0] !== 1'b0)
+            fail($sformatf("STATUS.GEOMETRY_PENDING is %b right after the sop of picture %0d was taken", status[0], p - 1));
+          commit_expecting(1'b1, $sformatf("picture %0d, committed after the sop of picture %0d", p, p - 1));
+          sop_commits++;
+        end
+      end
+      if (stalled) begin
+        repeat (STALL_START) @(posedge clk);
+        ready_mode = 2;
+      end
+    join
+    reg_read(REG_STATUS, status);
+    if (status[0] !== 1'b0)
+      fail($sformatf("STATUS.GEOMETRY_PENDING is %b right after the sop of the last picture was taken", status[0]));
+    wait_hints(hint_end, 100000);
+    expect_reg(REG_ERROR, 0, "ERROR after the pictures committed at their sops");
+
+    // Hints of earlier pictures still to come at each sop
+    behind = 0;
+    for (int p = 1; p < pictures && p < MAX_PICTURES; p++) begin
+      int waiting;
+      waiting = pic_int(p, PIC_HINT_START) - sop_hints_out[p];
+      $display("%s: sop of picture %0d taken with %0d hints of earlier pictures still to come", test, p, waiting);
+      if (waiting > 0)
+        behind++;
+    end
+    if (behind == 0)
+      fail("every sop was taken after the pictures before it had left, so the run proves nothing");
+    if (stalled && behind < 2)
+      fail($sformatf("only %0d sop was taken while earlier pictures were still in flight, so the stalls prove nothing", behind));
+  endtask
+
+  // One picture against a COMMIT that lands around its sop. Step n offers the sop n clk edges
+  // after the CTRL write lands, so that one step meets the acceptance in its own cycle. That cycle
+  // is not seen at the ports, so every step must hold together instead: the picture wholly on one
+  // geometry, GEOMETRY_PENDING set only if it kept the older one, one change along the sweep, and
+  // the next picture on the committed geometry.
+  localparam int SWEEP_STEPS = 48;
+  bit sweep_landed;
+
+  task automatic stage_geometry(int p);
+    reg_write(REG_SCALE, pic(p, 2));
+    reg_write(REG_PHASE, pic(p, 3));
+    reg_write(REG_TGT_SIZE, pic(p, 4));
+  endtask
+
+  task automatic commit_beside_sop(int delay, output realtime landed_at, output logic [1:0] response);
+    bit address_done;
+    bit data_done;
+    bit response_done;
+    int waited;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    response_done = 1'b0;
+    response = 2'bxx;
+    landed_at = 0.0;
+    sweep_landed = 1'b0;
+    fork
+      begin
+        @(posedge s_axi_aclk);
+        #(DRIVE_NS);
+        s_axi_awaddr = REG_CTRL;
+        s_axi_wdata = CMD_COMMIT;
+        s_axi_wstrb = 4'hF;
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid = 1'b1;
+        s_axi_bready = 1'b1;
+        waited = 0;
+        while (!(address_done && data_done) && waited < AXI_LIMIT) begin
+          @(posedge s_axi_aclk);
+          waited++;
+          if (s_axi_awvalid && s_axi_awready === 1'b1)
+            address_done = 1'b1;
+          if (s_axi_wvalid && s_axi_wready === 1'b1)
+            data_done = 1'b1;
+          #(DRIVE_NS);
+          if (address_done)
+            s_axi_awvalid = 1'b0;
+          if (data_done)
+            s_axi_wvalid = 1'b0;
+        end
+
+        // The write lands on the next s_axi_aclk edge, and BVALID rises no earlier
+        @(posedge s_axi_aclk);
+        landed_at = $realtime;
+        sweep_landed = 1'b1;
+        waited = 0;
+        while (!response_done && waited < AXI_LIMIT) begin
+          @(posedge s_axi_aclk);
+          waited++;
+          if (s_axi_bvalid === 1'b1) begin
+            response_done = 1'b1;
+            response = s_axi_bresp;
+          end
+        end
+        #(DRIVE_NS);
+        axi_drop();
+        if (!response_done)
+          fail("no B response for the COMMIT beside the sop");
+      end
+      begin
+        wait (sweep_landed);
+        repeat (delay) @(posedge clk);
+        for (int n = 0; n < pic_int(0, PIC_REC_COUNT); n++) begin
+          waited = 0;
+          #(DRIVE_NS);
+          offer_record(rec_mem[pic_int(0, PIC_REC_START) + n][127:0]);
+          do begin
+            @(posedge clk);
+            waited++;
+          end while (rec_ready !== 1'b1 && waited < 1000);
+          if (rec_ready !== 1'b1)
+            fail($sformatf("record %0d of the picture beside the commit was not taken", n));
+        end
+        #(DRIVE_NS);
+        rec_valid = 1'b0;
+      end
+    join
+  endtask
+
+  task automatic wait_picture_hints(string what);
+    int waited;
+    waited = 0;
+    while (waited < 20000 && !(seen_count > 0 && (seen_count > SEEN_HINTS || seen_hints[seen_count - 1][15] === 1'b1))) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 20000)
+      fail($sformatf("%s: no last hint after %0d cycles (%0d hints arrived)", what, waited, seen_count));
+  endtask
+
+  function automatic bit seen_are(int first, int count);
+    if (seen_count != count)
+      return 1'b0;
+    for (int n = 0; n < count; n++)
+      if (seen_hints[n] !== hint_mem[first + n])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic run_sop_commit();
+    logic [31:0] status;
+    logic [1:0] response;
+    realtime landed_at;
+    int offsets [SWEEP_STEPS];
+    int old_first;
+    int old_count;
+    int new_first;
+    int new_count;
+    int took_new;
+    int steps;
+    ready_mode = 0;
+    hint_mode = HINTS_IGNORED;
+    old_first = pic_int(0, PIC_HINT_START);
+    old_count = pic_int(0, PIC_HINT_COUNT);
+    new_first = pic_int(1, PIC_HINT_START);
+    new_count = pic_int(1, PIC_HINT_COUNT);
+    stage_picture(0);
+    took_new = -1;
+    steps = 0;
+    while (steps < SWEEP_STEPS && (took_new < 0 || steps < took_new + 3)) begin
+      string what;
+      bit picture_new;
+      what = $sformatf("sop offered %0d clk edges after the COMMIT landed", steps);
+
+      // Older geometry pending, newer one staged
+      wait_idle(100);
+      stage_geometry(0);
+      commit_expecting(1'b1, {what, ": older geometry"});
+      stage_geometry(1);
+      sops_taken = 0;
+      seen_count = 0;
+      commit_beside_sop(steps, landed_at, response);
+      offsets[steps] = $rtoi((sop_time[0] - landed_at) / period_ns + 0.5);
+      if (response !== OKAY)
+        fail($sformatf("%s: COMMIT answered %0d", what, response));
+      reg_read(REG_STATUS, status);
+      wait_picture_hints(what);
+      picture_new = seen_are(new_first, new_count);
+      if (!picture_new && !seen_are(old_first, old_count)) begin
+        fail($sformatf("%s: the picture's %0d hints match neither geometry, first %s", what, seen_count,
+                       hint_fields(seen_hints[0], hint_mem[old_first])));
+      end else if (picture_new && status[0] !== 1'b0) begin
+        fail($sformatf("%s: the picture took the committed geometry but GEOMETRY_PENDING is still set", what));
+      end else if (!picture_new && status[0] !== 1'b1) begin
+        fail($sformatf("%s: the picture kept the older geometry but GEOMETRY_PENDING is clear, so the commit was lost", what));
+      end
+      if (picture_new && took_new < 0)
+        took_new = steps;
+      else if (!picture_new && took_new >= 0)
+        fail($sformatf("%s: the picture kept the older geometry though an earlier sop took the committed one", what));
+
+      // The next picture takes the committed geometry
+      seen_count = 0;
+      send_records(pic_int(1, PIC_REC_START), pic_int(1, PIC_REC_COUNT));
+      wait_picture_hints({what, ", next picture"});
+      if (!seen_are(new_first, new_count))
+        fail($sformatf("%s: the next picture is not on the committed geometry, first %s", what,
+                       hint_fields(seen_hints[0], hint_mem[new_first])));
+      steps++;
+    end
+    for (int n = 0; n < steps; n++) begin
+      string geometry;
+      geometry = took_new >= 0 && n >= took_new ? "the committed" : "the older";
+      $display("sop_commit: step %0d, sop taken %0d clk edges after the COMMIT landed, %s geometry", n, offsets[n], geometry);
+    end
+    if (took_new < 0)
+      fail($sformatf("no sop up to %0d clk edges after the COMMIT landed took the committed geometry", steps - 1));
+    else if (took_new == 0)
+      fail("the first sop of the sweep already took the committed geometry, so no step met the commit");
+    else if (offsets[took_new] != offsets[took_new - 1] + 1)
+      fail($sformatf("the sops at %0d and %0d clk edges after the COMMIT landed skip a cycle, so no step met the commit in its own cycle",
+                     offsets[took_new - 1], offsets[took_new]));
+    expect_reg(REG_ERROR, 0, "ERROR after the sweep of commits around a sop");
   endtask
 
   // Registers
@@ -1520,6 +1800,9 @@ module hint_mapper_tb;
       "thresholds": run_thresholds();
       "resets": run_resets();
       "reset_phases": run_reset_phases();
+      "sop_geometry": run_sop_pictures(1'b0);
+      "sop_stalls": run_sop_pictures(1'b1);
+      "sop_commit": run_sop_commit();
       default: fail($sformatf("no run named %s", test));
     endcase
     repeat (20) @(posedge clk);
