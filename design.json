@@ -65,7 +65,8 @@
       "+test=resets",
       "+test=reset_phases",
       "+test=geometry",
-      "+test=sop_geometry,sop_stalls,sop_commit"
+      "+test=sop_geometry,sop_stalls,sop_commit",
+      "+test=bus_reset_read,core_reset_hint"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1681,6 +1681,118 @@ module hint_mapper_tb;
     expect_reg(REG_HINT_COUNT, 0, "HINT_COUNT after rst_n in test_mode");
   endtask
 
+  // A core register read from the first s_axi_aclk cycle after s_axi_aresetn alone, ARVALID and
+  // RREADY high throughout
+  task automatic read_after_bus_reset(logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                                      output int taken_edge);
+    int edges;
+    bit answered;
+    data = 'x;
+    response = 2'bxx;
+    taken_edge = -1;
+    answered = 1'b0;
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    edges = 0;
+    while (!answered && edges < AXI_LIMIT) begin
+      @(posedge s_axi_aclk);
+      edges++;
+      if (taken_edge < 0 && s_axi_arready === 1'b1)
+        taken_edge = edges;
+      if (s_axi_rvalid === 1'b1) begin
+        answered = 1'b1;
+        data = s_axi_rdata;
+        response = s_axi_rresp;
+      end
+      #(DRIVE_NS);
+      if (taken_edge >= 0)
+        s_axi_arvalid = 1'b0;
+    end
+    axi_drop();
+    if (!answered)
+      fail($sformatf("read of 0x%03h after s_axi_aresetn alone not answered", address));
+  endtask
+
+  task automatic run_bus_reset_read();
+    logic [11:0] addresses [2];
+    logic [31:0] expected [2];
+    ready_mode = 0;
+    run_pictures(1, 1);
+    wait_idle(100);
+    addresses[0] = REG_STATUS;
+    expected[0] = STATUS_IDLE;
+    addresses[1] = REG_REC_COUNT;
+    expected[1] = pic(1, PIC_REC_COUNT);
+    foreach (addresses[n])
+      expect_reg(addresses[n], expected[n], $sformatf("0x%03h before the bus reset", addresses[n]));
+
+    foreach (addresses[n]) begin
+      logic [31:0] data;
+      logic [1:0] response;
+      int taken_edge;
+      @(posedge s_axi_aclk);
+      #(RESET_NS);
+      reset_pulse(1'b0, 1'b1);
+      read_after_bus_reset(addresses[n], data, response, taken_edge);
+      $display("bus_reset_read: 0x%03h, AR taken on s_axi_aclk edge %0d after s_axi_aresetn rose, RRESP %0d, RDATA 0x%h",
+               addresses[n], taken_edge, response, data);
+      if (response !== OKAY || data !== expected[n])
+        fail($sformatf("read of 0x%03h from the first cycle after s_axi_aresetn alone answered RRESP %0d with 0x%h, expected OKAY with 0x%h",
+                       addresses[n], response, data, expected[n]));
+    end
+    expect_reg(REG_HINT_COUNT, pic(1, PIC_HINT_COUNT), "HINT_COUNT after s_axi_aresetn alone");
+  endtask
+
+  // rst_n falling between two clk edges while a hint is offered and hint_ready has just risen
+  localparam real FALL_NS = 0.4;
+
+  task automatic run_core_reset_hint();
+    int waited;
+    ready_mode = 3;
+    hint_ready = 1'b0;
+    hint_mode = HINTS_IGNORED;
+    commit_picture(1);
+    fork
+      send_records(pic_int(1, PIC_REC_START), pic_int(1, PIC_REC_COUNT));
+      begin
+        waited = 0;
+        do begin
+          @(posedge clk);
+          waited++;
+        end while (hint_valid !== 1'b1 && waited < 20000);
+        if (hint_valid !== 1'b1)
+          fail("no hint was offered while hint_ready was low");
+        repeat (4) @(posedge clk);
+        rec_stop = 1'b1;
+        #(DRIVE_NS);
+        hint_ready = 1'b1;
+        #(FALL_NS - DRIVE_NS);
+        rst_n = 1'b0;
+        hints_since_reset = 0;
+        #(DRIVE_NS);
+        if (hint_valid !== 1'b0)
+          fail($sformatf("hint_valid is %b just after rst_n fell", hint_valid));
+        for (int edge_number = 1; edge_number <= RESET_CLK; edge_number++) begin
+          @(posedge clk);
+          if (hint_valid !== 1'b0 && hint_ready)
+            fail($sformatf("hint_valid is %b with hint_ready high on clk edge %0d after rst_n fell, so a hint was transferred with the core in reset",
+                           hint_valid, edge_number));
+        end
+        #(RESET_NS);
+        rst_n = 1'b1;
+      end
+    join
+    rec_stop = 1'b0;
+    rec_valid = 1'b0;
+
+    // The hint that was offered is lost
+    hint_mode = HINTS_NONE;
+    ready_mode = 0;
+    repeat (200) @(posedge clk);
+    expect_core_reset("after rst_n fell with a hint offered");
+  endtask
+
   // Resets in each cycle of a command or a core register read crossing between the clocks
   task automatic phase_case(bit write, int kind, int delay);
     logic [31:0] data;
@@ -1768,7 +1880,7 @@ module hint_mapper_tb;
   string tests [$];
 
   function automatic string case_name(string name);
-    if (name == "reset_phases")
+    if (name == "reset_phases" || name == "bus_reset_read" || name == "core_reset_hint")
       return "resets";
     return name;
   endfunction
@@ -1803,6 +1915,8 @@ module hint_mapper_tb;
       "sop_geometry": run_sop_pictures(1'b0);
       "sop_stalls": run_sop_pictures(1'b1);
       "sop_commit": run_sop_commit();
+      "bus_reset_read": run_bus_reset_read();
+      "core_reset_hint": run_core_reset_hint();
       default: fail($sformatf("no run named %s", test));
     endcase
     repeat (20) @(posedge clk);
