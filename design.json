@@ -59,14 +59,15 @@
       "+test=workload",
       "+test=stalls",
       "+test=scales,edges,superblocks,race",
-      "+test=avc",
+      "+test=avc,avc_4096",
       "+test=registers",
       "+test=thresholds",
       "+test=resets",
       "+test=reset_phases",
       "+test=geometry",
       "+test=sop_geometry,sop_stalls,sop_commit",
-      "+test=bus_reset_read,core_reset_hint"
+      "+test=bus_reset_read,core_reset_hint",
+      "+test=avc_1080"
     ]
   },
   "spec": "doc/plan.rst",

@@ -451,9 +451,40 @@ def case_sop_commit():
     return case
 
 
+# AVC at 2:1, one record a macroblock
+
+def macroblock_records(rng, setting):
+    s = setting
+    texture = Texture(rng)
+    records = [block(rng, texture, x, y, 1, 1, 0) for y in range(0, s.height, 2) for x in range(0, s.width, 2)]
+    for record in records:
+        record.last = 1
+    records[0].sop = 1
+    return records
+
+
+def case_avc_1080():
+    # The testbench sends the picture twice, back to back
+    case = Case("avc_1080", 15)
+    s = m.Setting(240, 136, 0, 512, 0, 0, 15, 9)
+    records = macroblock_records(case.rng, s)
+    assert len(records) == 8160
+    case.add(s, records, gaps_none(records))
+    return case
+
+
+def case_avc_4096():
+    case = Case("avc_4096", 16)
+    s = m.Setting(512, 64, 0, 512, 0, 0, 32, 4)
+    records = macroblock_records(case.rng, s)
+    with_thresholds([(s, records)])
+    case.add(s, records, gaps_none(records))
+    return case
+
+
 CASES = [case_workload, case_stalls, case_scales, case_edges, case_avc, case_superblocks, case_race,
          case_geometry, case_thresholds, case_resets, case_registers, case_sop_geometry, case_sop_stalls,
-         case_sop_commit]
+         case_sop_commit, case_avc_1080, case_avc_4096]
 
 
 def main():

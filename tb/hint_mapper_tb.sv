@@ -1219,6 +1219,51 @@ module hint_mapper_tb;
     expect_reg(REG_ERROR, 0, "ERROR after the sweep of commits around a sop");
   endtask
 
+  // AVC at 2:1, one record a macroblock. The requirements' rate holds for AVC at 1080 lines.
+  localparam real CTU_CYCLES_LIMIT = 96.0;
+
+  task automatic run_avc_1080();
+    int count;
+    int last;
+    real mean;
+    count = pic_int(0, PIC_HINT_COUNT);
+
+    // The picture is sent twice, so the second one's hints are the first one's
+    for (int n = 0; n < count; n++)
+      hint_mem[count + n] = hint_mem[n];
+    ready_mode = 0;
+    commit_picture(0);
+    start_hints(0);
+    hint_end += 2 * count;
+    sops_taken = 0;
+    send_records(pic_int(0, PIC_REC_START), pic_int(0, PIC_REC_COUNT));
+    send_records(pic_int(0, PIC_REC_START), pic_int(0, PIC_REC_COUNT));
+    wait_hints(hint_end, 100000);
+    last = 2 * count - 1;
+    mean = real'(hint_cycle[last] - hint_cycle[0]) / real'(last);
+    $display("avc_1080: %0d records taken in %0d cycles", 2 * pic_int(0, PIC_REC_COUNT),
+             last_record_cycle - sop_cycle[0] + 1);
+    $display("FIGURE avc_1080_ctu_cycles %0.1f", mean);
+    if (mean > CTU_CYCLES_LIMIT)
+      fail($sformatf("AVC at 1920x1088 and 2:1 takes %0.1f cycles a target CTU, more than %0.0f", mean, CTU_CYCLES_LIMIT));
+  endtask
+
+  // At 4096 wide the span of a target row fills the 16-row ring, so the rate is recorded only
+  task automatic run_avc_4096();
+    int first;
+    int columns;
+    int rows;
+    ready_mode = 0;
+    run_pictures(0, 0);
+    report_rate("avc_4096_ctu_cycles", 0);
+    first = pic_int(0, PIC_HINT_START);
+    columns = pic_int(0, PIC_TGT_SIZE) & 32'h7F;
+    rows = pic_int(0, PIC_TGT_SIZE) >> 16 & 32'h7F;
+    for (int row = 1; row < rows; row++)
+      $display("avc_4096: target row %0d, %0.1f cycles a CTU", row,
+               real'(hint_cycle[first + (row + 1) * columns - 1] - hint_cycle[first + row * columns - 1]) / real'(columns));
+  endtask
+
   // Registers
   task automatic same_cycle_write_read(logic [11:0] address, logic [31:0] value, logic [31:0] old_value,
                                        logic [31:0] new_value);
@@ -1888,6 +1933,7 @@ module hint_mapper_tb;
   function automatic int cycles_allowed(string name);
     case (name)
       "stalls": return 50000;
+      "avc_1080": return 70000;
       default: return 40000;
     endcase
   endfunction
@@ -1915,6 +1961,8 @@ module hint_mapper_tb;
       "sop_geometry": run_sop_pictures(1'b0);
       "sop_stalls": run_sop_pictures(1'b1);
       "sop_commit": run_sop_commit();
+      "avc_1080": run_avc_1080();
+      "avc_4096": run_avc_4096();
       "bus_reset_read": run_bus_reset_read();
       "core_reset_hint": run_core_reset_hint();
       default: fail($sformatf("no run named %s", test));
