@@ -1219,7 +1219,7 @@ module hint_mapper_tb;
     expect_reg(REG_ERROR, 0, "ERROR after the sweep of commits around a sop");
   endtask
 
-  // AVC at 2:1, one record a macroblock. The requirements' rate holds for AVC at 1080 lines.
+  // AVC at 2:1, one record a macroblock. At 1920x1088 the block must keep 96 cycles a target CTU.
   localparam real CTU_CYCLES_LIMIT = 96.0;
 
   task automatic run_avc_1080();
