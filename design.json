@@ -58,16 +58,16 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls",
-      "+test=scales",
-      "+test=edges",
-      "+test=avc",
-      "+test=superblocks",
+      "+test=scales,edges,superblocks,race",
+      "+test=avc,avc_4096",
       "+test=registers",
       "+test=thresholds",
       "+test=resets",
       "+test=reset_phases",
       "+test=geometry",
-      "+test=race"
+      "+test=sop_geometry,sop_stalls,sop_commit",
+      "+test=bus_reset_read,core_reset_hint",
+      "+test=avc_1080"
     ]
   },
   "spec": "doc/plan.rst",
