@@ -465,9 +465,10 @@ views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 	$(call run_stage,views,hand-off views,python3 flow/views.py)
 	@grep "^Views" $(LOGS)/views.log
 
-# The B stepping's views, from its own folder
+# The B stepping's views, from its own folder and against the constraints
+# that its layout stages and sign-off read
 views-b: eco-b-gds
-	$(MAKE) views FLOW_DIR=$(ECO_B_DIR) -o $(ECO_B_DIR)/6_final.odb -o $(ECO_B_DIR)/6_final.gds
+	$(MAKE) views FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" -o $(ECO_B_DIR)/6_final.odb -o $(ECO_B_DIR)/6_final.gds
 
 # Project checks on the final layout and netlist
 scan-shift: $(FLOW_DIR)/6_final.odb

@@ -69,7 +69,8 @@ file                           contents
 ``hint_mapper_ss.spef`` and    extracted parasitics, one file a corner
 ``_tt``, ``_ff``
 ``hint_mapper.sdc``            the functional mode, as the clock tree set its
-                               port budgets, with propagated clocks
+                               port budgets, with propagated clocks and the
+                               stepping's timing exceptions
 ============================== ==================================================
 
 Some details of these views need care at the chip level:
@@ -84,17 +85,26 @@ Some details of these views need care at the chip level:
   supply pins.
 * The SDC view holds the functional mode only. The scan shift mode is
   ``constraints/shift.sdc`` in the repository.
+* The SDC view and the Liberty models come from the constraints that the
+  stepping was signed off against: ``constraints/func.sdc`` for A, and that
+  file with ``constraints/func_b.sdc`` for B. The models' own copy of them
+  has no ``set_driving_cell``, because the chip times its own drivers.
 
 The views of the first full pass passed the project's checks (pins on the
 short edges, supplies on M7, one Liberty cell a corner, the GDS inside the
-LEF outline). The views of the run of record were written again after its
-final stage made the supply pins from the M7 straps alone (``make views``
-on the A final database in a clean checkout of commit 3e4a8b4: GDS, LEF,
-Liberty at ss, tt and ff, each in an OpenROAD session of its own, both
-netlists, SPEF, SDC), and every check of ``scripts/check_views.py`` passes
-on them: each supply pin has 23 shapes, all on M7, and the 538 signal pins
+LEF outline). ``make views`` also checks that the SDC view and the models'
+SDC hold every timing exception of the stepping's constraint files, the
+view's written out on the netlist's own objects.
+
+The views of the run of record were written again after its final stage
+made the supply pins from the M7 straps alone (``make views`` on the A
+final database in a clean checkout of commit 3e4a8b4: GDS, LEF, Liberty at
+ss, tt and ff, each in an OpenROAD session of its own, both netlists, SPEF,
+SDC), and every check that ``scripts/check_views.py`` then made passes on
+them: each supply pin has 23 shapes, all on M7, and the 538 signal pins
 match the netlist's ports. Before that the LEF check failed on 39 shapes a
-supply pin, 32 of them on M5, left by the layout's older power grid.
+supply pin, 32 of them on M5, left by the layout's older power grid. The
+SDC check has not run on these views.
 
 Pins
 ====
@@ -308,10 +318,10 @@ Steppings
 The chip carries the block in two steppings. The B stepping is the A
 stepping's layout with one functional ECO, the near-threshold split at 32x32
 and 16x16 nodes (the B stepping's plan, section The walker). Both steppings have the same
-pins and pin order, the same outline, the same clock tree and the same views,
-so the chip takes either without change. The B sign-off configuration holds
-ports, pins, pin order, outline and clock tree frozen against the A
-stepping's final database.
+pins and pin order, the same outline and the same clock tree, and their views
+have the same files and format, so the chip takes either without change. The
+B sign-off configuration holds ports, pins, pin order, outline and clock tree
+frozen against the A stepping's final database.
 
 =============================== ============================== ==============================
 item                            A stepping                     B stepping
@@ -333,14 +343,24 @@ zero. Note that byte 3 of ``THRESH1`` also holds bits 13:10 of ``hi[1]``, so
 a write of that byte alone sets both. The B stepping's interface document,
 section Steppings, gives the rest.
 
+The B stepping meets setup (+0.024 ps at SS), hold (+4.6 ps at FF) and the
+slew limit, and its ECO touches 295 cells (run record B stepping: the
+near-threshold split, section Threshold swap of the open net's driver).
+
+Inside the B stepping, the path from the copy of the staged thresholds
+(``u_core_ctrl.new_lo`` and ``new_margin``) to the active thresholds
+(``thr_lo``) is a two-cycle path, which its functional constraints time over
+two periods and a proof covers. The path lies inside the block, but a chip
+that times the B stepping flat from its netlist, SPEF and SDC views must
+time it the same way, so the B SDC view holds the two
+``set_multicycle_path`` commands (setup 2, hold 1), written out on the
+registers and pins that they match. An A part has no such path.
+
 The B stepping's views are written in the same way and format from the B
-final database in ``build/flow_b/`` (``make views-b``). They were written
-for the signed-off B stepping (in a clean checkout of commit 3e4a8b4) and
-pass every check; its LEF view is identical, byte for byte, to the A
-stepping's. The B stepping meets setup (+0.024 ps at SS), hold (+4.6 ps
-at FF) and the slew limit, and its ECO touches 295 cells (run record B
-stepping: the near-threshold split, section Threshold swap of the open
-net's driver). Inside the B stepping, the path from the copy of
-the staged thresholds to the active thresholds is a two-cycle path, which
-its functional constraints hold and a proof covers; it is internal and
-changes no view.
+final database in ``build/flow_b/`` (``make views-b``), from
+``constraints/func.sdc`` and ``constraints/func_b.sdc``, as its layout
+stages and its sign-off read them. The B views written for the signed-off
+B stepping (in a clean checkout of commit 3e4a8b4) came from
+``constraints/func.sdc`` alone, so their SDC view and the models' SDC lack
+the two-cycle path, and they have not been written again since. Their LEF
+view was identical, byte for byte, to the A stepping's.

@@ -42,11 +42,15 @@ def main():
         if not environment.get(name):
             fail(f"{name} is not set; run through make or export flow/config.mk's settings")
 
-    # Inputs
+    # Inputs. FUNC_SDC may list several files: the B stepping's views come
+    # from the A stepping's constraints and its own, as its layout does.
     odb_path = os.path.join(FLOW_DIR, "6_final.odb")
     gds_path = os.path.join(FLOW_DIR, "6_final.gds")
     rules = os.path.join(environment["PLATFORM_DIR"], "rcx_patterns.rules")
-    for path in [odb_path, gds_path, environment["FUNC_SDC"], rules, "flow/common.tcl"]:
+    constraints = environment["FUNC_SDC"].split()
+    if not constraints:
+        fail("FUNC_SDC names no file")
+    for path in [odb_path, gds_path, rules, "flow/common.tcl"] + constraints:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             fail(f"{path} is missing or empty")
 
@@ -69,10 +73,13 @@ def main():
             fail(f"{path} was not written or is empty")
 
     lef = os.path.join(VIEWS, f"{DESIGN}.lef")
+    model_sdc = os.path.join(FLOW_DIR, "reports", "views_model.sdc")
     checks = [
         ["lef", lef, os.path.join(VIEWS, f"{DESIGN}.v")],
         ["liberty"] + [os.path.join(VIEWS, f"{DESIGN}_{corner}.lib") for corner in CORNERS],
         ["gds", os.path.join(VIEWS, f"{DESIGN}.gds"), lef],
+        ["sdc", os.path.join(VIEWS, f"{DESIGN}.sdc")] + constraints,
+        ["sdc", "--model", model_sdc] + constraints,
     ]
     for arguments in checks:
         if subprocess.run([sys.executable, "scripts/check_views.py", "--design", DESIGN] + arguments).returncode:

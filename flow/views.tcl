@@ -86,31 +86,34 @@ if {$stage eq "final"} {
 
 # Timing model of one corner
 # Only one corner is loaded, because with several the fast model takes the
-# slow clock-to-output. The model is written from the functional SDC with
-# every set_driving_cell command dropped, because write_timing_model counts
-# the clock port's driver into every arc and the chip times its own driver
+# slow clock-to-output. The model is written from the functional SDC files
+# (FUNC_SDC, the B stepping's own after the A stepping's) with every
+# set_driving_cell command dropped, because write_timing_model counts the
+# clock port's driver into every arc and the chip times its own driver
 # again. Port delays, loads and derates are set aside by write_timing_model.
 if {$part ne "interface"} {
-  set source [open $::env(FUNC_SDC)]
-  set text [read $source]
-  close $source
   set kept ""
-  set command ""
   set dropped 0
-  foreach line [split $text "\n"] {
-    append command $line "\n"
-    if {[regexp {\\$} $line] || ![info complete $command]} {
-      continue
-    }
-    if {[regexp {^\s*set_driving_cell\M} $command]} {
-      incr dropped
-    } else {
-      append kept $command
-    }
+  foreach sdc $::env(FUNC_SDC) {
+    set source [open $sdc]
+    set text [read $source]
+    close $source
     set command ""
-  }
-  if {[string trim $command] ne ""} {
-    utl::error FLW 74 "$::env(FUNC_SDC) ends inside a command"
+    foreach line [split $text "\n"] {
+      append command $line "\n"
+      if {[regexp {\\$} $line] || ![info complete $command]} {
+        continue
+      }
+      if {[regexp {^\s*set_driving_cell\M} $command]} {
+        incr dropped
+      } else {
+        append kept $command
+      }
+      set command ""
+    }
+    if {[string trim $command] ne ""} {
+      utl::error FLW 74 "$sdc ends inside a command"
+    }
   }
   file mkdir $flow_dir/reports
   set model_sdc $flow_dir/reports/views_model.sdc

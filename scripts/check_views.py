@@ -211,6 +211,134 @@ def check_gds(path, design, lef):
     check(inside, f"GDS extent ({box.left}, {box.bottom}) to ({box.right}, {box.top}) within the LEF outline {width} x {height}")
 
 
+EXCEPTIONS = ("set_multicycle_path", "set_false_path", "set_max_delay", "set_min_delay")
+OBJECT_OPTIONS = ("-from", "-to", "-through", "-rise_from", "-fall_from", "-rise_to", "-fall_to",
+                  "-rise_through", "-fall_through")
+
+
+def sdc_commands(path):
+    """The commands of a Tcl file, each as a list of words, with comments and line continuations removed."""
+    with open(path) as sdc:
+        text = sdc.read().replace("\\\n", " ")
+    commands = []
+    words = []
+    word = ""
+    depth = 0
+    index = 0
+    while index < len(text):
+        character = text[index]
+        if character == "\\" and index + 1 < len(text):
+            word += text[index:index + 2]
+            index += 2
+            continue
+        if depth == 0 and not words and not word and character == "#":
+            index = text.find("\n", index)
+            index = len(text) if index < 0 else index
+            continue
+        if character in "[{":
+            depth += 1
+        elif character in "]}":
+            depth -= 1
+        if depth == 0 and character in " \t\n;":
+            if word:
+                words.append(word)
+                word = ""
+            if character in "\n;" and words:
+                commands.append(words)
+                words = []
+        else:
+            word += character
+        index += 1
+    if word:
+        words.append(word)
+    if words:
+        commands.append(words)
+    return commands
+
+
+def sdc_objects(word):
+    """Kind and name of each object that a -from, -to or -through value names, in SDC glob form."""
+    objects = []
+    for kind, arguments in re.findall(r"get_(cells|pins|ports|nets|clocks)\s+((?:\{[^{}]*\}|[^\]\s]+)(?:\s+(?:\{[^{}]*\}|[^\]\s]+))*)",
+                                      word):
+        for argument in re.findall(r"\{[^{}]*\}|\S+", arguments):
+            if argument.startswith("-"):
+                continue
+            for name in argument.strip("{}").split():
+                objects.append((kind, name))
+    return objects
+
+
+def sdc_exceptions(path):
+    """The timing exceptions of an SDC file: command, flags, value and the objects of each option."""
+    found = []
+    for words in sdc_commands(path):
+        if words[0] not in EXCEPTIONS:
+            continue
+        exception = {"command": words[0], "flags": set(), "value": None, "objects": {}, "text": " ".join(words)}
+        position = 1
+        while position < len(words):
+            word = words[position]
+            if word in OBJECT_OPTIONS and position + 1 < len(words):
+                exception["objects"].setdefault(word, []).extend(sdc_objects(words[position + 1]))
+                position += 2
+                continue
+            if word.startswith("-") and not re.fullmatch(r"-[0-9.]+(e-?[0-9]+)?", word):
+                exception["flags"].add(word)
+            else:
+                exception["value"] = float(word)
+            position += 1
+        found.append(exception)
+    return found
+
+
+def unescaped(name):
+    return name.replace("\\[", "[").replace("\\]", "]").replace("\\", "")
+
+
+def glob_matches(pattern, name):
+    """SDC glob match of an object name, brackets taken literally as the netlist writes them."""
+    expression = "".join(".*" if character == "*" else "." if character == "?" else re.escape(character)
+                         for character in unescaped(pattern))
+    return re.fullmatch(expression, unescaped(name)) is not None
+
+
+def covers(source, view):
+    """Whether an exception of the view is the source's exception written out on the netlist's objects."""
+    if view["command"] != source["command"] or view["flags"] != source["flags"]:
+        return False
+    if (view["value"] is None) != (source["value"] is None):
+        return False
+    if source["value"] is not None and abs(view["value"] - source["value"]) > 1e-3 * max(1.0, abs(source["value"])):
+        return False
+    if set(view["objects"]) != set(source["objects"]):
+        return False
+    for option, patterns in source["objects"].items():
+        objects = view["objects"][option]
+        if not objects:
+            return False
+        for kind, name in objects:
+            if not any(kind == pattern_kind and glob_matches(pattern, name) for pattern_kind, pattern in patterns):
+                return False
+    return True
+
+
+def check_sdc(path, sources, model):
+    commands = sdc_commands(path)
+    check(len(commands) > 0, f"{path}: {len(commands)} commands")
+    if model:
+        drivers = sum(1 for words in commands if words[0] == "set_driving_cell")
+        check(drivers == 0, f"{path}: {drivers} set_driving_cell commands (the timing models leave the driver out)")
+    written = sdc_exceptions(path)
+    expected = [exception for source in sources for exception in sdc_exceptions(source)]
+    check(len(expected) > 0, f"{len(expected)} timing exceptions in {', '.join(sources)}")
+    for exception in expected:
+        matches = [view for view in written if covers(exception, view)]
+        counts = ", ".join(f"{option} {len(matches[0]['objects'][option])}" for option in sorted(exception["objects"])) \
+            if matches else "missing"
+        check(bool(matches), f"{path} holds {exception['text'][:110]} ({counts})")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", default="hint_mapper")
@@ -225,12 +353,18 @@ def main():
     gds = views.add_parser("gds")
     gds.add_argument("gds")
     gds.add_argument("lef")
+    sdc = views.add_parser("sdc")
+    sdc.add_argument("--model", action="store_true", help="the timing models' SDC, which has no set_driving_cell")
+    sdc.add_argument("sdc")
+    sdc.add_argument("sources", nargs="+", help="the constraint files that the views were written from")
     arguments = parser.parse_args()
 
     if arguments.view == "lef":
         check_lef(arguments.lef, arguments.design, arguments.netlist)
     elif arguments.view == "liberty":
         check_liberty([arguments.ss, arguments.tt, arguments.ff], arguments.design)
+    elif arguments.view == "sdc":
+        check_sdc(arguments.sdc, arguments.sources, arguments.model)
     else:
         check_gds(arguments.gds, arguments.design, arguments.lef)
     if failures:
