@@ -210,15 +210,27 @@ $(ECO_B_DIR)/eco_b/patch.tcl: $(ECO_B_DIR)/eco_b/changes.txt $(ECO_B_DIR)/layout
 # two-cycle path of its lowered threshold
 ECO_B_SDC = $(FUNC_SDC) constraints/func_b.sdc
 
-$(ECO_B_DIR)/6_final.odb: $(ECO_B_BASE) $(ECO_B_DIR)/eco_b/patch.tcl flow/eco_b.tcl flow/resize_procs.tcl flow/eco_b_sweep.tcl flow/6_3_eco.tcl flow/6_3_eco_route.tcl \
-  flow/6_3_eco_full.tcl flow/extraction.tcl flow/supply_pins.tcl flow/6_final.tcl flow/6_11_vt_swap.tcl flow/eco_b_changed_cells.py $(ECO_B_SDC)
+# The B route keeps the A layout's wire on every net that the patch left
+# alone, holds the clock nets and routes the nets that changed against its
+# base (flow/eco_b_route.tcl); it has no route of the whole block to fall
+# back on. DRT-1231 on a data net's pin costs that net its wire and another
+# attempt, up to ECO_B_ROUTE_ATTEMPTS. The wire check after each route
+# (flow/eco_b_wires.tcl) compares every net with the A layout and fails on
+# a clock net whose wire differs.
+ECO_B_ROUTE_ATTEMPTS ?= 3
+ECO_B_ROUTE_SCRIPTS = flow/eco_b_route.tcl flow/eco_b_nets.tcl flow/eco_b_wires.tcl
+
+$(ECO_B_DIR)/6_final.odb: $(ECO_B_BASE) $(ECO_B_DIR)/eco_b/patch.tcl flow/eco_b.tcl flow/resize_procs.tcl flow/eco_b_sweep.tcl flow/6_3_eco.tcl \
+  $(ECO_B_ROUTE_SCRIPTS) flow/extraction.tcl flow/supply_pins.tcl flow/6_final.tcl flow/6_11_vt_swap.tcl flow/eco_b_changed_cells.py $(ECO_B_SDC)
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call require,$(ROUTE_MALLOC),install libjemalloc2 for the routing stages)
-	$(call run_stage,eco_b,B patch and route,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" ECO_B_BASE=$(ECO_B_BASE) \
+	$(call run_stage,eco_b,B patch,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" ECO_B_BASE=$(ECO_B_BASE) \
 	  ECO_B_PATCH=$(ECO_B_DIR)/eco_b/patch.tcl $(OPENROAD) flow/eco_b.tcl)
 	$(call run_stage,eco_b_sweep,B cells left without loads,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" $(OPENROAD) flow/eco_b_sweep.tcl)
-	$(call run_stage,eco_b_route,B incremental route,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" ECO_NAME=6_3_eco $(OPENROAD_ROUTE) flow/6_3_eco_route.tcl)
-	$(call run_stage,eco_b_full,B route on the kept guides,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" ECO_NAME=6_3_eco $(OPENROAD_ROUTE) flow/6_3_eco_full.tcl)
+	$(call run_stage,eco_b_route,B route of the changed nets,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" ECO_NAME=6_3_eco \
+	  ECO_ROUTE_BASE=$(ECO_B_BASE) ECO_ROUTE_ATTEMPTS=$(ECO_B_ROUTE_ATTEMPTS) $(OPENROAD_ROUTE) flow/eco_b_route.tcl)
+	$(call run_stage,eco_b_wires,B wires against A,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" ECO_WIRES_BASE=$(ECO_B_BASE) \
+	  ECO_WIRES_DB=$(ECO_B_DIR)/6_3_eco.odb ECO_WIRES_REPORT=$(REPORTS)/eco_b_wires.rpt $(OPENROAD) flow/eco_b_wires.tcl)
 	$(call run_stage,eco_b_final,fill and extraction of B,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" FINAL_INPUT=6_3_eco \
 	  FINAL_NAME=$(if $(filter 1,$(VT_SWAP)),6_10_last_final,6_final) $(OPENROAD) flow/6_final.tcl)
 ifeq ($(VT_SWAP),1)
@@ -232,17 +244,19 @@ endif
 # The B stepping's slew round (B_SLEW_ROUND = 1, after the swap): the drivers of
 # nets over ECO_B_SLEW_ROUND_LIMIT at SS on the swapped block's extraction
 # may be sized, and a miss that sizing leaves gets a buffer
-# (ECO_SLEW_ROUND_BUFFERS); route on the kept guides, fill and extraction,
-# swap of the patch's cells again, fill and extraction
+# (ECO_SLEW_ROUND_BUFFERS); route of the nets that changed against the
+# swapped block and the wire check against A, fill and extraction, swap of
+# the patch's cells again, fill and extraction
 ifeq ($(VT_SWAP)$(B_SLEW_ROUND),11)
 	$(call run_stage,eco_b_slew,B slew round,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" ECO_INPUT=6_12_vt_final \
 	  ECO_NAME=6_13_slew ECO_ONLY_SLEW_DRIVERS=1 ECO_SLEW_ROUND_BUFFERS=1 ECO_SLEW_ROUND_LIMIT=$(ECO_B_SLEW_ROUND_LIMIT) \
 	  ECO_HOLD_MARGIN=$(SLEW_HOLD_MARGIN) $(OPENROAD) flow/6_3_eco.tcl)
-	$(call run_stage,eco_b_slew_route,B slew round incremental route,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" \
-	  ECO_NAME=6_13_slew ECO_ROUTE_ATTEMPTS=$(ECO_B_SLEW_ROUTE_ATTEMPTS) ECO_ROUTE_ITERATIONS=$(ECO_B_SLEW_ROUTE_ITERATIONS) \
-	  $(OPENROAD_ROUTE) flow/6_3_eco_route.tcl)
-	$(call run_stage,eco_b_slew_full,B slew round route on the kept guides,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" \
-	  ECO_NAME=6_13_slew $(OPENROAD_ROUTE) flow/6_3_eco_full.tcl)
+	$(call run_stage,eco_b_slew_route,B slew round route of the changed nets,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" \
+	  ECO_NAME=6_13_slew ECO_ROUTE_BASE=$(ECO_B_DIR)/6_12_vt_final.odb ECO_ROUTE_ATTEMPTS=$(ECO_B_ROUTE_ATTEMPTS) \
+	  $(OPENROAD_ROUTE) flow/eco_b_route.tcl)
+	$(call run_stage,eco_b_slew_wires,B wires against A after the slew round,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" \
+	  ECO_WIRES_BASE=$(ECO_B_BASE) ECO_WIRES_DB=$(ECO_B_DIR)/6_13_slew.odb ECO_WIRES_REPORT=$(REPORTS)/eco_b_slew_wires.rpt \
+	  $(OPENROAD) flow/eco_b_wires.tcl)
 	$(call run_stage,eco_b_slew_final,fill and extraction of the B slew round,FLOW_DIR=$(ECO_B_DIR) FUNC_SDC="$(ECO_B_SDC)" \
 	  FINAL_INPUT=6_13_slew FINAL_NAME=6_14_slew_final $(OPENROAD) flow/6_final.tcl)
 	python3 flow/eco_b_changed_cells.py $(ECO_B_LAYOUT) $(ECO_B_DIR)/6_14_slew_final.v $(ECO_B_DIR)/eco_b/changed_cells.txt

@@ -347,6 +347,27 @@ The B stepping meets setup (+0.024 ps at SS), hold (+4.6 ps at FF) and the
 slew limit, and its ECO touches 295 cells (run record B stepping: the
 near-threshold split, section Threshold swap of the open net's driver).
 
+The B layout keeps the A layout's wire on every net that its ECO leaves
+alone, the clock nets above all, so that both steppings have the same clock
+tree down to its wires. Its route (``flow/eco_b_route.tcl``) routes only the
+nets that are new or whose pins changed against the A database. Every clock
+net is held as fixed wiring while the router works, because the router
+otherwise moves neighbouring wires to clear its markers, clock wires among
+them. A new register that joins a clock leaf is reached by a branch from the
+nearest register of that leaf, so the leaf keeps all its A wire. The route
+stops when a clock net would have to lose its wire (a sink that went or
+moved, or DRT-1231 on a clock pin), and when router markers remain. After
+each route the wire check (``flow/eco_b_wires.tcl``, report
+``reports/eco_b_wires.rpt`` in the B build folder) compares every net with
+the A database and fails on a clock net that is not kept or only extended
+to its new registers.
+
+The B layout of release 1.0 was routed before that, on the kept guides of
+every net, so its clock wires differ from A's: ``make clock-skew`` reads the
+``s_axi_aclk`` skew as 86.2 ps at SS on B against 83.2 ps on A. Its clock
+tree has A's cells and nets (sign-off's frozen check) but not A's wires, and
+the B stepping must be routed again to have them.
+
 Inside the B stepping, the path from the copy of the staged thresholds
 (``u_core_ctrl.new_lo`` and ``new_margin``) to the active thresholds
 (``thr_lo``) is a two-cycle path, which its functional constraints time over

@@ -1638,7 +1638,13 @@ dict for {name cell} $cells_before {
   }
 }
 
-# Nets whose pins changed or whose cells moved lose their wires
+# Nets whose pins changed or whose cells moved lose their wires. With
+# ECO_B_ROUTE = plain a clock net keeps its wire, since the tree is frozen:
+# the B route joins the new registers of a leaf to it (flow/eco_b_route.tcl).
+# The incremental global route destroys the wire of every net whose pins
+# changed, so a clock net's wire is detached until that route is done.
+source flow/eco_b_nets.tcl
+set clocks [clock_nets]
 set touched {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -1657,9 +1663,16 @@ foreach net [$block getNets] {
     lappend touched $net
   }
 }
+set clock_wires {}
 foreach net $touched {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire eq "NULL"} {
+    continue
+  }
+  if {$::env(ECO_B_ROUTE) eq "plain" && [dict exists $clocks [$net getName]]} {
+    $wire detach
+    lappend clock_wires $net $wire
+  } else {
     odb::dbWire_destroy $wire
   }
 }
@@ -1676,6 +1689,9 @@ if {$added + $resized + $moved > $cell_limit} {
 # plain incremental route puts the nets that it routes on M2 and M3
 global_route -end_incremental -resistance_aware -critical_nets_percentage $::env(ECO_CRITICAL_NETS) \
   -congestion_report_file $reports/eco_b_congestion.rpt
+foreach {net wire} $clock_wires {
+  $wire attach $net
+}
 
 # Logic that the patch left without loads is removed in a session of its own
 # (flow/eco_b_sweep.tcl) from the saved database: destroyed in this session,
@@ -1689,16 +1705,14 @@ foreach net $old_nets {
 close $file
 
 
-# Detailed route. With ECO_B_ROUTE = plain the router works on the whole
-# routed block as the timing ECO does (its memory is that of a full route,
-# so it runs alone); with ECO_B_ROUTE = held every other net is held as
-# special wiring, which left 37 markers on the first pass's layout.
+# Detailed route. With ECO_B_ROUTE = plain the route runs in a session of its
+# own (flow/eco_b_route.tcl), which routes the nets that changed against the
+# A layout and keeps every other wire; with ECO_B_ROUTE = held every other
+# net is held as special wiring here, which left 37 markers on the first
+# pass's layout.
 set drc_report $reports/eco_b_drc.rpt
 set rerouted_untouched 0
 if {$::env(ECO_B_ROUTE) eq "plain"} {
-  # The route runs in fresh sessions (flow/6_3_eco_route.tcl, then
-  # flow/6_3_eco_full.tcl if the incremental route stops), as in the A
-  # stepping's timing ECO
   foreach stale {6_3_eco.odb 6_3_eco_unrouted.odb} {
     file delete $flow_dir/$stale
   }
@@ -1718,7 +1732,7 @@ if {$::env(ECO_B_ROUTE) eq "plain"} {
   puts $report $setup_before
   puts $report $setup_after
   puts $report $hold_line
-  puts $report "Route: flow/6_3_eco_route.tcl (reports/6_3_eco_timing.rpt)"
+  puts $report "Route: flow/eco_b_route.tcl (reports/6_3_eco_route.rpt)"
   close $report
   exit
 } elseif {$::env(ECO_B_ROUTE) eq "held"} {
