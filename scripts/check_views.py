@@ -303,22 +303,30 @@ def glob_matches(pattern, name):
     return re.fullmatch(expression, unescaped(name)) is not None
 
 
-def covers(source, view):
-    """Whether an exception of the view is the source's exception written out on the netlist's objects."""
-    if view["command"] != source["command"] or view["flags"] != source["flags"]:
-        return False
-    if (view["value"] is None) != (source["value"] is None):
-        return False
-    if source["value"] is not None and abs(view["value"] - source["value"]) > 1e-3 * max(1.0, abs(source["value"])):
-        return False
-    if set(view["objects"]) != set(source["objects"]):
+def signature(exception):
+    value = None if exception["value"] is None else round(exception["value"], 3)
+    return exception["command"], frozenset(exception["flags"]), value, frozenset(exception["objects"])
+
+
+def matches_any(kind, name, patterns):
+    return any(kind == pattern_kind and glob_matches(pattern, name) for pattern_kind, pattern in patterns)
+
+
+def covers(source, view, named):
+    """Whether an exception of the view holds the source's exception, written out on the netlist's objects.
+
+    write_sdc merges exceptions that differ in one option only (two set_false_path -hold from two ports become
+    one from both), so each object of the view may match any pattern that the sources give that option in
+    exceptions of the same kind, flags and value (named), and each pattern of the source must reach one of them.
+    """
+    if signature(view) != signature(source):
         return False
     for option, patterns in source["objects"].items():
         objects = view["objects"][option]
-        if not objects:
+        if not all(matches_any(kind, name, named[option]) for kind, name in objects):
             return False
-        for kind, name in objects:
-            if not any(kind == pattern_kind and glob_matches(pattern, name) for pattern_kind, pattern in patterns):
+        for pattern_kind, pattern in patterns:
+            if not any(kind == pattern_kind and glob_matches(pattern, name) for kind, name in objects):
                 return False
     return True
 
@@ -332,11 +340,15 @@ def check_sdc(path, sources, model):
     written = sdc_exceptions(path)
     expected = [exception for source in sources for exception in sdc_exceptions(source)]
     check(len(expected) > 0, f"{len(expected)} timing exceptions in {', '.join(sources)}")
+    named = {}
     for exception in expected:
-        matches = [view for view in written if covers(exception, view)]
-        counts = ", ".join(f"{option} {len(matches[0]['objects'][option])}" for option in sorted(exception["objects"])) \
-            if matches else "missing"
-        check(bool(matches), f"{path} holds {exception['text'][:110]} ({counts})")
+        for option, patterns in exception["objects"].items():
+            named.setdefault(signature(exception), {}).setdefault(option, []).extend(patterns)
+    for exception in expected:
+        found = [view for view in written if covers(exception, view, named[signature(exception)])]
+        counts = ", ".join(f"{option} {len(found[0]['objects'][option])}" for option in sorted(exception["objects"])) \
+            if found else "missing"
+        check(bool(found), f"{path} holds {exception['text'][:110]} ({counts})")
 
 
 def main():

@@ -10,13 +10,11 @@ set_propagated_clock [get_clocks {clk}]
 set_input_delay 851.2000 -clock [get_clocks {s_axi_aclk}] -add_delay -max [get_ports {s_axi_aresetn}]
 set_input_delay 471.2000 -clock [get_clocks {clk}] -add_delay -max [get_ports {rst_n}]
 set_false_path -hold\
-    -from [get_ports {rst_n}]
-set_false_path -hold\
-    -from [get_ports {s_axi_aresetn}]
+    -from [list [get_ports {rst_n}]\
+           [get_ports {s_axi_aresetn}]]
 set_max_delay -ignore_clock_latency\
-    -from [get_ports {rst_n}] 1886.0000
-set_max_delay -ignore_clock_latency\
-    -from [get_ports {s_axi_aresetn}] 1886.0000
+    -from [list [get_ports {rst_n}]\
+           [get_ports {s_axi_aresetn}]] 1886.0000
 ###############################################################################
 # Environment
 ###############################################################################

@@ -22,13 +22,11 @@ set_multicycle_path -setup\
     -to [list [get_pins {thr_lo[14]/D}]\
            [get_pins {thr_lo[15]/D}]] 2
 set_false_path -hold\
-    -from [get_ports {rst_n}]
-set_false_path -hold\
-    -from [get_ports {s_axi_aresetn}]
+    -from [list [get_ports {rst_n}]\
+           [get_ports {s_axi_aresetn}]]
 set_max_delay -ignore_clock_latency\
-    -from [get_ports {rst_n}] 1886.0000
-set_max_delay -ignore_clock_latency\
-    -from [get_ports {s_axi_aresetn}] 1886.0000
+    -from [list [get_ports {rst_n}]\
+           [get_ports {s_axi_aresetn}]] 1886.0000
 ###############################################################################
 # Environment
 ###############################################################################
