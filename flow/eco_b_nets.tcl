@@ -1,13 +1,27 @@
 # Pins, wires and clock nets as the B stepping's route and wire check see them
 
-# Each pin of a net with its cell's master, place and orientation, so that a
-# resized or moved cell counts as a changed pin
+# Each pin of a net with its cell's place and orientation and its shapes in
+# the cell, so that a pin of a moved cell or a resized one whose pin shapes
+# differ counts as changed, and one of a threshold twin (the same outline
+# and pins) or of a wider size with the same pins does not
 proc pin_places {net} {
+  global master_pins
   set pins {}
   foreach term [$net getITerms] {
     set inst [$term getInst]
-    lappend pins [list [$inst getName]/[[$term getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
+    set mterm [$term getMTerm]
+    set key [[$inst getMaster] getName]/[$mterm getName]
+    if {![dict exists $master_pins $key]} {
+      set shapes {}
+      foreach pin [$mterm getMPins] {
+        foreach box [$pin getGeometry] {
+          lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      dict set master_pins $key [lsort $shapes]
+    }
+    lappend pins [list [$inst getName]/[$mterm getName] [$inst getLocation] [$inst getOrient] \
+      [dict get $master_pins $key]]
   }
   foreach term [$net getBTerms] {
     set box [$term getBBox]
@@ -15,6 +29,7 @@ proc pin_places {net} {
   }
   return [lsort $pins]
 }
+set master_pins [dict create]
 
 # Shapes of a net's wire, by layer or via name and coordinates
 proc wire_shapes {net} {

@@ -23,7 +23,6 @@ set base [read_base $::env(ECO_ROUTE_BASE)]
 # wire. One that gained pins (a new register on its leaf) gets a branch to
 # them (below); one whose pins went or moved would lose its wire, which the
 # frozen tree does not allow.
-set routed_nets 0
 set new_nets 0
 set held {}
 set extended {}
@@ -39,17 +38,13 @@ foreach net [$block getNets] {
       utl::error FLW 92 "$name is a new clock net; the clock tree is frozen"
     }
     incr new_nets
-    incr routed_nets
     continue
   }
   set pins [pin_places $net]
   set old_pins [pin_places $old]
   if {!$clock} {
-    if {$pins ne $old_pins} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr routed_nets
+    if {$pins ne $old_pins && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
     continue
   }
@@ -220,8 +215,14 @@ if {[llength $extended] > 0} {
 foreach net $held {
   hold $net
 }
-puts "ECO B route: $routed_nets nets to route ($new_nets new), [llength $branches] branches to new pins of\
-  [llength $extended] clock nets, [dict size $guides] clock nets held"
+set routed_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr routed_nets
+  }
+}
+puts "ECO B route: $routed_nets nets to route ($new_nets new nets), [llength $branches] branches to new pins\
+  of [llength $extended] clock nets, [dict size $guides] clock nets held"
 
 # Detailed route
 # A pin can be left without access points in a later iteration (DRT-1231),
@@ -274,7 +275,7 @@ foreach pair $branches {
 set file [open $drc_report]
 set markers [regexp -all -line {^violation type} [read $file]]
 close $file
-set summary "ECO B route against $::env(ECO_ROUTE_BASE): $routed_nets nets routed ($new_nets new),\
+set summary "ECO B route against $::env(ECO_ROUTE_BASE): $routed_nets nets routed ($new_nets new nets),\
   [llength $branches] branches to new pins of [llength $extended] clock nets, [llength $held] clock nets\
   held whole, $afresh nets routed afresh for pin access, $attempt attempts, $markers router markers"
 set report [open $reports/${eco}_route.rpt w]

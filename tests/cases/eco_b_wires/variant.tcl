@@ -3,6 +3,7 @@
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_def [file dirname [info script]]/tiny.def
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -38,11 +39,12 @@ proc add_paths {wire paths append} {
   $encoder end
 }
 
-# A data net routed again on another track, and a new register on the
-# clock leaf, whose wire keeps its shapes and gains a branch to it (none in
-# the variant "open")
+# A register of the leaf swapped to its SLVT twin, a data net routed again
+# on another track, and a new register on the clock leaf, whose wire keeps
+# its shapes and gains a branch to it (none in the variant "open")
 set variant $::env(VARIANT)
 if {$variant ne "base"} {
+  [$block findInst capture] swapMaster [$db findMaster DFFHQNx1_ASAP7_75t_SL]
   route [$block findNet q_launch] {{M2 {3348 864 4428 864}}}
   set extra [odb::dbInst_create $block [$db findMaster DFFHQNx1_ASAP7_75t_R] extra]
   $extra setLocation 2160 2160
