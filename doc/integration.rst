@@ -354,10 +354,10 @@ nets that are new or whose pins changed against the A database. Every clock
 net is held as fixed wiring while the router works, because the router
 otherwise moves neighbouring wires to clear its markers, clock wires among
 them. A new register that joins a clock leaf is reached by a branch from the
-nearest register of that leaf, so the leaf keeps all its A wire. The route
-stops when a clock net would have to lose its wire (a sink that went or
-moved, or DRT-1231 on a clock pin), and when router markers remain. After
-each route the wire check (``flow/eco_b_wires.tcl``, report
+nearest load pin that the leaf had in A, so the leaf keeps all its A wire.
+The route stops when a clock net would have to lose its wire (a sink that
+went or moved, or DRT-1231 on a clock pin), and when router markers
+remain. After each route the wire check (``flow/eco_b_wires.tcl``, report
 ``reports/eco_b_wires.rpt`` in the B build folder) compares every net with
 the A database and fails on a clock net that is not kept or only extended
 to its new registers.
