@@ -224,15 +224,6 @@ export ECO_B_VT_SLEW_EXTRA_CELLS = 2
 # round's 6 buffers take sign-off's count of touched cells to 307 (the record
 # reads 301, runs/b_stepping.rst)
 export B_SLEW_ROUND = 0
-# The B slew round may first try an incremental route of the nets that it
-# changed (this many attempts, each of at most so many router iterations),
-# which leaves the other wires as routed, and routes the block again on its
-# kept guides only if that fails. Off: on the B block with 3 slew buffers
-# the incremental route swept the whole die, 19.7 min for its first pass
-# with 426 markers and 18 min for the next iteration with 401, and was
-# stopped (runs/b_stepping.rst)
-export ECO_B_SLEW_ROUTE_ATTEMPTS = 0
-export ECO_B_SLEW_ROUTE_ITERATIONS = 20
 # Stage names that flow/6_3_eco.tcl, 6_3_eco_route.tcl, 6_3_eco_full.tcl and
 # 6_final.tcl read and write; the Makefile sets them for each round
 export ECO_INPUT ?= 6_2_route
@@ -244,7 +235,7 @@ export ECO_CLOCK_SIZES = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t
 
 # B stepping's ECO: hold repair of its new paths without margin, so that
 # paths of A that meet hold are left alone (the new registers keep
-# ECO_B_NEW_HOLD_MARGIN), and a plain incremental route
+# ECO_B_NEW_HOLD_MARGIN)
 export ECO_B_HOLD_MARGIN = 0
 # Hold slack (ps) that the patch keeps at the new registers' data pins by
 # buffers of ECO_B_HOLD_BUFFER (0: none)
