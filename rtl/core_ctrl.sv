@@ -2,8 +2,9 @@
 // Commands arrive as pulses one s_axi_aclk cycle long and act on their rising
 // edge only. They run in the order CLEAR, COMMIT, NODE_READ on a copy of the
 // staging registers, with core_busy high throughout. The commit check walks
-// the target rows one per cycle with running sums, and an accepted geometry
-// waits in a pending copy until the next picture start.
+// the target rows one per cycle with running sums. An accepted geometry waits
+// in a pending copy until the ingest takes a sop record, and then stays bound
+// to that picture until its start.
 module core_ctrl
   import hmp_pkg::*;
 (
@@ -22,6 +23,7 @@ module core_ctrl
   output logic [2:0][SCORE_W-1:0] thr_hi,
 
   input  logic        pic_start,
+  input  logic        sop_taken,
   input  logic        rec_taken,
   input  logic        hint_taken,
   input  logic        ctu_taken,
@@ -322,10 +324,65 @@ module core_ctrl
   // Active setting
   cfg_t pending;
   logic geometry_pending;
+  logic pending_load;
+
+  // The pending copy loads one edge after accept, in step with sop_taken,
+  // which the ingest registers one edge after the record handshake. A sop
+  // taken in the cycle of accept therefore leaves the new geometry pending.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_load <= 1'b0;
+    end else begin
+      pending_load <= accept;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (pending_load) begin
       pending <= new_cfg;
+    end
+  end
+
+  // Geometry bound to waiting pictures, oldest in slot 0
+  // A sop record can wait at the ingest's head for thousands of cycles, and a
+  // second one in its skid entry, so two bound copies are kept. A slot whose
+  // sop came with no geometry pending keeps the one in force.
+  cfg_t [1:0] bound;
+  logic [1:0] bound_held;
+  logic [1:0] bound_new;
+  logic [1:0] held_after_start;
+  logic [1:0] bind_slot;
+
+  assign held_after_start = pic_start ? {1'b0, bound_held[1]} : bound_held;
+  assign bind_slot = {2{sop_taken}} & (held_after_start[0] ? 2'b10 : 2'b01);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bound_held <= 2'b00;
+      bound_new <= 2'b00;
+    end else begin
+      bound_held <= held_after_start | bind_slot;
+      if (bind_slot[0]) begin
+        bound_new[0] <= geometry_pending;
+      end else if (pic_start) begin
+        bound_new[0] <= bound_new[1];
+      end
+      if (bind_slot[1]) begin
+        bound_new[1] <= geometry_pending;
+      end else if (pic_start) begin
+        bound_new[1] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bind_slot[0]) begin
+      bound[0] <= pending;
+    end else if (pic_start) begin
+      bound[0] <= bound[1];
+    end
+    if (bind_slot[1]) begin
+      bound[1] <= pending;
     end
   end
 
@@ -336,13 +393,13 @@ module core_ctrl
       thr_lo <= {3{RESET_THR_LO}};
       thr_hi <= {3{RESET_THR_HI}};
     end else begin
-      if (pic_start && geometry_pending) begin
-        cfg <= pending;
+      if (pic_start && bound_new[0]) begin
+        cfg <= bound[0];
       end
 
-      if (accept) begin
+      if (pending_load) begin
         geometry_pending <= 1'b1;
-      end else if (pic_start) begin
+      end else if (sop_taken) begin
         geometry_pending <= 1'b0;
       end
 

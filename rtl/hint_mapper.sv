@@ -107,6 +107,7 @@ module hint_mapper
 
   // Core control
   logic        pic_start;
+  logic        sop_taken;
   logic        rec_taken;
   logic        hint_taken;
   logic        ctu_taken;
@@ -136,6 +137,7 @@ module hint_mapper
     .thr_lo        (thr_lo),
     .thr_hi        (thr_hi),
     .pic_start     (pic_start),
+    .sop_taken     (sop_taken),
     .rec_taken     (rec_taken),
     .hint_taken    (hint_taken),
     .ctu_taken     (ctu_taken),
@@ -185,6 +187,7 @@ module hint_mapper
     .done_col     (done_col),
     .ingest_idle  (ingest_idle),
     .rec_taken    (rec_taken),
+    .sop_taken    (sop_taken),
     .err_record   (err_record),
     .err_short    (err_short),
     .sched_idle   (sched_idle),

@@ -29,6 +29,7 @@ module ingest
   output logic [8:0]   done_col,
   output logic         ingest_idle,
   output logic         rec_taken,
+  output logic         sop_taken,
   output logic         err_record,
   output logic         err_short,
 
@@ -748,10 +749,12 @@ module ingest
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rec_taken <= 1'b0;
+      sop_taken <= 1'b0;
       err_record <= 1'b0;
       err_short <= 1'b0;
     end else begin
       rec_taken <= accept;
+      sop_taken <= accept & incoming.sop;
       err_record <= drop | (merge & act_over);
       err_short <= short_picture;
     end
