@@ -291,7 +291,8 @@ module ingest
   // Record action
   // A record for another region, or any record once the fill buffer is
   // closed, needs the fill buffer copied out first. The copy and the new
-  // region's first record share one edge.
+  // region's first record share one edge. Regions of two and four rows can
+  // also be copied on the edge that frees the drain buffer.
   logic       drop;
   logic       usable;
   logic       fill_open;
@@ -300,6 +301,8 @@ module ingest
   logic [8:0] fill_ry;
   logic       same_region;
   logic       drain_busy;
+  logic       drain_free;
+  logic       short_regions;
   logic       ring_ready;
   logic       copy;
   logic       merge;
@@ -308,7 +311,7 @@ module ingest
   assign drop = act_valid & act_drop;
   assign usable = act_valid & ~act_drop;
   assign same_region = fill_open & ~fill_closed & (act_rx == fill_rx) & (act_ry == fill_ry);
-  assign copy = fill_open & ~drain_busy & ring_ready & (fill_closed | (usable & ~same_region));
+  assign copy = fill_open & (~drain_busy | (drain_free & short_regions)) & ring_ready & (fill_closed | (usable & ~same_region));
   assign merge = usable & (same_region | ~fill_open | copy);
   assign open = merge & ~same_region;
   assign act_consume = drop | merge;
@@ -465,18 +468,24 @@ module ingest
   end
 
   // Drain buffer state
+  // Regions of two and four rows free the drain buffer once both bands have
+  // loaded their last word, so that copies can follow four cycles apart, as
+  // fast as the records of an AVC region arrive. A region with a last record
+  // then waits for its words in the retirement queue. Regions of eight rows
+  // keep the buffer until their words are taken and the queue is empty,
+  // because the workload's hint trace holds their timing cycle for cycle.
+  // Four of them make a target CTU at 2:1, so they keep up either way.
   logic [3:0] drain_rows;
   logic       drain_has_last;
   logic [8:0] drain_ctu_row;
   logic [8:0] drain_ctu_col;
-  logic       drain_written;
-  logic       retire_pending;
-  logic       finish;
+  logic       retire_room;
+  logic       retire_empty;
   logic [1:0] band_active;
   logic [1:0] out_valid;
 
-  assign drain_written = drain_busy & ~|band_active & ~|out_valid;
-  assign finish = drain_written & ~retire_pending;
+  assign short_regions = (region_log != 2'd3);
+  assign drain_free = drain_busy & ~|band_active & (short_regions ? (~drain_has_last | retire_room) : (~|out_valid & retire_empty));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -485,7 +494,7 @@ module ingest
     end else if (copy) begin
       drain_busy <= 1'b1;
       drain_go <= fill_go;
-    end else if (finish) begin
+    end else if (drain_free) begin
       drain_busy <= 1'b0;
       drain_go <= 1'b0;
     end else begin
@@ -544,8 +553,7 @@ module ingest
   logic [1:0][2:0]   out_bank;
   logic [1:0][7:0]   out_addr;
   logic [1:0][127:0] out_data;
-  logic [1:0]        accepted;
-  logic [1:0][1:0]   inflight;
+  logic [1:0][2:0]   outstanding;
 
   assign band_ready = {wr_s_ready, wr_n_ready};
   assign band_done = {wr_s_done, wr_n_done};
@@ -659,16 +667,16 @@ module ingest
       data <= mode_phase ? mode_word : stat_word;
     end
 
-    // Three words at most are in flight, since done follows by three cycles
+    // Words loaded and not yet done: the word register and up to three in
+    // the field store, since done follows the entry by three cycles
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        inflight[band] <= '0;
+        outstanding[band] <= '0;
       end else begin
-        inflight[band] <= inflight[band] + 2'(accepted[band]) - 2'(band_done[band]);
+        outstanding[band] <= outstanding[band] + 3'(load) - 3'(band_done[band]);
       end
     end
 
-    assign accepted[band] = valid & band_ready[band];
     assign band_active[band] = active;
     assign out_valid[band] = valid;
     assign out_mode[band] = word_mode;
@@ -688,43 +696,70 @@ module ingest
   assign wr_s_addr = out_addr[1];
   assign wr_s_data = out_data[1];
 
-  // Retirement
-  // Done pulses return in order on each band, so the words still in flight
-  // when a region's last word is taken are exactly the ones that it waits
-  // for. The next region's words only count after them.
-  logic [1:0][1:0] retire_count;
-  logic [8:0]      retire_ctu_row;
-  logic [8:0]      retire_ctu_col;
-  logic            retire_now;
+  // Retirement queue, oldest region in slot 0
+  // Done pulses return in order on each band, so the words outstanding when
+  // a region's last word has been loaded are exactly the ones that it waits
+  // for. A count stops at zero, because the next region's words can already
+  // be done on one band while the other still counts. Two slots let the next
+  // region leave the drain buffer while the previous one waits. Room is
+  // judged on slot 1 alone, a flop, to keep the copy decision shallow.
+  logic [1:0]           retire_held;
+  logic [1:0]           retire_after;
+  logic [1:0]           retire_write;
+  logic [1:0][1:0][2:0] retire_count;
+  logic [1:0][1:0][2:0] retire_next;
+  logic [1:0][2:0]      retire_left;
+  logic [1:0][8:0]      retire_ctu_row;
+  logic [1:0][8:0]      retire_ctu_col;
+  logic                 retire_now;
 
-  assign retire_now = retire_pending & (retire_count == '0);
+  assign retire_now = retire_held[0] & (retire_count[0] == '0);
+  assign retire_room = ~retire_held[1];
+  assign retire_empty = ~|retire_held;
+  assign retire_after = retire_now ? {1'b0, retire_held[1]} : retire_held;
+  assign retire_write = {2{drain_free & drain_has_last}} & (retire_after[0] ? 2'b10 : 2'b01);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      retire_pending <= 1'b0;
-    end else if (finish && drain_has_last) begin
-      retire_pending <= 1'b1;
-    end else if (retire_now) begin
-      retire_pending <= 1'b0;
+  for (genvar band = 0; band < 2; band++) begin : gen_retire_count
+    assign retire_left[band] = outstanding[band] - 3'(band_done[band]);
+
+    for (genvar slot = 0; slot < 2; slot++) begin : gen_slot
+      assign retire_next[slot][band] = (retire_count[slot][band] == '0) ? '0 : retire_count[slot][band] - 3'(band_done[band]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (finish && drain_has_last) begin
-      retire_count[0] <= inflight[0] - 2'(band_done[0]);
-      retire_count[1] <= inflight[1] - 2'(band_done[1]);
-      retire_ctu_row <= drain_ctu_row;
-      retire_ctu_col <= drain_ctu_col;
-    end else if (retire_pending) begin
-      retire_count[0] <= retire_count[0] - 2'(band_done[0]);
-      retire_count[1] <= retire_count[1] - 2'(band_done[1]);
+    if (!rst_n) begin
+      retire_held <= '0;
+    end else begin
+      retire_held <= retire_after | retire_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire_write[0]) begin
+      retire_count[0] <= retire_left;
+      retire_ctu_row[0] <= drain_ctu_row;
+      retire_ctu_col[0] <= drain_ctu_col;
+    end else if (retire_now) begin
+      retire_count[0] <= retire_next[1];
+      retire_ctu_row[0] <= retire_ctu_row[1];
+      retire_ctu_col[0] <= retire_ctu_col[1];
+    end else begin
+      retire_count[0] <= retire_next[0];
+    end
+    if (retire_write[1]) begin
+      retire_count[1] <= retire_left;
+      retire_ctu_row[1] <= drain_ctu_row;
+      retire_ctu_col[1] <= drain_ctu_col;
+    end else begin
+      retire_count[1] <= retire_next[1];
     end
   end
 
   // Completion pointer
   // A short picture is marked complete at its last source CTU, so that the
   // scheduler can finish its target CTUs from what the ring holds.
-  assign buffers_empty = ~fill_open & ~drain_busy & ~retire_pending & (inflight == '0);
+  assign buffers_empty = ~fill_open & ~drain_busy & retire_empty & (outstanding == '0);
   assign picture_complete = done_valid & (done_row == last_ctu_row) & (done_col == last_ctu_col);
 
   always_ff @(posedge clk) begin
@@ -738,8 +773,8 @@ module ingest
       done_col <= last_ctu_col;
     end else if (retire_now) begin
       done_valid <= 1'b1;
-      done_row <= retire_ctu_row;
-      done_col <= retire_ctu_col;
+      done_row <= retire_ctu_row[0];
+      done_col <= retire_ctu_col[0];
     end
   end
 
