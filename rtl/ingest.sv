@@ -484,7 +484,13 @@ module ingest
   logic [1:0] band_active;
   logic [1:0] out_valid;
 
-  assign short_regions = (region_log != 2'd3);
+  // A local copy of the region size keeps cfg's wide fanout off the copy
+  // decision. It trails cfg by one cycle, and cfg only changes at a picture
+  // start, several cycles before the picture's first copy.
+  always_ff @(posedge clk) begin
+    short_regions <= (region_log != 2'd3);
+  end
+
   assign drain_free = drain_busy & ~|band_active & (short_regions ? (~drain_has_last | retire_room) : (~|out_valid & retire_empty));
 
   always_ff @(posedge clk) begin
