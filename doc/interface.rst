@@ -127,9 +127,9 @@ The slave decodes address bits 11:2 and ignores bits 1:0. A read returns a
 core register as it stands at the ``s_axi_aclk`` edge that accepts its AR. A
 counter shows an event from the third ``clk`` edge after it at the latest.
 
-``STATUS.GEOMETRY_PENDING`` falls when a ``sop`` record is taken while a
-geometry is pending. A commit accepted in the same cycle as that ``sop``
-handshake stays pending for the next picture.
+``STATUS.GEOMETRY_PENDING`` falls one ``clk`` edge after the handshake of a
+``sop`` record that takes the pending geometry. A commit accepted in the
+cycle of that ``sop`` handshake stays pending for the next picture.
 
 Commands
 --------

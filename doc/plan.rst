@@ -157,6 +157,10 @@ statistics words and one mode word per row. Rows at or beyond ``H`` are never
 written, because their ring rows may still hold live data. Each band has its
 own write bus, so up to two words are written per cycle, into banks that the
 lanes leave free in that cycle. ``rec_ready`` falls when both buffers are busy.
+A buffer of a region two or four rows high (CTUs of 16 and 32 samples) is
+free again as soon as both bands have loaded its last word for writing, so a
+row of four AVC macroblocks can close every four cycles. Its completion still
+waits until those words are in the SRAMs.
 
 Completion
 ----------
@@ -193,9 +197,10 @@ Pictures
 A record with ``sop`` starts a picture. The picture gets the geometry that is
 pending when its ``sop`` record is taken at the port (``rec_valid`` and
 ``rec_ready`` high on one edge), or keeps the geometry of the picture before
-it when none is pending. ``STATUS.GEOMETRY_PENDING`` falls when a ``sop``
-record is taken while a geometry is pending, and a commit accepted in the
-same cycle as that handshake stays pending for the next picture. The ingest
+it when none is pending. ``STATUS.GEOMETRY_PENDING`` falls one ``clk`` edge
+after the handshake of a ``sop`` record that takes the pending geometry, and
+a commit accepted in the cycle of that handshake stays pending for the next
+picture. The ingest
 takes records into its input register, so a ``sop`` record can be taken
 while the previous picture is still in the scheduler. A ``sop`` record
 that waits behind another (for instance after a one-record picture) likewise
@@ -527,6 +532,9 @@ signal            dir   meaning
 ``done_col``      out   source CTU column (9 bits)
 ``ingest_idle``   out   both buffers empty and written
 ``rec_taken``     out   a record was taken this cycle (for the counter)
+``sop_taken``     out   pulse one edge after a ``sop`` record's handshake;
+                        ``core_ctrl`` binds the pending geometry, if any,
+                        to that picture
 ``err_record``    out   pulse for ``ERROR.RECORD``
 ``err_short``     out   pulse for ``ERROR.SHORT_PICTURE``
 ================= ===== ====================================================
