@@ -11,8 +11,10 @@ and sign-off (``runs/first_full_pass.rst``).
 
 Open rows and what they wait for:
 
-* R2: the AVC rate at 4096 wide and 2:1 is not yet recorded (the bench's AVC
-  source is 1024 wide and measures 133.5 cycles a CTU).
+* R2: the bench run ``avc_4096`` records the AVC rate at 4096 wide and 2:1,
+  one record a macroblock: 133.5 cycles a CTU, against 96. The target row's
+  16 unit rows fill the 16-row ring, so the ingest waits for the scheduler.
+  The row stays open as a listed miss of the rate (``signoff/pending``).
 * S4: the skew allowance is in the SDC and the integration notes, and
   sign-off timing ran in both modes, but setup and hold still fail inside
   the core clock, so the row waits for a clean timing run.
@@ -29,7 +31,7 @@ R1    Read-modify-write of partial words puts all eight mode    high       The i
       words of a 64x64 source CTU in one bank at 2:1 with                  writes each word once, whole. Mode bank is      units), bench ``avc`` (8x8 blocks)
       16x16 coding units: 160 cycles per target CTU.                       ``(word + ring row) mod 4``.
 R2    Release by ring row idles the lanes at 2:1: 97 cycles     high       Release per column span as each target CTU      bench ``workload`` (three target rows),      open
-      per CTU for HEVC, 112 for AVC at 4096 wide.                          finishes. The ring depth follows the width.     bench ``avc`` records its rate
+      per CTU for HEVC, 112 for AVC at 4096 wide.                          finishes. The ring depth follows the width.     bench ``avc_4096`` records its rate
 R3    1.95:1 at phase 0 needs 17 rows of a 16-row ring and      high       The commit check refuses every setting whose    bench ``registers`` (refused settings),      closed
       deadlocks.                                                           span does not fit (condition 6).                model self-test
 R4    Three lanes leave no slack; two lanes take 128 cycles.    medium     Four lanes. The rate goal follows the lane      bench ``workload`` prints ``ctu_cycles``     closed

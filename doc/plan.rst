@@ -447,11 +447,17 @@ Sustained rate
 
 With four lanes the lanes need 64 cycles a CTU and the node SRAM 85 writes,
 so the block sustains one CTU in about 90 cycles, against the requirement of
-96. The ingest keeps up when a source CTU brings no more than about 20
-records at 2:1 (16x16 coding units on average), since records are taken one a
-cycle and a buffer is written in about 12 cycles. AVC at 4096 wide and 2:1
-exceeds the rate, since its 16-row span barely fits the ring and leaves the
-ingest waiting. Its rate is recorded by a bench run.
+96. The ingest takes at most one record a cycle, so the rate can hold only
+while a target CTU brings fewer records than the port takes in 96 cycles.
+At 2:1 the ingest keeps up with about 64 records a target CTU, which is one
+record per 16x16 macroblock, for sources up to 2048 wide (a ring of 32
+rows). Rows of four macroblocks then close every four cycles and the ingest
+takes about 0.7 records a cycle. The block misses the rate in two known
+cases. AVC with 8x8 partitions brings about 120 records a target CTU at
+2:1, more than the ingest takes in 96 cycles. AVC at 4096 wide and 2:1
+fills the 16-row ring with one target row's span, so the ingest waits for
+the scheduler. The bench records both rates (runs ``avc`` and
+``avc_4096``) and holds the 1920-wide AVC stream to 96 (run ``avc_1080``).
 
 Clocks and resets
 =================
