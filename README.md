@@ -10,7 +10,7 @@ slow corner), with 14 SRAMs in a 4:1 strip.
 
 ![routed layout](runs/6_final.png)
 
-The picture is the routed and filled layout of the run of record: the third
+The picture is the routed and filled layout of the A run of record of release 1.0 (sources before the mends in Status): the third
 pass (flow of commit c7f3925, run at commit 1850655) with the routed ECO in
 four rounds (the fourth by the ECO of commit e1622fb), the threshold swap
 of commit 2f187c0 and the slew round of commit bb0db0d. It shows the west zone with the ingest, the twelve field SRAMs (grey) in six pairs on the
@@ -26,7 +26,42 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-Both steppings are signed off: **SIGNOFF PASS** on A and on B, and
+**The current sources are not signed off.** Four RTL faults, found by tests
+driven through the ports, were mended after release 1.0, each with a bench
+run that fails before the mend and passes after it, and the workload trace
+stays cycle-exact (`make test` and `make test-b` pass on the mended sources):
+
+| fault | mend | bench run |
+|---|---|---|
+| a commit accepted after a picture's `sop` record was taken changed that picture's geometry | the picture takes the geometry pending when its `sop` record is taken at the port (`rtl/core_ctrl.sv`, two binding slots; `rtl/ingest.sv`, `sop_taken`) | `sop_geometry`, `sop_stalls`, `sop_commit` |
+| a core register read right after a bus reset alone answered SLVERR | `core_running` samples the core reset on every `s_axi_aclk` edge (`rtl/axi_regs.sv`) | `bus_reset_read` |
+| `hint_valid` stayed high until the clk edge after `rst_n` fell | `hint_valid` gated with the core reset (`rtl/hint_out.sv`) | `core_reset_hint` |
+| AVC at 2:1 with one record a macroblock took 107.3 cycles a target CTU at 1920 wide | a two- or four-row buffer is free once its last words are loaded for writing (`rtl/ingest.sv`): 88.2 cycles | `avc_1080` (held to 96), `avc_4096` (recorded) |
+
+Two flow faults of the B stepping were mended with them: its views are
+written from both of its constraint files (`make views-b`, so its SDC view
+holds the two-cycle path), and its layout ECO routes only the nets that it
+changes, keeps every other wire of the A layout and checks that every clock
+net keeps its A wire (`flow/eco_b_route.tcl`, `flow/eco_b_wires.tcl`). The B
+route and wire check have run only on their self-test, not on the block.
+
+Synthesis of the mended RTL gives 111,002 cells against 110,456 before.
+No layout of the mended sources has finished yet: the runs of record below
+are of the sources of release 1.0 (commit 3d8871f), and their layouts do
+not hold these mends. The next layout is one `make signoff` from a clean
+checkout, which also settles the open item that the runs of record were
+built stage by stage.
+
+The AVC rate misses the requirement in two cases (bench runs `avc` and
+`avc_4096` on the mended RTL, `signoff/pending`): 126.1 cycles a target CTU
+at 1024 wide with 8x8 partitions, about 123 records a target CTU, more than
+the ingest takes in 96 cycles, and 133.5 at 4096 wide with one record a
+macroblock, where one target row's span fills the 16-row ring. The plan's
+Sustained rate section states the condition.
+
+## Runs of record of release 1.0
+
+These runs were made on the sources of commit 3d8871f. Both steppings were signed off: **SIGNOFF PASS** on A and on B, and
 `signoff run --release` passes on each (`runs/release_a.txt`,
 `runs/release_b.txt`). Release 1.0 is declared at commit 3d8871f (section
 Release), with the project's own clock skew target still missed. The run of record is the third pass with
@@ -139,8 +174,9 @@ windows (5 to 40 GB, peak 41.3 GB, on the routed ECO), where glibc's
 allocator held a steady 41 to 46 GB. The B stepping's sign-off ran beside
 the fourth round's route, with up to 9 GB of swap in use; both finished.
 
-The RTL is frozen at commit 4bb342b (see the plan's RTL freeze section). An
-RTL change now needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 4bb342b (see the plan's RTL freeze section). An
+RTL change needs a reason from a report, a review or a failing test; the
+four mends in the Status section are the changes since release 1.0.
 
 The B stepping (one 4-bit near-threshold margin in `THRESH1[31:28]`, ID
 "HMPB") is a patch in `eco/`. Its bench, coverage and mutants pass on the
@@ -152,8 +188,8 @@ starts and the active thresholds take the lowered value only four or more
 `clk` edges later, which an assertion in the B `core_ctrl` states and
 `make proof-b` proves by k-induction (in CI; the proof fails on a commit
 that skips the check states). The change was reviewed (the design review,
-section Two-cycle path of the lowered threshold). The layout ECO (`make
-eco-b`) copies the changed cones into the A database, moves the late load
+section Two-cycle path of the lowered threshold). That record's layout ECO
+(patch stage of commit 5633177) copied the changed cones into the A database, moves the late load
 signal of the active thresholds to the end of their cones
 (`flow/eco_b_late.py`, each rewritten cone simulated on every value of its
 inputs), places each new cell by its pins and then the cells of the 20
@@ -192,7 +228,8 @@ checkout.
 
 | target | limit | measured | where from |
 |---|---|---|---|
-| sustained rate (workload) | at most 96 cycles a CTU | 87.1 cycles a CTU, 4 lanes | bench `workload`; the same on the B stepping (`make test-b`) |
+| sustained rate (workload) | at most 96 cycles a CTU | 87.1 cycles a CTU, 4 lanes | bench `workload`; the same on the B stepping (`make test-b`) and on the mended RTL |
+| sustained rate, AVC at 2:1 (mended RTL, `make test`) | at most 96 cycles a CTU | 88.2 at 1920x1088, one record a macroblock (met); 126.1 at 1024 wide with 8x8 partitions and 133.5 at 4096 wide (missed, `signoff/pending`) | bench `avc_1080`, `avc`, `avc_4096` |
 | hint trace | cycle-exact with the first passing RTL | identical, on the RTL and on the final netlist | bench `workload` against `tests/cases/workload/trace.hex` (commit 357c1f7), sign-off `bench` and `gatesim` |
 | bench, coverage, mutants | every run; 90% of lines and branches; mutant bars | 16 of 16 bench items; coverage 7 of 7 items; mutants pass with one survivor (`rtl/regrid_lane.sv:92`) | sign-off `bench`, `coverage`, `mutants` |
 | gate-level bench | every run from random and all-ones starts | 24 of 24 items pass | sign-off `gatesim` |
@@ -215,7 +252,7 @@ checkout.
 | final utilization | | 59% (36,775 um2 of cells after the second ECO round) | `6_final` report of the second round |
 | scan chains | every chain shifts whole | 16 chains, 17,419 flops | `make scan-shift` on the final netlist |
 | four-state reset | no unknown control output after reset | none on the final netlist; fails on a netlist with `hint_valid`'s data input cut | `make four-state`, `make four-state-bad` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for both steppings (`make views` on each final database in a clean checkout of commit 3e4a8b4, each corner's Liberty in a session of its own); every check of `scripts/check_views.py` passes on both (each supply pin 23 shapes on M7); the B stepping's LEF view is identical to A's | `make views`, `make views-b` (pass) |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for both steppings (`make views` on each final database in a clean checkout of commit 3e4a8b4, each corner's Liberty in a session of its own); every check of `scripts/check_views.py` passes on both (each supply pin 23 shapes on M7); the B stepping's LEF view is identical to A's; the B SDC view then lacked the two-cycle path of `constraints/func_b.sdc`, which `make views-b` now passes and the views' SDC check now holds (not run on a block since) | `make views`, `make views-b` |
 
 The B stepping, on the run of record's layout (`signoff run -j 6
 signoff/hint_mapper_b.toml --record` in a clean checkout of commit 9e145ba,
@@ -269,6 +306,14 @@ Open in the release, outside the sign-off command's checks:
   B, on a path that each route on the kept guides has moved by a few ps.
 - The SRAMs are the kit's abstract models (no layout, typical timing only),
   so every figure through them is an estimate (`doc/integration.rst`).
+- Found after the release: four RTL faults and two faults of the B
+  flow, mended in the current sources but not in these layouts (section
+  Status). The B record's ECO routed every net again, clock nets
+  included, so its clock figures differ from A's (s_axi_aclk 86.2 against
+  83.2 ps at SS), and its SDC view lacked the two-cycle path of
+  `constraints/func_b.sdc`, so that a flat timing of B from its views
+  would time that path in one cycle. The AVC rate misses 96 cycles a CTU
+  at 1024 wide with 8x8 partitions and at 4096 wide (section Status).
 - `make signoff` has not been run end to end from a clean checkout. The
   two runs of record were built stage by stage, over several sessions, by
   the committed scripts of the commits named above, in build folders of
@@ -296,8 +341,10 @@ copy (`make test-b`), the proof of the B stepping's two-cycle path
 (`make proof-b`), the flow through global placement (`make gpl`), the
 early sign-off run on the placed database (`make early`) and the floorplan
 check (`make check-floorplan`), and the self-tests of the SPEF filter and
-merge and of the late-signal rewrite that the B stepping's ECO uses
-(`tests/cases/spef_drop`, `tests/cases/spef_merge`, `tests/cases/eco_b_late`).
+merge, of the late-signal rewrite and of the wire check that the B
+stepping's ECO uses, and of the views' SDC check (`tests/cases/spef_drop`,
+`tests/cases/spef_merge`, `tests/cases/eco_b_late`, `tests/cases/eco_b_wires`,
+`tests/cases/views_sdc`).
 
 ## Build
 
@@ -311,7 +358,7 @@ merge and of the late-signal rewrite that the B stepping's ECO uses
 | `make views` | hand-off views: GDS, LEF, Liberty (ss, tt, ff, a session each), netlists, SPEF, SDC |
 | `make signoff` | everything above from the checkout, `signoff run --record`, the project's checks, and the same for the B stepping |
 | `make b-tree`, `test-b`, `proof-b` | the B stepping's patched copy in `build/b`, its bench, coverage and mutants, and the proof of its two-cycle path |
-| `make eco-b`, `eco-b-gds`, `views-b`, `signoff-b` | the B stepping's layout ECO on the A database, its GDS and picture, views, and sign-off |
+| `make eco-b`, `eco-b-gds`, `views-b`, `signoff-b` | the B stepping's layout ECO on the A database (route of the changed nets alone, wire check against A), its GDS and picture, views from both of its constraint files, and sign-off |
 | `make scan-shift`, `four-state`, `four-state-bad`, `vt-share`, `clock-skew`, `check-floorplan` | the project's own checks, on the final layout and netlist |
 | `make sram-trial` | the pin-access trial on field SRAMs |
 
