@@ -88,8 +88,8 @@ set_output_delay {*}$axi_clock -max 470 [get_ports {scan_out[15]}]
 set_output_delay {*}$axi_clock -min 0 [get_ports {scan_out[15]}]
 
 # Resets
-# Both resets are asynchronous. With test_mode low each reaches only the two flops of its own
-# reset_sync, so it has no removal check, and its delay is bounded to 1886 ps (two clk periods,
+# Both resets are asynchronous. With test_mode low each reaches only the flops of the reset_sync
+# chains of its own domain (rst_n two: the core's and the hint port's), so it has no removal check, and its delay is bounded to 1886 ps (two clk periods,
 # one s_axi_aclk period), well inside a minimum length of four edges. The bound counts from the
 # port's input delay, which follows the mean register clock arrival once the tree is built.
 set_input_delay {*}$core_clock -max 470 [get_ports rst_n]

@@ -62,6 +62,20 @@ module hint_mapper
     .rst_n_out (axi_rst_n)
   );
 
+  // A copy of the core reset for the hint port on the east edge. The core
+  // reset's tree starts at the west edge, and hint_valid leaves with only
+  // 443 ps after its clock edge, too little to cross the die. Both copies
+  // release within an edge of each other, while hint_out holds head_valid
+  // low for longer.
+  logic hint_rst_n;
+
+  reset_sync u_hint_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (hint_rst_n)
+  );
+
   // Registers
   stage_t     stage;
   core_regs_t core_regs;
@@ -409,6 +423,7 @@ module hint_mapper
   hint_out u_hint_out (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .port_rst_n  (hint_rst_n),
     .scan_en     (scan_en),
     .walk_valid  (walk_valid),
     .walk_take   (walk_take),

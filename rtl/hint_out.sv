@@ -4,6 +4,7 @@ module hint_out
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               port_rst_n,
   input  logic               scan_en,
 
   // Walker result
@@ -102,8 +103,8 @@ module hint_out
   end
 
   // The core reset is asserted asynchronously and head_valid clears only on
-  // the next edge, so the port is also gated with the reset.
-  assign hint_valid = head_valid & rst_n;
+  // the next edge, so the port is also gated with the reset's local copy.
+  assign hint_valid = head_valid & port_rst_n;
   assign hint_data = {{(HINT_W - RECORD_W){1'b0}}, head};
   assign idle = ~head_valid;
 

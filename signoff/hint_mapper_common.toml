@@ -18,7 +18,7 @@ reason = "scan chains are stitched after synthesis; functional mode holds scan_e
 scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through the two-flop reset_sync of its own domain"
+reason = "each reset is asserted asynchronously and released through two-flop reset_sync chains of its own domain (rst_n through the core's and the hint port's)"
 
 [[crossing]]
 scheme = "other"
