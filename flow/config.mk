@@ -295,8 +295,8 @@ export ECO_B_RESIZE_IN_PLACE = 1
 # The late load signal of the threshold registers' cones in the B patch, as
 # the patch names it (flow/eco_b_late.py); empty: the cones as synthesized.
 # It is the A synthesis's inverter that drives thr_lo's select gates, so its
-# name follows the A netlist: _177490_ (INVx1) since the mended RTL, whose
+# name follows the A netlist: _177405_ (INVx1) since the mended RTL, whose
 # patch then rewrites eco_b_55 and eco_b_128 and leaves eco_b_121,
 # eco_b_124 and eco_b_194 (on the release 1.0 netlist: _174368_, two
 # rewritten and two left).
-export ECO_B_LATE_SIGNAL = pin _177490_ Y
+export ECO_B_LATE_SIGNAL = pin _177405_ Y
