@@ -66,9 +66,10 @@ waits for the scheduler whatever the drain does, and with 8x8 partitions a
 target CTU brings about 123 records, more than the port takes in 96
 cycles. Both stay listed as misses of the rate.
 
-Synthesis of the mended RTL gives 111,002 cells and 17,617 flops, against
-110,456 and 17,423 (164 flops for the geometry bound at the ``sop``
-handshake, 30 for the retirement queue and the region size). A timing
+Synthesis of the ingest and core control mends alone gave 111,002 cells
+and 17,617 flops, against 110,456 and 17,423 (164 flops for the geometry
+bound at the ``sop`` handshake, 30 for the retirement queue and the region
+size). A timing
 estimate at SS on the synthesized netlist, without wires, put the drain
 clock gates' enable paths at 473.0 ps (410.7 before) and the fill gates'
 at 532.5 ps (521.6), well inside 943 ps. No layout of the mended RTL has

@@ -35,7 +35,7 @@ stays cycle-exact (`make test` and `make test-b` pass on the mended sources):
 |---|---|---|
 | a commit accepted after a picture's `sop` record was taken changed that picture's geometry | the picture takes the geometry pending when its `sop` record is taken at the port (`rtl/core_ctrl.sv`, two binding slots; `rtl/ingest.sv`, `sop_taken`) | `sop_geometry`, `sop_stalls`, `sop_commit` |
 | a core register read right after a bus reset alone answered SLVERR | `core_running` samples the core reset on every `s_axi_aclk` edge (`rtl/axi_regs.sv`) | `bus_reset_read` |
-| `hint_valid` stayed high until the clk edge after `rst_n` fell | `hint_valid` gated with the core reset (`rtl/hint_out.sv`) | `core_reset_hint` |
+| `hint_valid` stayed high until the clk edge after `rst_n` fell | `hint_valid` gated with a copy of the core reset synchronized beside the hint port (`u_hint_reset`, `rtl/hint_mapper.sv`, `rtl/hint_out.sv`) | `core_reset_hint` |
 | AVC at 2:1 with one record a macroblock took 107.3 cycles a target CTU at 1920 wide | a two- or four-row buffer is free once its last words are loaded for writing (`rtl/ingest.sv`): 88.2 cycles | `avc_1080` (held to 96), `avc_4096` (recorded) |
 
 Two flow faults of the B stepping were mended with them: its views are
@@ -45,7 +45,7 @@ changes, keeps every other wire of the A layout and checks that every clock
 net keeps its A wire (`flow/eco_b_route.tcl`, `flow/eco_b_wires.tcl`). The B
 route and wire check have run only on their self-test, not on the block.
 
-Synthesis of the mended RTL gives 111,002 cells against 110,456 before.
+Synthesis of the mended RTL gives 112,319 cells (`synth_cells.txt` of `make synth`) against 110,456 before.
 No layout of the mended sources has finished yet: the runs of record below
 are of the sources of release 1.0 (commit 3d8871f), and their layouts do
 not hold these mends. The next layout is one `make signoff` from a clean
