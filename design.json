@@ -59,7 +59,7 @@
       "+test=workload",
       "+test=stalls",
       "+test=scales,edges,superblocks,race",
-      "+test=avc,avc_4096",
+      "+test=avc,avc_4096,picture_ends_16,picture_ends_32",
       "+test=registers",
       "+test=thresholds",
       "+test=resets",

@@ -482,6 +482,40 @@ def case_avc_4096():
     return case
 
 
+# Second slot of the retirement queue
+
+def picture_ends(name, seed, ctu_code, sizes):
+    """Pictures sent one at a time, one record a source CTU, from (width, height, step)."""
+    case = Case(name, seed)
+    made = []
+    for width, height, step in sizes:
+        s = geometry(width, height, step, ctu_code=ctu_code)
+        records = macroblock_records(case.rng, s) if ctu_code == 0 else source_records(case.rng, s, "whole")
+        made.append((s, records))
+    with_thresholds(made)
+    for s, records in made:
+        case.add(s, records, gaps_none(records))
+    return case
+
+
+def case_picture_ends_16():
+    # Odd heights leave a last region row of one unit row, and most widths a last region column of
+    # one to three macroblocks, so the picture's last regions close a few cycles apart while the
+    # lanes still read. The first picture is one target CTU, the fourth has whole regions only.
+    return picture_ends("picture_ends_16", 17, 0, [(9, 5, 512), (10, 23, 256), (13, 23, 256), (24, 20, 384),
+                                                   (33, 19, 384), (38, 25, 384), (30, 31, 512), (35, 19, 384)])
+
+
+def case_picture_ends_32():
+    # Heights of 4k + 1 leave a last region row of one unit row, and most widths a last region
+    # column of one CTU
+    return picture_ends("picture_ends_32", 18, 1, [(12, 17, 256), (16, 17, 256), (9, 21, 384), (20, 33, 384),
+                                                   (36, 21, 384), (39, 25, 384), (10, 29, 512), (28, 33, 512)])
+
+
+SECOND_SLOT_CASES = [case_picture_ends_16, case_picture_ends_32]
+
+
 CASES = [case_workload, case_stalls, case_scales, case_edges, case_avc, case_superblocks, case_race,
          case_geometry, case_thresholds, case_resets, case_registers, case_sop_geometry, case_sop_stalls,
          case_sop_commit, case_avc_1080, case_avc_4096]
@@ -492,7 +526,7 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("--only", nargs="*")
     args = parser.parse_args()
-    for make in CASES:
+    for make in CASES + SECOND_SLOT_CASES:
         name = make.__name__[len("case_"):]
         if args.only and name not in args.only:
             continue

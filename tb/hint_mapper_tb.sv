@@ -1264,6 +1264,58 @@ module hint_mapper_tb;
                real'(hint_cycle[first + (row + 1) * columns - 1] - hint_cycle[first + row * columns - 1]) / real'(columns));
   endtask
 
+  // Pictures of AVC macroblocks or 32-sample CTUs, each sent alone with a record every cycle, whose
+  // last regions are short and close within a few cycles of each other. After the last record the
+  // CTUs still to come follow at the sustained rate. The one-CTU picture of picture_ends_16 gives its
+  // hint 140 cycles after its last record, and the last CTU is allowed 200, since the lanes' reads
+  // can hold back the last words.
+  localparam int SUSTAINED_CTU_CYCLES = 96;
+  localparam int LAST_CTU_CYCLES = 200;
+
+  task automatic run_picture_ends();
+    int late;
+    int worst;
+    ready_mode = 0;
+    late = 0;
+    worst = 0;
+    for (int p = 0; p < pictures; p++) begin
+      int left;
+      int allowed;
+      int took;
+      string what;
+      what = $sformatf("picture %0d (%0dx%0d units, %0d-sample CTUs, step %0d)", p, pic_int(p, 0) & 32'h3FF,
+                       pic_int(p, 0) >> 16, 16 << pic_int(p, 1), pic_int(p, 2));
+      commit_picture(p);
+      hint_mode = HINTS_EXACT;
+      hint_next = pic_int(p, PIC_HINT_START);
+      hint_end = hint_next + pic_int(p, PIC_HINT_COUNT);
+      send_records(pic_int(p, PIC_REC_START), pic_int(p, PIC_REC_COUNT));
+      left = hint_end - hint_next;
+      allowed = LAST_CTU_CYCLES + SUSTAINED_CTU_CYCLES * (left - 1);
+      while (hint_next < hint_end && cycle - last_record_cycle <= allowed)
+        @(posedge clk);
+      if (hint_next < hint_end) begin
+        fail($sformatf("%s: %0d of its %0d hints still missing %0d cycles after its last record, with %0d to come then",
+                       what, hint_end - hint_next, pic_int(p, PIC_HINT_COUNT), allowed, left));
+        late++;
+
+        // The next sop would complete this picture as a short one, so the core is reset instead
+        hint_mode = HINTS_IGNORED;
+        core_reset();
+        hint_next = hint_end;
+        continue;
+      end
+      took = int'(hint_cycle[hint_end - 1] - last_record_cycle);
+      $display("%s: %s, last hint %0d cycles after the last record, %0d to come then, bound %0d", test, what, took,
+               left, allowed);
+      if (took - SUSTAINED_CTU_CYCLES * (left - 1) > worst)
+        worst = took - SUSTAINED_CTU_CYCLES * (left - 1);
+    end
+    $display("%s: %0d of %0d pictures late; last hint at most %0d cycles after the last record, less %0d for each other CTU to come (%0d allowed)",
+             test, late, pictures, worst, SUSTAINED_CTU_CYCLES, LAST_CTU_CYCLES);
+    expect_reg(REG_ERROR, 0, "ERROR after the pictures sent alone");
+  endtask
+
   // Registers
   task automatic same_cycle_write_read(logic [11:0] address, logic [31:0] value, logic [31:0] old_value,
                                        logic [31:0] new_value);
@@ -1963,6 +2015,8 @@ module hint_mapper_tb;
       "sop_commit": run_sop_commit();
       "avc_1080": run_avc_1080();
       "avc_4096": run_avc_4096();
+      "picture_ends_16": run_picture_ends();
+      "picture_ends_32": run_picture_ends();
       "bus_reset_read": run_bus_reset_read();
       "core_reset_hint": run_core_reset_hint();
       default: fail($sformatf("no run named %s", test));
