@@ -65,7 +65,7 @@
       "+test=resets",
       "+test=reset_phases",
       "+test=geometry",
-      "+test=sop_geometry,sop_stalls,sop_commit",
+      "+test=sop_geometry,sop_stalls,sop_commit,sop_skid",
       "+test=bus_reset_read,core_reset_hint",
       "+test=avc_1080"
     ]

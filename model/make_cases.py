@@ -482,7 +482,7 @@ def case_avc_4096():
     return case
 
 
-# Second slot of the retirement queue
+# Second slots of the retirement queue and of the bound geometry
 
 def picture_ends(name, seed, ctu_code, sizes):
     """Pictures sent one at a time, one record a source CTU, from (width, height, step)."""
@@ -513,7 +513,31 @@ def case_picture_ends_32():
                                                    (36, 21, 384), (39, 25, 384), (10, 29, 512), (28, 33, 512)])
 
 
-SECOND_SLOT_CASES = [case_picture_ends_16, case_picture_ends_32]
+def case_sop_skid():
+    # A picture of 32 target CTUs at 1:1 keeps the scheduler busy while three one-record pictures
+    # follow it. The commit between the first two sops reaches only the second, and the third sop
+    # finds no geometry pending and keeps the second picture's.
+    case = Case("sop_skid", 21)
+    running = m.Setting(64, 32, 2, 256, 0, 0, 8, 4)
+    older = m.Setting(8, 8, 2, 384, 500, 700, 1, 1)
+    newer = m.Setting(8, 8, 2, 256, 0, 0, 1, 1)
+    events = [(0, "commit", running), (1, "sop", None), (2, "commit", older), (3, "sop", None),
+              (4, "commit", newer), (5, "sop", None), (6, "sop", None)]
+    bound, pending = m.bound_geometry(events)
+    assert bound == [running, older, newer, newer] and not pending
+    made = [(s, source_records(case.rng, s, "whole")) for s in bound]
+    assert [len(records) for _, records in made[1:]] == [1, 1, 1]
+    with_thresholds(made)
+    for s, records in made:
+        case.add(s, records, gaps_none(records))
+    for (s, records), other in zip(made[1:], [newer, older, older]):
+        other = m.Setting(**{**other.__dict__, "lo": s.lo, "hi": s.hi})
+        hint, other_hint = m.picture(s, records)[0].hint, m.picture(other, records)[0].hint
+        assert hint != other_hint, "the hints do not tell the two geometries apart"
+    return case
+
+
+SECOND_SLOT_CASES = [case_picture_ends_16, case_picture_ends_32, case_sop_skid]
 
 
 CASES = [case_workload, case_stalls, case_scales, case_edges, case_avc, case_superblocks, case_race,

@@ -1219,6 +1219,53 @@ module hint_mapper_tb;
     expect_reg(REG_ERROR, 0, "ERROR after the sweep of commits around a sop");
   endtask
 
+  // Sop records taken back to back behind a running picture. Pictures 1 to 3 have one record each,
+  // so the sop of picture 2 waits in the ingest's skid entry behind picture 1's, and that of
+  // picture 3 behind picture 2's. The commit accepted between the first two handshakes must reach
+  // picture 2 alone, and picture 3, with no commit before its sop, keeps picture 2's geometry.
+  localparam int SKID_HINTS_LEFT = 8;
+
+  task automatic expect_pending(logic expected, string what);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (status[0] !== expected)
+      fail($sformatf("STATUS.GEOMETRY_PENDING is %b %s, expected %b", status[0], what, expected));
+  endtask
+
+  task automatic run_sop_skid();
+    int left;
+    ready_mode = 0;
+    sops_taken = 0;
+    start_hints(0);
+    for (int p = 0; p < pictures; p++)
+      hint_end += pic_int(p, PIC_HINT_COUNT);
+
+    commit_picture(0);
+    send_records(pic_int(0, PIC_REC_START), pic_int(0, PIC_REC_COUNT));
+    commit_picture(1);
+    send_records(pic_int(1, PIC_REC_START), pic_int(1, PIC_REC_COUNT));
+    expect_pending(1'b0, "after the sop of picture 1");
+    commit_picture(2);
+    send_records(pic_int(2, PIC_REC_START), pic_int(2, PIC_REC_COUNT));
+    expect_pending(1'b0, "after the sop of picture 2, taken behind the sop of picture 1");
+    send_records(pic_int(3, PIC_REC_START), pic_int(3, PIC_REC_COUNT));
+    expect_pending(1'b0, "after the sop of picture 3, taken with no commit before it");
+    wait_hints(hint_end, 20000);
+
+    // Picture 0 still reading when the sop of picture 2 was taken, and picture 1's hint still to
+    // come when that of picture 3 was taken. Only the CTUs in the lanes, the two node banks and the
+    // two-entry hint queue can be past their reads, which is fewer than SKID_HINTS_LEFT.
+    left = pic_int(1, PIC_HINT_START) - sop_hints_out[2];
+    $display("sop_skid: sop of picture 2 taken with %0d hints of picture 0 still to come, sop of picture 3 taken %0d cycles after it",
+             left, sop_cycle[3] - sop_cycle[2]);
+    if (left < SKID_HINTS_LEFT)
+      fail($sformatf("the sop of picture 2 was taken with only %0d hints of picture 0 still to come, so picture 1 may have started",
+                     left));
+    if (sop_hints_out[3] > pic_int(1, PIC_HINT_START))
+      fail("the sop of picture 3 was taken after picture 1's hint had left, so picture 2 may have started");
+    expect_reg(REG_ERROR, 0, "ERROR after the sops taken back to back");
+  endtask
+
   // AVC at 2:1, one record a macroblock. At 1920x1088 the block must keep 96 cycles a target CTU.
   localparam real CTU_CYCLES_LIMIT = 96.0;
 
@@ -2013,6 +2060,7 @@ module hint_mapper_tb;
       "sop_geometry": run_sop_pictures(1'b0);
       "sop_stalls": run_sop_pictures(1'b1);
       "sop_commit": run_sop_commit();
+      "sop_skid": run_sop_skid();
       "avc_1080": run_avc_1080();
       "avc_4096": run_avc_4096();
       "picture_ends_16": run_picture_ends();
