@@ -59,13 +59,13 @@
       "+test=workload",
       "+test=stalls",
       "+test=scales,edges,superblocks,race",
-      "+test=avc,avc_4096",
+      "+test=avc,avc_4096,picture_ends_16,picture_ends_32",
       "+test=registers",
       "+test=thresholds",
       "+test=resets",
       "+test=reset_phases",
       "+test=geometry",
-      "+test=sop_geometry,sop_stalls,sop_commit",
+      "+test=sop_geometry,sop_stalls,sop_commit,sop_skid",
       "+test=bus_reset_read,core_reset_hint",
       "+test=avc_1080"
     ]

@@ -1219,6 +1219,53 @@ module hint_mapper_tb;
     expect_reg(REG_ERROR, 0, "ERROR after the sweep of commits around a sop");
   endtask
 
+  // Sop records taken back to back behind a running picture. Pictures 1 to 3 have one record each,
+  // so the sop of picture 2 waits in the ingest's skid entry behind picture 1's, and that of
+  // picture 3 behind picture 2's. The commit accepted between the first two handshakes must reach
+  // picture 2 alone, and picture 3, with no commit before its sop, keeps picture 2's geometry.
+  localparam int SKID_HINTS_LEFT = 8;
+
+  task automatic expect_pending(logic expected, string what);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (status[0] !== expected)
+      fail($sformatf("STATUS.GEOMETRY_PENDING is %b %s, expected %b", status[0], what, expected));
+  endtask
+
+  task automatic run_sop_skid();
+    int left;
+    ready_mode = 0;
+    sops_taken = 0;
+    start_hints(0);
+    for (int p = 0; p < pictures; p++)
+      hint_end += pic_int(p, PIC_HINT_COUNT);
+
+    commit_picture(0);
+    send_records(pic_int(0, PIC_REC_START), pic_int(0, PIC_REC_COUNT));
+    commit_picture(1);
+    send_records(pic_int(1, PIC_REC_START), pic_int(1, PIC_REC_COUNT));
+    expect_pending(1'b0, "after the sop of picture 1");
+    commit_picture(2);
+    send_records(pic_int(2, PIC_REC_START), pic_int(2, PIC_REC_COUNT));
+    expect_pending(1'b0, "after the sop of picture 2, taken behind the sop of picture 1");
+    send_records(pic_int(3, PIC_REC_START), pic_int(3, PIC_REC_COUNT));
+    expect_pending(1'b0, "after the sop of picture 3, taken with no commit before it");
+    wait_hints(hint_end, 20000);
+
+    // Picture 0 still reading when the sop of picture 2 was taken, and picture 1's hint still to
+    // come when that of picture 3 was taken. Only the CTUs in the lanes, the two node banks and the
+    // two-entry hint queue can be past their reads, which is fewer than SKID_HINTS_LEFT.
+    left = pic_int(1, PIC_HINT_START) - sop_hints_out[2];
+    $display("sop_skid: sop of picture 2 taken with %0d hints of picture 0 still to come, sop of picture 3 taken %0d cycles after it",
+             left, sop_cycle[3] - sop_cycle[2]);
+    if (left < SKID_HINTS_LEFT)
+      fail($sformatf("the sop of picture 2 was taken with only %0d hints of picture 0 still to come, so picture 1 may have started",
+                     left));
+    if (sop_hints_out[3] > pic_int(1, PIC_HINT_START))
+      fail("the sop of picture 3 was taken after picture 1's hint had left, so picture 2 may have started");
+    expect_reg(REG_ERROR, 0, "ERROR after the sops taken back to back");
+  endtask
+
   // AVC at 2:1, one record a macroblock. At 1920x1088 the block must keep 96 cycles a target CTU.
   localparam real CTU_CYCLES_LIMIT = 96.0;
 
@@ -1262,6 +1309,58 @@ module hint_mapper_tb;
     for (int row = 1; row < rows; row++)
       $display("avc_4096: target row %0d, %0.1f cycles a CTU", row,
                real'(hint_cycle[first + (row + 1) * columns - 1] - hint_cycle[first + row * columns - 1]) / real'(columns));
+  endtask
+
+  // Pictures of AVC macroblocks or 32-sample CTUs, each sent alone with a record every cycle, whose
+  // last regions are short and close within a few cycles of each other. After the last record the
+  // CTUs still to come follow at the sustained rate. The one-CTU picture of picture_ends_16 gives its
+  // hint 140 cycles after its last record, and the last CTU is allowed 200, since the lanes' reads
+  // can hold back the last words.
+  localparam int SUSTAINED_CTU_CYCLES = 96;
+  localparam int LAST_CTU_CYCLES = 200;
+
+  task automatic run_picture_ends();
+    int late;
+    int worst;
+    ready_mode = 0;
+    late = 0;
+    worst = 0;
+    for (int p = 0; p < pictures; p++) begin
+      int left;
+      int allowed;
+      int took;
+      string what;
+      what = $sformatf("picture %0d (%0dx%0d units, %0d-sample CTUs, step %0d)", p, pic_int(p, 0) & 32'h3FF,
+                       pic_int(p, 0) >> 16, 16 << pic_int(p, 1), pic_int(p, 2));
+      commit_picture(p);
+      hint_mode = HINTS_EXACT;
+      hint_next = pic_int(p, PIC_HINT_START);
+      hint_end = hint_next + pic_int(p, PIC_HINT_COUNT);
+      send_records(pic_int(p, PIC_REC_START), pic_int(p, PIC_REC_COUNT));
+      left = hint_end - hint_next;
+      allowed = LAST_CTU_CYCLES + SUSTAINED_CTU_CYCLES * (left - 1);
+      while (hint_next < hint_end && cycle - last_record_cycle <= allowed)
+        @(posedge clk);
+      if (hint_next < hint_end) begin
+        fail($sformatf("%s: %0d of its %0d hints still missing %0d cycles after its last record, with %0d to come then",
+                       what, hint_end - hint_next, pic_int(p, PIC_HINT_COUNT), allowed, left));
+        late++;
+
+        // The next sop would complete this picture as a short one, so the core is reset instead
+        hint_mode = HINTS_IGNORED;
+        core_reset();
+        hint_next = hint_end;
+        continue;
+      end
+      took = int'(hint_cycle[hint_end - 1] - last_record_cycle);
+      $display("%s: %s, last hint %0d cycles after the last record, %0d to come then, bound %0d", test, what, took,
+               left, allowed);
+      if (took - SUSTAINED_CTU_CYCLES * (left - 1) > worst)
+        worst = took - SUSTAINED_CTU_CYCLES * (left - 1);
+    end
+    $display("%s: %0d of %0d pictures late; last hint at most %0d cycles after the last record, less %0d for each other CTU to come (%0d allowed)",
+             test, late, pictures, worst, SUSTAINED_CTU_CYCLES, LAST_CTU_CYCLES);
+    expect_reg(REG_ERROR, 0, "ERROR after the pictures sent alone");
   endtask
 
   // Registers
@@ -1961,8 +2060,11 @@ module hint_mapper_tb;
       "sop_geometry": run_sop_pictures(1'b0);
       "sop_stalls": run_sop_pictures(1'b1);
       "sop_commit": run_sop_commit();
+      "sop_skid": run_sop_skid();
       "avc_1080": run_avc_1080();
       "avc_4096": run_avc_4096();
+      "picture_ends_16": run_picture_ends();
+      "picture_ends_32": run_picture_ends();
       "bus_reset_read": run_bus_reset_read();
       "core_reset_hint": run_core_reset_hint();
       default: fail($sformatf("no run named %s", test));
