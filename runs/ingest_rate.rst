@@ -73,5 +73,9 @@ size). A timing
 estimate at SS on the synthesized netlist, without wires, put the drain
 clock gates' enable paths at 473.0 ps (410.7 before) and the fill gates'
 at 532.5 ps (521.6), well inside 943 ps. No layout of the mended RTL has
-been timed yet. The retirement queue's second slot is reached by no bench
-run that fails without it (a mutant that drops the slot survives).
+been timed yet. A mutant that drops the retirement queue's second slot
+first survived the bench, since back-to-back pictures hide it (the next
+``sop`` closes the stuck picture as a short one, and ``avc_1080`` does not
+read ``ERROR``). The runs ``picture_ends_16`` and ``picture_ends_32`` send
+pictures alone whose last region waits in that slot and bound the time to
+their last hint, and they fail on that mutant.
