@@ -296,7 +296,8 @@ export ECO_B_RESIZE_IN_PLACE = 1
 # the patch names it (flow/eco_b_late.py); empty: the cones as synthesized.
 # It is the A synthesis's inverter that drives thr_lo's select gates, so its
 # name follows the A netlist: _177405_ (INVx1) since the mended RTL, whose
-# patch then rewrites eco_b_55 and eco_b_128 and leaves eco_b_121,
-# eco_b_124 and eco_b_194 (on the release 1.0 netlist: _174368_, two
+# patch then rewrites eco_b_64 and eco_b_135 and leaves eco_b_131 and
+# eco_b_203, whose merged term an AOI21 reads (cones made against the
+# mended A floorplan's netlist; on the release 1.0 netlist: _174368_, two
 # rewritten and two left).
 export ECO_B_LATE_SIGNAL = pin _177405_ Y
