@@ -18,6 +18,8 @@ Open rows and what they wait for:
 * S4: the skew allowance is in the SDC and the integration notes, and
   sign-off timing ran in both modes, but setup and hold still fail inside
   the core clock, so the row waits for a clean timing run.
+* P1, P2, P4, P6 to P12 (picture start and ingest rate): each is open as
+  its row says. P2 is a listed miss of the rate.
 * F3 and F4: the static drop was not measured, because the power check could
   not read the parasitics.
 
@@ -181,3 +183,137 @@ E9   The plan said the margin is copied into active           low      The plan 
      takes four or more, and claimed every run of the                  behind a clear), every RTL run, and the
      bench for the assertion.                                          ECO's placement of the subtraction.
 ==== ======================================================== ======== ============================================== ============================================ ========
+
+Picture start and ingest rate
+=============================
+
+The picture start (a picture takes the geometry pending when its ``sop``
+record is taken at the port), the early release of two- and four-row
+buffers with their retirement queue, and the plan's Sustained rate section
+were reviewed in the same way, from the requirements, the plan and the
+interface alone, with a cycle model of the plan's ingest, release and
+completion rules for the rates. Cases that held: a refused commit between
+pictures, two ``sop`` records waiting, a one-record picture with the next
+waiting, the short-picture judgement on the previous picture's own
+geometry, ``rst_n`` alone with a picture waiting, the first record after
+``rst_n`` on the fourth edge, the release rule with early loading, the ring
+table, the commit-check table and the AVC rate at 1920 wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 15 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - A second commit while a geometry is pending replaces it, and the
+       text invited the host to commit without waiting for
+       ``GEOMETRY_PENDING`` to fall, so a waiting picture could take the
+       later picture's geometry.
+     - high
+     - Plan and interface: a commit replaces a pending geometry, and the
+       host commits the next geometry once ``GEOMETRY_PENDING`` has fallen.
+     - no bench run replaces a pending geometry
+     - open
+   * - P2
+     - Above 2048 wide at 2:1 with 16- or 32-sample CTUs (3840 with a
+       17-row ring) the next target row's regions trail the scheduler, so
+       the rate misses 96, not only at 4096 wide.
+     - high
+     - Plan, Sustained rate: stated as a miss for every width above 2048.
+     - bench ``avc_4096`` (4096 only)
+     - open, listed in ``signoff/pending``
+   * - P3
+     - A commit accepted near a ``sop`` handshake: the accept edge is not
+       visible at the ports, and the text read two ways when both fall in
+       one cycle.
+     - high
+     - Plan and interface: the same-cycle commit stays pending with
+       ``GEOMETRY_PENDING`` set, and a ``sop`` taken between the ``CTRL``
+       write's landing and its B may take either geometry.
+     - bench ``sop_commit`` (every offset, one change along the sweep)
+     - closed
+   * - P4
+     - Each picture start idles the scheduler while the first target row's
+       span arrives, so small pictures take more cycles a CTU.
+     - medium
+     - Plan, Pictures: said, with the runs that the rates come from.
+     - no bench run of small pictures
+     - open
+   * - P5
+     - "Written" was not defined for a buffer freed early, so a picture
+       could seem to start before its predecessor's last words.
+     - medium
+     - Plan: buffers count as written once every loaded word is in its SRAM
+       and the retirement queue is empty.
+     - bench ``picture_ends_16``, ``picture_ends_32``, ``avc_1080``
+     - closed
+   * - P6
+     - A ``sop`` record whose origin lies outside the picture: closes the
+       open buffer or not, and judged on which geometry.
+     - medium
+     - Plan: it closes the buffer and starts its picture, only its units are
+       dropped, and it is judged on its own picture's geometry.
+     - no bench run
+     - open
+   * - P7
+     - A CTU that starts while a commit's thresholds are being made active
+       may take either setting, which the text did not say.
+     - medium
+     - Interface, Commands: either setting between the ``CTRL`` write's
+       landing and its B.
+     - none
+     - open (document only)
+   * - P8
+     - A bus reset between a ``CTRL`` write's landing and the core's first
+       edge: does the command run?
+     - medium
+     - None yet.
+     - none
+     - open
+   * - P9
+     - The hints of a short picture read what the ring holds, which after
+       ``rst_n`` is undefined, so a testbench cannot compare them.
+     - medium
+     - None yet.
+     - none
+     - open
+   * - P10
+     - ``SHORT_PICTURE`` timing read differently in the plan and the
+       interface.
+     - low
+     - Interface: the short picture's last buffer is the one that the next
+       ``sop`` record closes.
+     - bench ``resets``, ``geometry``
+     - open (document only)
+   * - P11
+     - A bus reset alone does not say that pending and bound geometries are
+       kept.
+     - low
+     - None yet.
+     - none
+     - open
+   * - P12
+     - Counter events within the three edges before CLEAR.
+     - low
+     - None yet.
+     - none
+     - open
+   * - P13
+     - ``REC_COUNT``: records taken at the port or at decode, which now
+       differ while a ``sop`` record waits.
+     - low
+     - Interface: at the port.
+     - document
+     - closed
+   * - P14
+     - ``rec_ready`` was said to fall when both buffers are busy, with no
+       input register, and the AVC record count had no mix.
+     - low
+     - Plan: the two-entry input register and the partition mix.
+     - document
+     - closed

@@ -117,7 +117,7 @@ offset   name               kind    reset        fields
 0x030    ``NODE_SEL``       stage   0            [6:0] node number, [8] bank
 0x034    ``NODE_DATA_LO``   core    0            bits 31:0 of the node word read
 0x038    ``NODE_DATA_HI``   core    0            bits 63:32
-0x040    ``REC_COUNT``      core    0            records taken, modulo 2^32
+0x040    ``REC_COUNT``      core    0            records taken at the port, modulo 2^32
 0x044    ``HINT_COUNT``     core    0            hints sent, modulo 2^32
 0x048    ``CTU_COUNT``      core    0            target CTUs that have taken their
                                                  thresholds, modulo 2^32
@@ -139,7 +139,8 @@ registers. An accepted setting clears ``ERROR.COMMIT_REFUSED``, makes the
 thresholds active for every CTU that takes its thresholds after the command,
 and sets ``STATUS.GEOMETRY_PENDING``, with the geometry pending for the next
 picture. A refused one sets ``ERROR.COMMIT_REFUSED`` and changes nothing else.
-Bit 1 (CLEAR) clears ``ERROR`` and the three counters. Bit 2 (NODE_READ) reads
+A CTU that takes its thresholds between the ``CTRL`` write's landing and its
+B may take either setting. Bit 1 (CLEAR) clears ``ERROR`` and the three counters. Bit 2 (NODE_READ) reads
 the node word that ``NODE_SEL`` names into ``NODE_DATA_LO`` and ``_HI`` and
 sets ``STATUS.NODE_VALID``. Bits set together act in the order CLEAR, COMMIT,
 NODE_READ. The B response of the write follows the last of them.
@@ -148,8 +149,8 @@ Node numbers 85 to 127 read an undefined word.
 A counter event or an error in the same cycle as CLEAR is kept (the counter
 reads 1 afterwards). ``ERROR.RECORD`` is set when the ingest decodes the
 record, which can be any number of cycles after its handshake while the
-ingest waits, and ``SHORT_PICTURE`` when the short picture's last buffer has
-been written.
+ingest waits, and ``SHORT_PICTURE`` when the short picture's last buffer,
+which the next ``sop`` record closes, has been written.
 
 Each picture gets the geometry that is pending when its ``sop`` record is
 taken at the port (``rec_valid`` and ``rec_ready`` high on one edge), and
@@ -159,8 +160,11 @@ likewise gets the geometry that is pending when it is taken. The ingest takes
 a ``sop`` record while the previous picture may still be in the scheduler,
 and the picture and its geometry start only when the previous picture's
 buffers are written and the scheduler has finished every target CTU of the
-previous picture (the plan, section Pictures). The host can commit the next
-picture's geometry without waiting for ``GEOMETRY_PENDING`` to fall.
+previous picture (the plan, section Pictures). A commit accepted while a
+geometry is pending replaces it, so the host commits the next picture's
+geometry once ``GEOMETRY_PENDING`` has fallen, and need not wait for that
+picture to start. A ``sop`` record taken between a COMMIT's ``CTRL`` write
+landing and its B may take either the older or the newer geometry.
 
 ``STATUS.IDLE`` is high when no record is held, both combining buffers are
 written, and every target CTU of the picture has left as a hint.

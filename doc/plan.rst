@@ -150,17 +150,25 @@ A buffer is closed and queued for writing when
 * a record with ``sop`` arrives (see Pictures below).
 
 A record whose origin lies outside the picture is dropped and closes no
-buffer, although a ``sop`` record still starts its picture.
+buffer. A ``sop`` record still closes the current buffer and starts its
+picture, and only its units are dropped. A ``sop`` record is decoded after
+its picture has started, so its origin is judged on its own picture's
+geometry.
 
 A closed buffer writes the words of its region rows below ``H``: two
 statistics words and one mode word per row. Rows at or beyond ``H`` are never
 written, because their ring rows may still hold live data. Each band has its
 own write bus, so up to two words are written per cycle, into banks that the
-lanes leave free in that cycle. ``rec_ready`` falls when both buffers are busy.
-A buffer of a region two or four rows high (CTUs of 16 and 32 samples) is
-free again as soon as both bands have loaded its last word for writing, so a
-row of four AVC macroblocks can close every four cycles. Its completion still
-waits until those words are in the SRAMs.
+lanes leave free in that cycle. Records are taken into an input register of
+two entries, and ``rec_ready`` falls when both entries are full, which
+happens while both buffers are busy or a ``sop`` record waits for its
+picture. A buffer of a region two or four rows high (CTUs of 16 and 32
+samples) is free again as soon as both bands have loaded its last word for
+writing, so a row of four AVC macroblocks can close every four cycles. Its
+region then waits in a retirement queue of two entries until those words are
+in the SRAMs, and only then moves the completion pointer. The ingest counts
+its buffers as written once every loaded word is in its SRAM and the
+retirement queue is empty.
 
 Completion
 ----------
@@ -198,11 +206,12 @@ A record with ``sop`` starts a picture. The picture gets the geometry that is
 pending when its ``sop`` record is taken at the port (``rec_valid`` and
 ``rec_ready`` high on one edge), or keeps the geometry of the picture before
 it when none is pending. ``STATUS.GEOMETRY_PENDING`` falls one ``clk`` edge
-after the handshake of a ``sop`` record that takes the pending geometry, and
-a commit accepted in the cycle of that handshake stays pending for the next
-picture. The ingest
-takes records into its input register, so a ``sop`` record can be taken
-while the previous picture is still in the scheduler. A ``sop`` record
+after the handshake of a ``sop`` record that takes the pending geometry. A
+commit accepted in the cycle of that handshake stays pending for the next
+picture, and ``GEOMETRY_PENDING`` then stays set. A commit accepted while a
+geometry is pending replaces it. The ingest takes records into its input
+register, so a ``sop`` record can be taken while the previous picture is
+still in the scheduler. A ``sop`` record
 that waits behind another (for instance after a one-record picture) likewise
 gets the geometry that is pending when it is taken.
 
@@ -213,7 +222,17 @@ then starts: the geometry bound to it becomes active in the ingest, the field
 store and the scheduler in the same cycle, and the ring and both pointers
 start again. This is what keeps the last CTUs of a picture safe from the next
 picture's geometry. The host can therefore commit the next picture's geometry
-without waiting for ``GEOMETRY_PENDING`` to fall.
+as soon as ``GEOMETRY_PENDING`` has fallen, without waiting for that picture
+to start. The commit's accept edge is not visible at the ports, so a ``sop``
+record taken between the ``CTRL`` write's landing and its B may take either
+the older or the newer geometry.
+
+Each picture start costs the scheduler the time in which the first target
+row's span arrives, since the next picture's records wait for the previous
+picture's last CTUs. Small pictures therefore take more cycles a CTU than
+the figures of Sustained rate, which the bench measures over whole pictures
+(runs ``workload``, one 3840x384 picture at 2:1, and ``avc_1080``, two
+1920x1088 pictures).
 
 If the previous picture is incomplete when its buffers have been written
 behind a ``sop`` record (its completion pointer has not reached its last
@@ -452,12 +471,18 @@ while a target CTU brings fewer records than the port takes in 96 cycles.
 At 2:1 the ingest keeps up with about 64 records a target CTU, which is one
 record per 16x16 macroblock, for sources up to 2048 wide (a ring of 32
 rows). Rows of four macroblocks then close every four cycles and the ingest
-takes about 0.7 records a cycle. The block misses the rate in two known
-cases. AVC with 8x8 partitions brings about 120 records a target CTU at
-2:1, more than the ingest takes in 96 cycles. AVC at 4096 wide and 2:1
-fills the 16-row ring with one target row's span, so the ingest waits for
-the scheduler. The bench records both rates (runs ``avc`` and
-``avc_4096``) and holds the 1920-wide AVC stream to 96 (run ``avc_1080``).
+takes about 0.7 records a cycle. The bench holds the 1920-wide AVC stream
+to 96 (run ``avc_1080``).
+
+The block misses the rate in two kinds of stream. AVC with a mix of 8x8
+and 16x16 partitions brings about 120 records a target CTU at 2:1, more
+than the ingest takes in 96 cycles (run ``avc``). Above 2048 wide, at 2:1
+with source CTUs of 16 or 32 samples, the ring has fewer than 32 rows, so
+the first regions of the next target row can only be written behind the
+scheduler and the ingest waits for it. The bench records this at 4096 wide
+(run ``avc_4096``). Widths between 2048 and 4096 (3840, with a ring of 17
+rows) behave alike and are not measured. Sources of 64-sample CTUs keep up
+at 3840 wide (the workload).
 
 Clocks and resets
 =================
