@@ -140,7 +140,8 @@ thresholds active for every CTU that takes its thresholds after the command,
 and sets ``STATUS.GEOMETRY_PENDING``, with the geometry pending for the next
 picture. A refused one sets ``ERROR.COMMIT_REFUSED`` and changes nothing else.
 A CTU that takes its thresholds between the ``CTRL`` write's landing and its
-B may take either setting. Bit 1 (CLEAR) clears ``ERROR`` and the three counters. Bit 2 (NODE_READ) reads
+B may take either setting.
+Bit 1 (CLEAR) clears ``ERROR`` and the three counters. Bit 2 (NODE_READ) reads
 the node word that ``NODE_SEL`` names into ``NODE_DATA_LO`` and ``_HI`` and
 sets ``STATUS.NODE_VALID``. Bits set together act in the order CLEAR, COMMIT,
 NODE_READ. The B response of the write follows the last of them.
