@@ -97,3 +97,7 @@ eco_b_vt,0.5,0.0,4.6,,0,,"B threshold swap of 3e4a8b4 on the B record's routed b
 signoff_b,0.024,,4.6,,0,,"B stepping: signoff run --record in a clean checkout of 9e145ba: SIGNOFF PASS, 29 pass; eco_cells_touched 295; electrical passes (b_stepping.rst)"
 release_a,5.0,,3.7,,0,,"A run of record with M7 supply pins: signoff run --release in a clean checkout of 3d8871f: SIGNOFF PASS, 29 pass, record 19 of 19 (release_a.txt)"
 release_b,0.024,,4.6,,0,,"B run of record: signoff run --release in a clean checkout of 3d8871f: SIGNOFF PASS, 30 pass, record 21 of 21 (release_b.txt)"
+place,10.0,0.0,,150,,34399,"mended sources: make signoff in a clean checkout of 913e621; 504 s; 1 slew pin (place22253/A 450.7 ps); congestion trial overflow 150 (mended_pass.rst, runs/4_place_mended.png)"
+cts,-15.9,-49.8,23.4,,,36394,"mended sources, the same run: tree, scan order and repair, shift-mode hold in 1,307 s; 1 slew pin (mended_pass.rst)"
+grt,10.0,0.0,-32.3,0,,36598,"mended sources, the same run: global route with repair in 1,911 s; 1 slew pin (place18021/A 754.9 ps) (mended_pass.rst)"
+route,-69.6,-2352.9,-39.7,,0,,"mended sources, the same run: detailed route in 6,828 s on 8 threads, peak 40.6 GB, no marker; route parasitics as the first ECO round reads them: 145 setup and 552 hold endpoints, 34 slew misses (mended_pass.rst)"
