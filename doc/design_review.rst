@@ -6,8 +6,10 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and worked concrete cases through it. A second set of cases came later from
 a reading of the plan and the requirements. Each row names the test or run
 that covers it. A row stays open until that test or run exists and passes.
-The status below is that of the first full pass from the checkout to GDS
-and sign-off (``runs/first_full_pass.rst``).
+Bench rows stand as ``make test`` runs on the current sources. Rows closed
+by sign-off stand as the sign-off of the runs of record of release 1.0
+(sources of commit 3d8871f, ``runs/third_pass.rst``); the layout of the
+current sources has not been signed off, so those rows wait for it too.
 
 Open rows and what they wait for:
 
@@ -16,12 +18,14 @@ Open rows and what they wait for:
   16 unit rows fill the 16-row ring, so the ingest waits for the scheduler.
   The row stays open as a listed miss of the rate (``signoff/pending``).
 * S4: the skew allowance is in the SDC and the integration notes, and
-  sign-off timing ran in both modes, but setup and hold still fail inside
-  the core clock, so the row waits for a clean timing run.
+  sign-off timing passed in both modes on release 1.0 (setup +5.0 ps at SS,
+  hold +3.7 ps at FF); the row waits for the sign-off of the current
+  sources' layout.
 * P1, P2, P4, P6 to P12 (picture start and ingest rate): each is open as
   its row says. P2 is a listed miss of the rate.
-* F3 and F4: the static drop was not measured, because the power check could
-  not read the parasitics.
+* F3 and F4: sign-off's ``ir`` passed on release 1.0 (1.29% on VDD and
+  1.37% on VSS, against 2%); the rows wait for the sign-off of the current
+  sources' layout.
 
 First review
 ============
