@@ -81,3 +81,21 @@ resized 204, and 3,880 nets were to be routed again. Its own report::
 
 With ``ECO_ROUTE_ATTEMPTS = 0`` the block is then routed again on its kept
 guides (``flow/6_3_eco_full.tcl``).
+
+That route took 6,255 s on eight threads and left no router marker. Fill
+and extraction of the first round's block (``6_4_eco_final``, 228 s), the
+flow's own report::
+
+    worst slack max -25.1   (u_field_store.stat_window0[16]/D)
+    worst slack min  -1.6   (u_ingest.fill_stat[1688]/D, FF)
+    tns max         -75.5
+    max slew: place22232/A 349.8 ps
+    Design area 36733 um^2 59% utilization
+
+Setup misses on five clk registers (``stat_window0[16]`` -25.1 ps,
+``stat_window0[3]`` -9.2, ``column1_select[101]`` -7.7, the walker's
+``quadrant[0]`` and ``[1]`` -4.5 and -4.3) and three AXI4-Lite read data
+registers (``s_axi_rdata[30]``, ``[13]``, ``[16]``: -8.3 to -3.8 ps); hold
+misses on three ingest registers (-1.6 ps at most). The third pass's first
+round read -57.9 ps at the same point. The second round (``6_5_eco2``)
+repairs against this extraction.
