@@ -1169,6 +1169,31 @@ proc patch_setup_line {title} {
 }
 set setup_before [patch_setup_line "Before the patch's repair"]
 puts "ECO B: $setup_before"
+# The worst paths through the new cells, before and after the repairs, with
+# slew, load and fanout at each pin, for reading the patch's placement
+proc patch_paths {title} {
+  global new_cells reports
+  set pins {}
+  foreach inst $new_cells {
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        set pin [sta::find_pin [string map {\\ {}} [$inst getName]]/[[$term getMTerm] getName]]
+        if {$pin ne ""} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  set file [open $reports/eco_b_paths.rpt a]
+  puts $file "$title\n"
+  close $file
+  if {$pins ne ""} {
+    report_checks -path_delay max -through $pins -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+      >> $reports/eco_b_paths.rpt
+  }
+}
+file delete $reports/eco_b_paths.rpt
+patch_paths "Before the patch's repair"
 # No repair_design: with every cell free it buffered 130 nets of the A
 # layout that miss only on estimates (394 cells added in all), and with the
 # A cells dont_touch it stops (RSZ-3006) at a net with a dont_touch load.
@@ -1215,6 +1240,19 @@ proc patch_slew_step {tag {also_held {}}} {
     # a buffer that pin stands on the buffer's input net
     set slew_nets [dict create]
     foreach name [slew_violator_pins] {
+      # The list names an output port of the block by its own name; its
+      # net is judged like any other (its driver and load cells)
+      if {[string first / $name] < 0} {
+        set port [get_ports -quiet $name]
+        if {$port eq "" || [get_property $port direction] ne "output"} {
+          continue
+        }
+        set net [get_nets -of_objects $port]
+        if {$net ne ""} {
+          dict set slew_nets [get_full_name $net] [list $net $port]
+        }
+        continue
+      }
       set pin [get_pins $name]
       if {[get_property $pin direction] ne "input"} {
         continue
@@ -1380,6 +1418,7 @@ if {$::env(ECO_B_SLEW_AFTER_PATHS) && $path_moved > 0} {
 }
 set setup_after [patch_setup_line "After it"]
 puts "ECO B: $setup_after"
+patch_paths "After the patch's repair"
 proc read_patch_parasitics_or_estimates {} {
   if {$::env(ECO_B_MERGED_PARASITICS)} {
     read_patch_parasitics
