@@ -99,3 +99,57 @@ registers (``s_axi_rdata[30]``, ``[13]``, ``[16]``: -8.3 to -3.8 ps); hold
 misses on three ingest registers (-1.6 ps at most). The third pass's first
 round read -57.9 ps at the same point. The second round (``6_5_eco2``)
 repairs against this extraction.
+
+Second ECO round
+----------------
+
+The second round's repair on that extraction (``6_5_eco2``, 346 s), its own
+report::
+
+    Routed, with the route stage's parasitics
+      ss   setup WNS   -25.1 TNS     -75.5  hold WNS    11.4 TNS       0.0
+      ff   setup WNS   174.7 TNS       0.0  hold WNS    -1.6 TNS      -3.0
+      failing endpoints: setup 11, hold 3
+      slew misses 6, capacitance misses 0
+    Repaired again on global-route parasitics
+      ss   setup WNS    67.6 TNS       0.0  hold WNS    15.0 TNS       0.0
+      ff   setup WNS   234.7 TNS       0.0  hold WNS     5.0 TNS       0.0
+      failing endpoints: setup 0, hold 0
+      slew misses 0, capacitance misses 0
+    Slew repair on the extraction: 2 drivers sized up, 1 buffers
+    Cells: 167 added (0 clock split buffers, 18 skew buffers), 57 resized
+
+Its route on the kept guides was running when the session ended and did
+not finish. The rest of the chain (the third and fourth rounds,
+``ECO_ROUNDS = 4``, the threshold swap, the slew round, the final stage,
+GDS, sign-off and the project's checks, then the B stepping) has not run.
+``make signoff`` in the same checkout goes on from the second round, whose
+repair it runs again.
+
+B stepping trial on the first round's block
+-------------------------------------------
+
+Between the first and second rounds the B chain ran once, as a trial, with
+the first round's filled and extracted block as its base (``make eco-b``
+with ``ECO_B_BASE`` on ``6_4_eco_final.odb`` and a build folder of its own,
+scripts of commit b3d85a1). B synthesis (108 s), the register comparison
+(146 s) and the layout check (178 s) passed. The cone copy found 58 changed
+points, 12 new registers, 233 copied cells and 46 pins to connect; the late
+signal ``_177405_`` Y was taken out of ``eco_b_64`` and ``eco_b_135`` and
+left in ``eco_b_131`` and ``eco_b_203``, as ``flow/config.mk`` says. The
+patch stage then read::
+
+    Before the patch's repair: worst setup slack through the new cells
+      -555.4 ps at SS (base extraction and estimates of the changed nets)
+    repair_timing: -555.4 ps on 106 endpoints to -153.8 ps on 95
+      (s_axi_rdata[31]_reg/D worst), 168 cells resized, 27 buffers
+
+and stopped in its slew step with STA-2200: the slew list named an output
+port (``s_axi_rdata[13]``), which the step took for a pin. On the release
+1.0 layout the same stage read -164.5 ps before its repair. The step now
+takes a port by its net, and the stage writes the worst paths through the
+new cells before and after its repair (``reports/eco_b_paths.rpt``); neither
+has run on the block yet. So the B route of the changed nets
+(``flow/eco_b_route.tcl``) and the wire check have still run only on their
+self-test, and the cause of the -555.4 ps on the new read-back paths is
+not known.

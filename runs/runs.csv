@@ -101,3 +101,5 @@ place,10.0,0.0,,150,,34399,"mended sources: make signoff in a clean checkout of 
 cts,-15.9,-49.8,23.4,,,36394,"mended sources, the same run: tree, scan order and repair, shift-mode hold in 1,307 s; 1 slew pin (mended_pass.rst)"
 grt,10.0,0.0,-32.3,0,,36598,"mended sources, the same run: global route with repair in 1,911 s; 1 slew pin (place18021/A 754.9 ps) (mended_pass.rst)"
 route,-69.6,-2352.9,-39.7,,0,,"mended sources, the same run: detailed route in 6,828 s on 8 threads, peak 40.6 GB, no marker; route parasitics as the first ECO round reads them: 145 setup and 552 hold endpoints, 34 slew misses (mended_pass.rst)"
+eco,-25.1,-75.5,-1.6,,0,36733,"mended sources: first ECO round (1,738 cells added, 204 resized), routed on the kept guides in 6,255 s, no marker; the flow's extraction at fill (6_4_eco_final); 8 setup and 3 hold endpoints, 1 slew pin (mended_pass.rst)"
+eco_b_trial,-555.4,,,,,,"B patch stage of b3d85a1 on the mended A layout's first ECO round, before its repair; -153.8 ps after the first repair; stopped with STA-2200 on an output port in the slew step (mended_pass.rst)"

@@ -46,11 +46,20 @@ net keeps its A wire (`flow/eco_b_route.tcl`, `flow/eco_b_wires.tcl`). The B
 route and wire check have run only on their self-test, not on the block.
 
 Synthesis of the mended RTL gives 112,319 cells (`synth_cells.txt` of `make synth`) against 110,456 before.
-No layout of the mended sources has finished yet: the runs of record below
-are of the sources of release 1.0 (commit 3d8871f), and their layouts do
-not hold these mends. The next layout is one `make signoff` from a clean
-checkout, which also settles the open item that the runs of record were
-built stage by stage.
+The layout of the mended sources is one `make signoff` in a clean checkout
+(`runs/mended_pass.rst`, placement picture `runs/4_place_mended.png`), and
+it has not finished: it has run to the second of its four ECO rounds. Its
+figures so far (the flow's own reports): placement +10.0 ps, detailed route
+with no router marker, and after the first ECO round's route, fill and
+extraction setup -25.1 ps (8 endpoints), hold -1.6 ps (3 endpoints) and one
+slew pin over 320 ps at SS. The threshold swap, the slew round, sign-off
+and the B stepping have not run on it. A B trial on the first round's block
+read -555.4 ps through the patch's new cells before its repair (-164.5 ps
+on the release 1.0 layout) and stopped in its slew step; the step is
+mended, and the cause of that slack is not yet known. The B route of the
+changed nets and its wire check have therefore not run on the block. Until
+that layout is signed off, the runs of record below are of the sources of
+release 1.0 (commit 3d8871f), and their layouts do not hold these mends.
 
 The AVC rate misses the requirement in two cases (bench runs `avc` and
 `avc_4096` on the mended RTL, `signoff/pending`): 126.1 cycles a target CTU
