@@ -1247,10 +1247,14 @@ proc patch_slew_step {tag {also_held {}}} {
         if {$port eq "" || [get_property $port direction] ne "output"} {
           continue
         }
-        set net [get_nets -of_objects $port]
-        if {$net ne ""} {
-          dict set slew_nets [get_full_name $net] [list $net $port]
+        # get_nets -of_objects takes no port: the net is the port's own
+        # net in the database
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+          continue
         }
+        set net [get_nets [[$bterm getNet] getName]]
+        dict set slew_nets [get_full_name $net] $net
         continue
       }
       set pin [get_pins $name]
@@ -1258,11 +1262,18 @@ proc patch_slew_step {tag {also_held {}}} {
         continue
       }
       set net [get_nets -of_objects $pin]
-      dict set slew_nets [get_full_name $net] [list $net $pin]
+      dict set slew_nets [get_full_name $net] $net
     }
-    dict for {net_name item} $slew_nets {
-      lassign $item net pin
-      set driver [net_driver $pin]
+    dict for {net_name net} $slew_nets {
+      # The net's driver pin, found from the net, so that a port's net is
+      # judged like the others
+      set driver ""
+      foreach other [get_pins -of_objects $net] {
+        if {[get_property $other direction] eq "output"} {
+          set driver $other
+          break
+        }
+      }
       if {$driver eq ""} {
         continue
       }
