@@ -178,8 +178,12 @@ export ECO_ROUTE_FRESH_PINS = u_regrid_sched.g_lane[1].u_lane.energy[0][34]/SE
 # nets that it changed), and the third, by sizing, threshold swaps and
 # skew buffers only, -27.5 ps; the fourth, with a 15 ps sizing margin, skew
 # for registers within 20 ps and the slew repair on the extraction, -6.2 ps
-# (runs/third_pass.rst).
-export ECO_ROUNDS = 4
+# (runs/third_pass.rst). On the mended sources' layout the first round read
+# -25.1 ps setup and -1.6 ps hold once routed, and the second +4.2 ps hold
+# and -6.3 ps setup on one endpoint (s_axi_rdata[13]_reg) with one slew pin
+# at 325.7 ps (runs/mended_pass.rst): misses within the threshold swap's
+# setup and slew margins, so that pass stops after two rounds.
+export ECO_ROUNDS = 2
 
 # Threshold swap on the last round's extracted block (flow/6_11_vt_swap.tcl):
 # data path cells of endpoints within VT_SETUP_MARGIN ps of a setup miss go
