@@ -206,8 +206,11 @@ export VT_REGISTERS = 1
 # routed again. The four-round block kept one miss after the swap
 # (place18663/A 351.9 ps: a BUFx3 driving a 206 um wire), which the round
 # took to BUFx6f. Its hold repair runs without margin, since only those
-# drivers may change.
-export SLEW_ROUND = 1
+# drivers may change. The mended sources' two-round block keeps no miss
+# after the swap (worst place17131/A 316.9 ps at SS, runs/mended_pass.rst),
+# so its pass runs no slew round; with no net over ECO_SLEW_ROUND_LIMIT the
+# round would also have no driver to change.
+export SLEW_ROUND = 0
 export SLEW_HOLD_MARGIN = 0
 # The drivers chosen are those of nets over this slew (ps) at SS, and they are
 # sized to it, 20 ps under the limit: a route on the kept guides moved a net
