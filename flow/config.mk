@@ -208,8 +208,8 @@ export VT_REGISTERS = 1
 # took to BUFx6f. Its hold repair runs without margin, since only those
 # drivers may change. The mended sources' two-round block keeps no miss
 # after the swap (worst place17131/A 316.9 ps at SS, runs/mended_pass.rst),
-# so its pass runs no slew round; with no net over ECO_SLEW_ROUND_LIMIT the
-# round would also have no driver to change.
+# and without the round's route its wires stand, so its pass runs no slew
+# round.
 export SLEW_ROUND = 0
 export SLEW_HOLD_MARGIN = 0
 # The drivers chosen are those of nets over this slew (ps) at SS, and they are

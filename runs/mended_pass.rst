@@ -119,37 +119,57 @@ report::
     Slew repair on the extraction: 2 drivers sized up, 1 buffers
     Cells: 167 added (0 clock split buffers, 18 skew buffers), 57 resized
 
-Its route on the kept guides was running when the session ended and did
-not finish. The rest of the chain (the third and fourth rounds,
-``ECO_ROUNDS = 4``, the threshold swap, the slew round, the final stage,
-GDS, sign-off and the project's checks, then the B stepping) has not run.
-``make signoff`` in the same checkout goes on from the second round, whose
-repair it runs again.
+A session's end stopped its first route on the kept guides; ``make`` in the
+same checkout ran the repair again from the first round's block (424 s, the
+same 167 cells added and 57 resized) and routed it on the kept guides in
+6,701 s on eight threads, no router marker, peak 40.5 GB. Fill and
+extraction (``6_6_eco2_final``, 195 s), the flow's own report::
 
-B stepping trial on the first round's block
--------------------------------------------
+    worst slack max -6.3   (s_axi_rdata[13]_reg/D)
+    worst slack min  4.2   (u_ingest.drain_stat[1049]/D, FF)
+    tns max          -6.3
+    max slew: place17131/A 325.7 ps
 
-Between the first and second rounds the B chain ran once, as a trial, with
-the first round's filled and extracted block as its base (``make eco-b``
-with ``ECO_B_BASE`` on ``6_4_eco_final.odb`` and a build folder of its own,
-scripts of commit b3d85a1). B synthesis (108 s), the register comparison
-(146 s) and the layout check (178 s) passed. The cone copy found 58 changed
-points, 12 new registers, 233 copied cells and 46 pins to connect; the late
-signal ``_177405_`` Y was taken out of ``eco_b_64`` and ``eco_b_135`` and
-left in ``eco_b_131`` and ``eco_b_203``, as ``flow/config.mk`` says. The
-patch stage then read::
+End of the ECO rounds
+---------------------
 
-    Before the patch's repair: worst setup slack through the new cells
-      -555.4 ps at SS (base extraction and estimates of the changed nets)
-    repair_timing: -555.4 ps on 106 endpoints to -153.8 ps on 95
-      (s_axi_rdata[31]_reg/D worst), 168 cells resized, 27 buffers
+The misses left after the second round, one setup endpoint at -6.3 ps and
+one slew pin 5.7 ps over the limit, lie within the threshold swap's
+margins (setup endpoints within 12 ps, drivers of nets within 25 ps of the
+slew limit), and hold passes. ``ECO_ROUNDS`` went from 4 to 2 in
+``flow/config.mk`` (commit 41ad07f), which saves two rounds of about two
+hours each; the checkout then moved to that commit, and ``make`` kept every
+stage before the last round's fill and extraction (``6_10_last_final``,
+224 s), whose stamp names ``ECO_ROUNDS``.
 
-and stopped in its slew step with STA-2200: the slew list named an output
-port (``s_axi_rdata[13]``), which the step took for a pin. On the release
-1.0 layout the same stage read -164.5 ps before its repair. The step now
-takes a port by its net, and the stage writes the worst paths through the
-new cells before and after its repair (``reports/eco_b_paths.rpt``); neither
-has run on the block yet. So the B route of the changed nets
-(``flow/eco_b_route.tcl``) and the wire check have still run only on their
-self-test, and the cause of the -555.4 ps on the new read-back paths is
-not known.
+Threshold swap
+--------------
+
+``flow/6_11_vt_swap.tcl`` on that extraction (189 s), its own report::
+
+    Input (6_10_last_final), its extraction
+      ss   setup WNS    -6.3 TNS      -6.3  hold WNS    29.4 TNS       0.0
+      ff   setup WNS   174.9 TNS       0.0  hold WNS     4.2 TNS       0.0
+    Setup swaps (margin 12.0 ps, hold guard 10.0 ps)
+      pass 0: 25 endpoints below the margin, 107 cells swapped
+    Slew swaps (margin 25.0 ps)
+      30 drivers swapped
+    Hold check
+      0 swaps undone
+    Cells swapped: 137
+    Result
+      ss   setup WNS     5.7 TNS       0.0  hold WNS    29.4 TNS       0.0
+      ff   setup WNS   174.9 TNS       0.0  hold WNS     4.2 TNS       0.0
+      failing endpoints: setup 0, hold 0; slew misses 0, capacitance misses 0
+
+Fill and extraction of the swapped block (``6_12_vt_final``, 259 s): setup
++5.7 ps, hold +4.2 ps, worst slew ``place17131/A`` 316.9 ps at SS, no miss.
+The slew round exists for a miss that the swap leaves (on the release 1.0
+layout, ``place18663/A`` at 351.9 ps); it works to 300 ps because its own
+route on the kept guides moves neighbouring nets. Here no pin misses, and
+without that route the swapped block's wires stand, so ``SLEW_ROUND`` went
+from 1 to 0 (commit e756397) and the final stage fills and extracts the
+swapped block. The cost is margin: ``place17131/A`` keeps 3.1 ps to the
+limit in the flow's reading. A slew round would also have taken about two
+hours more than the session had left.
+
