@@ -173,3 +173,87 @@ swapped block. The cost is margin: ``place17131/A`` keeps 3.1 ps to the
 limit in the flow's reading. A slew round would also have taken about two
 hours more than the session had left.
 
+B stepping trials on the first round's block
+--------------------------------------------
+
+Between the first and second rounds the B chain ran once, as a trial, with
+the first round's filled and extracted block as its base (``make eco-b``
+with ``ECO_B_BASE`` on ``6_4_eco_final.odb`` and a build folder of its own,
+scripts of commit b3d85a1). B synthesis (108 s), the register comparison
+(146 s) and the layout check (178 s) passed. The cone copy found 58 changed
+points, 12 new registers, 233 copied cells and 46 pins to connect; the late
+signal ``_177405_`` Y was taken out of ``eco_b_64`` and ``eco_b_135`` and
+left in ``eco_b_131`` and ``eco_b_203``, as ``flow/config.mk`` says. The
+patch stage then read::
+
+    Before the patch's repair: worst setup slack through the new cells
+      -555.4 ps at SS (base extraction and estimates of the changed nets)
+    repair_timing: -555.4 ps on 106 endpoints to -153.8 ps on 95
+      (s_axi_rdata[31]_reg/D worst), 168 cells resized, 27 buffers
+
+and stopped in its slew step with STA-2200: the slew list named an output
+port (``s_axi_rdata[13]``), which the step took for a pin (commit 1554518
+takes the port's net). A second trial on the same base, during the second
+round's route, stopped at the next line with STA-0100: ``get_nets
+-of_objects`` takes no port. Commit ce6f014 takes the port's net from the
+database and the driver from the net, and a third trial (same base, same
+build folder) ran the stage to its end.
+
+Its paths report (``reports/eco_b_paths.rpt``) names the cause of the
+-555.4 ps: the paths from ``s_axi_araddr`` to ``s_axi_rdata[31:28]``, the
+read-back of the patch's new ``stage_margin`` registers. The new cells
+``eco_b_60``, ``eco_b_55`` and ``eco_b_53`` (INVx1, OA21x2, AO21x1) stood
+at the centres of the pins that they join, up to 110 um apart along the
+read path, and drove 13.5 and 20.5 fF at 155.7 and 128.7 ps of slew; the
+A decode cells whose nets they load (``_175148_`` AND3x1, ``_175173_``
+AOI21x1) read 261.2 and 139.2 ps of slew on those nets' placement
+estimates, so that the A part of the path already arrived 211 ps after the
+register's required time. The stage then read::
+
+    repair_timing: -555.4 ps to -153.8 ps (168 resized, 27 buffers)
+    6 slew buffers (after the first repair)
+    12 new cells placed again by the worst paths: -48.6 ps
+      (eco_b_55 from x = 224.0 to 130.8 um, eco_b_38 from 146.9 to 75.2 um)
+    6 slew buffers: -45.6 ps
+    40 cells of A resized in place, with their repairs: -38.7 ps
+    Hold before repair -1.6 ps on 3 endpoints, after 0.6 ps
+    320 cells added, 40 resized, 606 nets to route again
+    FLW-0075: 360 cells added, resized or moved, over 300
+
+The stage stops there by design: the sign-off goal ``eco_cells_touched``
+allows 300. The release 1.0 record touched 295 (230 cone cells); here the
+cone copy gives 233, and the repairs add 55 buffers, 12 slew buffers and 3
+hold buffers, on a base whose own worst path was 25.1 ps short before the
+patch. The base of these trials is the first round's block, not the final
+one; the patch on the final block has not run. So the B route of the
+changed nets (``flow/eco_b_route.tcl``) and the wire check have still run
+only on their self-test.
+
+Final stage and sign-off
+------------------------
+
+Fill, extraction and final database of the swapped block (``6_final``,
+169 s; GDS 19 s, picture 14 s, ``runs/6_final_mended.png``), the flow's own
+report: setup +5.7 ps at SS, hold +4.2 ps at FF, TNS 0, worst slew
+``place17131/A`` 316.9 ps at SS.
+
+``signoff run -j 14 signoff/hint_mapper.toml --record`` in the checkout of
+commit b17fdc2 linked to this build folder (excerpt in
+``runs/signoff_mended_a.txt``): lock, size, bench (16), design, structure,
+coverage, placement, crossings, equiv, grid, mutants, rtl, gatesim (24),
+lvs, drc, power, electrical (13), parasitics, slack (45), corners,
+exceptions, constrained, sdc, macros and ir pass. ``clocks`` fails on one
+item::
+
+    fail port_skew/func/SS/clk: 0.057409 ns (at most 0.04715),
+      hint_data[73]_reg/CLK at 0.4504, mean 0.5078;
+      216 of 375 port registers over
+
+The release 1.0 layout passed this item. The ECO rounds leave port
+registers alone (``ECO skew: hint_data[187]_reg is a port register of clk,
+left alone``), so the spread comes from the clock tree of this pass; its
+branches to the hint port's registers have not been read yet. Mending it
+needs a clock change at the port registers and a route, which did not fit
+in the session. The project's checks (``make scan-shift``, ``four-state``,
+``four-state-bad``, ``vt-share``, ``clock-skew``, ``check-floorplan``) have
+not run on this layout, nor has the B stepping.

@@ -103,3 +103,5 @@ grt,10.0,0.0,-32.3,0,,36598,"mended sources, the same run: global route with rep
 route,-69.6,-2352.9,-39.7,,0,,"mended sources, the same run: detailed route in 6,828 s on 8 threads, peak 40.6 GB, no marker; route parasitics as the first ECO round reads them: 145 setup and 552 hold endpoints, 34 slew misses (mended_pass.rst)"
 eco,-25.1,-75.5,-1.6,,0,36733,"mended sources: first ECO round (1,738 cells added, 204 resized), routed on the kept guides in 6,255 s, no marker; the flow's extraction at fill (6_4_eco_final); 8 setup and 3 hold endpoints, 1 slew pin (mended_pass.rst)"
 eco_b_trial,-555.4,,,,,,"B patch stage of b3d85a1 on the mended A layout's first ECO round, before its repair; -153.8 ps after the first repair; stopped with STA-2200 on an output port in the slew step (mended_pass.rst)"
+eco,-6.3,-6.3,4.2,,0,,"mended sources: second ECO round (167 added, 57 resized), routed on the kept guides in 6,701 s, no marker; the flow's extraction at fill (6_6_eco2_final); 1 setup endpoint, 1 slew pin (place17131/A 325.7 ps) (mended_pass.rst)"
+vt_swap,5.7,0.0,4.2,,0,,"mended sources: threshold swap (137 cells) on the second round's extraction; fill and extraction (6_12_vt_final and 6_final, commit b17fdc2, ECO_ROUNDS 2, SLEW_ROUND 0): no slew miss (place17131/A 316.9 ps at SS) (mended_pass.rst)"

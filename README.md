@@ -46,20 +46,24 @@ net keeps its A wire (`flow/eco_b_route.tcl`, `flow/eco_b_wires.tcl`). The B
 route and wire check have run only on their self-test, not on the block.
 
 Synthesis of the mended RTL gives 112,319 cells (`synth_cells.txt` of `make synth`) against 110,456 before.
-The layout of the mended sources is one `make signoff` in a clean checkout
-(`runs/mended_pass.rst`, placement picture `runs/4_place_mended.png`), and
-it has not finished: it has run to the second of its four ECO rounds. Its
-figures so far (the flow's own reports): placement +10.0 ps, detailed route
-with no router marker, and after the first ECO round's route, fill and
-extraction setup -25.1 ps (8 endpoints), hold -1.6 ps (3 endpoints) and one
-slew pin over 320 ps at SS. The threshold swap, the slew round, sign-off
-and the B stepping have not run on it. A B trial on the first round's block
-read -555.4 ps through the patch's new cells before its repair (-164.5 ps
-on the release 1.0 layout) and stopped in its slew step; the step is
-mended, and the cause of that slack is not yet known. The B route of the
-changed nets and its wire check have therefore not run on the block. Until
-that layout is signed off, the runs of record below are of the sources of
-release 1.0 (commit 3d8871f), and their layouts do not hold these mends.
+The layout of the mended sources is one `make` pass in a clean checkout
+(`runs/mended_pass.rst`, pictures `runs/4_place_mended.png` and
+`runs/6_final_mended.png`), on the flow of commit b17fdc2: two ECO rounds
+(`ECO_ROUNDS = 2`), the threshold swap and no slew round (`SLEW_ROUND = 0`),
+each setting changed on the reading of the round before it. The flow's
+extraction of the final block: setup +5.7 ps at SS, hold +4.2 ps at FF, no
+slew miss (worst 316.9 ps at SS). `signoff run -j 14 signoff/hint_mapper.toml
+--record` in that checkout: **not signed off**, the `clocks` check fails on
+port skew of clk at SS (57.4 ps against 47.15 ps, 216 of 375 port registers
+over, earliest `hint_data[73]_reg`); slack, electrical, drc, lvs, gatesim,
+equiv, power and ir pass (`runs/signoff_mended_a.txt`). The project's own
+checks have not run on this layout. The B stepping has not been laid out on
+it: trials of its patch stage on the first round's block ran to the end of
+its repairs (-38.7 ps) and stopped, as designed, at 360 cells touched
+against sign-off's 300; the route of the changed nets and the wire check
+have run only on their self-test. Until both steppings are signed off, the
+runs of record below are of the sources of release 1.0 (commit 3d8871f),
+and their layouts do not hold these mends.
 
 The AVC rate misses the requirement in two cases (bench runs `avc` and
 `avc_4096` on the mended RTL, `signoff/pending`): 126.1 cycles a target CTU
