@@ -242,8 +242,10 @@ commit b17fdc2 linked to this build folder (excerpt in
 ``runs/signoff_mended_a.txt``): lock, size, bench (16), design, structure,
 coverage, placement, crossings, equiv, grid, mutants, rtl, gatesim (24),
 lvs, drc, power, electrical (13), parasitics, slack (45), corners,
-exceptions, constrained, sdc, macros and ir pass. ``clocks`` fails on one
-item::
+exceptions, constrained, sdc, macros and ir pass; routing passes and the
+record wrote 19 figures to ``runs/signoff.csv`` (setup +1.2 ps at SS, hold
++4.2 ps, 130.52 mW, 74,688 timed endpoints). **SIGNOFF FAIL, 27 pass**:
+``clocks`` fails on one item::
 
     fail port_skew/func/SS/clk: 0.057409 ns (at most 0.04715),
       hint_data[73]_reg/CLK at 0.4504, mean 0.5078;

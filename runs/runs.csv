@@ -105,3 +105,5 @@ eco,-25.1,-75.5,-1.6,,0,36733,"mended sources: first ECO round (1,738 cells adde
 eco_b_trial,-555.4,,,,,,"B patch stage of b3d85a1 on the mended A layout's first ECO round, before its repair; -153.8 ps after the first repair; stopped with STA-2200 on an output port in the slew step (mended_pass.rst)"
 eco,-6.3,-6.3,4.2,,0,,"mended sources: second ECO round (167 added, 57 resized), routed on the kept guides in 6,701 s, no marker; the flow's extraction at fill (6_6_eco2_final); 1 setup endpoint, 1 slew pin (place17131/A 325.7 ps) (mended_pass.rst)"
 vt_swap,5.7,0.0,4.2,,0,,"mended sources: threshold swap (137 cells) on the second round's extraction; fill and extraction (6_12_vt_final and 6_final, commit b17fdc2, ECO_ROUNDS 2, SLEW_ROUND 0): no slew miss (place17131/A 316.9 ps at SS) (mended_pass.rst)"
+signoff,1.2,,4.2,,0,,"mended sources, A: signoff run -j 14 --record in the checkout of b17fdc2 on the mended pass: SIGNOFF FAIL, 27 pass; clocks fails (port_skew clk SS 57.4 ps, at most 47.15); 130.52 mW (signoff_mended_a.txt, mended_pass.rst)"
+eco_b_trial,-38.7,,0.6,,,,"B patch stage of ce6f014 on the first ECO round's block, to the end of its repairs, not routed; 320 added, 40 resized: stopped by FLW-0075 (360 over 300) (mended_pass.rst)"

@@ -1,21 +1,23 @@
 name,figure,value
-hint_mapper,bench_avc_ctu_cycles,133.5
+hint_mapper,bench_avc_1080_ctu_cycles,88.2
+hint_mapper,bench_avc_4096_ctu_cycles,133.5
+hint_mapper,bench_avc_ctu_cycles,126.1
 hint_mapper,bench_ctu_cycles,87.1
 hint_mapper,bench_lanes,4
-hint_mapper,cell_area_um2,18970.5
+hint_mapper,cell_area_um2,18928.4
 hint_mapper,core_area_um2,61944
 hint_mapper,ctu_cycles_over_rate,-8.9
 hint_mapper,die_area_um2,62348
-hint_mapper,excepted_endpoints,12
+hint_mapper,excepted_endpoints,16
 hint_mapper,exceptions,8
-hint_mapper,hold_slack_ns,0.00373
+hint_mapper,hold_slack_ns,0.004211
 hint_mapper,max_delays_ns,1.886
 hint_mapper,period_ns,0.943
-hint_mapper,power_mw,129.999
-hint_mapper,setup_slack_ns,0.005043
-hint_mapper,synth_cells,110456
-hint_mapper,timed_endpoints,73906
-hint_mapper,wire_length_um,1.29532e+06
+hint_mapper,power_mw,130.52
+hint_mapper,setup_slack_ns,0.001197
+hint_mapper,synth_cells,112319
+hint_mapper,timed_endpoints,74688
+hint_mapper,wire_length_um,1.241e+06
 hint_mapper_b,bench_avc_ctu_cycles,133.5
 hint_mapper_b,bench_ctu_cycles,87.1
 hint_mapper_b,bench_lanes,4

@@ -55,8 +55,10 @@ extraction of the final block: setup +5.7 ps at SS, hold +4.2 ps at FF, no
 slew miss (worst 316.9 ps at SS). `signoff run -j 14 signoff/hint_mapper.toml
 --record` in that checkout: **not signed off**, the `clocks` check fails on
 port skew of clk at SS (57.4 ps against 47.15 ps, 216 of 375 port registers
-over, earliest `hint_data[73]_reg`); slack, electrical, drc, lvs, gatesim,
-equiv, power and ir pass (`runs/signoff_mended_a.txt`). The project's own
+over, earliest `hint_data[73]_reg`): SIGNOFF FAIL, 27 pass; slack (setup
++1.2 ps at SS, hold +4.2 ps), electrical, drc, lvs, gatesim, equiv, power
+(130.5 mW) and ir pass (`runs/signoff_mended_a.txt`; its figures are now
+those of `runs/signoff.csv`). The project's own
 checks have not run on this layout. The B stepping has not been laid out on
 it: trials of its patch stage on the first round's block ran to the end of
 its repairs (-38.7 ps) and stopped, as designed, at 360 cells touched
