@@ -44,7 +44,7 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: all synth floorplan pdn gpl place sram-trial check-floorplan early test clean \
-  cts grt route eco final picture gds views signoff scan-shift four-state four-state-bad vt-share clock-skew b-tree test-b proof-b eco-b eco-b-gds signoff-b views-b FORCE
+  cts grt route eco final picture gds views signoff scan-shift four-state four-state-bad vt-share clock-skew b-tree test-b proof-b proof-unused-pick eco-b eco-b-gds signoff-b views-b FORCE
 all: place
 
 # A stamp holds the hash of a stage's inputs and settings. It is rewritten
@@ -151,6 +151,11 @@ $(B_TREE)/design.json: $(B_TREE)/.stamp
 
 test-b: $(B_TREE)/design.json
 	signoff run $(B_SIGNOFF_CONFIG) --only design,bench,mutants,coverage
+
+# Proof that an unused pick of a regrid lane meets only a zero weight, so
+# the value its energy and bits are cleared to never reaches a sum
+proof-unused-pick:
+	tests/cases/unused_pick/check.sh rtl
 
 # Proof of the B stepping's two-cycle path into thr_lo (its constraints)
 proof-b: $(B_TREE)/design.json
@@ -389,7 +394,8 @@ $(FLOW_DIR)/6_9_eco4.odb: $(FLOW_DIR)/6_9_eco4.stamp
 # SLVT twins, which have the same outline and pins, so no wire changes
 # (flow/6_11_vt_swap.tcl)
 ECO_LAST = $(or $(word $(ECO_ROUNDS),6_3_eco 6_5_eco2 6_7_eco3 6_9_eco4),$(error ECO_ROUNDS is $(ECO_ROUNDS), not 1 to 4))
-FINAL_SOURCE = $(if $(filter 1,$(SLEW_ROUND)),6_15_vt,$(if $(filter 1,$(VT_SWAP)),6_11_vt,$(ECO_LAST)))
+SWAP_SOURCE = $(if $(filter 1,$(SLEW_ROUND)),6_15_vt,$(if $(filter 1,$(VT_SWAP)),6_11_vt,$(ECO_LAST)))
+FINAL_SOURCE = $(if $(filter 1,$(PORT_CLOCK)),6_16_port_clock,$(SWAP_SOURCE))
 
 $(FLOW_DIR)/6_10_last_final.stamp: $(FLOW_DIR)/$(ECO_LAST).odb FORCE
 	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/supply_pins.tcl flow/6_final.tcl,$(FINAL_VARS) ECO_ROUNDS)
@@ -444,12 +450,27 @@ $(FLOW_DIR)/6_15_vt.odb: $(FLOW_DIR)/6_15_vt.stamp
 	$(call run_stage,6_15_vt,threshold swap after the slew round,\
 	  VT_INPUT=6_14_slew_final VT_NAME=6_15_vt $(OPENROAD) flow/6_11_vt_swap.tcl)
 
+# Port register clock arrival (PORT_CLOCK = 1): the clock buffers above
+# early port registers go to their RVT twins on the swapped block
+# (flow/6_16_port_clock.tcl). A twin has the same outline and pins, so the
+# extraction that the threshold swap read stays valid for it.
+PORT_CLOCK_SPEF = $(if $(filter 1,$(SLEW_ROUND)),6_14_slew_final,$(if $(filter 1,$(VT_SWAP)),6_10_last_final,\
+  $(error PORT_CLOCK = 1 needs VT_SWAP = 1, whose input is extracted)))
+PORT_CLOCK_VARS = CTS_CORNERS THREADS PORT_SKEW_LIMIT_FRACTION PORT_SKEW_MARGIN PORT_CLOCK_CORNERS PORT_CLOCK_HOLD_GUARD
+
+$(FLOW_DIR)/6_16_port_clock.stamp: $(FLOW_DIR)/$(SWAP_SOURCE).odb FORCE
+	$(call stamp,$< $(FLOW_DIR)/$(PORT_CLOCK_SPEF).spef $(FUNC_SDC) flow/common.tcl flow/6_16_port_clock.tcl,$(PORT_CLOCK_VARS))
+
+$(FLOW_DIR)/6_16_port_clock.odb: $(FLOW_DIR)/6_16_port_clock.stamp
+	$(call run_stage,6_16_port_clock,port register clock arrival,PORT_CLOCK_INPUT=$(SWAP_SOURCE) \
+	  PORT_CLOCK_SPEF=$(PORT_CLOCK_SPEF) PORT_CLOCK_NAME=6_16_port_clock $(OPENROAD) flow/6_16_port_clock.tcl)
+
 # Fill, extraction and final database, after the last ECO round, the
-# threshold swap or the slew round
+# threshold swap, the slew round or the port register clock stage
 final: $(FLOW_DIR)/6_final.odb
 
 $(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/$(FINAL_SOURCE).odb FORCE
-	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/supply_pins.tcl flow/6_final.tcl,$(FINAL_VARS) ECO_ROUNDS VT_SWAP SLEW_ROUND)
+	$(call stamp,$< $(FUNC_SDC) flow/common.tcl flow/extraction.tcl flow/supply_pins.tcl flow/6_final.tcl,$(FINAL_VARS) ECO_ROUNDS VT_SWAP SLEW_ROUND PORT_CLOCK)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
 	$(call run_stage,6_final,fill and extraction,FINAL_INPUT=$(FINAL_SOURCE) FINAL_NAME=6_final $(OPENROAD) flow/6_final.tcl)

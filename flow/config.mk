@@ -240,6 +240,23 @@ export FINAL_NAME ?= 6_final
 export ECO_CLOCK_SIZES = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 
+# Port register clock arrival after the threshold swap
+# (flow/6_16_port_clock.tcl). Sign-off holds each register on a port path
+# within 5% of its clock's period of the mean arrival at every corner. On the
+# mended sources' block the hint port's 216 registers, one clock gate's
+# branch, stood 57.4 ps early at SS against 47.15 (runs/mended_pass.rst).
+# The stage takes the branch's buffers to RVT, leaves first, until every
+# port register is within the limit less PORT_SKEW_MARGIN ps at each of
+# PORT_CLOCK_CORNERS, and no corner's hold slack falls below
+# PORT_CLOCK_HOLD_GUARD ps (or below its value before, if that is lower).
+# The margin covers the 2.7 ps by which the flow's arrivals and sign-off's
+# differed on that block.
+export PORT_CLOCK = 1
+export PORT_SKEW_LIMIT_FRACTION = 0.05
+export PORT_SKEW_MARGIN = 10
+export PORT_CLOCK_CORNERS = ss tt ff
+export PORT_CLOCK_HOLD_GUARD = 10
+
 # B stepping's ECO: hold repair of its new paths without margin, so that
 # paths of A that meet hold are left alone (the new registers keep
 # ECO_B_NEW_HOLD_MARGIN)
