@@ -4,7 +4,8 @@ import os
 import re
 import sys
 
-FLOP = "hint_valid_reg"
+# hint_valid is head_valid gated with the hint port's copy of the core reset
+FLOP = r"\u_hint_out.head_valid"
 
 if len(sys.argv) != 3:
     sys.exit("usage: cut_hint_valid.py FINAL.v OUT.v")
