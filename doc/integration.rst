@@ -24,6 +24,15 @@ corner) and the slew limit (worst pin 298.9 ps at the slow corner against
 320 ps). Its supply pins are its M7 straps alone (section Supply pins on
 M7 of the run of record, in the same run record). Its views serve for floorplanning and chip timing.
 
+The sources have since been mended (four RTL faults, README section
+Status), and those mends are not in the release 1.0 layouts or views. The
+mended A stepping is laid out and signed off (run record Layout pass of the
+mended sources: setup +5.7 ps at the slow corner, hold +4.2 ps at the fast
+corner, port registers within 35.5 ps of the mean clock arrival) on the same
+outline. Its B stepping is not laid out yet, and
+no views of the mended layout have been written, so the figures and views
+below are those of release 1.0.
+
 The macro
 =========
 

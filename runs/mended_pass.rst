@@ -253,9 +253,99 @@ record wrote 19 figures to ``runs/signoff.csv`` (setup +1.2 ps at SS, hold
 
 The release 1.0 layout passed this item. The ECO rounds leave port
 registers alone (``ECO skew: hint_data[187]_reg is a port register of clk,
-left alone``), so the spread comes from the clock tree of this pass; its
-branches to the hint port's registers have not been read yet. Mending it
-needs a clock change at the port registers and a route, which did not fit
-in the session. The project's checks (``make scan-shift``, ``four-state``,
-``four-state-bad``, ``vt-share``, ``clock-skew``, ``check-floorplan``) have
-not run on this layout, nor has the B stepping.
+left alone``), so the spread comes from the clock tree of this pass.
+
+Port register clock arrival
+---------------------------
+
+The ``clocks`` miss comes from the tree of this pass, not from the ECO
+rounds. The 216 ``hint_data`` registers hang on the hint port's clock gate
+(``u_hint_out.u_head_gate``), which sits on the tree of the clock gates. The
+registers' own tree carries a chain of ten ``delaybuf_*_clk`` buffers that
+the gate branches do not, and the branch balance of the tree stage works on
+placement estimates. Read on the final block at SS (a session of one corner,
+the flow's extraction), the gate's branch reaches its registers at 482.9 to
+490.0 ps against a mean of 543.0 ps over the 17,368 ``clk`` registers, and
+it was just as early on the routed block before the ECO rounds (482.2 ps
+against 541.4 ps on ``6_2_route``).
+
+A new stage, ``6_16_port_clock`` (``flow/6_16_port_clock.tcl``, on when
+``PORT_CLOCK = 1``), runs after the threshold swap on the same extraction.
+It times each corner in a session of its own, finds the registers on port
+paths and their distance from their clock's mean, and swaps the buffers
+above the early ones to their RVT twins (same outline and pins, no wire
+change), one tree level at a time from the leaves, until every port
+register is within 5% of the period less 10 ps at SS, TT and FF without a
+loss of worst setup or hold slack at any corner. Its report
+(``reports/6_16_port_clock.rpt``), with the lowest ``clk`` port register's
+distance from the mean, the count beyond the stage's limit (37.2 ps), and
+the worst slacks of each corner's session:
+
+============  =========================  ===============  ==========================
+swapped       lowest (ps) SS / TT / FF   over SS/TT/FF    setup (ps) SS / TT / FF
+============  =========================  ===============  ==========================
+none          -60.1 / -45.9 / -41.2      216 / 216 / 156  +1.20 / +112.72 / +161.80
+11 leaves     -46.3 / -37.9 / -36.6      216 / 4 / 0      +5.75 / +120.99 / +166.39
+and 2 above   -36.3 / -32.1 / -33.3      0 / 0 / 0        +5.75 / +125.83 / +169.29
+============  =========================  ===============  ==========================
+
+Worst hold stayed +29.43, +13.54 and +4.21 ps at SS, TT and FF in every
+row. The latest port register stays 14.1 to 15.6 ps after the mean, and
+``s_axi_aclk``'s port registers (limit 84.3 ps) were not touched.
+
+The 11 leaf buffers (BUFx8) and the two buffers above them (BUFx12f) of the
+gate's branch went from SLVT to RVT; the branch's root buffer also clocks
+registers that are not early and was left. The stage took 352 s. Run
+again with the committed script (whose comments differ from the one that
+made this block), it wrote a byte-identical database, so the final stage
+was not redone.
+
+The sessions read the parasitics ahead of the constraints, whose port
+budgets count from the mean clock arrival when they are read. In that order
+the none row reads +1.20 ps setup at SS and +4.21 ps hold at FF, sign-off's
+figures for the block. A first version of the stage read the constraints
+first and got -14.64 ps at SS on the same block, and the flow's final
+report, with both corners loaded and the constraints first, reads +5.7 ps.
+So the flow's own slack figures depend on that order. The other stages
+were left as they are.
+
+Sign-off after the stage
+------------------------
+
+Final stage on the stage's block (215 s), GDS and picture
+(``runs/6_final_mended.png``). ``signoff run -j 12 signoff/hint_mapper.toml
+--record`` in the checkout of commit b17fdc2 with the stage's files added
+(committed as 94f4c5f; excerpt in
+``runs/signoff_mended_a.txt``): **SIGNOFF PASS, 28 passed**, in 2,965 s.
+The ``clocks`` items now read::
+
+    pass port_skew/func/SS/clk: 0.035511 ns (at most 0.04715),
+      hint_data[73]_reg/CLK at 0.4725, mean 0.5081; 0 of 375 port registers over
+    pass port_skew/func/TT/clk: 0.031036 ns, hint_data[73]_reg/CLK at 0.3646, mean 0.3957
+    pass port_skew/func/FF/clk: 0.031907 ns, hint_data[73]_reg/CLK at 0.3059, mean 0.3379
+
+Setup is +5.7 ps at SS (was +1.2 ps), hold +4.2 ps, power 130.52 mW, and
+the record wrote its 19 figures to ``runs/signoff.csv``.
+
+Project checks on the final block
+---------------------------------
+
+``make scan-shift four-state four-state-bad vt-share clock-skew
+check-floorplan`` on the final block:
+
+================  ==========================================================
+check             result
+================  ==========================================================
+scan-shift        PASS, 16 chains, 17,613 flops, 17,869 shift cycles
+four-state        PASS, every control output known at every clk phase after
+                  reset (216 ``hint_data`` bits unknown, data, not judged)
+four-state-bad    failed at first: the cut script looked for
+                  ``hint_valid_reg``, which the mended RTL no longer has.
+                  Cut at ``u_hint_out.head_valid`` (commit 4ecf615), the run
+                  fails on ``hint_valid`` as it must
+vt-share          PASS, SLVT 12.1% of 145,850 cells (limit 35%), LVT 16.4%
+clock-skew        FAIL, the project's 60 ps target: ``clk`` 138.3 ps at SS
+                  and 75.5 ps at FF, ``s_axi_aclk`` 59.5 and 31.6 ps
+                  (pending row ``clock_skew``)
+check-floorplan   20 passed, 0 failed
+================  ==========================================================

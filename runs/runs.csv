@@ -107,3 +107,6 @@ eco,-6.3,-6.3,4.2,,0,,"mended sources: second ECO round (167 added, 57 resized),
 vt_swap,5.7,0.0,4.2,,0,,"mended sources: threshold swap (137 cells) on the second round's extraction; fill and extraction (6_12_vt_final and 6_final, commit b17fdc2, ECO_ROUNDS 2, SLEW_ROUND 0): no slew miss (place17131/A 316.9 ps at SS) (mended_pass.rst)"
 signoff,1.2,,4.2,,0,,"mended sources, A: signoff run -j 14 --record in the checkout of b17fdc2 on the mended pass: SIGNOFF FAIL, 27 pass; clocks fails (port_skew clk SS 57.4 ps, at most 47.15); 130.52 mW (signoff_mended_a.txt, mended_pass.rst)"
 eco_b_trial,-38.7,,0.6,,,,"B patch stage of ce6f014 on the first ECO round's block, to the end of its repairs, not routed; 320 added, 40 resized: stopped by FLW-0075 (360 over 300) (mended_pass.rst)"
+port_clock,5.75,,4.21,,,,"mended sources: port register clock stage (94f4c5f) on the threshold swap's block, 13 buffers of the hint port's gated branch to RVT; lowest clk port register -36.3 ps from the mean at SS (was -60.1); slacks from its own one-corner sessions (mended_pass.rst)"
+signoff,5.7,,4.2,,0,,"mended sources, A: signoff run -j 12 --record on the port clock stage's final block: SIGNOFF PASS, 28 passed; port_skew clk SS 35.5 ps (at most 47.15); 130.52 mW (signoff_mended_a.txt, mended_pass.rst)"
+eco_b_trial,-29.9,,,,,,"B patch stage of ce6f014 on the final A block (port clock stage), to the end of its repairs, not routed; 327 added, 30 resized: stopped by FLW-0075 (357 over 300) (mended_pass.rst)"

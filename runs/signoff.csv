@@ -13,8 +13,8 @@ hint_mapper,exceptions,8
 hint_mapper,hold_slack_ns,0.004211
 hint_mapper,max_delays_ns,1.886
 hint_mapper,period_ns,0.943
-hint_mapper,power_mw,130.52
-hint_mapper,setup_slack_ns,0.001197
+hint_mapper,power_mw,130.519
+hint_mapper,setup_slack_ns,0.005749
 hint_mapper,synth_cells,112319
 hint_mapper,timed_endpoints,74688
 hint_mapper,wire_length_um,1.241e+06

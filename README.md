@@ -26,7 +26,7 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-**The current sources are not signed off.** Four RTL faults, found by tests
+**The current sources are signed off on the A stepping only.** Four RTL faults, found by tests
 driven through the ports, were mended after release 1.0, each with a bench
 run that fails before the mend and passes after it, and the workload trace
 stays cycle-exact (`make test` and `make test-b` pass on the mended sources):
@@ -48,24 +48,26 @@ route and wire check have run only on their self-test, not on the block.
 Synthesis of the mended RTL gives 112,319 cells (`synth_cells.txt` of `make synth`) against 110,456 before.
 The layout of the mended sources is one `make` pass in a clean checkout
 (`runs/mended_pass.rst`, pictures `runs/4_place_mended.png` and
-`runs/6_final_mended.png`), on the flow of commit b17fdc2: two ECO rounds
-(`ECO_ROUNDS = 2`), the threshold swap and no slew round (`SLEW_ROUND = 0`),
-each setting changed on the reading of the round before it. The flow's
-extraction of the final block: setup +5.7 ps at SS, hold +4.2 ps at FF, no
-slew miss (worst 316.9 ps at SS). `signoff run -j 14 signoff/hint_mapper.toml
---record` in that checkout: **not signed off**, the `clocks` check fails on
-port skew of clk at SS (57.4 ps against 47.15 ps, 216 of 375 port registers
-over, earliest `hint_data[73]_reg`): SIGNOFF FAIL, 27 pass; slack (setup
-+1.2 ps at SS, hold +4.2 ps), electrical, drc, lvs, gatesim, equiv, power
-(130.5 mW) and ir pass (`runs/signoff_mended_a.txt`; its figures are now
-those of `runs/signoff.csv`). The project's own
-checks have not run on this layout. The B stepping has not been laid out on
-it: trials of its patch stage on the first round's block ran to the end of
-its repairs (-38.7 ps) and stopped, as designed, at 360 cells touched
-against sign-off's 300; the route of the changed nets and the wire check
-have run only on their self-test. Until both steppings are signed off, the
-runs of record below are of the sources of release 1.0 (commit 3d8871f),
-and their layouts do not hold these mends.
+`runs/6_final_mended.png`): two ECO rounds (`ECO_ROUNDS = 2`), the
+threshold swap, no slew round (`SLEW_ROUND = 0`), and the port register
+clock stage (`PORT_CLOCK = 1`, `flow/6_16_port_clock.tcl`), which took the
+hint port's gated clock branch to RVT so that its 216 registers sit within
+the sign-off's port skew limit (57.4 ps early at SS before, 35.5 ps after,
+limit 47.15 ps). **The A stepping of the mended sources is signed off**:
+`signoff run -j 12 signoff/hint_mapper.toml --record` on that build (flow
+of commit 94f4c5f): SIGNOFF PASS, 28 passed, setup +5.7 ps at SS, hold
++4.2 ps, power 130.5 mW (`runs/signoff_mended_a.txt`, `runs/signoff.csv`).
+The project's checks on that layout: scan shift, four-state (and its bad
+netlist), threshold share and floorplan pass, and the project's clock skew
+target fails as before (`clk` 138.3 ps at SS against 60, `signoff/pending`).
+
+The B stepping has not been laid out on the mended A layout, so the
+sources as a whole are not signed off. Its patch stage on the final A block
+stops, as designed, at 357 cells touched against sign-off's 300 (327
+added, 30 resized), with its worst setup through the new cells at -29.9 ps
+on estimates; the route of the changed nets and the wire check have run
+only on their self-test. Until the B stepping is signed off, the runs of
+record below are of the sources of release 1.0 (commit 3d8871f).
 
 The AVC rate misses the requirement in two cases (bench runs `avc` and
 `avc_4096` on the mended RTL, `signoff/pending`): 126.1 cycles a target CTU
@@ -351,7 +353,11 @@ Python 3, and the ASAP7 kit with its fakeram macros under
 runs `signoff run signoff/hint_mapper.toml --only lock,design,bench,mutants,coverage`:
 the testbench on the RTL against the reference model, with mutants and line
 and branch coverage. `.ci/run` also runs the model's self-test
-(`python3 model/test_model.py`), the same checks on the B stepping's patched
+(`python3 model/test_model.py`), the proof that an unused pick of a
+regrid lane only ever meets a zero weight (`make proof-unused-pick`, the
+reason why the mutants check's survivor in `rtl/regrid_lane.sv` line 92
+changes no output; it models the field store's window read as its fixed
+five-cycle pipeline and fails with six), the same checks on the B stepping's patched
 copy (`make test-b`), the proof of the B stepping's two-cycle path
 (`make proof-b`), the flow through global placement (`make gpl`), the
 early sign-off run on the placed database (`make early`) and the floorplan
