@@ -228,7 +228,8 @@ proc evaluate {label swaps} {
         set found 1
       }
       if {[string match "RESULT *" $line]} {
-        lappend lines [lrange $line 1 end]
+        # fields as printed: a name may hold backslashes
+        lappend lines [lrange [regexp -all -inline {\S+} $line] 1 end]
       }
     }
     if {!$found} {
