@@ -300,6 +300,16 @@ again with the committed script (whose comments differ from the one that
 made this block), it wrote a byte-identical database, so the final stage
 was not redone.
 
+To see the stage fail, it ran in a scratch folder on the same block with
+``PORT_SKEW_MARGIN = 40`` (a limit of 7.2 ps, which the registers after the
+mean already miss). That run first stopped on a fault of its own, the
+candidate buffers of the aggregator's gated branches, whose names hold
+escaped brackets, were not found again in the database. Once that was
+mended (commit 32f77ea), it evaluated both levels and stopped with
+``FLW-0097`` (no tree level brings the port registers within the limit) and
+wrote no database, and the mended stage at the committed margin wrote the
+same database, byte for byte, as the one signed off.
+
 The sessions read the parasitics ahead of the constraints, whose port
 budgets count from the mean clock arrival when they are read. In that order
 the none row reads +1.20 ps setup at SS and +4.21 ps hold at FF, sign-off's
