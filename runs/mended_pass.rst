@@ -325,9 +325,11 @@ Sign-off after the stage
 Final stage on the stage's block (215 s), GDS and picture
 (``runs/6_final_mended.png``). ``signoff run -j 12 signoff/hint_mapper.toml
 --record`` in the checkout of commit b17fdc2 with the stage's files added
-(committed as 94f4c5f; excerpt in
-``runs/signoff_mended_a.txt``): **SIGNOFF PASS, 28 passed**, in 2,965 s.
-The ``clocks`` items now read::
+(committed as 94f4c5f) read **SIGNOFF PASS, 28 passed**, in 2,965 s. The
+same command with ``-j 10`` in a clean checkout of commit 3c3f32b, linked to
+the build folder, where ``make final gds picture`` found every stage up to
+date, read SIGNOFF PASS again with the same figures (excerpt in
+``runs/signoff_mended_a.txt``). The ``clocks`` items now read::
 
     pass port_skew/func/SS/clk: 0.035511 ns (at most 0.04715),
       hint_data[73]_reg/CLK at 0.4725, mean 0.5081; 0 of 375 port registers over

@@ -54,8 +54,8 @@ clock stage (`PORT_CLOCK = 1`, `flow/6_16_port_clock.tcl`), which took the
 hint port's gated clock branch to RVT so that its 216 registers sit within
 the sign-off's port skew limit (57.4 ps early at SS before, 35.5 ps after,
 limit 47.15 ps). **The A stepping of the mended sources is signed off**:
-`signoff run -j 12 signoff/hint_mapper.toml --record` on that build (flow
-of commit 94f4c5f): SIGNOFF PASS, 28 passed, setup +5.7 ps at SS, hold
+`signoff run -j 10 signoff/hint_mapper.toml --record` in a clean checkout
+of commit 3c3f32b linked to that build: SIGNOFF PASS, 28 passed, setup +5.7 ps at SS, hold
 +4.2 ps, power 130.5 mW (`runs/signoff_mended_a.txt`, `runs/signoff.csv`).
 The project's checks on that layout: scan shift, four-state (and its bad
 netlist), threshold share and floorplan pass, and the project's clock skew
