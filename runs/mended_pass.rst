@@ -361,3 +361,42 @@ clock-skew        FAIL, the project's 60 ps target: ``clk`` 138.3 ps at SS
                   (pending row ``clock_skew``)
 check-floorplan   20 passed, 0 failed
 ================  ==========================================================
+
+B patch stage on the final A block
+----------------------------------
+
+The patch stage (``flow/eco_b.tcl`` of commit ce6f014) on the final A block
+runs to the end of its repairs and stops by design, with FLW-0075: 327
+cells added and 30 resized (357 against 300), worst setup through the new
+cells -29.9 ps at SS on its estimates. Its cone copy gives the same 233
+cells as before.
+
+The paths report names the cause. The read data registers and their last
+gates stand at x = 72 to 76 um, and the last cells of the read-back of
+``THRESH1[31:28]`` and of the ``ID`` bits (``eco_b_53``, ``55``, ``60``,
+``30``, ``38``, ``45``, ``0``, ``16``) are placed at the centres of their
+pins, 35 to 150 um east of them. The terms they combine are not early: they
+hang on the address decode in the east, about 1,900 ps into the cycle at
+SS. The A layout carried each of those bits west on a buffered wire
+(BUFx24 with BUFx6f or BUFx12f, 150 to 175 um), which the patch leaves
+without loads and its sweep removes, so the first repair rebuilds them
+(48 buffers and 181 resizes on -546.1 ps).
+
+Trials of the stage alone on the same base, with the placement by paths
+run before the first repair and A's dead read-back wires given to the new
+nets that they shorten most (on a side branch, commit e52de42, not in the
+flow), reached:
+
+=====================================  ============  =============  ==========  ===============
+settings                               after place   through cells  all paths   added + resized
+=====================================  ============  =============  ==========  ===============
+ce6f014 (as in the flow)               n/a           -29.9 ps       -29.9 ps    327 + 30 = 357
+placement first, 5 A wires reused      -326.8 ps     -24.0 ps       -36.9 ps    305 + 35 = 340
+=====================================  ============  =============  ==========  ===============
+
+The second trial is closer on cells and on the new paths, but reads worse
+on A read paths that share the decode nets the patch loads
+(``s_axi_rdata[11]`` and ``[25]``). ``s_axi_rdata[29]``'s A wire was not
+taken, ``[31]`` needs a second crossing, and the ``stage_margin``
+registers' outputs still take four slew buffers. Neither trial was routed,
+and the B stepping of the mended sources has no layout and no sign-off.
