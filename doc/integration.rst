@@ -29,9 +29,9 @@ Status), and those mends are not in the release 1.0 layouts or views. The
 mended A stepping is laid out and signed off (run record Layout pass of the
 mended sources: setup +5.7 ps at the slow corner, hold +4.2 ps at the fast
 corner, port registers within 35.5 ps of the mean clock arrival) on the same
-outline. Its B stepping is not laid out yet, and
-no views of the mended layout have been written, so the figures and views
-below are those of release 1.0.
+outline, and its views have been written and pass
+the project's view checks. Its B stepping is not laid out yet, so the
+figures and views below are those of release 1.0.
 
 The macro
 =========

@@ -362,6 +362,18 @@ clock-skew        FAIL, the project's 60 ps target: ``clk`` 138.3 ps at SS
 check-floorplan   20 passed, 0 failed
 ================  ==========================================================
 
+Views of the final A block
+--------------------------
+
+``make views`` in the checkout of commit 3c3f32b on the final block
+(714 s) wrote the 11 view files and passed its own checks: the LEF macro
+(outline 499.824 x 124.74 um, 538 signal pins, 264 west and 274 east, VDD
+and VSS as 23 M7 shapes each, pins against the netlist's port bits), the
+three Liberty models (146 setup and 144 hold arcs, 550 clock-to-output
+tables each, nominal voltage rising from SS to FF), the GDS extent within
+the outline, and the SDC view and the models' SDC holding the four reset
+exceptions. The views are in the build folder, not in the repository.
+
 B patch stage on the final A block
 ----------------------------------
 
