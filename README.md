@@ -65,8 +65,10 @@ The B stepping has not been laid out on the mended A layout, so the
 sources as a whole are not signed off. Its patch stage on the final A block
 stops, as designed, at 357 cells touched against sign-off's 300 (327
 added, 30 resized), with its worst setup through the new cells at -29.9 ps
-on estimates; the route of the changed nets and the wire check have run
-only on their self-test. Until the B stepping is signed off, the runs of
+on estimates (a trial that places the read-back cells first and reuses
+A's dead read-back wires reached 340 cells, `runs/mended_pass.rst`; it is
+not in the flow); the route of the changed nets and the wire check have
+run only on their self-test. Until the B stepping is signed off, the runs of
 record below are of the sources of release 1.0 (commit 3d8871f).
 
 The AVC rate misses the requirement in two cases (bench runs `avc` and
