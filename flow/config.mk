@@ -290,6 +290,14 @@ export ECO_B_PLACE_WEIGHTED = 0
 # Buffered wires of the A layout that the patch leaves without loads carry
 # the new net of the same cone (1)
 export ECO_B_REUSE_WIRES = 0
+# Cells of A that the patch frees take over the connections of new cells of
+# the same function whose estimated places lie within this distance (um),
+# where they stand, so that they count as neither added, resized nor moved
+# (flow/eco_b.tcl); 0: none
+export ECO_B_RECYCLE_DISTANCE = 0
+# and, first, the cell of A that drove a patched pin, or an input of a cell
+# so taken, for the new cell that now drives it, within this distance (um)
+export ECO_B_RECYCLE_ROLE_DISTANCE = 0
 # Buffer at an input port that the A layout left unread and the patch reads
 # (empty: the patch joins the port's net, as the threshold swap layout's B
 # patch did, which failed sign-off's port_buffers item)

@@ -183,6 +183,7 @@ foreach cell $eco_cells {
 
 # Changed registers, clock gate and SRAM inputs, and outputs
 set old_nets {}
+set target_terms {}
 foreach target $eco_targets {
   lassign $target place signal
   lassign $place kind name pin
@@ -206,6 +207,7 @@ foreach target $eco_targets {
     lappend old_nets $old
   }
   connect_signal $term $signal
+  lappend target_terms [list $term $old]
 }
 
 if {[llength $::env(FUNC_SDC)] > 1} {
@@ -765,6 +767,196 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
+# Cells of A that the patch frees, used again where they stand
+# (ECO_B_RECYCLE_DISTANCE um; 0: none). A combinational cell or tie of the
+# layout that the patch leaves without live loads keeps its master and its
+# place and takes over the connections of a new cell of the same function
+# (any drive strength or threshold voltage). Such a cell counts as neither
+# added, resized nor moved. Pairs are taken first by role, then by place:
+# - by role: the cell of A that drove a patched pin directly, for the new
+#   cell that now drives it, and from each such pair backward, input pin by
+#   input pin, the cell of A that drove that pin for the new cell that now
+#   drives it, while the estimated place of the new cell lies within
+#   ECO_B_RECYCLE_ROLE_DISTANCE um of the cell of A;
+# - by place: any freed cell for a new cell whose estimated place lies
+#   within ECO_B_RECYCLE_DISTANCE um, nearest pairs first.
+# The new cell, left without connections, is not counted and is removed
+# with the dead logic (flow/eco_b_sweep.tcl, from eco_b_orphans.txt); the
+# freed cell's old nets go to the sweep too. The remaining new cells are
+# then placed again around the cells used again. On the final A block the
+# patch replaced the read-back logic of THRESH1[31:28] and ID with new cells
+# placed 35 to 150 um from the cells of A that they replaced, which the
+# sweep then removed and the setup repair rebuilt in buffers.
+set SIZED_CELL {^(.+?)x(p?[0-9]+(p[0-9]+)?f?)_ASAP7_75t_(R|L|SL)$}
+set recycled 0
+set recycled_by_role 0
+set orphans {}
+set orphan_names [dict create]
+set recycled_cells {}
+set recycle_report {}
+proc recycle_class {inst} {
+  if {[[$inst getMaster] isSequential] || ![regexp $::SIZED_CELL [[$inst getMaster] getName] -> class]} {
+    return ""
+  }
+  return $class
+}
+proc recyclable_new {inst} {
+  return [expr {[dict exists $::is_new_cell [$inst getName]] && [lsearch -exact $::port_buffers $inst] < 0
+                && [recycle_class $inst] ne ""}]
+}
+proc recyclable_old {inst} {
+  return [expr {[dict exists $::dead [$inst getName]] && [recycle_class $inst] ne ""}]
+}
+proc manhattan {a b} {
+  lassign [centre $a] ax ay
+  lassign [centre $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+if {$::env(ECO_B_RECYCLE_DISTANCE) > 0} {
+  if {![info exists is_new_cell]} {
+    set is_new_cell [dict create]
+  }
+  foreach inst $new_cells {
+    dict set is_new_cell [$inst getName] 1
+  }
+  find_dead $old_nets
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$::env(ECO_B_RECYCLE_DISTANCE) * $dbu}]
+  set role_limit [expr {$::env(ECO_B_RECYCLE_ROLE_DISTANCE) * $dbu}]
+  # new cell name -> cell of A, and the cells of A taken
+  set pair_of [dict create]
+  set taken [dict create]
+  set pair_kind [dict create]
+  proc try_pair {new old kind limit} {
+    global pair_of taken pair_kind
+    if {$new eq "NULL" || $old eq "NULL" || [dict exists $pair_of [$new getName]] || [dict exists $taken [$old getName]]
+        || ![recyclable_new $new] || ![recyclable_old $old] || [recycle_class $new] ne [recycle_class $old]
+        || [manhattan $new $old] > $limit} {
+      return 0
+    }
+    dict set pair_of [$new getName] $old
+    dict set taken [$old getName] 1
+    dict set pair_kind [$new getName] $kind
+    return 1
+  }
+  # by role, from the patched pins backward
+  set queue {}
+  foreach entry $target_terms {
+    lassign $entry term old
+    if {$old eq "NULL"} {
+      continue
+    }
+    set new [net_driver_inst [$term getNet]]
+    set was [net_driver_inst $old]
+    if {[try_pair $new $was role $role_limit]} {
+      lappend queue $new
+    }
+  }
+  while {[llength $queue] > 0} {
+    set new [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set old [dict get $pair_of [$new getName]]
+    foreach term [$new getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL"} {
+        continue
+      }
+      set old_term [$old findITerm [[$term getMTerm] getName]]
+      if {$old_term eq "NULL" || [$old_term getNet] eq "NULL"} {
+        continue
+      }
+      set new_driver [net_driver_inst [$term getNet]]
+      set old_driver [net_driver_inst [$old_term getNet]]
+      if {[try_pair $new_driver $old_driver role $role_limit]} {
+        lappend queue $new_driver
+      }
+    }
+  }
+  set recycled_by_role [dict size $pair_of]
+  # by place, nearest first
+  set dead_by_class [dict create]
+  foreach name [lsort [dict keys $dead]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [dict exists $taken $name] || ![recyclable_old $inst]} {
+      continue
+    }
+    dict lappend dead_by_class [recycle_class $inst] $inst
+  }
+  set pairs {}
+  foreach inst $new_cells {
+    if {[dict exists $pair_of [$inst getName]] || ![recyclable_new $inst]
+        || ![dict exists $dead_by_class [recycle_class $inst]]} {
+      continue
+    }
+    foreach candidate [dict get $dead_by_class [recycle_class $inst]] {
+      set distance [manhattan $inst $candidate]
+      if {$distance <= $limit} {
+        lappend pairs [list $distance [$inst getName] [$candidate getName]]
+      }
+    }
+  }
+  foreach pair [lsort -integer -index 0 [lsort -index 1 [lsort -index 2 $pairs]]] {
+    lassign $pair distance name candidate_name
+    try_pair [$block findInst $name] [$block findInst $candidate_name] place $limit
+  }
+  # The connections move once every pair is chosen
+  foreach inst $new_cells {
+    set name [$inst getName]
+    if {![dict exists $pair_of $name]} {
+      continue
+    }
+    set candidate [dict get $pair_of $name]
+    set distance [manhattan $inst $candidate]
+    foreach term [$candidate getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      $term disconnect
+      lappend old_nets $net
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [[$term getMTerm] getName]
+      $term disconnect
+      [$candidate findITerm $pin] connect $net
+    }
+    dict unset dead [$candidate getName]
+    lappend orphans $inst
+    dict set orphan_names $name 1
+    lappend recycled_cells $candidate
+    lappend recycle_report [format "%s (%s) for %s (%s), by %s, %.1f um from its estimate" [$candidate getName] \
+      [[$candidate getMaster] getName] $name [[$inst getMaster] getName] [dict get $pair_kind $name] \
+      [expr {double($distance) / $dbu}]]
+    incr recycled
+  }
+  # The new cells left without connections drop out of the placement
+  set kept {}
+  foreach inst $new_cells {
+    if {![dict exists $orphan_names [$inst getName]]} {
+      lappend kept $inst
+    }
+  }
+  set new_cells $kept
+  foreach line $recycle_report {
+    puts "ECO B recycle: $line"
+  }
+  puts "ECO B: $recycled cells of A freed by the patch used again in place ($recycled_by_role by role)"
+  if {$recycled > 0} {
+    set estimate [place_estimate]
+    foreach inst $new_cells {
+      if {![dict exists $estimate [$inst getName]]} {
+        utl::error FLW 73 "eco_b: [$inst getName] joins no placed cell"
+      }
+      lassign [dict get $estimate [$inst getName]] x y
+      set master [$inst getMaster]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    }
+  }
+}
+
 # Isolation buffers. Where a source register of the layout drives new cells,
 # one buffer beside it takes all of them, so that its own single-cycle loads
 # keep a short net and the long wire to the new cells hangs on the buffer,
@@ -1058,11 +1250,14 @@ proc read_patch_parasitics {} {
   # (ESTIMATE_<corner>.spef) and its sections for the changed nets are
   # appended to the base's SPEF without them (flow/spef_merge_nets.py)
   # A changed net without loads (left for flow/eco_b_sweep.tcl) has no
-  # estimate and is not listed for it
+  # estimate and is not listed for it, nor is a net left without a driver
+  # (the old output of a cell of A used again, whose dead loads the sweep
+  # removes)
   set estimated $flow_dir/eco_b/estimated_nets.txt
   set file [open $estimated w]
   foreach net [changed_nets] {
-    if {[has_loads $net] && !($::env(ECO_B_KEEP_CLOCK_SPEF) && [$net getSigType] eq "CLOCK")} {
+    if {[has_loads $net] && ([net_driver_inst $net] ne "NULL" || [llength [$net getBTerms]] > 0)
+        && !($::env(ECO_B_KEEP_CLOCK_SPEF) && [$net getSigType] eq "CLOCK")} {
       puts $file [$net getName]
     }
   }
@@ -1669,6 +1864,10 @@ set moved 0
 set changed_cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  # a new cell whose connections a freed cell of A took is removed by the sweep
+  if {[dict exists $orphan_names $name]} {
+    continue
+  }
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   if {![dict exists $cells_before $name]} {
     incr added
@@ -1753,6 +1952,11 @@ foreach net $old_nets {
   puts $file [$net getName]
 }
 close $file
+set file [open $flow_dir/eco_b_orphans.txt w]
+foreach inst $orphans {
+  puts $file [$inst getName]
+}
+close $file
 
 
 # Detailed route. With ECO_B_ROUTE = plain the route runs in a session of its
@@ -1772,6 +1976,11 @@ if {$::env(ECO_B_ROUTE) eq "plain"} {
   puts $report "Cone cells [llength $eco_cells], new flops [llength $eco_flops], tie cells $ties,\
     pins connected [llength $eco_targets]"
   puts $report "Nets whose drivers may be left without loads: [llength $old_nets] (flow/eco_b_sweep.tcl)"
+  puts $report "Cells of A used again in place of new cells: $recycled (ECO_B_RECYCLE_DISTANCE\
+    $::env(ECO_B_RECYCLE_DISTANCE) um)"
+  foreach line $recycle_report {
+    puts $report "  $line"
+  }
   foreach line $flop_report {
     puts $report $line
   }

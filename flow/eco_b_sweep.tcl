@@ -71,8 +71,34 @@ while {[llength $old_nets] > 0} {
   lappend swept [$driver getName]
   odb::dbInst_destroy $driver
 }
+# New cells whose connections a freed cell of A took (flow/eco_b.tcl,
+# ECO_B_RECYCLE_DISTANCE): each must be left without a signal connection
+set orphans {}
+set orphan_file $flow_dir/eco_b_orphans.txt
+if {![file exists $orphan_file]} {
+  utl::error FLW 81 "eco_b_sweep: $orphan_file is missing"
+}
+set file [open $orphan_file]
+foreach name [split [string trim [read $file]] "\n"] {
+  if {$name eq ""} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 82 "eco_b_sweep: no instance $name in $placed"
+  }
+  foreach term [$inst getITerms] {
+    if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {
+      utl::error FLW 83 "eco_b_sweep: $name, listed as left by the patch, still has [[$term getMTerm] getName] connected"
+    }
+  }
+  lappend orphans $name
+  odb::dbInst_destroy $inst
+}
+close $file
 save_stage 6_3_eco_placed
 set report [open $reports/eco_b.rpt a]
 puts $report "Removed after the patch (flow/eco_b_sweep.tcl): [llength $swept] cells without loads: [lsort $swept]"
+puts $report "Removed after the patch: [llength $orphans] new cells whose connections a cell of A took: [lsort $orphans]"
 close $report
 puts "ECO B: [llength $swept] cells left without loads removed"
