@@ -291,12 +291,17 @@ export ECO_B_PLACE_WEIGHTED = 0
 # the new net of the same cone (1)
 export ECO_B_REUSE_WIRES = 0
 # Cells of A that the patch frees take over the connections of new cells of
-# the same function whose estimated places lie within this distance (um),
-# where they stand, so that they count as neither added, resized nor moved
-# (flow/eco_b.tcl); 0: none
-export ECO_B_RECYCLE_DISTANCE = 0
+# the same function, no stronger and of no faster threshold voltage, whose
+# estimated places lie within this distance (um), where they stand, so that
+# they count as neither added, resized nor moved (flow/eco_b.tcl); 0: none.
+# On the clock tree block 10 um saved 18 cells at the same slack, 20 um 15
+# (its cells were resized), 30 um with pairing by role cost 36
+# (runs/mended_pass.rst)
+export ECO_B_RECYCLE_DISTANCE = 10
 # and, first, the cell of A that drove a patched pin, or an input of a cell
-# so taken, for the new cell that now drives it, within this distance (um)
+# so taken, for the new cell that now drives it, within this distance (um);
+# 0: none. By role the last read-back gates went back beside the read data
+# registers, and setup read 40 to 90 ps worse.
 export ECO_B_RECYCLE_ROLE_DISTANCE = 0
 # Buffer at an input port that the A layout left unread and the patch reads
 # (empty: the patch joins the port's net, as the threshold swap layout's B

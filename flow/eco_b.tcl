@@ -807,6 +807,22 @@ proc recyclable_new {inst} {
 proc recyclable_old {inst} {
   return [expr {[dict exists $::dead [$inst getName]] && [recycle_class $inst] ne ""}]
 }
+# Drive and threshold voltage of a cell: a cell of A is used for a new cell
+# only when it is neither smaller nor of a slower threshold voltage. In the
+# first trial, the late select signal's INVx3 (SLVT) became an INVx1 (LVT)
+# of A with eleven loads.
+proc drive_rank {inst} {
+  regexp $::SIZED_CELL [[$inst getMaster] getName] -> class size
+  set size [string trimright $size f]
+  set value [expr {[string index $size 0] eq "p" ? "0.[string range $size 1 end]" : [string map {p .} $size]}]
+  set vt [lindex [split [[$inst getMaster] getName] _] end]
+  return [list $value [dict get {R 0 L 1 SL 2} $vt]]
+}
+proc weaker {old new} {
+  lassign [drive_rank $old] old_size old_vt
+  lassign [drive_rank $new] new_size new_vt
+  return [expr {$old_size < $new_size || $old_vt < $new_vt}]
+}
 proc manhattan {a b} {
   lassign [centre $a] ax ay
   lassign [centre $b] bx by
@@ -831,7 +847,7 @@ if {$::env(ECO_B_RECYCLE_DISTANCE) > 0} {
     global pair_of taken pair_kind
     if {$new eq "NULL" || $old eq "NULL" || [dict exists $pair_of [$new getName]] || [dict exists $taken [$old getName]]
         || ![recyclable_new $new] || ![recyclable_old $old] || [recycle_class $new] ne [recycle_class $old]
-        || [manhattan $new $old] > $limit} {
+        || [weaker $old $new] || [manhattan $new $old] > $limit} {
       return 0
     }
     dict set pair_of [$new getName] $old

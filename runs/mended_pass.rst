@@ -412,3 +412,60 @@ on A read paths that share the decode nets the patch loads
 taken, ``[31]`` needs a second crossing, and the ``stage_margin``
 registers' outputs still take four slew buffers. Neither trial was routed,
 and the B stepping of the mended sources has no layout and no sign-off.
+
+Cells of A used again: trials on the clock tree block
+-----------------------------------------------------
+
+The build folder of the final A block was not kept on the machine of the
+next session, and the A stages were started again from synthesis in a
+clean checkout of commit 7963900, whose A stages are those of the signed-off
+pass (``1_synth.v`` MD5 be928fc0b8a17d9f933c4168a02de2f9; the placement,
+clock tree and global route stages gave the same area and slack as the
+table above). This machine ran them 1.5 to 1.9 times slower (global route
+3,247 s against 1,911 s), so the final A block was not ready in that
+session, and the B patch stage was judged on the clock tree stage's block
+(``5_cts.odb``) instead: its netlist written from that database, its
+placement estimates written as the base's parasitics, the stage run alone
+(``ECO_B_CELL_LIMIT`` raised to read its end figures) from the scripts of
+commit 3fa33b1 and the rule below. The A paths there are not those of the
+final block, so only the differences between trials count; none was routed.
+
+The new option ``ECO_B_RECYCLE_DISTANCE`` (``flow/eco_b.tcl``) gives a
+combinational cell or tie of A that the patch leaves dead the connections
+of a new cell of the same function whose estimated place lies within that
+distance, where the cell of A stands, so that it is neither added, resized
+nor moved; ``ECO_B_RECYCLE_ROLE_DISTANCE`` first pairs the cell of A that
+drove a patched pin with the new cell that now drives it, and backward
+through their inputs. After the first trial the cell of A must be neither
+smaller nor of a slower threshold voltage than the new cell (the late
+select signal's INVx3 SLVT, eleven loads, had been given an INVx1 LVT).
+The patch freed 122 cells of A on that block.
+
+==========================================  ========  ========  ===========  ================
+settings (recycle / role distance, um)      used      added +   worst setup  worst setup,
+                                            again     resized   through new  all paths
+==========================================  ========  ========  ===========  ================
+none (flow of 3fa33b1)                      0         327 + 37  -45.7 ps     -45.7 ps
+30 / 200                                    41 (5)    335 + 65  -89.1 ps     -132.0 ps
+30 / 200, A's dead wires reused             41 (5)    320 + 57  -64.8 ps     -84.5 ps
+1 / 200 (by role alone)                     7 (5)     364 + 41  -84.1 ps     -134.1 ps
+10 / 200                                    24 (5)    341 + 53  -74.0 ps     -104.2 ps
+10 / none                                   19        298 + 46  -43.6 ps     -43.9 ps
+10 / none, drive rule                       18        299 + 46  -43.6 ps     -43.9 ps
+20 / none, drive rule                       29        292 + 57  -43.9 ps     -43.9 ps
+==========================================  ========  ========  ===========  ================
+
+Slack at SS at the end of the stage's repairs, on the base's estimates with
+the changed nets' estimates merged. Pairing by role takes the last gates of
+the ``THRESH1`` and ``ID`` read-back (``eco_b_0``, ``16``, ``30``, ``38``,
+``45``) to A's places beside the read data registers, 73 to 78 um from
+their estimates: the long wire from the address decode then hangs on an
+x1 gate, and every trial with it read 40 to 90 ps worse and took more
+repair cells. Pairing by place within 10 um keeps the slack and saves 18
+to 19 cells; within 20 um the cells of A used again are resized by the
+repair (each counts once), and the saving falls to 15. The flow takes 10
+um without pairing by role (``flow/config.mk``). The fixed part of the
+patch is 250 cells (233 cone cells and the late signal's inverter, 12
+registers, 4 input port buffers), so 50 remain for the repairs, which took
+114 on this block without the option (38 setup buffers, 15 slew buffers, 24
+hold buffers, 37 cells resized).

@@ -110,3 +110,5 @@ eco_b_trial,-38.7,,0.6,,,,"B patch stage of ce6f014 on the first ECO round's blo
 port_clock,5.75,,4.21,,,,"mended sources: port register clock stage (94f4c5f) on the threshold swap's block, 13 buffers of the hint port's gated branch to RVT; lowest clk port register -36.3 ps from the mean at SS (was -60.1); slacks from its own one-corner sessions (mended_pass.rst)"
 signoff,5.7,,4.2,,0,,"mended sources, A: signoff run -j 12 --record on the port clock stage's final block: SIGNOFF PASS, 28 passed; port_skew clk SS 35.5 ps (at most 47.15); 130.52 mW (signoff_mended_a.txt, mended_pass.rst)"
 eco_b_trial,-29.9,,,,,,"B patch stage of ce6f014 on the final A block (port clock stage), to the end of its repairs, not routed; 327 added, 30 resized: stopped by FLW-0075 (357 over 300) (mended_pass.rst)"
+eco_b_trial,-45.7,,,,,,"B patch stage of 3fa33b1 on the mended A pass's clock tree block (5_cts, rebuilt at 7963900), base parasitics from placement estimates, not routed; 327 added, 37 resized (mended_pass.rst)"
+eco_b_trial,-43.6,,,,,,"the same with cells of A used again within 10 um (18 cells, drive rule), not routed; 299 added, 46 resized (mended_pass.rst)"

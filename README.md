@@ -67,9 +67,24 @@ stops, as designed, at 357 cells touched against sign-off's 300 (327
 added, 30 resized), with its worst setup through the new cells at -29.9 ps
 on estimates (a trial that places the read-back cells first and reuses
 A's dead read-back wires reached 340 cells, `runs/mended_pass.rst`; it is
-not in the flow); the route of the changed nets and the wire check have
-run only on their self-test. Until the B stepping is signed off, the runs of
-record below are of the sources of release 1.0 (commit 3d8871f).
+not in the flow). Since then the patch may hand the connections of a new
+cell to a cell of A that it frees, where that cell stands
+(`ECO_B_RECYCLE_DISTANCE`, 10 um in the flow): on the mended pass's clock
+tree block, the only A block at hand, that saved 18 of 364 cells at the
+same slack, which is not enough on its own; it has not run on the final
+A block. The route of the changed nets and the wire check have run only on
+their self-test.
+
+The final A block itself is being built again: its build folder was not
+kept, and the A stages, rerun from synthesis in a clean checkout of
+commit 7963900 on a slower machine, had
+reached detailed routing when these figures were written (the same
+synthesis netlist and the same placement, tree and global-route figures as
+the signed-off pass). The last finished layouts are the A stepping of the
+mended sources (commit 3c3f32b, signed off) and the B stepping of release
+1.0 (commit 3d8871f), whose RTL holds the four faults above and whose
+views and ECO route hold the two flow faults. Until the B stepping is
+signed off, the runs of record below are of the sources of release 1.0.
 
 The AVC rate misses the requirement in two cases (bench runs `avc` and
 `avc_4096` on the mended RTL, `signoff/pending`): 126.1 cycles a target CTU
