@@ -452,6 +452,7 @@ none (flow of 3fa33b1)                      0         327 + 37  -45.7 ps     -45
 10 / 200                                    24 (5)    341 + 53  -74.0 ps     -104.2 ps
 10 / none                                   19        298 + 46  -43.6 ps     -43.9 ps
 10 / none, drive rule                       18        299 + 46  -43.6 ps     -43.9 ps
+10 / none, drive rule, A's dead wires       18        321 + 51  -53.0 ps     -53.0 ps
 20 / none, drive rule                       29        292 + 57  -43.9 ps     -43.9 ps
 ==========================================  ========  ========  ===========  ================
 
@@ -464,7 +465,9 @@ x1 gate, and every trial with it read 40 to 90 ps worse and took more
 repair cells. Pairing by place within 10 um keeps the slack and saves 18
 to 19 cells; within 20 um the cells of A used again are resized by the
 repair (each counts once), and the saving falls to 15. The flow takes 10
-um without pairing by role (``flow/config.mk``). The fixed part of the
+um without pairing by role and without reusing A's dead wires
+(``ECO_B_REUSE_WIRES = 1`` took two wires, six buffers, and cost 27 cells
+more) (``flow/config.mk``). The fixed part of the
 patch is 250 cells (233 cone cells and the late signal's inverter, 12
 registers, 4 input port buffers), so 50 remain for the repairs, which took
 114 on this block without the option (38 setup buffers, 15 slew buffers, 24
