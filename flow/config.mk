@@ -294,7 +294,7 @@ export ECO_B_REUSE_WIRES = 0
 # the same function, no stronger and of no faster threshold voltage, whose
 # estimated places lie within this distance (um), where they stand, so that
 # they count as neither added, resized nor moved (flow/eco_b.tcl); 0: none.
-# On the clock tree block 10 um saved 18 cells at the same slack, 20 um 15
+# On the clock tree block 10 um saved 19 cells at the same slack, 20 um 15
 # (its cells were resized), 30 um with pairing by role cost 36
 # (runs/mended_pass.rst)
 export ECO_B_RECYCLE_DISTANCE = 10

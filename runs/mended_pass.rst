@@ -462,8 +462,8 @@ the ``THRESH1`` and ``ID`` read-back (``eco_b_0``, ``16``, ``30``, ``38``,
 ``45``) to A's places beside the read data registers, 73 to 78 um from
 their estimates: the long wire from the address decode then hangs on an
 x1 gate, and every trial with it read 40 to 90 ps worse and took more
-repair cells. Pairing by place within 10 um keeps the slack and saves 18
-to 19 cells; within 20 um the cells of A used again are resized by the
+repair cells. Pairing by place within 10 um keeps the slack and saves 19
+to 20 cells; within 20 um the cells of A used again are resized by the
 repair (each counts once), and the saving falls to 15. The flow takes 10
 um without pairing by role and without reusing A's dead wires
 (``ECO_B_REUSE_WIRES = 1`` took two wires, six buffers, and cost 27 cells

@@ -70,7 +70,7 @@ A's dead read-back wires reached 340 cells, `runs/mended_pass.rst`; it is
 not in the flow). Since then the patch may hand the connections of a new
 cell to a cell of A that it frees, where that cell stands
 (`ECO_B_RECYCLE_DISTANCE`, 10 um in the flow): on the mended pass's clock
-tree block, the only A block at hand, that saved 18 of 364 cells at the
+tree block, the only A block at hand, that saved 19 of 364 cells at the
 same slack, which is not enough on its own; it has not run on the final
 A block. The route of the changed nets and the wire check have run only on
 their self-test.
